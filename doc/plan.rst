@@ -1,0 +1,397 @@
+.. ==============================================================
+.. plan.rst  Oncilla-UTX specification
+.. ==============================================================
+
+==========================
+Oncilla-UTX specification
+==========================
+
+1 Design
+========
+
+Oncilla-UTX validates UTF-8 text, applies simple case folding and transcodes
+it to UTF-8 or UTF-16LE at one 512-bit AXI4-Stream beat per cycle of a
+1.0625 GHz clock. It is one flat level, ``oncilla_utx``, in ASAP7, with about
+52,000 standard cells and twelve SRAM macros: eight fold-table macros
+(``fakeram_256x128``) and four elastic-buffer macros (``fakeram7_64x256``).
+
+Records enter on the west edge as packed beats and leave on the east edge as
+packed beats. A 32-bit AXI4-Lite port on the north edge sets the mode, loads
+the fold tables and reads the counters. Ports and registers are specified in
+the interface document (*Oncilla-UTX interface*), and the fold-table image in
+*Oncilla-UTX fold-table format*.
+
+The block is laid out twice from one frozen netlist. The base revision uses
+the outline that 44% utilization gives. The narrow revision gives up a
+full-width strip along the north edge and keeps every west, east and south
+pin where it was.
+
+2 Function
+==========
+
+2.1 Records and beats
+---------------------
+
+A record is the sequence of input beats up to and including the beat with
+``in_tlast`` high. ``in_tkeep`` must be contiguous from byte 0 (``2^n - 1``
+for ``n`` kept bytes, ``n`` from 0 to 64). Only kept bytes are processed. A
+beat other than the last of its record should be full; a partial one is
+processed as its kept bytes alone. A record may be empty (one beat with
+``in_tkeep`` zero and ``in_tlast`` high).
+
+The output of a record is one byte stream. It is sent in output beats that
+start at the record's first output byte, so every record starts a new output
+beat. Output bytes are packed from byte 0 and ``out_tkeep`` is contiguous.
+An output beat carries 64 bytes except in two cases:
+
+- the last beat of a record (``out_tlast`` high) carries the rest, from 0 to
+  64 bytes. An empty output stream gives one beat with ``out_tkeep`` zero;
+- a flush beat (``out_tlast`` low) carries from 1 to 63 bytes. It is sent
+  when the oldest byte in staging would otherwise miss the latency limit of
+  section 4.6.
+
+On the last beat of a record ``out_tuser[32]`` is the error flag and
+``out_tuser[31:0]`` is the byte offset, within the input record, of the first
+byte of the first ill-formed subsequence. The offset saturates at
+``2^32 - 1`` and is zero when the flag is low. On other beats ``out_tuser``
+is zero.
+
+2.2 Validation
+--------------
+
+A byte sequence is well formed as in *The Unicode Standard*, section 3.9,
+table 3-7 (well-formed UTF-8 byte sequences). Every record is split into
+units, in byte order:
+
+- an ASCII unit: one byte from ``00`` to ``7F``;
+- a character unit: a well-formed sequence of two to four bytes;
+- an ill-formed unit: a maximal subpart of an ill-formed sequence, as
+  *The Unicode Standard*, section 3.9 (U+FFFD substitution of maximal
+  subparts) defines it. A lead byte ``C2`` to ``F4`` followed by fewer valid
+  continuation bytes than it needs forms one unit with them. Every other
+  byte that does not belong to a character unit (``80`` to ``BF`` on its
+  own, ``C0``, ``C1``, ``F5`` to ``FF``) forms a unit alone.
+
+Valid second bytes follow table 3-7: ``A0..BF`` after ``E0``, ``80..9F`` after
+``ED``, ``90..BF`` after ``F0``, ``80..8F`` after ``F4``, and ``80..BF``
+otherwise. A sequence cut by the end of the record is ill formed: its bytes
+up to the record end form one ill-formed unit. Units never span records.
+
+Every ill-formed unit is replaced by U+FFFD and sets the record's error flag.
+The record keeps the offset of the first byte of its first ill-formed unit.
+The split is the one that Python's ``bytes.decode("utf-8", "replace")``
+makes.
+
+A unit may span input beats. Up to three bytes of an unfinished unit are
+carried from one beat of a record to the next, and the unit belongs to the
+beat in which it ends.
+
+2.3 Case folding
+----------------
+
+Folding is controlled by ``CTRL.FOLD_EN`` (interface document, section 4).
+With folding off every code point is passed unchanged. With folding on:
+
+- an ASCII unit from ``41`` to ``5A`` (A to Z) becomes ``61`` to ``7A``;
+- a character unit looks its code point up in the fold table of its lane
+  (section 4.3). On a hit, the folded code point replaces it, unless the
+  folded value lies in ``D800..DFFF`` or its UTF-8 length exceeds the unit's
+  bound length (section 4.4). Such results, and misses, leave the code point
+  unchanged;
+- ill-formed units give U+FFFD, which is never folded.
+
+The fold is applied once. A folded code point is not folded again, and an
+ASCII letter produced by a table fold (U+212A KELVIN SIGN to ``k``) stays as
+the table gives it.
+
+2.4 Encoding
+------------
+
+``CTRL.UTF16`` selects the output encoding. In UTF-8 each code point is
+written in its shortest form. In UTF-16LE a code point below U+10000 is one
+16-bit unit, low byte first, and a higher one is a surrogate pair, high
+surrogate first. U+FFFD is ``EF BF BD`` in UTF-8 and ``FD FF`` in UTF-16LE.
+
+2.5 Mode changes
+----------------
+
+The core domain samples ``CTRL`` at the first beat of each record, and the
+record keeps that mode to its end. A write to ``CTRL`` in mid-record
+therefore applies from the next record.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The block has one clock input, ``clk``. The constraints define the clocks
+below.
+
+=================  ==========================================  ========  ==========================================
+Clock              Source                                      Period    Registers
+=================  ==========================================  ========  ==========================================
+clk                port ``clk``                                941 ps    stream pipeline, fold lanes, buffer,
+                                                                         counters
+cfg_clk            clock gate on ``clk``, enabled every        1,882 ps  AXI4-Lite register block, status
+                   second cycle (generated, edges 1 2 5)
+clk (shift mode)   port ``clk``                                10 ns     every register
+=================  ==========================================  ========  ==========================================
+
+``cfg_clk`` takes the phase of the configuration fabric's 531.25 MHz clock
+from ``clk_phase``, an input from the chip's clock divider. Let the fabric
+clock rise at ``clk`` edges 0, 2, 4 and so on. ``clk_phase`` is launched high
+by the divider at edge 0 and low at edge 1, so that it is sampled high at
+every ``clk`` edge that lies one cycle before a fabric rising edge (edges 1,
+3, 5). The block registers ``clk_phase`` once on ``clk`` and uses the result
+as the enable of the ``cfg_clk`` gate, whose latch is open while ``clk`` is
+low. The gate therefore passes edges 2, 4, 6, which are the fabric's edges.
+Neither reset touches this register, so ``cfg_clk`` runs during either reset
+or both. In test mode ``test_mode`` holds the gate open.
+
+::
+
+   clk         _/~\_/~\_/~\_/~\_/~\_/~\_/~\_
+   edge          0   1   2   3   4   5   6
+   fabric clk  _/~~~~~~~\_______/~~~~~~~\___
+   clk_phase   __/~~~\_______/~~~\_______/~~
+   phase reg   ______/~~~\_______/~~~\______
+   cfg_clk     _________/~\_____/~\_____/~\_
+
+A ``clk_phase`` in the other phase makes ``cfg_clk`` rise one ``clk`` cycle
+after the fabric, and the AXI4-Lite inputs then have 941 ps less than their
+budget. The testbench drives both phases and checks that only the specified
+one gives transfers on the fabric's edges.
+
+3.2 Resets
+----------
+
+``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration domain.
+Both are active low and asynchronous at the pins. Each passes through a
+two-stage synchronizer on its own domain's clock and then acts synchronously,
+because the kit's scan flip-flops have no asynchronous reset. Only control
+state is reset: valid bits, pointers, pass state, counters and configuration
+registers. Data registers and the memories keep their contents.
+
+A reset must be held low for at least 8 ``clk`` cycles. The synchronizer of
+``cfg_rst_n`` is clocked by ``cfg_clk`` and needs three of its rising edges
+while the pin is low (two to pass the synchronizer and one to act), which is
+at most 6 ``clk`` cycles. The core synchronizer needs three ``clk`` edges.
+Every pipeline, handshake and crossing between the domains is cleared in the
+cycle in which the synchronized reset acts, so 8 cycles covers both resets
+with a cycle of margin for the phase of ``cfg_clk``.
+
+A reset of the core domain alone:
+
+- discards every record in flight, the staging register and the elastic
+  buffer's contents, and clears the record FIFO and the counters;
+- holds ``in_tready`` and ``out_tvalid`` low until one cycle after the
+  synchronized reset is released;
+- keeps ``CTRL`` and the fold-table contents. The first beat accepted after
+  the reset starts a new record;
+- cancels a table command that is waiting for the core domain. The command
+  completes as cancelled (interface document, section 4.4);
+- holds the ready signals of an AXI4-Lite request for a core-domain resource
+  (``TABLE_CMD``, counters) low until the core domain leaves reset.
+
+A reset of the configuration domain alone returns every register to its
+reset value and drops a staged table entry that was not yet issued. A
+command already issued to the core domain completes there, but its status
+and read data are lost. The stream keeps running, and the reset value of
+``CTRL`` applies from the next record. No AXI4-Lite handshake is accepted
+while the configuration domain is in reset.
+
+3.3 Modes
+---------
+
+================  ====================================  ===================
+Mode              Pins                                  Clock
+================  ====================================  ===================
+func              ``scan_en`` = 0, ``test_mode`` = 0    ``clk`` at 941 ps
+shift             ``scan_en`` = 1, ``test_mode`` = 1    ``clk`` at 10 ns
+================  ====================================  ===================
+
+Every register is a scan flip-flop on one of sixteen chains, from
+``scan_in[i]`` to ``scan_out[i]``. The clock gates take ``scan_en`` as their
+test enable, and ``test_mode`` opens the ``cfg_clk`` gate.
+
+4 Pipeline
+==========
+
+4.1 Stages
+----------
+
+Cycle 0 is the cycle in which a beat is accepted at the input port.
+
+=====  ====================  ===========================================================
+Stage  Unit                  Work
+=====  ====================  ===========================================================
+1      stream input          skid buffer, input register, pass estimate
+2      validator             byte classes, nibble tables, units, error flags, first error
+                             offset, record byte count
+3      decoder               code points, bound lengths, lane ranks, pass plan, ASCII fold
+4      fold address          hash and SRAM address in each lane
+5      fold read             SRAM read
+6      fold apply            tag compares, rule, delta, folded code point, real length
+7, 8   prefix sums           output offsets within the pass, pass total, window base
+9      crossbar              compaction within the window
+10     encoder, pointer      UTF-8 or UTF-16LE bytes, rotation by the output pointer into
+                             staging
+11     buffer write          full beats into the even or odd macro pair, or straight to
+                             the output side when the buffer is empty
+12     buffer read           SRAM read
+13     stream output         output register
+=====  ====================  ===========================================================
+
+4.2 Units, lanes and slots
+--------------------------
+
+The units of a beat are numbered by slot. Slot 0 holds the unit carried in
+from the previous beat, if any, and slot ``p + 1`` holds the unit that starts
+at byte ``p``. Lane ``i`` serves bytes ``8i`` to ``8i + 7``, and the carried
+unit belongs to lane 0. A lookup unit is a character unit in a record with
+folding on. Its rank is its position among the lookup units of its lane, from
+1.
+
+4.3 Passes
+----------
+
+A pass is one trip of a beat through stages 4 to 10. A beat takes
+``P = max(L, 1) + S - 1`` passes, where ``L`` is the largest number of lookup
+units in one lane and ``S`` is the number of segments below.
+
+- Pass ``k`` from 1 to ``L`` reads the fold table for the lookup units of
+  rank ``k``, one per lane at most. The result is kept with the unit.
+- The units of the beat are cut into segments, in slot order, and pass
+  ``max(L, 1) + s - 1`` places segment ``s``. All lookups of the beat are
+  therefore done before its first segment is placed.
+
+A beat with at most one lookup unit in each lane whose output fits one
+segment takes one pass.
+
+4.4 Segments and the crossbar window
+------------------------------------
+
+Each unit has a bound length ``b``, the most output bytes that it can give:
+
+===================  =========================================  ==========
+Unit                 UTF-8                                      UTF-16LE
+===================  =========================================  ==========
+ASCII                1                                          2
+character            its length, plus 1 for U+023A and U+023E   2 or 4
+                     when folding is on
+ill-formed           3                                          2
+===================  =========================================  ==========
+
+U+023A and U+023E are the only code points whose simple folding lengthens
+their UTF-8 form. A fold never moves a code point between the BMP and the
+supplementary planes (section 2.3 and the fold-table format), so the UTF-16
+lengths are exact. A fold can shorten a unit of length ``l`` to no less than
+one byte, so its shrink allowance is ``l - 1`` for a lookup unit in UTF-8 and
+0 otherwise.
+
+Within a segment let ``s(u)`` be the slot of unit ``u`` less the slot of the
+segment's first unit, and ``o(u)`` the sum of the bound lengths of the units
+before ``u`` in the segment. Its shift is ``d(u) = s(u) - o(u)``, and its
+drift ``r(u)`` is the sum of the shrink allowances of the units before it in
+the segment. A segment is the longest run of units, from the first unit not
+yet placed, that meets both conditions:
+
+- the sum of its bound lengths is at most 67 bytes;
+- ``max(d(u) + r(u)) - min(d(u))`` over its units is at most ``W - 1``.
+
+The crossbar takes, for each output offset ``q`` of the pass (0 to 66), the
+unit whose real output offset is ``q``, from ``W`` candidate slots. The real
+shift of every unit lies between ``d(u)`` and ``d(u) + r(u)``, so the
+candidates ``[q + B - W + 1, q + B]`` hold it, where ``B`` is the largest real
+shift in the segment. ``W`` is set in section 7.
+
+With ``W = 32``: 64 ASCII bytes in UTF-16LE give two segments of 32 units;
+64 bytes of two-byte letters with folding on fit one segment; a beat of
+ill-formed bytes needs five.
+
+4.5 Input throttle
+------------------
+
+The number of passes of a beat is estimated at stage 1, and ``in_tready``
+falls for all but one of the estimated passes. The estimate is never below
+the real count, and equals it for every beat that takes one pass and for
+UTF-16LE text of ASCII. A beat accepted in the cycle before ``in_tready``
+falls waits behind the extra passes of the beat ahead of it, and no other
+beat waits.
+
+A table command takes a cycle in which its lanes do no lookup. When a
+command has waited 16 cycles, ``in_tready`` is held low for one cycle and
+the command takes the gap that follows.
+
+4.6 Latency
+-----------
+
+The latency of a beat is the number of cycles from the cycle in which it is
+accepted to the cycle in which its first output byte is transferred. It is
+at most 18 cycles in every run in which ``out_tready`` stays high. A pause of
+the input is not back-pressure.
+
+Staging holds the bytes of the current output beat until it is full or the
+record ends. When the oldest byte in staging would otherwise leave after the
+limit, staging is sent as a flush beat.
+
+4.7 Output pointer
+------------------
+
+The output pointer (0 to 63) is the number of bytes of the current output
+beat in staging. Each pass adds its total, and each carry out of the pointer
+writes a full beat. A record end writes what remains, which can be two beats
+in one cycle, one to each macro pair. The pointer add is the one loop that
+must close in a cycle.
+
+5 Memories
+==========
+
+========================  =================  =====  ==============  ======================================
+Macro                     Kit cell           Count  Size (um)       Use
+========================  =================  =====  ==============  ======================================
+fold table                fakeram_256x128    8      16.72 x 84.0    one per lane, 256 sets of 4 ways
+elastic buffer            fakeram7_64x256    4      33.25 x 46.8    even pair and odd pair, 512 bits a beat
+========================  =================  =====  ==============  ======================================
+
+Both are single-port memories. Their Liberty views are typical only, so
+timing that rests on them is an estimate. Each sits behind a wrapper
+(``oncilla_fold_ram``, ``oncilla_buffer_ram``). Read data is used only in the
+cycle after an access with ``ce_in`` high. The project's own models write
+plainly and give unknown read data after a cycle with ``ce_in`` low.
+
+The elastic buffer holds 128 beats. Beat ``n`` goes to pair ``n mod 2``.
+When a read and a write meet on one pair in a cycle, the write goes first and
+the read waits a cycle. Each beat's byte count and last flag, and a 32-entry
+record FIFO (error flag and first-error offset), are kept in registers.
+
+Nothing after stage 3 waits for the elastic buffer, so the input reserves
+room before it accepts a beat. ``in_tready`` is low unless the free entries
+of the buffer cover the most output beats that every beat in flight can still
+write, with one more entry for the bytes in staging, and unless the record
+FIFO has a free entry for a new record.
+
+6 Verification
+==============
+
+The reference model is the Python package ``model``. It gives, for any
+input records and modes, the output byte stream and sideband of each record,
+and for each input beat the offset of its first output byte. The testbench
+compares the block with the model's expected streams and measures the
+latency of every beat (section 4.6) and the peak rate.
+
+The peak rate is 64 bytes times the beats accepted, divided by the cycles
+from the first to the last accepted beat (both counted), times the period of
+the run. On peak-eligible text it must be at least 68.0 GB/s, so the run may
+have no bubble. Text is peak-eligible when every beat is well formed, each
+8-byte group holds at most one character unit (a unit carried in counts for
+group 0), folding is on or off, output is UTF-8, and no group holds U+023A or
+U+023E.
+
+7 Sizes and budgets
+===================
+
+The crossbar window ``W`` is set by the first synthesis (run records). The
+outline, the stage budget and the narrow revision's growth cap are derived in
+the integration notes (*Oncilla-UTX integration notes*, sections 2 and 3).
