@@ -69,16 +69,16 @@ when a set would need a fifth way.
 A lane reads the set of the code point and compares the four ways. A way
 hits when VALID is set, TAG equals ``cp[20:10]`` and RULE has bit ``cp[1:0]``
 set. The lowest hitting way gives the fold. The fold is not applied when
-the result lies in ``D800..DFFF`` or its UTF-8 form is longer than the
-unit's bound length (specification, section 4.4), and a miss leaves the code
+the result lies in ``D800..DFFF`` or its length in the record's output
+encoding is above the unit's bound length (specification, section 4.4), and a miss leaves the code
 point unchanged. ASCII letters are folded in logic and never looked up.
 
 5 Image and loading
 ===================
 
 The table generator (``model/foldgen.py``) builds the image from Python's own
-Unicode database and writes it as 256 lines of 32 hexadecimal digits, set 0
-first, way 3 in the leftmost digits. For each set, software writes the four
+Unicode database and writes it as one comment line (``//``) followed by 256 lines of 32
+hexadecimal digits, set 0 first, way 3 in the leftmost digits. For each set, software writes the four
 ways to ``TABLE_DATA0`` to ``TABLE_DATA3``, the set with ``ALL_LANES`` to
 ``TABLE_ADDR`` and 1 to ``TABLE_CMD``, and waits for ``TABLE_BUSY`` to fall
 (interface document, section 4.4). Unused ways are written as zero, because

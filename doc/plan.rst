@@ -83,8 +83,11 @@ The split is the one that Python's ``bytes.decode("utf-8", "replace")``
 makes.
 
 A unit may span input beats. Up to three bytes of an unfinished unit are
-carried from one beat of a record to the next, and the unit belongs to the
-beat in which it ends.
+carried from one beat of a record to the next. A carried unit belongs to the
+next beat of the record that has kept bytes, as its slot 0, even when the
+first byte of that beat makes it ill formed. When the record ends in a beat
+with no kept bytes, the carried unit belongs to that beat. An ill-formed
+unit that is closed by a byte of the same beat stays in that beat.
 
 2.3 Case folding
 ----------------
@@ -95,9 +98,10 @@ With folding off every code point is passed unchanged. With folding on:
 - an ASCII unit from ``41`` to ``5A`` (A to Z) becomes ``61`` to ``7A``;
 - a character unit looks its code point up in the fold table of its lane
   (section 4.3). On a hit, the folded code point replaces it, unless the
-  folded value lies in ``D800..DFFF`` or its UTF-8 length exceeds the unit's
-  bound length (section 4.4). Such results, and misses, leave the code point
-  unchanged;
+  folded value lies in ``D800..DFFF`` or its length in the record's output
+  encoding exceeds the unit's bound length in that encoding (section 4.4).
+  Such results, and misses, leave the code point unchanged. In UTF-16LE a
+  fold stays in its plane, so only the first rule can apply;
 - ill-formed units give U+FFFD, which is never folded.
 
 The fold is applied once. A folded code point is not folded again, and an
@@ -251,7 +255,9 @@ from the previous beat, if any, and slot ``p + 1`` holds the unit that starts
 at byte ``p``. Lane ``i`` serves bytes ``8i`` to ``8i + 7``, and the carried
 unit belongs to lane 0. A lookup unit is a character unit in a record with
 folding on. Its rank is its position among the lookup units of its lane, from
-1.
+1. A unit belongs to the lane of its slot, that is of its first byte in the
+beat. ``L`` can reach 5: a unit carried into lane 0 followed by four two-byte
+letters in bytes 0 to 7.
 
 4.3 Passes
 ----------
@@ -267,7 +273,8 @@ units in one lane and ``S`` is the number of segments below.
   therefore done before its first segment is placed.
 
 A beat with at most one lookup unit in each lane whose output fits one
-segment takes one pass.
+segment takes one pass. A beat with no unit of its own (no kept bytes, or all
+of them carried on) counts one segment and takes one pass.
 
 4.4 Segments and the crossbar window
 ------------------------------------
@@ -307,8 +314,9 @@ candidates ``[q + B - W + 1, q + B]`` hold it, where ``B`` is the largest real
 shift in the segment. ``W`` is set in section 7.
 
 With ``W = 32``: 64 ASCII bytes in UTF-16LE give two segments of 32 units;
-64 bytes of two-byte letters with folding on fit one segment; a beat of
-ill-formed bytes needs five.
+64 bytes of two-byte letters with folding on fit one segment; a beat of 64
+ill-formed bytes needs four segments of 16 units, or five when a unit is
+carried into it.
 
 4.5 Input throttle
 ------------------
