@@ -262,19 +262,21 @@ letters in bytes 0 to 7.
 4.3 Passes
 ----------
 
-A pass is one trip of a beat through stages 4 to 10. A beat takes
-``P = max(L, 1) + S - 1`` passes, where ``L`` is the largest number of lookup
-units in one lane and ``S`` is the number of segments below.
+A pass is one trip of a beat through stages 4 to 10. Pass ``k`` of a beat
+does two things:
 
-- Pass ``k`` from 1 to ``L`` reads the fold table for the lookup units of
-  rank ``k``, one per lane at most. The result is kept with the unit.
-- The units of the beat are cut into segments, in slot order, and pass
-  ``max(L, 1) + s - 1`` places segment ``s``. All lookups of the beat are
-  therefore done before its first segment is placed.
+- it reads the fold table for the lookup units of rank ``k``, one per lane at
+  most. The result is kept with the unit until the pass that places it;
+- it places one segment (section 4.4): the units from the first unit not yet
+  placed up to, and not including, the first unit whose rank is above ``k``,
+  as far as the byte and window limits allow.
 
-A beat with at most one lookup unit in each lane whose output fits one
-segment takes one pass. A beat with no unit of its own (no kept bytes, or all
-of them carried on) counts one segment and takes one pass.
+The beat takes passes until every unit is placed, and ``P`` is their number.
+Every pass places at least one unit, and the first pass places the beat's
+first unit, so the first output byte of a beat never waits for a later pass
+of its own beat. A beat with at most one lookup unit in each lane whose
+output fits one segment takes one pass. A beat with no unit of its own (no
+kept bytes, or all of them carried on) takes one pass.
 
 4.4 Segments and the crossbar window
 ------------------------------------
@@ -302,7 +304,7 @@ segment's first unit, and ``o(u)`` the sum of the bound lengths of the units
 before ``u`` in the segment. Its shift is ``d(u) = s(u) - o(u)``, and its
 drift ``r(u)`` is the sum of the shrink allowances of the units before it in
 the segment. A segment is the longest run of units, from the first unit not
-yet placed, that meets both conditions:
+yet placed and with no lookup still pending, that meets both conditions:
 
 - the sum of its bound lengths is at most 67 bytes;
 - ``max(d(u) + r(u)) - min(d(u))`` over its units is at most ``W - 1``.
@@ -313,10 +315,10 @@ shift of every unit lies between ``d(u)`` and ``d(u) + r(u)``, so the
 candidates ``[q + B - W + 1, q + B]`` hold it, where ``B`` is the largest real
 shift in the segment. ``W`` is set in section 7.
 
-With ``W = 32``: 64 ASCII bytes in UTF-16LE give two segments of 32 units;
-64 bytes of two-byte letters with folding on fit one segment; a beat of 64
-ill-formed bytes needs four segments of 16 units, or five when a unit is
-carried into it.
+With ``W = 32``: 64 ASCII bytes in UTF-16LE give two passes of 32 units;
+64 bytes of two-byte letters with folding on take four passes of 1, 1, 1
+and 29 units; a beat of 64 ill-formed bytes takes four passes of 16 units,
+or five when a unit is carried into it.
 
 4.5 Input throttle
 ------------------

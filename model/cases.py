@@ -376,7 +376,13 @@ def run_tables(rng):
     upper = sorted(entries)
     lower = sorted(set(entries.values()) - set(range(0x80)))
     beats = []
-    while len(beats) < 300:
+
+    # one-pass folded text first, so that commands queue up behind each other
+    while len(beats) < 32:
+        data, _ = eligible_record(rng, 1024, [])
+        beats += record_beats(data, fold=True)
+
+    while len(beats) < 332:
         size = rng.randint(100, 1500)
         out = bytearray()
         while len(out) < size - 12:

@@ -269,10 +269,27 @@ def encode(code, utf16):
 # Passes
 # --------------------------------------------------------------
 
+def lookup_ranks(units, fold):
+    ranks = []
+    seen = Counter()
+    for unit in units:
+        if fold and unit.kind == CHAR:
+            seen[unit.lane] += 1
+            ranks.append(seen[unit.lane])
+        else:
+            ranks.append(0)
+    return ranks
+
+
 def cut_segments(units, fold, utf16, window=WINDOW):
+    # Pass k reads the table for the lookup units of rank k and places one
+    # segment, from the first unit not yet placed up to the first unit whose
+    # lookup is still pending, within the byte and window limits.
+    ranks = lookup_ranks(units, fold)
     segments = []
     index = 0
     while index < len(units):
+        k = len(segments) + 1
         base = units[index].slot
         total = 0
         drift = 0
@@ -280,6 +297,8 @@ def cut_segments(units, fold, utf16, window=WINDOW):
         end = index
         while end < len(units):
             unit = units[end]
+            if ranks[end] > k:
+                break
             bound = bound_length(unit, fold, utf16)
             shift = unit.slot - base - total
             new_low = min(low, shift)
@@ -290,16 +309,15 @@ def cut_segments(units, fold, utf16, window=WINDOW):
             drift += shrink_allowance(unit, fold, utf16)
             low, high = new_low, new_high
             end += 1
+        if end == index:
+            raise RuntimeError("a pass that places nothing")
         segments.append(units[index:end])
         index = end
     return segments
 
 
 def lane_lookups(units, fold):
-    if not fold:
-        return 0
-    counts = Counter(unit.lane for unit in units if unit.kind == CHAR)
-    return max(counts.values(), default=0)
+    return max(lookup_ranks(units, fold), default=0)
 
 
 def beat_passes(units, fold, utf16, window=WINDOW):
@@ -307,8 +325,7 @@ def beat_passes(units, fold, utf16, window=WINDOW):
     segments = cut_segments(units, fold, utf16, window)
 
     # A beat without a unit of its own still takes its one pass.
-    count = max(len(segments), 1)
-    return max(lookups, 1) + count - 1, lookups, segments
+    return max(len(segments), 1), lookups, segments
 
 
 def peak_eligible(beat_result):
@@ -440,13 +457,11 @@ def pass_report(result, window=None):
     else:
         passes = repass(result, window)
     histogram = Counter(passes)
-    placing = Counter(max(beat.lookups, 1) for beat in result.beats)
     total = sum(passes)
     return {
         "beats":     len(passes),
         "passes":    total,
         "histogram": dict(sorted(histogram.items())),
-        "placing":   dict(sorted(placing.items())),
         "mean":      total / len(passes) if passes else 0.0,
         "worst":     max(passes, default=0),
     }
@@ -456,8 +471,5 @@ def format_pass_report(name, result, window=None):
     report = pass_report(result, window)
     spread = " ".join(f"{passes}:{count}"
                       for passes, count in report["histogram"].items())
-    placing = " ".join(f"{passes}:{count}"
-                       for passes, count in report["placing"].items())
     return (f"{name:<13} beats {report['beats']:>5}  passes {report['passes']:>5}"
-            f"  mean {report['mean']:.3f}  worst {report['worst']}  [{spread}]"
-            f"  first placed [{placing}]")
+            f"  mean {report['mean']:.3f}  worst {report['worst']}  [{spread}]")

@@ -323,7 +323,8 @@ class PassTest(unittest.TestCase):
     def test_two_byte_letters(self):
         data = "Ж".encode("utf-8") * 32
         beat = self.passes(data, fold=True)[0]
-        self.assertEqual((beat.lookups, len(beat.segments), beat.passes), (4, 1, 4))
+        self.assertEqual((beat.lookups, len(beat.segments), beat.passes), (4, 4, 4))
+        self.assertEqual([len(segment) for segment in beat.segments], [1, 1, 1, 29])
         beat = self.passes(data, fold=False)[0]
         self.assertEqual(beat.passes, 1)
         beat = self.passes(data, fold=True, utf16=True)[0]
@@ -355,7 +356,7 @@ class PassTest(unittest.TestCase):
         # Four-byte letters with folding on drift three bytes each.
         data = "😀".encode("utf-8") * 16
         beat = self.passes(data, fold=True)[0]
-        self.assertEqual((beat.lookups, len(beat.segments)), (2, 2))
+        self.assertEqual((beat.lookups, len(beat.segments)), (2, 3))
         self.assertEqual(beat.passes, 3)
         beat = self.passes(data, fold=False)[0]
         self.assertEqual(beat.passes, 1)
@@ -364,7 +365,7 @@ class PassTest(unittest.TestCase):
         data = "Ⱥ".encode("utf-8") * 32
         beat = self.passes(data, fold=True)[0]
         self.assertEqual([unit.bound for unit in beat.units[:2]], [3, 3])
-        self.assertEqual(len(beat.segments), 2)
+        self.assertEqual(len(beat.segments), 5)
 
     def test_segments_limits(self):
         # The real shift of every unit must stay inside the window of its
