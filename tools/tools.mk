@@ -1,0 +1,53 @@
+# ==============================================================
+# tools.mk  Tool commands behind the flow's targets
+# ==============================================================
+
+GATESYN ?= gatesyn
+LAYPNR  ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+
+# --------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------
+# tools/synth.tcl takes its settings from SYNTH_* in the environment.
+SYNTH_LIB_DIR   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_VT_LIBS   = $(foreach vt,LVT SLVT, \
+                    $(SYNTH_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                    $(SYNTH_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                    $(SYNTH_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                    $(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                    $(SYNTH_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+SYNTH_MACRO_LIBS = $(SYNTH_LIB_DIR)/fakeram_256x128.lib $(SYNTH_LIB_DIR)/fakeram7_64x256.lib
+SYNTH_LIBS      = $(SYNTH_VT_LIBS) $(SYNTH_MACRO_LIBS)
+
+SYNTH_SDC_DIR   = /opt/signoff
+
+# One clock gate cell, and only flops that have a scan twin (DFFHQNx1-3).
+SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_L
+SYNTH_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* \
+                   ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_SL
+
+# $(call run_synthesis,top,sources,sdc,output folder)
+run_synthesis = env SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT_DIR='$(4)' \
+  SYNTH_THREADS=$(FLOW_THREADS) SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+  SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
+  $(GATESYN) $(FLOW_ROOT)/tools/synth.tcl
+
+# --------------------------------------------------------------
+# Layout
+# --------------------------------------------------------------
+# The stock flow runs on the router with OpenROAD's scripts and hooks.
+LAYOUT_EXE = $(LAYPNR)
+
+# $(call run_layout_script,script,log)
+run_layout_script = $(LAYPNR) -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $(2) $(1)
+
+# --------------------------------------------------------------
+# Equivalence
+# --------------------------------------------------------------
+EQUIVALENCE_INPUTS = $(wildcard $(FLOW_ROOT)/tools/eqcheck/*)
+
+# $(call run_equivalence,folder,rtl sources,layout results folder,synthesis folder)
+run_equivalence = env FLOW_ROOT=$(FLOW_ROOT) LAYPNR=$(LAYPNR) GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) \
+  SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_MACRO_LIBS='$(SYNTH_MACRO_LIBS)' FLOW_THREADS=$(FLOW_THREADS) \
+  bash $(FLOW_ROOT)/tools/eqcheck/run.sh $(1) '$(2)' $(3) $(4)
