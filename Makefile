@@ -1,0 +1,62 @@
+# ==============================================================
+# Makefile  Oncilla-UTX build, checks and hand-off views
+# ==============================================================
+
+SHELL      := /bin/bash
+PYTHON     ?= python3
+SIGNOFF    ?= signoff
+CONFIG     := signoff/oncilla_utx.toml
+VARIANT    ?= base
+BUILD      := build
+
+.PHONY: all test model-test cases quick early floorplan-check slvt-check utilization-check signoff clean
+
+all: test
+
+# --------------------------------------------------------------
+# Reference model and test cases
+# --------------------------------------------------------------
+
+model-test:
+	$(PYTHON) -m unittest discover -s tests -p 'test_*.py'
+
+cases:
+	$(PYTHON) -m model.cases
+
+# --------------------------------------------------------------
+# Flow (synthesis, floorplan, placement, routing): flow.mk
+# --------------------------------------------------------------
+
+include flow.mk
+
+# --------------------------------------------------------------
+# Checks of the project's own
+# --------------------------------------------------------------
+
+floorplan-check: $(BUILD)/$(VARIANT)/placed.def
+	$(PYTHON) scripts/floorplan_check.py $< --config flow/config.mk --util-min 40 --util-max 48 $(FLOORPLAN_CHECK_ARGS)
+
+slvt-check: $(BUILD)/$(VARIANT)/placed.def
+	$(PYTHON) scripts/slvt_share.py $< --max 28
+
+utilization-check: $(BUILD)/$(VARIANT)/placed.def
+	$(PYTHON) scripts/utilization.py $< --max 48
+
+# --------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------
+
+quick:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/quick
+
+early: $(BUILD)/$(VARIANT)/placed.def
+	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --early $< --out $(BUILD)/signoff/early-$(VARIANT)
+
+signoff:
+	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT)
+
+test:
+	bash scripts/test_steps.sh
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,213 @@
+# ==============================================================
+# flow.mk  Synthesis, floorplan and placement targets
+# ==============================================================
+
+FLOW_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(FLOW_ROOT)/tools/tools.mk
+
+FLOW_HOME     ?= /opt/orfs/flow
+FLOW_THREADS  ?= 8
+FLOW_REVISION ?= $(if $(VARIANT),$(VARIANT),base)
+FLOW_UTILIZATION ?= 0.44
+FLOW_TOP      ?= oncilla_utx
+FLOW_RTL      ?= $(FLOW_ROOT)/rtl/oncilla_pkg.sv \
+                 $(filter-out %/oncilla_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
+FLOW_SDC      ?= $(FLOW_ROOT)/constraints/oncilla_utx_func.sdc
+
+FLOW_BUILD    := $(FLOW_ROOT)/build/flow
+FLOW_OUT      := $(FLOW_BUILD)$(if $(filter base,$(FLOW_REVISION)),,/$(FLOW_REVISION))
+FLOW_REPORTS  := $(FLOW_OUT)/reports
+FLOW_STAMPS   := $(FLOW_BUILD)/stamps
+ORFS_RESULTS  := $(FLOW_BUILD)/orfs/results/asap7/$(FLOW_TOP)/$(FLOW_REVISION)
+ORFS_LOGS     := $(FLOW_BUILD)/orfs/logs/asap7/$(FLOW_TOP)/$(FLOW_REVISION)
+
+.PHONY: flow-synth flow-outline flow-gp flow-check flow-place flow-def flow-picture \
+        flow-equivalence flow-ci flow-all flow-clean
+
+# --------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------
+# A stamp is rewritten only when the sums of its inputs change, so a step
+# reruns on a change of content and never on a date alone.
+# $(call stamp,file,inputs,words)
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) && echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# --------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------
+SYNTH_SCRIPTS = $(FLOW_ROOT)/tools/synth.tcl $(FLOW_ROOT)/tools/tools.mk $(FLOW_ROOT)/flow/unit_counts.tcl
+
+$(FLOW_STAMPS)/synth: FORCE
+	$(call stamp,$@,$(FLOW_RTL) $(FLOW_SDC) $(SYNTH_SCRIPTS),$(FLOW_TOP) $(SYNTH_DONT_USE))
+
+$(FLOW_BUILD)/synth.v: $(FLOW_STAMPS)/synth
+	@mkdir -p $(FLOW_BUILD)/reports
+	@rm -f $@
+	@echo "synthesis of $(FLOW_TOP), log in $(FLOW_BUILD)/synth.log"
+	@cp $(FLOW_SDC) $(FLOW_BUILD)/synth.sdc
+	@/usr/bin/time -f 'synthesis %e s' -o $(FLOW_BUILD)/reports/synth_time.txt \
+	  $(call run_synthesis,$(FLOW_TOP),$(FLOW_RTL),$(FLOW_BUILD)/synth.sdc,$(FLOW_BUILD)) \
+	  > $(FLOW_BUILD)/synth.log 2>&1 || { tail -20 $(FLOW_BUILD)/synth.log; exit 1; }
+	@env FLOW_NETLIST=$@ FLOW_UNITS=$(FLOW_BUILD)/reports/synth_units.txt $(FLOW_PLATFORM_ENV) \
+	  $(call run_layout_script,$(FLOW_ROOT)/flow/unit_counts.tcl,$(FLOW_BUILD)/unit_counts.log) > /dev/null
+	@cat $(FLOW_BUILD)/reports/synth_time.txt $(FLOW_BUILD)/reports/synth_units.txt
+
+flow-synth: $(FLOW_BUILD)/synth.v
+
+# --------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+FLOW_PLATFORM_ENV = DESIGN_NAME=$(FLOW_TOP) PLACE_SITE=asap7sc7p5t \
+  TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  SC_LEF=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  ADDITIONAL_LEFS='$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef' \
+  TAP_CELL_NAME=TAPCELL_ASAP7_75t_L
+
+FLOW_OUTLINE_ENV = FLOW_UTILIZATION=$(FLOW_UTILIZATION) FLOW_ASPECT=1.5 FLOW_NARROW_SHARE=0.08 \
+  FLOW_CORE_MARGIN=1.08 FLOW_TAP_DISTANCE=25 FLOW_REVISION=$(FLOW_REVISION) \
+  FLOW_CORE_HEIGHT=$(FLOW_CORE_HEIGHT)
+
+$(FLOW_STAMPS)/outline_$(FLOW_REVISION): $(FLOW_BUILD)/synth.v FORCE
+	$(call stamp,$@,$(FLOW_BUILD)/synth.v $(FLOW_ROOT)/flow/floorplan.tcl,$(FLOW_OUTLINE_ENV))
+
+$(FLOW_OUT)/outline.mk: $(FLOW_STAMPS)/outline_$(FLOW_REVISION)
+	@mkdir -p $(FLOW_REPORTS)
+	@echo "outline of revision $(FLOW_REVISION)"
+	@env FLOW_NETLIST=$(FLOW_BUILD)/synth.v FLOW_OUTLINE=$@ FLOW_OUTLINE_REPORT=$(FLOW_REPORTS)/outline.txt \
+	  $(FLOW_PLATFORM_ENV) $(FLOW_OUTLINE_ENV) \
+	  $(call run_layout_script,$(FLOW_ROOT)/flow/floorplan.tcl,$(FLOW_OUT)/outline.log) > /dev/null
+	@cat $(FLOW_REPORTS)/outline.txt
+
+flow-outline: $(FLOW_OUT)/outline.mk
+
+# --------------------------------------------------------------
+# Layout runs
+# --------------------------------------------------------------
+ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk FLOW_VARIANT=$(FLOW_REVISION) \
+  FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_BUILD)/synth.v \
+  FLOW_SDC=$(FLOW_BUILD)/synth.sdc FLOW_OUTLINE=$(FLOW_OUT)/outline.mk \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(ORFS_DONT_USE)' \
+  -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+
+LAYOUT_INPUTS = $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/synth.sdc $(FLOW_OUT)/outline.mk \
+                $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/macros.tcl $(FLOW_ROOT)/flow/pins.tcl \
+                $(FLOW_ROOT)/flow/pdn.tcl $(FLOW_ROOT)/flow/scan_swap.tcl \
+                $(FLOW_ROOT)/flow/scan_stitch.tcl
+
+$(FLOW_STAMPS)/layout_$(FLOW_REVISION): $(FLOW_OUT)/outline.mk FORCE
+	$(call stamp,$@,$(LAYOUT_INPUTS),$(ORFS_DONT_USE))
+
+# A changed input restarts the layout from the netlist.
+$(ORFS_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/layout_$(FLOW_REVISION)
+	@rm -rf $(ORFS_RESULTS) $(ORFS_LOGS) $(FLOW_BUILD)/orfs/reports/asap7/$(FLOW_TOP)/$(FLOW_REVISION) \
+	  $(FLOW_BUILD)/orfs/objects/asap7/$(FLOW_TOP)/$(FLOW_REVISION)
+	@mkdir -p $(ORFS_RESULTS)
+	@cp $(FLOW_BUILD)/synth.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	@cp $(FLOW_BUILD)/synth.v $@
+
+# $(call run_orfs,target,log)
+define run_orfs
+	@echo "layout to $(notdir $(1)), log in $(2)"
+	@$(ORFS) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+	@grep -E '^[0-9]_[0-9a-z_]+ +[0-9]+ +[0-9]+ ' $(2) | cut -c1-52
+endef
+
+$(ORFS_RESULTS)/3_3_place_gp.odb: $(ORFS_RESULTS)/1_2_yosys.v
+	$(call run_orfs,$@,$(FLOW_OUT)/layout_gp.log)
+
+$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/3_3_place_gp.odb
+	$(call run_orfs,$@,$(FLOW_OUT)/layout_place.log)
+
+flow-gp: $(ORFS_RESULTS)/3_3_place_gp.odb
+
+# --------------------------------------------------------------
+# Checks after global placement
+# --------------------------------------------------------------
+$(FLOW_STAMPS)/check_$(FLOW_REVISION): $(FLOW_STAMPS)/layout_$(FLOW_REVISION) FORCE
+	$(call stamp,$@,$< $(FLOW_ROOT)/flow/check_place.tcl $(FLOW_ROOT)/flow/check_grid.tcl,)
+
+$(FLOW_REPORTS)/gp_check.txt: $(FLOW_STAMPS)/check_$(FLOW_REVISION) | $(ORFS_RESULTS)/3_3_place_gp.odb
+	@mkdir -p $(FLOW_REPORTS)
+	@rm -f $@
+	@echo "checks after global placement, log in $(FLOW_OUT)/gp_check.log"
+	@env FLOW_DB=$(ORFS_RESULTS)/3_3_place_gp.odb FLOW_GRID_DB=$(ORFS_RESULTS)/2_floorplan.odb FLOW_SDC=$(FLOW_BUILD)/synth.sdc FLOW_REPORT=$@.new \
+	  FLOW_LIBS='$(SYNTH_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SCAN_CHAINS=16 FLOW_SYNC_PATTERN='*sync*' \
+	  $(call run_layout_script,$(FLOW_ROOT)/flow/check_place.tcl,$(FLOW_OUT)/gp_check.log) > /dev/null
+	@env FLOW_GRID_DB=$(ORFS_RESULTS)/2_floorplan.odb FLOW_REPORT=$@.new \
+	  $(call run_layout_script,$(FLOW_ROOT)/flow/check_grid.tcl,$(FLOW_OUT)/grid_check.log) > /dev/null
+	@if sed -n '/^SDC BEGIN/,/^SDC END/p' $(FLOW_OUT)/gp_check.log | grep -E 'WARNING|ERROR'; then \
+	  echo 'FAIL: the constraints warn (above)' >> $@.new; \
+	else echo 'PASS: the constraints read without a warning' >> $@.new; fi
+	@cat $@.new
+	@if grep -q '^FAIL' $@.new; then exit 1; fi
+	@mv $@.new $@
+
+flow-check: $(FLOW_REPORTS)/gp_check.txt
+
+# --------------------------------------------------------------
+# Placed design
+# --------------------------------------------------------------
+$(FLOW_STAMPS)/report_$(FLOW_REVISION): $(FLOW_STAMPS)/layout_$(FLOW_REVISION) FORCE
+	$(call stamp,$@,$< $(FLOW_ROOT)/flow/place_report.tcl,)
+
+$(FLOW_REPORTS)/place_timing.txt: $(FLOW_STAMPS)/report_$(FLOW_REVISION) | $(ORFS_RESULTS)/3_place.odb
+	@mkdir -p $(FLOW_REPORTS)
+	@echo "placed timing and DEF, log in $(FLOW_OUT)/place_report.log"
+	@env FLOW_DB=$(ORFS_RESULTS)/3_place.odb FLOW_SDC=$(FLOW_BUILD)/synth.sdc FLOW_REPORT=$@ FLOW_DEF=$(FLOW_OUT)/placed.def \
+	  FLOW_LIBS='$(SYNTH_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call run_layout_script,$(FLOW_ROOT)/flow/place_report.tcl,$(FLOW_OUT)/place_report.log) > /dev/null
+	@sed -n '1,12p' $@
+
+$(FLOW_OUT)/placed.def: $(FLOW_REPORTS)/place_timing.txt
+
+$(FLOW_STAMPS)/picture_$(FLOW_REVISION): $(FLOW_STAMPS)/report_$(FLOW_REVISION) FORCE
+	$(call stamp,$@,$< $(FLOW_ROOT)/flow/picture.tcl,)
+
+$(FLOW_OUT)/placed.png: $(FLOW_STAMPS)/picture_$(FLOW_REVISION) | $(FLOW_OUT)/placed.def
+	@echo "picture $@"
+	@env QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_OUT)/placed.def FLOW_IMAGE=$@ $(FLOW_PLATFORM_ENV) \
+	  openroad -no_init -no_splash -exit -log $(FLOW_OUT)/picture.log $(FLOW_ROOT)/flow/picture.tcl > /dev/null
+
+flow-place:   $(FLOW_REPORTS)/place_timing.txt
+
+# the project's own checks read the placed DEF by revision
+build/$(FLOW_REVISION)/placed.def: $(FLOW_OUT)/placed.def
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+flow-def:     $(FLOW_OUT)/placed.def
+flow-picture: $(FLOW_OUT)/placed.png
+flow-all:     flow-place flow-picture
+
+# --------------------------------------------------------------
+# Equivalence of the RTL and the netlist after global placement
+# --------------------------------------------------------------
+$(FLOW_STAMPS)/equivalence: $(FLOW_STAMPS)/layout_$(FLOW_REVISION) FORCE
+	$(call stamp,$@,$< $(EQUIVALENCE_INPUTS),)
+
+$(FLOW_REPORTS)/equivalence.txt: $(FLOW_STAMPS)/equivalence | $(ORFS_RESULTS)/3_3_place_gp.odb
+	@mkdir -p $(FLOW_REPORTS)
+	@rm -f $@
+	@echo "equivalence, log in $(FLOW_BUILD)/equivalence"
+	@$(call run_equivalence,$$(realpath $(FLOW_BUILD))/equivalence,$(FLOW_RTL),$(ORFS_RESULTS),$$(realpath $(FLOW_BUILD))) \
+	  > $@.new 2>&1 || { tail -30 $@.new; exit 1; }
+	@tail -4 $@.new | cut -c1-160
+	@mv $@.new $@
+
+flow-equivalence: $(FLOW_REPORTS)/equivalence.txt
+
+flow-ci: flow-check flow-equivalence
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,68 @@
+# ==============================================================
+# config.mk  Layout settings of oncilla_utx for ASAP7
+# ==============================================================
+
+# --------------------------------------------------------------
+# Design
+# --------------------------------------------------------------
+export DESIGN_NAME         = oncilla_utx
+export DESIGN_NICKNAME     = oncilla_utx
+export PLATFORM            = asap7
+export WORK_HOME           = $(FLOW_BUILD)/orfs
+
+export VERILOG_FILES       = $(FLOW_NETLIST)
+export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
+export SDC_FILE            = $(FLOW_SDC)
+
+export NUM_CORES           = 8
+
+# --------------------------------------------------------------
+# Libraries and corners
+# --------------------------------------------------------------
+export ASAP7_USE_VT        = LVT SLVT
+export CORNER              = WC
+export CORNERS             = slow fast
+
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+             $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export ADDITIONAL_LEFS    += $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                             $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS    += $(MACRO_LIBS)
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# DONT_USE_CELLS goes on make's command line (flow.mk), since the
+# platform sets it over this file.
+
+# --------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------
+include $(FLOW_OUTLINE)
+
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/macros.tcl
+export IO_CONSTRAINTS      = $(FLOW_ROOT)/flow/pins.tcl
+export PDN_TCL             = $(FLOW_ROOT)/flow/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_ROOT)/flow/scan_swap.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+export FLOW_FOLD_X_SHARE    = 0.22
+export FLOW_FOLD_CHANNEL    = 24.0
+export FLOW_BUFFER_EAST_GAP = 24.0
+export FLOW_MACRO_HALO      = 1.0
+export FLOW_EVEN_PATTERN    = *even*
+export FLOW_ODD_PATTERN     = *odd*
+export FLOW_NORTH_PIN_PITCH = 0.5
+export FLOW_SOUTH_PIN_PITCH = 1.0
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# --------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------
+export PLACE_DENSITY        = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
+export FLOW_SCAN_CHAINS     = 16
+export FLOW_SYNC_PATTERN    = *sync*
+export SKIP_REPORT_METRICS  = 1

@@ -1,0 +1,56 @@
+# ==============================================================
+# place_report.tcl  Placed timing at the slow corner, and DEF
+# ==============================================================
+
+foreach lib $::env(FLOW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(FLOW_DB)
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# --------------------------------------------------------------
+# Summary
+# --------------------------------------------------------------
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set cells 0
+set cell_area 0.0
+set taps 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] } {
+    continue
+  }
+  if { [string match TAPCELL* [$master getName]] } {
+    incr taps
+    continue
+  }
+  incr cells
+  set cell_area [expr { $cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+}
+
+set out [open $::env(FLOW_REPORT) w]
+puts $out [format "%-28s %s" "corner" "slow (SS, ideal clocks, placement parasitics)"]
+puts $out [format "%-28s %.1f ps" "worst negative slack" [expr { min(0.0, [sta::worst_slack -max]) }]]
+puts $out [format "%-28s %.1f ps" "total negative slack" [sta::total_negative_slack -max]]
+puts $out [format "%-28s %.1f ps" "worst slack" [sta::worst_slack -max]]
+puts $out [format "%-28s %d" "standard cells" $cells]
+puts $out [format "%-28s %.1f um2" "standard-cell area" $cell_area]
+puts $out [format "%-28s %d" "taps" $taps]
+puts $out ""
+close $out
+
+# --------------------------------------------------------------
+# Worst paths
+# --------------------------------------------------------------
+set worst [lrange [find_timing_paths -path_delay max -group_path_count 10 -sort_by_slack] 0 9]
+sta::redirect_file_append_begin $::env(FLOW_REPORT)
+foreach path_end $worst {
+  sta::report_path_end $path_end
+}
+sta::redirect_file_end
+report_design_area >> $::env(FLOW_REPORT)
+
+write_def $::env(FLOW_DEF)

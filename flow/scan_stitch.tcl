@@ -1,0 +1,171 @@
+# ==============================================================
+# scan_stitch.tcl  Scan chains stitched by placement
+# ==============================================================
+
+set block  [ord::get_db_block]
+set chains $::env(FLOW_SCAN_CHAINS)
+
+# --------------------------------------------------------------
+# Scan flops by place
+# --------------------------------------------------------------
+set flops {}
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    lassign [$inst getLocation] x y
+    lappend flops [list $x $y $inst]
+  }
+}
+set count [llength $flops]
+if { $count < $chains } {
+  utl::error FLW 930 "Only $count scan flops for $chains chains."
+}
+
+# Chain k takes the k-th strip of flops from west to east, balanced to one
+# flop. It runs north through the west half of its strip and back south
+# through the east half, so both of its ends lie near the south pins.
+set flops [lsort -integer -index 0 $flops]
+set order {}
+set first 0
+for { set chain 0 } { $chain < $chains } { incr chain } {
+  set size  [expr { $count / $chains + ($chain < $count % $chains ? 1 : 0) }]
+  set strip [lrange $flops $first [expr { $first + $size - 1 }]]
+  incr first $size
+  set half  [expr { $size / 2 }]
+  set north [lsort -integer -increasing -index 1 [lrange $strip 0 [expr { $half - 1 }]]]
+  set south [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+  lappend order [lmap entry [concat $north $south] { lindex $entry 2 }]
+}
+
+# --------------------------------------------------------------
+# Chain ends
+# --------------------------------------------------------------
+# No chain may end on a synchronizer: its last flop is swapped with the
+# latest flop of the chain that lies outside every synchronizer.
+set sync_pattern $::env(FLOW_SYNC_PATTERN)
+for { set chain 0 } { $chain < $chains } { incr chain } {
+  set members [lindex $order $chain]
+  set last    [expr { [llength $members] - 1 }]
+  if { ![string match $sync_pattern [[lindex $members $last] getName]] } {
+    continue
+  }
+  for { set index [expr { $last - 1 }] } { $index >= 0 } { incr index -1 } {
+    if { ![string match $sync_pattern [[lindex $members $index] getName]] } {
+      set moved   [lindex $members $index]
+      set members [lreplace $members $index $index]
+      lappend members $moved
+      lset order $chain $members
+      break
+    }
+  }
+}
+
+# --------------------------------------------------------------
+# Ports
+# --------------------------------------------------------------
+# A port buffer may stand between a scan port and its net: the chain
+# then starts behind the input buffer and drives the output buffer.
+proc scan_in_net { name } {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set net   [$bterm getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $bterm connect $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
+      foreach out [$inst getITerms] {
+        if { [$out isOutputSignal] } {
+          return [$out getNet]
+        }
+      }
+    }
+  }
+  return $net
+}
+
+proc remove_if_tie { iterm } {
+  set inst [$iterm getInst]
+  if { [string match TIE* [[$inst getMaster] getName]] } {
+    $iterm disconnect
+    odb::dbInst_destroy $inst
+    return 1
+  }
+  return 0
+}
+
+# Connects the output port to the chain's last net, dropping the tie that
+# held it low.
+proc drive_scan_out { name net } {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set old   [$bterm getNet]
+  if { $old != "NULL" } {
+    foreach iterm [$old getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [remove_if_tie $iterm] } {
+        continue
+      }
+      if { [string match BUF* [[$inst getMaster] getName]] } {
+        set input [$inst findITerm A]
+        set feed  [$input getNet]
+        foreach driver [$feed getITerms] {
+          if { [$driver isOutputSignal] } {
+            remove_if_tie $driver
+          }
+        }
+        $input disconnect
+        $input connect $net
+        if { [llength [$feed getITerms]] == 0 && [llength [$feed getBTerms]] == 0 } {
+          odb::dbNet_destroy $feed
+        }
+        return
+      }
+    }
+    $bterm disconnect
+    if { [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0 } {
+      odb::dbNet_destroy $old
+    }
+  }
+  $bterm connect $net
+}
+
+# --------------------------------------------------------------
+# Stitch
+# --------------------------------------------------------------
+set sizes {}
+for { set chain 0 } { $chain < $chains } { incr chain } {
+  set previous [scan_in_net "scan_in\[$chain\]"]
+  foreach inst [lindex $order $chain] {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if { $previous == "NULL" } {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+  drive_scan_out "scan_out\[$chain\]" $previous
+  lappend sizes [llength [lindex $order $chain]]
+}
+
+# --------------------------------------------------------------
+# Temporary tie
+# --------------------------------------------------------------
+set tie_net [$block findNet scan_tie_net]
+if { $tie_net != "NULL" } {
+  if { [llength [$tie_net getITerms]] > 1 } {
+    utl::error FLW 931 "scan_tie_net still has scan inputs after stitching."
+  }
+  foreach iterm [$tie_net getITerms] {
+    set inst [$iterm getInst]
+    $iterm disconnect
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $tie_net
+}
+
+utl::info FLW 932 "Scan: $count flops in $chains chains of [lsort -integer -unique $sizes] flops."

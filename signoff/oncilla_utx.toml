@@ -1,0 +1,72 @@
+# ==============================================================
+# oncilla_utx.toml  Sign-off configuration of oncilla_utx
+# ==============================================================
+
+include = "signoff/oncilla_utx.limits.toml"
+design  = "design.json"
+name    = "oncilla_utx-$variant"
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/flow/synth.v"
+def   = "build/$variant/final.def"
+gds   = "build/$variant/final.gds"
+
+# --------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/oncilla_utx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/oncilla_utx_shift.sdc"]
+
+# --------------------------------------------------------------
+# Macros, with the project's own simulation models
+# --------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+# --------------------------------------------------------------
+# Crossings
+# --------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each through a two-stage synchronizer on its own domain's clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["shift"]
+reason = "resets are held inactive while the chains shift"
+
+# --------------------------------------------------------------
+# Scan, added in layout
+# --------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and chains stitched after the floorplan"
+
+# --------------------------------------------------------------
+# Power
+# --------------------------------------------------------------
+
+[power]
+workload = "test=workload"
