@@ -1,0 +1,184 @@
+// ==============================================================
+// oncilla_back_window.sv  Crossbar window base from bound lengths
+// ==============================================================
+
+module oncilla_back_window
+  import oncilla_pkg::*;
+#(
+  parameter int WIDTH = WINDOW
+) (
+  input  logic                       clk,
+  input  logic                       pass_valid,
+  input  pass_t                      pass,
+  input  unit_t [SLOTS-1:0]          units,
+  output logic [$clog2(WIDTH)-1:0]   first_candidate,
+  output logic [6:0]                 window_top
+);
+
+  // The base is the largest d(u) + r(u) of the segment, the upper limit of
+  // every real shift. The segment rule keeps every real shift within the
+  // WIDTH values below it, and the base is known from the bound lengths
+  // alone, so this tree runs from stage 4 to 7 beside the fold lookup.
+
+  localparam int BASE_BITS = $clog2(WIDTH);
+  localparam int LEAVES    = 128;
+
+  typedef struct packed {
+    logic       used;
+    logic [8:0] peak;
+    logic [6:0] sum;
+  } node_t;
+
+  // peak: largest (slot - sum of minimum lengths before it) over the
+  // node's units, relative to the node's first slot
+  function automatic node_t combine(input node_t low, input node_t high, input int size);
+    node_t      result;
+    logic [8:0] shifted;
+    shifted     = high.peak + 9'(size) - {2'b00, low.sum};
+    result.used = low.used | high.used;
+    result.sum  = low.sum + high.sum;
+    if (!high.used) begin
+      result.peak = low.peak;
+    end else if (!low.used) begin
+      result.peak = shifted;
+    end else if ($signed(shifted) > $signed(low.peak)) begin
+      result.peak = shifted;
+    end else begin
+      result.peak = low.peak;
+    end
+    return result;
+  endfunction
+
+  function automatic logic [2:0] utf8_length(input logic [20:0] code);
+    if (code[20:16] != '0) begin
+      return 3'd4;
+    end
+    if (code[15:11] != '0) begin
+      return 3'd3;
+    end
+    if (code[10:7] != '0) begin
+      return 3'd2;
+    end
+    return 3'd1;
+  endfunction
+
+  // --------------------------------------------------------------
+  // Stage 4: leaves and two levels
+  // --------------------------------------------------------------
+
+  node_t leaf [LEAVES];
+  node_t level1 [64];
+  node_t level2 [32];
+
+  always_comb begin
+    for (int slot = 0; slot < LEAVES; slot++) begin
+      leaf[slot] = '0;
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      logic [2:0] minimum;
+      logic       in_segment;
+      in_segment = pass.place
+                 & (units[slot].kind != KIND_NONE)
+                 & (7'(slot) >= pass.segment_first)
+                 & (7'(slot) <= pass.segment_last);
+      // a lookup unit may shrink to one byte in UTF-8, two for U+023A and U+023E
+      if (units[slot].lookup && !pass.record.utf16) begin
+        minimum = (units[slot].bound > utf8_length(units[slot].code)) ? 3'd2 : 3'd1;
+      end else begin
+        minimum = units[slot].bound;
+      end
+      leaf[slot].used = in_segment;
+      leaf[slot].sum  = in_segment ? {4'd0, minimum} : 7'd0;
+    end
+    // Every unit's minimum length is at least one byte, so the lower unit of
+    // a pair always has the larger term, and the first level needs no compare.
+    for (int node = 0; node < 64; node++) begin
+      level1[node].used = leaf[2 * node].used | leaf[2 * node + 1].used;
+      level1[node].sum  = leaf[2 * node].sum + leaf[2 * node + 1].sum;
+      level1[node].peak = leaf[2 * node].used ? 9'd0 : 9'd1;
+    end
+    for (int node = 0; node < 32; node++) begin
+      level2[node] = combine(level1[2 * node], level1[2 * node + 1], 2);
+    end
+  end
+
+  node_t      level2_s5 [32];
+  logic [6:0] first_s5;
+
+  always_ff @(posedge clk) begin
+    if (pass_valid) begin
+      level2_s5 <= level2;
+      first_s5  <= pass.segment_first;
+    end
+  end
+
+  // --------------------------------------------------------------
+  // Stage 5: two levels
+  // --------------------------------------------------------------
+
+  node_t level3 [16];
+  node_t level4 [8];
+
+  always_comb begin
+    for (int node = 0; node < 16; node++) begin
+      level3[node] = combine(level2_s5[2 * node], level2_s5[2 * node + 1], 4);
+    end
+    for (int node = 0; node < 8; node++) begin
+      level4[node] = combine(level3[2 * node], level3[2 * node + 1], 8);
+    end
+  end
+
+  node_t      level4_s6 [8];
+  logic [6:0] first_s6;
+
+  always_ff @(posedge clk) begin
+    level4_s6 <= level4;
+    first_s6  <= first_s5;
+  end
+
+  // --------------------------------------------------------------
+  // Stage 6: two levels
+  // --------------------------------------------------------------
+
+  node_t level5 [4];
+  node_t level6 [2];
+
+  always_comb begin
+    for (int node = 0; node < 4; node++) begin
+      level5[node] = combine(level4_s6[2 * node], level4_s6[2 * node + 1], 16);
+    end
+    for (int node = 0; node < 2; node++) begin
+      level6[node] = combine(level5[2 * node], level5[2 * node + 1], 32);
+    end
+  end
+
+  node_t      level6_s7 [2];
+  logic [6:0] first_s7;
+
+  always_ff @(posedge clk) begin
+    level6_s7 <= level6;
+    first_s7  <= first_s6;
+  end
+
+  // --------------------------------------------------------------
+  // Stage 7: root and base
+  // --------------------------------------------------------------
+
+  // The first unit's own term is its slot, so the root peak is never below
+  // the segment's first slot, and it is the slot sum first + B itself.
+  node_t      root;
+  logic [6:0] top;
+  logic [6:0] candidate;
+
+  always_comb begin
+    root      = combine(level6_s7[0], level6_s7[1], 64);
+    top       = root.used ? root.peak[6:0] : first_s7;
+    candidate = 7'(WIDTH - 1) - top + first_s7;
+  end
+
+  always_ff @(posedge clk) begin
+    window_top      <= top;
+    first_candidate <= candidate[BASE_BITS-1:0];
+  end
+
+endmodule
