@@ -15,10 +15,12 @@
     "rtl/oncilla_fold_lane.sv",
     "rtl/oncilla_fold_ram.sv",
     "rtl/oncilla_front.sv",
+    "rtl/oncilla_front_bound.sv",
     "rtl/oncilla_front_estimate.sv",
     "rtl/oncilla_front_first.sv",
     "rtl/oncilla_front_prefix.sv",
     "rtl/oncilla_front_scan.sv",
+    "rtl/oncilla_front_slots.sv",
     "rtl/oncilla_pass_segment.sv",
     "rtl/oncilla_prefix.sv",
     "rtl/oncilla_regs.sv",

@@ -192,8 +192,9 @@ lookup. A lookup that reads the SRAM before that cycle sees the old set, and
 one after it the new set. A command that has waited 16 cycles takes a gap
 made by the input throttle (specification, section 4.5). On completion
 ``TABLE_RESULT.DONE`` and ``IRQ_STATUS.TABLE_DONE`` are set. A core reset
-while the command waits cancels it: ``TABLE_RESULT`` then reads DONE and
-CANCELLED, and the SRAM is unchanged.
+that acts before the access is granted cancels the command:
+``TABLE_RESULT`` then reads DONE and CANCELLED, and the SRAM is unchanged.
+A command granted before the reset acts completes with DONE alone.
 
 4.5 Requests that meet
 ----------------------

@@ -181,9 +181,11 @@ A reset must be held low for at least 8 ``clk`` cycles. The synchronizer of
 ``cfg_rst_n`` is clocked by ``cfg_clk`` and needs three of its rising edges
 while the pin is low (two to pass the synchronizer and one to act), which is
 at most 6 ``clk`` cycles. The core synchronizer needs three ``clk`` edges.
-Every pipeline, handshake and crossing between the domains is cleared in the
-cycle in which the synchronized reset acts, so 8 cycles covers both resets
-with a cycle of margin for the phase of ``cfg_clk``.
+Every pipeline is cleared in the cycle in which the synchronized reset acts.
+The table handshake between the domains ends within two ``cfg_clk`` edges of
+the core reset, and the register block holds no request for a core resource
+while the core domain is in reset, so 8 cycles covers both resets with a
+cycle of margin for the phase of ``cfg_clk``.
 
 A reset of the core domain alone:
 
@@ -193,8 +195,10 @@ A reset of the core domain alone:
   synchronized reset is released;
 - keeps ``CTRL`` and the fold-table contents. The first beat accepted after
   the reset starts a new record;
-- cancels a table command that is waiting for the core domain. The command
-  completes as cancelled (interface document, section 4.4);
+- cancels a table command whose SRAM access has not been granted. The
+  command completes as cancelled (interface document, section 4.4). A
+  command granted before the reset acts completes normally, and its
+  handshake ends within two ``cfg_clk`` edges of the reset;
 - holds the ready signals of an AXI4-Lite request for a core-domain resource
   (``TABLE_CMD``, counters) low until the core domain leaves reset.
 
@@ -303,17 +307,24 @@ Within a segment let ``s(u)`` be the slot of unit ``u`` less the slot of the
 segment's first unit, and ``o(u)`` the sum of the bound lengths of the units
 before ``u`` in the segment. Its shift is ``d(u) = s(u) - o(u)``, and its
 drift ``r(u)`` is the sum of the shrink allowances of the units before it in
-the segment. A segment is the longest run of units, from the first unit not
-yet placed and with no lookup still pending, that meets both conditions:
+the segment. The span ``n`` of a unit is the number of slots from its own
+slot to the next unit's, and its swing is ``|b - n|`` plus its shrink
+allowance. A segment is the longest run of units, from the first unit not yet
+placed and with no lookup still pending, that meets both conditions:
 
 - the sum of its bound lengths is at most 67 bytes;
-- ``max(d(u) + r(u)) - min(d(u))`` over its units is at most ``W - 1``.
+- the sum of the swings of its units other than the last is at most
+  ``W - 1``.
 
 The crossbar takes, for each output offset ``q`` of the pass (0 to 66), the
 unit whose real output offset is ``q``, from ``W`` candidate slots. The real
-shift of every unit lies between ``d(u)`` and ``d(u) + r(u)``, so the
-candidates ``[q + B - W + 1, q + B]`` hold it, where ``B`` is the largest real
-shift in the segment. ``W`` is set in section 7.
+shift of every unit lies between ``d(u)`` and ``d(u) + r(u)``. From one unit
+to the next ``d`` changes by ``n - b`` and ``r`` grows by the shrink
+allowance, so the swing sum is never below ``max(d(u) + r(u)) - min(d(u))``
+and the candidates ``[q + B - W + 1, q + B]`` hold every unit, where ``B`` is
+the largest real shift in the segment. The rule gives the same segments as
+that spread for peak-eligible text, for UTF-16LE text of ASCII and for
+two-byte letters with folding on. ``W`` is set in section 7.
 
 With ``W = 32``: 64 ASCII bytes in UTF-16LE give two passes of 32 units;
 64 bytes of two-byte letters with folding on take four passes of 1, 1, 1
@@ -323,28 +334,50 @@ or five when a unit is carried into it.
 4.5 Input throttle
 ------------------
 
-The number of passes of a beat is estimated at stage 1, and ``in_tready``
-falls for all but one of the estimated passes. The estimate is never below
-the real count, and equals it for every beat that takes one pass and for
-UTF-16LE text of ASCII. A beat accepted in the cycle before ``in_tready``
-falls waits behind the extra passes of the beat ahead of it, and no other
+The number of passes of a beat is estimated at stage 1. The estimate is
+never below the real count. It is exact for peak-eligible beats (one pass)
+and for UTF-16LE beats of ASCII (one pass for each 32 bytes), and for other
+beats it is ``max(L, 1)`` plus the number of 16-byte quarters (UTF-8) or
+32-byte halves (UTF-16LE) after the first that hold kept bytes.
+
+A counter holds the extra passes owed by the beats accepted so far. It grows
+by the estimate less one when a beat reaches stage 1, falls by one for each
+extra pass that stage 3 issues, and gives back what the estimate exceeded
+the real count at the beat's last pass. ``in_tready`` is low while the
+counter is not zero. A beat accepted in the cycle before ``in_tready`` falls
+therefore waits behind the extra passes of the beat ahead of it, and no other
 beat waits.
 
 A table command takes a cycle in which its lanes do no lookup. When a
 command has waited 16 cycles, ``in_tready`` is held low for one cycle and
-the command takes the gap that follows.
+the command takes the gap that follows, so the gap delays no accepted beat.
 
 4.6 Latency
 -----------
 
 The latency of a beat is the number of cycles from the cycle in which it is
-accepted to the cycle in which its first output byte is transferred. It is
-at most 18 cycles in every run in which ``out_tready`` stays high. A pause of
-the input is not back-pressure.
+accepted to the cycle in which its first output byte is transferred. It must
+be at most 18 cycles in every run in which ``out_tready`` stays high. A pause
+of the input is not back-pressure.
+
+A beat that does not wait issues its first pass in cycle 3, which places its
+first unit (section 4.3). The pass reaches staging seven cycles later, and a
+full beat written from staging is on the output port one cycle after that
+when the elastic buffer is empty. A first byte that does not complete its
+output beat waits for the next beat's pass, so the latency of a beat that
+does not wait is at most 13 cycles (the worst latency of the workload run).
+A beat that waits does so behind the ``P - 1`` extra passes of the beat ahead
+of it (section 4.5), so the latency is at most ``13 + P - 1``, which meets
+the limit for ``P`` up to 6.
 
 Staging holds the bytes of the current output beat until it is full or the
-record ends. When the oldest byte in staging would otherwise leave after the
-limit, staging is sent as a flush beat.
+record ends. When its oldest byte was accepted 16 cycles ago, staging is
+written as a flush beat, which is on the port two cycles later, at the limit.
+
+Every content in the testbench's runs takes at most 6 passes. A beat can be
+built that takes 7: a two-byte letter carried into lane 0 and four more in
+bytes 0 to 7, then ill-formed bytes, with folding on. The beat accepted right
+behind it would take 19 cycles. This case is listed as open.
 
 4.7 Output pointer
 ------------------

@@ -281,6 +281,10 @@ def lookup_ranks(units, fold):
     return ranks
 
 
+def unit_swing(unit, span, fold, utf16):
+    return abs(bound_length(unit, fold, utf16) - span) + shrink_allowance(unit, fold, utf16)
+
+
 def cut_segments(units, fold, utf16, window=WINDOW):
     # Pass k reads the table for the lookup units of rank k and places one
     # segment, from the first unit not yet placed up to the first unit whose
@@ -290,24 +294,22 @@ def cut_segments(units, fold, utf16, window=WINDOW):
     index = 0
     while index < len(units):
         k = len(segments) + 1
-        base = units[index].slot
         total = 0
-        drift = 0
-        low = high = 0
+        swing = 0
         end = index
         while end < len(units):
             unit = units[end]
             if ranks[end] > k:
                 break
+
+            # The span of the unit before is the slots up to this one.
+            if end > index:
+                before = units[end - 1]
+                swing += unit_swing(before, unit.slot - before.slot, fold, utf16)
             bound = bound_length(unit, fold, utf16)
-            shift = unit.slot - base - total
-            new_low = min(low, shift)
-            new_high = max(high, shift + drift)
-            if total + bound > PASS_BYTES or new_high - new_low > window - 1:
+            if total + bound > PASS_BYTES or swing > window - 1:
                 break
             total += bound
-            drift += shrink_allowance(unit, fold, utf16)
-            low, high = new_low, new_high
             end += 1
         if end == index:
             raise RuntimeError("a pass that places nothing")

@@ -362,10 +362,70 @@ class PassTest(unittest.TestCase):
         self.assertEqual(beat.passes, 1)
 
     def test_long_folds_bound(self):
+        # Each letter swings 2 (one for its bound, one for its shrink), twice
+        # its real spread, so the last segments hold 16 and 13 units.
         data = "Ⱥ".encode("utf-8") * 32
         beat = self.passes(data, fold=True)[0]
         self.assertEqual([unit.bound for unit in beat.units[:2]], [3, 3])
-        self.assertEqual(len(beat.segments), 5)
+        self.assertEqual([len(segment) for segment in beat.segments], [1, 1, 1, 16, 13])
+
+    def test_carried_swing(self):
+        # A four-byte letter carried with three bytes swings 2 by its slot
+        # and 3 by its shrink allowance.
+        data = b"a" * 61 + "😀".encode("utf-8") + b"b" * 63
+        beat = self.passes(data, fold=True)[1]
+        self.assertEqual((beat.units[0].slot, beat.units[0].length, beat.units[1].slot), (0, 4, 2))
+        self.assertEqual(utx.unit_swing(beat.units[0], 2, True, False), 5)
+        self.assertEqual(utx.unit_swing(beat.units[0], 2, False, False), 2)
+        self.assertEqual(beat.passes, 1)
+
+    def test_swing_rule_exact(self):
+        # The swing rule gives the segments of the real spread for
+        # peak-eligible text, UTF-16LE text of ASCII and two-byte letters.
+        rng = random.Random(112)
+        for _ in range(200):
+            chars = []
+            for lane in range(8):
+                group = [chr(rng.randrange(0x61, 0x7B)) for _ in range(8)]
+                if rng.random() < 0.7:
+                    code = rng.choice([rng.randrange(0x80, 0x800), rng.randrange(0x800, 0xD800),
+                                       rng.randrange(0x10000, 0x110000)])
+                    letter = chr(code)
+                    if code not in utx.LONG_FOLDS:
+                        group = [letter] + group[:8 - len(letter.encode("utf-8"))]
+                chars.extend(group)
+            data = "".join(chars).encode("utf-8")[:64]
+            for beat in self.passes(data, fold=rng.random() < 0.5):
+                if utx.peak_eligible(beat):
+                    self.assertEqual(beat.passes, 1)
+        for size in (1, 31, 32, 33, 63, 64):
+            beat = self.passes(b"q" * size, utf16=True)[0]
+            self.assertEqual([len(segment) for segment in beat.segments], [32] * (size // 32) + [size % 32] * (size % 32 > 0))
+        beat = self.passes("ж".encode("utf-8") * 32, fold=True)[0]
+        self.assertEqual([len(segment) for segment in beat.segments], [1, 1, 1, 29])
+
+    def test_swing_bounds_spread(self):
+        # Within every segment the swings of its units before the last one
+        # add up to no less than max(d + r) - min(d).
+        rng = random.Random(113)
+        for _ in range(300):
+            data = random_bytes(rng, 64) if rng.random() < 0.5 else random_text(rng, 40).encode("utf-8")[:64]
+            fold = rng.random() < 0.5
+            utf16 = rng.random() < 0.5
+            for beat in self.passes(data, fold, utf16):
+                for segment in beat.segments:
+                    swing = sum(utx.unit_swing(unit, after.slot - unit.slot, fold, utf16)
+                                for unit, after in zip(segment, segment[1:]))
+                    bound = drift = 0
+                    low = high = 0
+                    for unit in segment:
+                        shift = unit.slot - segment[0].slot - bound
+                        low = min(low, shift)
+                        high = max(high, shift + drift)
+                        bound += unit.bound
+                        drift += unit.shrink
+                    self.assertLessEqual(high - low, swing)
+                    self.assertLessEqual(swing, utx.WINDOW - 1)
 
     def test_segments_limits(self):
         # The real shift of every unit must stay inside the window of its
