@@ -47,7 +47,7 @@ utilization-check: $(BUILD)/$(VARIANT)/placed.def
 # --------------------------------------------------------------
 
 quick:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/quick
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/quick
 
 early: $(BUILD)/$(VARIANT)/placed.def
 	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --early $< --out $(BUILD)/signoff/early-$(VARIANT)
@@ -60,3 +60,10 @@ test:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# --------------------------------------------------------------
+# Pictures for runs/
+# --------------------------------------------------------------
+
+runs/placed_$(VARIANT).png: $(BUILD)/flow/placed.png
+	convert $< -resize 800x -colors 64 $@

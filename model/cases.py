@@ -333,7 +333,14 @@ def run_illformed(rng):
 
 def run_backpressure(rng):
     beats = []
-    while len(beats) < 400:
+
+    # records whose last beat writes five output beats: they fill the buffer
+    # fastest while out_tready is low
+    expanding = b"\xff" + ascii_fill(rng, 60) + b"\xf0\x90\x80" + b"\xff" * 64
+    for _ in range(16):
+        beats += record_beats(expanding, False, False)
+
+    while len(beats) < 432:
         kind = rng.randrange(5)
         if kind == 0:
             data, fold, utf16 = garbage(rng, rng.randint(64, 600)), rng.random() < 0.5, False

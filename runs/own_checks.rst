@@ -1,0 +1,34 @@
+.. ==============================================================
+.. own_checks.rst  The project's layout checks on bad inputs
+.. ==============================================================
+
+=====================================
+Run record: own checks on bad layouts
+=====================================
+
+Each of the project's layout scripts was run on the placed base layout of
+commit 51bb990, where it passed, and on a copy broken on purpose, where it
+must fail. The broken copy had one fold macro turned to ``E``, one scan
+input reconnected to a data pin, and, for the pin comparison, ``in_tvalid``
+moved up by 0.54 um. The utilization and SLVT scripts were given limits
+below the measured figures. The failing lines were:
+
+::
+
+   FAIL macros/orientation: pins on a vertical edge, not ['u_back.g_lane[2].u_lane.u_ram.u_macro E']
+   FAIL macros/overlap: no overlap, not ['u_back.g_lane[2].u_lane.u_ram.u_macro/u_back.g_lane[3].u_lane.u_ram.u_macro']
+   FAIL scan/chains: 16 chains traced; ['chain 6 at net _00001_: 0 scan inputs', 'chain 6 does not reach scan_out[6]']
+   FAIL scan/balance: lengths 794 to 1608
+   FAIL scan/coverage: 24902 of 25715 flip-flops on a chain
+   UTILIZATION FAIL 45.24% (allowed 0.0 to 44.0)
+   SLVT FAIL 14.27% of instances (limit 5.0%)
+   in_tvalid: base ('west', 'M4', 0.042, 3.276), narrow ('west', 'M4', 0.042, 3.816)
+   PINS FAIL 1229 west, east and south pins compared, 1 differ
+
+On the unbroken layout all of them passed: utilization 45.24%, SLVT 14.27%
+of instances, sixteen chains of 1,607 flip-flops with all 25,715 on a chain.
+
+Two faults of the scripts were found on the real layout first and fixed:
+the chain tracer did not follow the port buffers that the flow inserts, and
+the macro overlap test counted abutting macros as overlapping by a rounding
+error.
