@@ -188,7 +188,6 @@ module oncilla_back
 
   logic [BASE_BITS-1:0] first_candidate;
   logic [6:0]           window_top;
-  logic [6:0]           window_top_s9;
 
   oncilla_back_window u_window (
     .clk             (clk),
@@ -198,10 +197,6 @@ module oncilla_back
     .first_candidate (first_candidate),
     .window_top      (window_top)
   );
-
-  always_ff @(posedge clk) begin
-    window_top_s9 <= window_top;
-  end
 
   // --------------------------------------------------------------
   // Prefix sums, stages 7 and 8
@@ -237,19 +232,15 @@ module oncilla_back
 
   // code points follow the offsets to the crossbar
   logic [SLOTS-1:0][20:0] code_s8;
-  logic [SLOTS-1:0][20:0] code_s9;
 
   always_ff @(posedge clk) begin
     if (stage_valid[7]) begin
       code_s8 <= fold_code;
     end
-    if (stage_valid[8]) begin
-      code_s9 <= code_s8;
-    end
   end
 
   // --------------------------------------------------------------
-  // Crossbar, stage 9
+  // Crossbar, stages 8 and 9
   // --------------------------------------------------------------
 
   logic [PASS_BYTES-1:0]       unit_valid;
@@ -259,11 +250,12 @@ module oncilla_back
     .clk            (clk),
     .rst            (rst),
     .settled        (settled),
-    .pass_valid     (stage_valid[9]),
-    .code           (code_s9),
+    .shift_valid    (stage_valid[8]),
+    .code           (code_s8),
     .slot_valid     (slot_valid),
     .slot_candidate (slot_candidate),
-    .window_top     (window_top_s9),
+    .window_top     (window_top),
+    .pass_valid     (stage_valid[9]),
     .unit_valid     (unit_valid),
     .unit_code      (unit_code)
   );

@@ -49,6 +49,48 @@ module oncilla_back_window
     return result;
   endfunction
 
+  // Two levels at once. Both peaks that each lower pair can choose are
+  // carried into the upper compare, so the lower compares only select and
+  // the adds and compares of both levels run side by side.
+  function automatic node_t combine_two(input node_t first_low, input node_t first_high,
+                                        input node_t second_low, input node_t second_high,
+                                        input int size);
+    node_t           result;
+    logic [6:0]      low_sum;
+    logic [8:0]      low_shifted;
+    logic [8:0]      high_shifted;
+    logic            low_pick;
+    logic            high_pick;
+    logic            low_used;
+    logic            high_used;
+    logic [1:0][8:0] upper;
+    logic [1:0][1:0] above;
+
+    low_shifted  = first_high.peak + 9'(size) - {2'b00, first_low.sum};
+    high_shifted = second_high.peak + 9'(size) - {2'b00, second_low.sum};
+    low_pick     = first_high.used & (!first_low.used | ($signed(low_shifted) > $signed(first_low.peak)));
+    high_pick    = second_high.used & (!second_low.used | ($signed(high_shifted) > $signed(second_low.peak)));
+    low_used     = first_low.used | first_high.used;
+    high_used    = second_low.used | second_high.used;
+    low_sum      = first_low.sum + first_high.sum;
+
+    upper[0] = second_low.peak + 9'(2 * size) - {2'b00, low_sum};
+    upper[1] = second_high.peak + 9'(3 * size) - {2'b00, second_low.sum} - {2'b00, low_sum};
+    for (int high = 0; high < 2; high++) begin
+      above[high][0] = $signed(upper[high]) > $signed(first_low.peak);
+      above[high][1] = $signed(upper[high]) > $signed(low_shifted);
+    end
+
+    result.used = low_used | high_used;
+    result.sum  = low_sum + second_low.sum + second_high.sum;
+    if (high_used && (!low_used || above[high_pick][low_pick])) begin
+      result.peak = upper[high_pick];
+    end else begin
+      result.peak = low_pick ? low_shifted : first_low.peak;
+    end
+    return result;
+  endfunction
+
   function automatic logic [2:0] utf8_length(input logic [20:0] code);
     if (code[20:16] != '0) begin
       return 3'd4;
@@ -116,15 +158,12 @@ module oncilla_back_window
   // Stage 5: two levels
   // --------------------------------------------------------------
 
-  node_t level3 [16];
   node_t level4 [8];
 
   always_comb begin
-    for (int node = 0; node < 16; node++) begin
-      level3[node] = combine(level2_s5[2 * node], level2_s5[2 * node + 1], 4);
-    end
     for (int node = 0; node < 8; node++) begin
-      level4[node] = combine(level3[2 * node], level3[2 * node + 1], 8);
+      level4[node] = combine_two(level2_s5[4 * node], level2_s5[4 * node + 1],
+                                 level2_s5[4 * node + 2], level2_s5[4 * node + 3], 4);
     end
   end
 
@@ -140,15 +179,12 @@ module oncilla_back_window
   // Stage 6: two levels
   // --------------------------------------------------------------
 
-  node_t level5 [4];
   node_t level6 [2];
 
   always_comb begin
-    for (int node = 0; node < 4; node++) begin
-      level5[node] = combine(level4_s6[2 * node], level4_s6[2 * node + 1], 16);
-    end
     for (int node = 0; node < 2; node++) begin
-      level6[node] = combine(level5[2 * node], level5[2 * node + 1], 32);
+      level6[node] = combine_two(level4_s6[4 * node], level4_s6[4 * node + 1],
+                                 level4_s6[4 * node + 2], level4_s6[4 * node + 3], 16);
     end
   end
 

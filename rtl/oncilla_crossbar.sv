@@ -11,12 +11,15 @@ module oncilla_crossbar
   input  logic                                rst,
   input  logic                                settled,
 
-  // stage 9
-  input  logic                                pass_valid,
+  // stage 8
+  input  logic                                shift_valid,
   input  logic [SLOTS-1:0][20:0]              code,
   input  logic [SLOTS-1:0]                    slot_valid,
   input  logic [SLOTS-1:0][$clog2(WIDTH)-1:0] slot_candidate,
   input  logic [6:0]                          window_top,
+
+  // stage 9
+  input  logic                                pass_valid,
 
   // stage 10
   output logic [PASS_BYTES-1:0]               unit_valid,
@@ -38,10 +41,13 @@ module oncilla_crossbar
   } entry_t;
 
   // --------------------------------------------------------------
-  // Pre-shift
+  // Stage 8: pre-shift
   // --------------------------------------------------------------
 
+  // The base and the candidates are known a stage before the selection,
+  // so the shift is done there and stage 9 only decodes and selects.
   entry_t shifted [SPAN];
+  entry_t shifted_s9 [SPAN];
 
   always_comb begin
     entry_t stage [SPAN];
@@ -63,8 +69,14 @@ module oncilla_crossbar
     shifted = stage;
   end
 
+  always_ff @(posedge clk) begin
+    if (shift_valid) begin
+      shifted_s9 <= shifted;
+    end
+  end
+
   // --------------------------------------------------------------
-  // Selection
+  // Stage 9: selection
   // --------------------------------------------------------------
 
   logic [SPAN-1:0][WIDTH-1:0] match;
@@ -74,7 +86,7 @@ module oncilla_crossbar
   always_comb begin
     for (int position = 0; position < SPAN; position++) begin
       for (int index = 0; index < WIDTH; index++) begin
-        match[position][index] = shifted[position].valid & (shifted[position].candidate == BASE_BITS'(index));
+        match[position][index] = shifted_s9[position].valid & (shifted_s9[position].candidate == BASE_BITS'(index));
       end
     end
     for (int offset = 0; offset < PASS_BYTES; offset++) begin
@@ -83,7 +95,7 @@ module oncilla_crossbar
       for (int index = 0; index < WIDTH; index++) begin
         if (offset + index < SPAN) begin
           select_valid[offset] = select_valid[offset] | match[offset + index][index];
-          select_code[offset]  = select_code[offset] | ({21{match[offset + index][index]}} & shifted[offset + index].code);
+          select_code[offset]  = select_code[offset] | ({21{match[offset + index][index]}} & shifted_s9[offset + index].code);
         end
       end
     end
@@ -93,9 +105,9 @@ module oncilla_crossbar
   always_ff @(posedge clk) begin
     if (!rst && settled && pass_valid) begin
       for (int position = 0; position < SPAN; position++) begin
-        if (shifted[position].valid) begin
-          assert (position >= int'(shifted[position].candidate)
-                  && position - int'(shifted[position].candidate) < PASS_BYTES);
+        if (shifted_s9[position].valid) begin
+          assert (position >= int'(shifted_s9[position].candidate)
+                  && position - int'(shifted_s9[position].candidate) < PASS_BYTES);
         end
       end
       for (int offset = 0; offset < PASS_BYTES; offset++) begin

@@ -55,6 +55,9 @@ module oncilla_decoder
   logic [SLOTS-1:0][2:0]     bound;
   logic [SLOTS-1:0][7:0]     bound_sum;
   logic [SLOTS-1:0][7:0]     swing_sum;
+  logic [SLOTS-1:0][6:0]     bound_inner;
+  logic [SLOTS-1:0][5:0]     swing_inner;
+  logic [SLOTS-1:0]          fits;
   logic [SLOTS-1:0]          lookup;
   logic [SLOTS-1:0][2:0]     lane_rank;
   logic [LANES-1:0]          lane_over;
@@ -179,26 +182,47 @@ module oncilla_decoder
   oncilla_front_prefix u_bound_sum (
     .part      (bound),
     .lane_base (in_bound_base[LANES-1:0]),
-    .sum       (bound_sum)
+    .sum       (bound_sum),
+    .inner     (bound_inner)
   );
 
   oncilla_front_prefix #(.PART(2)) u_swing_sum (
     .part      (in_swing),
     .lane_base (in_swing_base[LANES-1:0]),
-    .sum       (swing_sum)
+    .sum       (swing_sum),
+    .inner     (swing_inner)
   );
 
   oncilla_pass_segment u_segment (
     .bound_sum  (bound_sum),
     .swing_sum  (swing_sum),
+    .bound_inner (bound_inner),
+    .swing_inner (swing_inner),
+    .bound_lane (in_bound_base[LANES-1:0]),
+    .swing_lane (in_swing_base[LANES-1:0]),
     .held       (held),
     .base_bound (base_bound[0]),
     .base_swing (base_swing[0]),
     .next_bound (next_bound),
     .next_swing (next_swing),
     .next_start (next_start),
-    .last_slot  (last_slot)
+    .last_slot  (last_slot),
+    .fits       (fits)
   );
+
+  // The segment tests the inner sums against the room left in each lane.
+  // That equals the test on the whole sums as long as no sum wraps.
+  always_ff @(posedge clk) begin
+    if (!rst && active) begin
+      for (int u = 0; u < SLOTS; u++) begin
+        segment_test_exact: assert (fits[u] == ({1'b0, bound_sum[u]} < {1'b0, base_bound[0]} + 9'(PASS_BYTES + 1)
+                                                && {1'b0, swing_sum[u]} < {1'b0, base_swing[0]} + 9'(WINDOW)
+                                                && !held[u]));
+        sums_do_not_wrap: assert ({1'b0, in_bound_base[u == 0 ? 0 : (u - 1) / 8]} + 9'(bound_inner[u]) < 9'd256
+                                  && {1'b0, in_swing_base[u == 0 ? 0 : (u - 1) / 8]} + 9'(swing_inner[u]) < 9'd256);
+      end
+    end
+  end
 
   // The last pass places every unit left, tested on the sums of the beat.
   assign pass_final = {1'b0, in_bound_base[LANES]} < {1'b0, base_bound[1]} + 9'(PASS_BYTES + 1)

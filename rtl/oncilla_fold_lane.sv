@@ -116,19 +116,27 @@ module oncilla_fold_lane (
   // Stage 6: way compare and fold
   // --------------------------------------------------------------
 
-  logic [3:0]  hit;
-  logic [3:0]  first_hit;
-  logic [15:0] delta;
-  logic [20:0] folded;
-  logic        surrogate;
-  logic        too_long;
-  logic        apply;
+  logic [3:0]       hit;
+  logic [3:0]       first_hit;
+  logic [3:0][20:0] folded;
+  logic [3:0]       allowed;
+  logic [3:0]       apply;
 
+  // Each way's fold is made while the tags are compared, so the SRAM's
+  // read data meets one add and the lowest hit only selects.
   always_comb begin
     for (int way = 0; way < 4; way++) begin
+      logic surrogate;
+      logic too_long;
+
       hit[way] = read_data[32 * way + 31]
                & (read_data[32 * way + 20 +: 11] == code_s6[20:10])
                & read_data[32 * way + 16 + int'(code_s6[1:0])];
+
+      folded[way] = {code_s6[20:16], code_s6[15:0] + read_data[32 * way +: 16]};
+      surrogate   = (folded[way][20:16] == 5'd0) & (folded[way][15:11] == 5'b11011);
+      too_long    = ~utf16_s6 & (utf8_length(folded[way]) > bound_s6);
+      allowed[way] = ~surrogate & ~too_long;
     end
 
     // lowest hitting way
@@ -136,20 +144,14 @@ module oncilla_fold_lane (
     first_hit[1] = hit[1] & ~hit[0];
     first_hit[2] = hit[2] & ~|hit[1:0];
     first_hit[3] = hit[3] & ~|hit[2:0];
+    apply = first_hit & allowed;
 
-    delta = '0;
+    result_valid = valid_s6;
+    result_index = index_s6;
+    result_code  = apply == '0 ? code_s6 : 21'd0;
     for (int way = 0; way < 4; way++) begin
-      delta = delta | ({16{first_hit[way]}} & read_data[32 * way +: 16]);
+      result_code = result_code | ({21{apply[way]}} & folded[way]);
     end
-
-    folded    = {code_s6[20:16], code_s6[15:0] + delta};
-    surrogate = (folded[20:16] == 5'd0) & (folded[15:11] == 5'b11011);
-    too_long  = ~utf16_s6 & (utf8_length(folded) > bound_s6);
-    apply     = (|hit) & ~surrogate & ~too_long;
-
-    result_valid  = valid_s6;
-    result_index  = index_s6;
-    result_code   = apply ? folded : code_s6;
   end
 
 endmodule

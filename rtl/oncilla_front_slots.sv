@@ -125,14 +125,22 @@ module oncilla_front_slots
     .bound (bound)
   );
 
+  // Each lane total is a balanced tree over slots 8i + 1 to 8i + 8, and
+  // lane 0 takes slot 0 into its last pair.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_bound[lane] = 6'd0;
-      lane_swing[lane] = 5'd0;
-      for (int member = (lane == 0 ? 0 : 1); member <= 8; member++) begin
-        lane_bound[lane] = lane_bound[lane] + 6'(bound[8*lane + member]);
-        lane_swing[lane] = lane_swing[lane] + 5'(swing[8*lane + member]);
+      logic [3:0][5:0] bound_pair;
+      logic [3:0][4:0] swing_pair;
+      for (int pair = 0; pair < 4; pair++) begin
+        bound_pair[pair] = 6'(bound[8*lane + 2*pair + 1]) + 6'(bound[8*lane + 2*pair + 2]);
+        swing_pair[pair] = 5'(swing[8*lane + 2*pair + 1]) + 5'(swing[8*lane + 2*pair + 2]);
       end
+      if (lane == 0) begin
+        bound_pair[3] = bound_pair[3] + 6'(bound[0]);
+        swing_pair[3] = swing_pair[3] + 5'(swing[0]);
+      end
+      lane_bound[lane] = (bound_pair[0] + bound_pair[1]) + (bound_pair[2] + bound_pair[3]);
+      lane_swing[lane] = (swing_pair[0] + swing_pair[1]) + (swing_pair[2] + swing_pair[3]);
     end
   end
 

@@ -22,10 +22,10 @@ module oncilla_prefix
 
   // stage 8
   input  logic [$clog2(WIDTH)-1:0]            first_candidate,
-
-  // stage 9
   output logic [SLOTS-1:0]                    slot_valid,
   output logic [SLOTS-1:0][$clog2(WIDTH)-1:0] slot_candidate,
+
+  // stage 9
   output logic [6:0]                          pass_total
 );
 
@@ -34,7 +34,9 @@ module oncilla_prefix
   // with the step 1 - length of every slot of the segment,
   //   c(u) = WIDTH - 1 - B + sum of steps of the segment's slots before u,
   // so one signed prefix sum gives it. Groups of eight slots are scanned in
-  // stage 7, and stage 8 adds the group offsets as one sum each.
+  // stage 7, and stage 8 adds the group offsets. The candidates leave in
+  // stage 8, so that the crossbar can shift them into place before its
+  // register.
 
   localparam int BASE_BITS = $clog2(WIDTH);
   localparam int GROUPS    = (SLOTS + 7) / 8;
@@ -134,10 +136,48 @@ module oncilla_prefix
   // Stage 8: group offsets and candidates
   // --------------------------------------------------------------
 
-  logic [GROUPS-1:0][7:0]    group_offset;
-  logic [SLOTS-1:0][7:0]     candidate;
-  logic [7:0]                total;
+  // Only the low BASE_BITS of a candidate reach the crossbar, so the group
+  // offsets are scanned on that width. Entry 0 of the scan is the window's
+  // first candidate and entry g + 1 the step of group g.
+  localparam int SCAN_LEVELS = $clog2(GROUPS);
 
+  logic [SCAN_LEVELS:0][GROUPS-1:0][BASE_BITS-1:0] offset_scan;
+  logic [GROUPS-1:0][BASE_BITS-1:0]                group_offset;
+  logic [GROUPS-1:0][7:0]                          wide_offset;
+  logic [SLOTS-1:0][7:0]                           wide_candidate;
+  logic [7:0]                                      total;
+
+  assign offset_scan[0][0] = first_candidate;
+
+  for (genvar group = 1; group < GROUPS; group++) begin : g_scan_leaf
+    assign offset_scan[0][group] = group_step_s8[group - 1][BASE_BITS-1:0];
+  end
+
+  for (genvar level = 0; level < SCAN_LEVELS; level++) begin : g_scan_level
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      if (((group >> level) & 1) == 1) begin : g_join
+        assign offset_scan[level+1][group] = offset_scan[level][group] + offset_scan[level][((group >> level) << level) - 1];
+      end else begin : g_keep
+        assign offset_scan[level+1][group] = offset_scan[level][group];
+      end
+    end
+  end
+
+  assign group_offset = offset_scan[SCAN_LEVELS];
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_candidate[slot] = group_offset[slot / 8] + preceding_s8[slot][BASE_BITS-1:0];
+    end
+    slot_valid = placed_s8;
+
+    total = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      total = total + {2'd0, group_bytes_s8[group]};
+    end
+  end
+
+  // full-width candidates for the range check
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
       logic [7:0] offset;
@@ -145,16 +185,10 @@ module oncilla_prefix
       for (int earlier = 0; earlier < group; earlier++) begin
         offset = offset + {{2{group_step_s8[earlier][5]}}, group_step_s8[earlier]};
       end
-      group_offset[group] = offset;
+      wide_offset[group] = offset;
     end
-
     for (int slot = 0; slot < SLOTS; slot++) begin
-      candidate[slot] = group_offset[slot / 8] + {{2{preceding_s8[slot][5]}}, preceding_s8[slot]};
-    end
-
-    total = '0;
-    for (int group = 0; group < GROUPS; group++) begin
-      total = total + {2'd0, group_bytes_s8[group]};
+      wide_candidate[slot] = wide_offset[slot / 8] + {{2{preceding_s8[slot][5]}}, preceding_s8[slot]};
     end
   end
 
@@ -163,7 +197,8 @@ module oncilla_prefix
     if (!rst && settled && valid_s8) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (placed_s8[slot]) begin
-          assert (int'($signed(candidate[slot])) >= 0 && int'($signed(candidate[slot])) < WIDTH);
+          assert (int'($signed(wide_candidate[slot])) >= 0 && int'($signed(wide_candidate[slot])) < WIDTH);
+          assert (wide_candidate[slot][BASE_BITS-1:0] == slot_candidate[slot]);
         end
       end
       total_in_pass: assert (total <= 8'(PASS_BYTES));
@@ -172,10 +207,6 @@ module oncilla_prefix
 
   always_ff @(posedge clk) begin
     if (valid_s8) begin
-      slot_valid <= placed_s8;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        slot_candidate[slot] <= candidate[slot][BASE_BITS-1:0];
-      end
       pass_total <= total[6:0];
     end
   end

@@ -81,10 +81,15 @@ module oncilla_stream_in
   logic [4:0]        owed;
   logic [4:0]        owed_added;
   logic [4:0]        owed_next;
+  logic [4:0]        owed_paid;
   logic [5:0]        records;
   logic [5:0]        records_next;
+  logic [5:0]        records_taken;
+  logic              busy_next;
   logic [8:0]        reserve;
   logic [8:0]        reserve_next;
+  logic [8:0]        reserve_taken;
+  logic [8:0]        reserve_kept;
   logic              record_open_next;
   logic [5:0]        records_left;
   logic [9:0]        room_left;
@@ -303,8 +308,11 @@ module oncilla_stream_in
   // enters the input register, and stage 3 pays them back as it issues
   // them. An estimate above the real count is paid off with the beat's
   // last pass.
+  // The payments come off the count while the estimate is still being
+  // made, so the estimate meets one add.
   assign owed_added = owed + (input_new ? {1'b0, beat_estimate} - 5'd1 : 5'd0);
-  assign owed_next = pass_final ? owed_added - {1'b0, paid_last} : owed_added - {4'd0, paid_other};
+  assign owed_paid = pass_final ? owed - {1'b0, paid_last} : owed - {4'd0, paid_other};
+  assign owed_next = owed_paid + (input_new ? {1'b0, beat_estimate} - 5'd1 : 5'd0);
 
   always_ff @(posedge clk) begin
     if (!rst) begin
@@ -312,8 +320,14 @@ module oncilla_stream_in
     end
   end
 
-  assign records_next = records + {5'd0, accept && entry_first} - {5'd0, record_done};
-  assign reserve_next = reserve + (accept ? 9'd5 : 9'd0) - (beat_retired ? 9'd5 : 9'd0);
+  // The port's valid arrives late, so both counts are made for both
+  // outcomes of the handshake and accept picks one.
+  assign records_taken = entry_first ? records_left + 6'd1 : records_left;
+  assign records_next = accept ? records_taken : records_left;
+  assign reserve_taken = beat_retired ? reserve : reserve + 9'd5;
+  assign reserve_kept = beat_retired ? reserve - 9'd5 : reserve;
+  assign reserve_next = accept ? reserve_taken : reserve_kept;
+  assign busy_next = accept ? (records_taken != 6'd0) : (records_left != 6'd0);
 
   // The port's valid arrives late, so the room checks are made for both
   // outcomes and it picks one. The skid count is taken before this
@@ -348,7 +362,7 @@ module oncilla_stream_in
       owed <= owed_next;
       records <= records_next;
       reserve <= reserve_next;
-      busy <= records_next != 6'd0;
+      busy <= busy_next;
       count_in_beat <= accept;
       count_in_record <= accept && in_tlast;
     end

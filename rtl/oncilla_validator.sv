@@ -64,6 +64,8 @@ module oncilla_validator
   logic [3:0]            estimate;
 
   // lane bases and ranks
+  logic [3:0][LANES-1:0][7:0] bound_scan;
+  logic [3:0][LANES-1:0][7:0] swing_scan;
   logic [LANES:0][7:0]   bound_base;
   logic [LANES:0][7:0]   swing_base;
   logic [LANES-1:0][3:0] lane_lookups;
@@ -73,13 +75,33 @@ module oncilla_validator
   logic [32:0]           record_bytes;
   logic                  record_error;
   logic [31:0]           record_offset;
-  logic [32:0]           base;
+  logic                  keep_record;
+  logic [25:0]           record_high;
+  logic [5:0][25:0]      high_ones;
+  logic [5:0][25:0]      high_zeros;
+  logic [25:0]           record_high_up;
+  logic [25:0]           record_high_down;
+  logic [6:0]            base_low;
+  logic [25:0]           base_high;
+  logic [25:0]           base_high_up;
+  logic [25:0]           base_high_down;
+  logic [7:0]            count_low;
   logic [32:0]           bytes_after;
+
+  // first error
+  logic                  head_bad;
   logic                  beat_bad;
   logic [63:0]           bad_start;
   logic                  bad_found;
   logic [5:0]            bad_position;
-  logic [32:0]           beat_offset;
+  logic [7:0]            low_up;
+  logic [7:0]            low_down;
+  logic [63:0]           wraps;
+  logic                  carry;
+  logic [32:0]           offset_plain;
+  logic [32:0]           offset_carry;
+  logic [31:0]           offset_plain_now;
+  logic [31:0]           offset_carry_now;
   logic                  error_now;
   logic [31:0]           offset_now;
 
@@ -120,17 +142,27 @@ module oncilla_validator
   // Lane bases
   // ------------------------------------------------------------
 
-  // Sums of the lanes before each lane, and in entry 8 of the whole beat.
-  always_comb begin
-    for (int lane = 0; lane <= LANES; lane++) begin
-      bound_base[lane] = 8'd0;
-      swing_base[lane] = 8'd0;
-      for (int earlier = 0; earlier < lane; earlier++) begin
-        bound_base[lane] = bound_base[lane] + 8'(lane_bound[earlier]);
-        swing_base[lane] = swing_base[lane] + 8'(lane_swing[earlier]);
+  // Sums of the lanes before each lane, and in entry 8 of the whole beat,
+  // from a Sklansky scan of the lane totals.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_scan_leaf
+    assign bound_scan[0][lane] = 8'(lane_bound[lane]);
+    assign swing_scan[0][lane] = 8'(lane_swing[lane]);
+  end
+
+  for (genvar level = 0; level < 3; level++) begin : g_scan_level
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      if (((lane >> level) & 1) == 1) begin : g_join
+        assign bound_scan[level+1][lane] = bound_scan[level][lane] + bound_scan[level][((lane >> level) << level) - 1];
+        assign swing_scan[level+1][lane] = swing_scan[level][lane] + swing_scan[level][((lane >> level) << level) - 1];
+      end else begin : g_keep
+        assign bound_scan[level+1][lane] = bound_scan[level][lane];
+        assign swing_scan[level+1][lane] = swing_scan[level][lane];
       end
     end
   end
+
+  assign bound_base = {bound_scan[3], 8'd0};
+  assign swing_base = {swing_scan[3], 8'd0};
 
   // ------------------------------------------------------------
   // Largest lookup rank
@@ -154,17 +186,54 @@ module oncilla_validator
   end
 
   // ------------------------------------------------------------
-  // Record byte count and first error
+  // Record byte count
   // ------------------------------------------------------------
 
-  assign base = first ? 33'd0 : record_bytes;
+  // Counts are split at bit 7. The upper part and its two neighbours come
+  // from the registered count alone, and a carry or borrow out of the low
+  // part picks one of them.
 
-  always_comb begin
-    bytes_after = base + {26'd0, count};
-    if (bytes_after < base) begin
-      bytes_after = COUNT_MAX;
+  // Bit i flips in the increment when every bit below it is one, and in the
+  // decrement when every bit below it is zero.
+  assign record_high = record_bytes[32:7];
+  assign high_ones[0] = record_high;
+  assign high_zeros[0] = ~record_high;
+
+  for (genvar level = 0; level < 5; level++) begin : g_high_level
+    for (genvar b = 0; b < 26; b++) begin : g_bit
+      if (((b >> level) & 1) == 1) begin : g_join
+        assign high_ones[level+1][b] = high_ones[level][b] & high_ones[level][((b >> level) << level) - 1];
+        assign high_zeros[level+1][b] = high_zeros[level][b] & high_zeros[level][((b >> level) << level) - 1];
+      end else begin : g_keep
+        assign high_ones[level+1][b] = high_ones[level][b];
+        assign high_zeros[level+1][b] = high_zeros[level][b];
+      end
     end
   end
+
+  assign record_high_up = record_high ^ {high_ones[5][24:0], 1'b1};
+  assign record_high_down = record_high ^ {high_zeros[5][24:0], 1'b1};
+
+  // a record's first beat counts from zero
+  assign base_low = first ? 7'd0 : record_bytes[6:0];
+  assign base_high = first ? 26'd0 : record_high;
+  assign base_high_up = first ? 26'd1 : record_high_up;
+  assign base_high_down = first ? '1 : record_high_down;
+
+  // saturates at 2^33 - 1
+  assign count_low = {1'b0, base_low} + {1'b0, count};
+
+  always_comb begin
+    if (count_low[7] && base_high == '1) begin
+      bytes_after = COUNT_MAX;
+    end else begin
+      bytes_after = {count_low[7] ? base_high_up : base_high, count_low[6:0]};
+    end
+  end
+
+  // ------------------------------------------------------------
+  // First error
+  // ------------------------------------------------------------
 
   // Offsets are taken on 33 bits, so a unit carried across 2^32 keeps its
   // own start before the result saturates.
@@ -180,23 +249,45 @@ module oncilla_validator
     .index   (bad_position)
   );
 
+  assign head_bad = form[0] == FORM_BAD;
+  assign beat_bad = head_bad || bad_found;
+  assign keep_record = !first && record_error;
+  assign low_up = {1'b0, base_low} + {2'd0, bad_position};
+  assign low_down = {1'b0, base_low} - {6'd0, head_out};
+
+  // The first bad start carries out of the low part when it lies at or
+  // above 128 - base_low, so a mask of those positions gives the carry
+  // without the encoder. A first beat starts from zero and never carries.
   always_comb begin
-    beat_bad = form[0] == FORM_BAD || bad_found;
-    if (form[0] == FORM_BAD) begin
-      beat_offset = base - {31'd0, head_out};
-    end else begin
-      beat_offset = base + {27'd0, bad_position};
+    for (int p = 0; p < BEAT_BYTES; p++) begin
+      wraps[p] = {1'b0, record_bytes[6:0]} >= 8'(128 - p);
     end
   end
 
-  always_comb begin
-    if (!first && record_error) begin
-      error_now = 1'b1;
-      offset_now = record_offset;
-    end else begin
-      error_now = beat_bad;
-      offset_now = !beat_bad ? 32'd0 : beat_offset > {1'b0, OFFSET_MAX} ? OFFSET_MAX : beat_offset[31:0];
+  assign carry = !first && !head_bad && bad_found && (bad_start & ~wraps) == '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst && valid && !head_bad && bad_found) begin
+      carry_agrees: assert (carry == low_up[7]);
     end
+  end
+
+  // Both results are finished before the carry, which picks one last.
+  // Bit 32 of an offset marks one past the 32-bit range.
+  assign offset_plain = head_bad ? {low_down[7] ? base_high_down : base_high, low_down[6:0]}
+                                 : {base_high, low_up[6:0]};
+  assign offset_carry = {base_high_up, low_up[6:0]};
+
+  always_comb begin
+    error_now = keep_record || beat_bad;
+    if (keep_record) begin
+      offset_plain_now = record_offset;
+      offset_carry_now = record_offset;
+    end else begin
+      offset_plain_now = !beat_bad ? 32'd0 : offset_plain[32] ? OFFSET_MAX : offset_plain[31:0];
+      offset_carry_now = offset_carry[32] ? OFFSET_MAX : offset_carry[31:0];
+    end
+    offset_now = carry ? offset_carry_now : offset_plain_now;
   end
 
   always_ff @(posedge clk) begin
