@@ -222,6 +222,8 @@ module oncilla_utx_tb;
   int          beat_record   [MAX_BEATS];
   bit          beat_starts   [MAX_BEATS];
   logic [31:0] first_offset  [MAX_BEATS];
+  int          beat_estimate [MAX_BEATS];
+  int          beat_passes   [MAX_BEATS];
   int          record_first_beat [MAX_RECORDS];
   int          record_last_beat  [MAX_RECORDS];
   logic [1:0]  record_mode       [MAX_RECORDS];
@@ -288,6 +290,8 @@ module oncilla_utx_tb;
       if ($isunknown(beat_mem[i])) fail($sformatf("beats line %0d is not hexadecimal", i));
       if ((beat_mem[i][575:512] & (beat_mem[i][575:512] + 64'd1)) != 64'd0)
         fail($sformatf("beats line %0d has a tkeep that is not contiguous", i));
+      beat_estimate[i] = 0;
+      beat_passes[i] = 0;
       beat_starts[i] = !open;
       if (!open) begin
         if (record_count >= MAX_RECORDS) begin
@@ -370,6 +374,206 @@ module oncilla_utx_tb;
   endfunction
 
   // ============================================================
+  // Records built by the bench
+  // ============================================================
+
+  localparam int BUILT_BYTES = 256;
+
+  logic [7:0]  built_text   [BUILT_BYTES];
+  logic [7:0]  built_output [3 * BUILT_BYTES];
+  logic [31:0] built_first  [BUILT_BYTES / 64 + 1];
+  int          built_size         = 0;
+  int          built_records      = 0;
+  int          built_first_record = -1;
+
+  // Appended after the model's records. The text holds ASCII, two-byte
+  // characters and lone ill-formed bytes only, so its output follows from the
+  // unit and encoding rules without the fold table.
+  task automatic add_built_record(input logic [1:0] mode, input int estimate, input int passes);
+    int          beats;
+    int          chunks;
+    int          out_size;
+    int          first_error;
+    int          p;
+    int          count;
+    int          index;
+    logic [7:0]  value;
+    logic [20:0] code;
+    logic [63:0] keep;
+
+    if (built_first_record < 0) built_first_record = record_count;
+    for (int b = 0; b <= BUILT_BYTES / 64; b++) built_first[b] = 32'hFFFF_FFFF;
+
+    // units and their output
+    out_size = 0;
+    first_error = -1;
+    p = 0;
+    while (p < built_size) begin
+      value = built_text[p];
+      if (built_first[p / 64] == 32'hFFFF_FFFF) built_first[p / 64] = 32'(out_size);
+      if (value < 8'h80) begin
+        code = 21'(value);
+        if (mode[0] && value >= 8'h41 && value <= 8'h5A) code = code + 21'h20;
+        p += 1;
+      end else if (value >= 8'hC2 && value <= 8'hDF && p + 1 < built_size && built_text[p + 1][7:6] == 2'b10) begin
+        if (mode[0] || p % 64 == 63) fail("a bench record has a character that the bench cannot model");
+        code = {10'd0, value[4:0], built_text[p + 1][5:0]};
+        p += 2;
+      end else begin
+        if (value >= 8'hC2 && value <= 8'hF4) fail("a bench record has a lead byte that the bench cannot model");
+        if (first_error < 0) first_error = p;
+        code = 21'h00FFFD;
+        p += 1;
+      end
+      if (mode[1]) begin
+        built_output[out_size]     = code[7:0];
+        built_output[out_size + 1] = code[15:8];
+        out_size += 2;
+      end else if (code < 21'h80) begin
+        built_output[out_size] = code[7:0];
+        out_size += 1;
+      end else if (code < 21'h800) begin
+        built_output[out_size]     = {3'b110, code[10:6]};
+        built_output[out_size + 1] = {2'b10, code[5:0]};
+        out_size += 2;
+      end else begin
+        built_output[out_size]     = {4'b1110, code[15:12]};
+        built_output[out_size + 1] = {2'b10, code[11:6]};
+        built_output[out_size + 2] = {2'b10, code[5:0]};
+        out_size += 3;
+      end
+    end
+
+    beats = (built_size == 0) ? 1 : (built_size + 63) / 64;
+    chunks = (out_size == 0) ? 1 : (out_size + 63) / 64;
+    if (beat_count + beats >= MAX_BEATS || chunk_count + chunks + 1 >= MAX_CHUNKS || record_count >= MAX_RECORDS) begin
+      fail("bench records overflow the bench's arrays");
+      return;
+    end
+
+    // input beats
+    for (int b = 0; b < beats; b++) begin
+      index = beat_count + b;
+      count = built_size - 64 * b;
+      if (count > 64) count = 64;
+      keep = (count == 64) ? '1 : ((64'd1 << count) - 64'd1);
+      beat_mem[index] = '0;
+      for (int k = 0; k < count; k++) beat_mem[index][8*k +: 8] = built_text[64*b + k];
+      beat_mem[index][575:512] = keep;
+      beat_mem[index][576] = (b == beats - 1);
+      beat_mem[index][577] = mode[0];
+      beat_mem[index][578] = mode[1];
+      beat_record[index] = record_count;
+      beat_starts[index] = (b == 0);
+      first_offset[index] = built_first[b];
+      beat_estimate[index] = estimate;
+      beat_passes[index] = passes;
+    end
+
+    // expected chunks
+    for (int c = 0; c < chunks; c++) begin
+      index = chunk_count + c;
+      count = out_size - 64 * c;
+      if (count > 64) count = 64;
+      chunk_mem[index] = '0;
+      for (int k = 0; k < count; k++) chunk_mem[index][8*k +: 8] = built_output[64*c + k];
+      chunk_mem[index][518:512] = 7'(count);
+      if (c == chunks - 1) begin
+        chunk_mem[index][519] = 1'b1;
+        if (first_error >= 0) chunk_mem[index][552:520] = {1'b1, 32'(first_error)};
+      end
+    end
+
+    record_first_beat[record_count] = beat_count;
+    record_last_beat[record_count]  = beat_count + beats - 1;
+    record_mode[record_count]       = mode;
+    record_chunk[record_count]      = chunk_count;
+    record_length[record_count]     = out_size;
+    record_tuser[record_count]      = (first_error >= 0) ? {1'b1, 32'(first_error)} : 33'd0;
+    record_state[record_count]      = RECORD_WAITING;
+    if (mode[0]) any_fold = 1'b1;
+    beat_count += beats;
+    chunk_count += chunks;
+    record_count++;
+    built_records++;
+  endtask
+
+  function automatic logic [7:0] filler(input int k);
+    return 8'h61 + 8'(k % 26);
+  endfunction
+
+  function automatic int built_total();
+    case (test_name)
+      "illformed":    return 70;
+      "utf16_ascii":  return 80;
+      "backpressure": return 320;
+      default:        return 0;
+    endcase
+  endfunction
+
+  task automatic make_built_text(input int number, output logic [1:0] mode, output int estimate, output int passes);
+    int count;
+    int step;
+    int k;
+    mode = 2'b00;
+    estimate = 0;
+    passes = 0;
+    if (test_name == "illformed" && number < 64) begin
+      // the first ill-formed byte at each position of a beat
+      built_size = 64;
+      for (int b = 0; b < 64; b++) built_text[b] = filler(b + number);
+      built_text[number] = 8'hFF;
+      if (number + 9 < 64) built_text[number + 9] = 8'hC0;
+    end else if (test_name == "illformed") begin
+      // and in a second beat, in both encodings
+      k = number - 64;
+      built_size = 128;
+      for (int b = 0; b < 128; b++) built_text[b] = filler(3 * b + k);
+      built_text[64 + 27 + 6 * k] = 8'h80 + 8'(k);
+      built_text[127] = 8'hFE;
+      mode = {k[0], 1'b0};
+    end else if (test_name == "utf16_ascii" && number < 48) begin
+      // UTF-16LE ASCII of 1 to 32 bytes, folding on: one pass, estimated exactly
+      built_size = 1 + (13 * number) % 32;
+      for (int b = 0; b < built_size; b++)
+        built_text[b] = (b % 3 == 0) ? 8'h41 + 8'((b + number) % 26) : filler(b + number);
+      mode = 2'b11;
+      estimate = 1;
+      passes = 1;
+    end else if (test_name == "utf16_ascii") begin
+      // 33 units in one segment (66 bytes of bound, swings adding up to 31), estimated at two
+      k = number - 48;
+      built_size = 34;
+      for (int b = 0; b < 34; b++) built_text[b] = filler(b + k);
+      built_text[k] = 8'hC3;
+      built_text[k + 1] = 8'hA9;
+      mode = 2'b10;
+      estimate = 2;
+      passes = 1;
+    end else begin
+      // one-beat records whose partial output beats have bit 4 of the count clear, then set
+      k = number % 160;
+      step = (7 * k) % 31;
+      if (number < 160) count = (step < 15) ? step + 1 : step + 17;
+      else count = (step < 16) ? step + 16 : step + 32;
+      built_size = count;
+      if (k % 3 == 0 && count >= 3) built_size = count - 2;
+      for (int b = 0; b < built_size; b++) built_text[b] = filler(b + k);
+      if (built_size < count) built_text[(k / 3) % built_size] = 8'hFF;
+    end
+  endtask
+
+  task automatic build_records();
+    logic [1:0] mode;
+    int estimate;
+    int passes;
+    for (int number = 0; number < built_total(); number++) begin
+      make_built_text(number, mode, estimate, passes);
+      add_built_record(mode, estimate, passes);
+    end
+  endtask
+
+  // ============================================================
   // Bench state shared by the monitors and the sequences
   // ============================================================
 
@@ -411,6 +615,14 @@ module oncilla_utx_tb;
   int          cfg_resets       = 0;
   int          mode_writes      = 0;
   longint      core_release_cycle = -1;
+
+  // input throttle counter, followed for the bench's own beats
+  bit          throttle_on        = 1'b0;
+  bit          throttle_ready     = 1'b0;
+  longint      throttle_counter   = 0;
+  longint      throttle_next_pass = 0;
+  longint      throttle_checks    = 0;
+  int          throttle_delta [256];
 
   // first-byte latency queue, in acceptance order
   int          latency_record [MAX_BEATS];
@@ -611,6 +823,31 @@ module oncilla_utx_tb;
     last_accept_cycle = cycle;
   endtask
 
+  // The counter grows by the estimate less one when a beat reaches stage 1,
+  // falls by one at each extra pass and gives back the excess at the last pass.
+  // A beat that does not wait issues its first pass in cycle 3.
+  task automatic throttle_step(input bit accepted, input int index);
+    longint first;
+    if (accepted && beat_passes[index] > 0) begin
+      throttle_delta[int'((cycle + 1) % 256)] += beat_estimate[index] - 1;
+      first = (cycle + 3 > throttle_next_pass) ? cycle + 3 : throttle_next_pass;
+      for (int k = 1; k < beat_passes[index]; k++) throttle_delta[int'((first + k) % 256)] -= 1;
+      throttle_delta[int'((first + beat_passes[index] - 1) % 256)] -= beat_estimate[index] - beat_passes[index];
+      throttle_next_pass = first + beat_passes[index];
+    end
+    throttle_counter += throttle_delta[int'(cycle % 256)];
+    throttle_delta[int'(cycle % 256)] = 0;
+    throttle_ready = (throttle_counter == 0);
+  endtask
+
+  task automatic start_throttle_model();
+    for (int k = 0; k < 256; k++) throttle_delta[k] = 0;
+    throttle_counter = 0;
+    throttle_next_pass = 0;
+    throttle_ready = 1'b1;
+    throttle_on = 1'b1;
+  endtask
+
   always @(posedge clk) begin
     // reset windows, counted in sampled edges of the pins
     if (!rst_n) begin
@@ -654,6 +891,14 @@ module oncilla_utx_tb;
           fail("output beat changed while out_tready was low");
       end
 
+      // in_tready while the counter is zero
+      if (throttle_on && in_tvalid === 1'b1 && beat_passes[offer_index] > 0 && throttle_ready) begin
+        throttle_checks++;
+        if (in_tready !== 1'b1)
+          fail($sformatf("in_tready low for input beat %0d (record %0d) with no extra pass owed",
+                         offer_index, beat_record[offer_index]));
+      end
+
       if (out_tvalid === 1'b1 && out_tready === 1'b1) begin
         check_output_beat();
         last_progress = cycle;
@@ -662,6 +907,7 @@ module oncilla_utx_tb;
         take_input_beat();
         last_progress = cycle;
       end
+      if (throttle_on) throttle_step(in_tvalid === 1'b1 && in_tready === 1'b1, offer_index);
 
       previous_stalled = (out_tvalid === 1'b1) && (out_tready !== 1'b1);
       if (previous_stalled) stalled_cycles++;
@@ -718,6 +964,7 @@ module oncilla_utx_tb;
   longint      ready_high_pulses = 0;
   logic        ready_previous  = 1'b1;
   logic        ready_before    = 1'b1;
+  int          ready_force     = 0;
 
   // Kinds: 0 random, 1 single-cycle lows, 2 single-cycle highs, 3 long stall.
   function automatic logic next_ready();
@@ -759,7 +1006,11 @@ module oncilla_utx_tb;
     end
     ready_before = ready_previous;
     ready_previous = ready;
-    out_tready = ready;
+    case (ready_force)
+      1: out_tready = 1'b0;
+      2: out_tready = 1'b1;
+      default: out_tready = ready;
+    endcase
   end
 
   // ============================================================
@@ -1350,6 +1601,9 @@ module oncilla_utx_tb;
     wait_clock(6);
     axi_lock();
     if (core_job_kind == 1) begin
+      // CTRL lives in the configuration domain, so its write must not wait.
+      raw_write(ADDR_CTRL, 32'(ctrl_belief));
+      if (core_release_cycle != release_seen) fail("CTRL write held until the core reset ended");
       raw_read(ADDR_STATUS, data);
       if (!data[1]) fail("STATUS.CORE_RESET low during the core reset");
       raw_read(ADDR_CNT_IN_BEATS, data);
@@ -1357,7 +1611,7 @@ module oncilla_utx_tb;
         fail("counter read accepted during the core reset");
       if (longint'(data) > seen_in_beats) fail($sformatf("CNT_IN_BEATS %0d after the core reset", data));
       raw_expect_reg(ADDR_CTRL, 32'(ctrl_belief), "CTRL after a core reset");
-      $display("CHECK    core reset: STATUS.CORE_RESET set, counter read held until the reset ended, CTRL kept");
+      $display("CHECK    core reset: CTRL write accepted during it, STATUS.CORE_RESET set, counter read held until the reset ended, CTRL kept");
     end else begin
       set = (hot_count > 0) ? hot_sets[0] : 1;
       raw_write(ADDR_TABLE_ADDR, (32'h5 << 8) | 32'(set));
@@ -1563,6 +1817,15 @@ module oncilla_utx_tb;
 
   task automatic record_hook(input int record);
     int quarter;
+    if (record == built_first_record) begin
+      wait_drain("bench records");
+      if (test_name == "utf16_ascii") start_throttle_model();
+      if (test_name == "backpressure") begin
+        fork
+          stall_job();
+        join_none
+      end
+    end
     if (test_name != "reset_min") return;
     quarter = record_count / 5;
     if (reset_min_step == 0 && record >= quarter) begin
@@ -1590,6 +1853,38 @@ module oncilla_utx_tb;
       table_command_sweep();
       reset_min_step = 4;
     end
+  endtask
+
+  // ============================================================
+  // Output stalls over the bench's one-beat records
+  // ============================================================
+
+  int stall_episodes  = 0;
+  int stall_most_open = 0;
+
+  // out_tready stays low until the input has stopped for 16 cycles, then
+  // for 64 more, so every buffer entry is written and read back after a stall.
+  task automatic stall_job();
+    longint start;
+    jobs++;
+    while (!driver_done && !failed) begin
+      ready_force = 1;
+      start = cycle;
+      while (!driver_done && (cycle - last_accept_cycle < 16 || cycle - start < 16)) begin
+        wait_clock(1);
+        if (cycle - start > 1000) begin
+          fail("the input never stopped with out_tready held low");
+          break;
+        end
+      end
+      if (open_records > stall_most_open) stall_most_open = open_records;
+      wait_clock(64);
+      stall_episodes++;
+      ready_force = 2;
+      wait_clock(24);
+    end
+    ready_force = 0;
+    jobs--;
   endtask
 
   // ============================================================
@@ -1633,7 +1928,7 @@ module oncilla_utx_tb;
     completed = 0;
     wrong = 0;
     pattern = "";
-    for (int offset = 0; offset < 20; offset++) begin
+    for (int offset = 0; offset <= 20; offset++) begin
       lane = offset % 8;
       changed = table_mem[set] ^ {4{32'h0005_A5A5}};
       axi_lock();
@@ -1682,11 +1977,11 @@ module oncilla_utx_tb;
       table_activity--;
       axi_unlock();
     end
-    $display("SWEEP    outcome per offset 0 to 19 (D done, C cancelled, X cancelled but written, L done but not written): %s",
+    $display("SWEEP    outcome per offset 0 to 20 (D done, C cancelled, X cancelled but written, L done but not written): %s",
              pattern);
     if (wrong > 0) fail($sformatf("%0d table commands cut by a core reset broke the cancel rule", wrong));
     for (int l = 0; l < 8; l++) check_table_set(set, l, "after the reset sweep");
-    $display("CHECK    table command with a core reset at offsets 0 to 19 cycles: %0d done, %0d cancelled, nothing hangs",
+    $display("CHECK    table command with a core reset at offsets 0 to 20 cycles: %0d done, %0d cancelled, nothing hangs",
              completed, cancelled);
   endtask
 
@@ -1947,9 +2242,21 @@ module oncilla_utx_tb;
       if (sts_irq !== 1'b0) fail("sts_irq high after ERROR_RECORD was cleared");
       $display("CHECK    interrupt: ERROR_RECORD sets IRQ_STATUS and sts_irq, write 1 clears both");
     end
+    if (test_name == "illformed")
+      $display("CHECK    error offsets: the first ill-formed byte at each of the 64 beat positions, and in a second beat");
+    if (test_name == "utf16_ascii") begin
+      if (throttle_checks == 0) fail("utf16_ascii: in_tready was never compared with the throttle counter");
+      $display("CHECK    throttle: in_tready high in %0d cycles in which no extra pass was owed (one-pass UTF-16LE beats, fold on and off)",
+               throttle_checks);
+    end
+    if (test_name == "backpressure") begin
+      if (stall_episodes < 8) fail($sformatf("backpressure: only %0d stalls over the bench's records", stall_episodes));
+      $display("CHECK    stalls: %0d stalls over %0d one-beat records with partial beats, up to %0d records in flight",
+               stall_episodes, built_records, stall_most_open);
+    end
     if (failed) return;
 
-    $display("CHECK    stream: %0d records, %0d bytes in %0d output beats match the model (%0d dropped by core resets)",
+    $display("CHECK    stream: %0d records, %0d bytes in %0d output beats match the expected streams (%0d dropped by core resets)",
              records_checked, bytes_checked, beats_checked, records_dropped);
     $display("CHECK    beats: tkeep contiguous, tlast and tuser per record, %0d flush beats, %0d empty last beats",
              flush_beats, empty_last_beats);
@@ -1973,6 +2280,12 @@ module oncilla_utx_tb;
 
     if (test_name == "workload") begin
       real rate;
+      if (last_accept_cycle - first_accept_cycle + 1 != total_in_beats) begin
+        fail($sformatf("workload: %0d beats of peak-eligible text took %0d cycles, a bubble drops the rate below 68.0 GB/s",
+                       total_in_beats, last_accept_cycle - first_accept_cycle + 1));
+        return;
+      end
+      $display("CHECK    peak: %0d beats of peak-eligible text accepted in as many cycles", total_in_beats);
       rate = 64.0 * real'(total_in_beats) /
              (real'(last_accept_cycle - first_accept_cycle + 1) * period_ns);
       $display("FIGURE peak_gbytes_per_s %.2f", rate);
@@ -2024,6 +2337,10 @@ module oncilla_utx_tb;
 
     load_cases();
     if (failed) return;
+    build_records();
+    if (built_records > 0)
+      $display("CASES    %0d records built by the bench follow, %0d beats and %0d records in all",
+               built_records, beat_count, record_count);
     if (test_name == "resets") plan_resets();
     find_hot_sets();
     find_full_runs();
