@@ -39,6 +39,13 @@ run_synthesis = env SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH
 # The stock flow runs on the router with OpenROAD's scripts and hooks.
 LAYOUT_EXE = $(LAYPNR)
 
+# The tree builder spends skew on timing unless -max_skew bounds it.
+LAYOUT_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
+                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Hold and setup are mended once more after detailed routing.
+LAYOUT_ROUTE_HOOK = $(FLOW_ROOT)/tools/route_repair.tcl
+
 # $(call run_layout_script,script,log)
 run_layout_script = $(LAYPNR) -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $(2) $(1)
 
