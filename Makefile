@@ -9,7 +9,7 @@ CONFIG     := signoff/oncilla_utx.toml
 VARIANT    ?= base
 BUILD      := build
 
-.PHONY: all test model-test cases quick early floorplan-check slvt-check utilization-check signoff clean
+.PHONY: all test model-test cases quick early floorplan-check slvt-check utilization-check scan-check signoff clean
 
 all: test
 
@@ -41,6 +41,11 @@ slvt-check: $(BUILD)/$(VARIANT)/placed.def
 
 utilization-check: $(BUILD)/$(VARIANT)/placed.def
 	$(PYTHON) scripts/utilization.py $< --max 48
+
+SCAN_NETLIST ?= $(BUILD)/$(VARIANT)/final.v
+
+scan-check:
+	bash tools/scan_shift.sh $(SCAN_NETLIST) $(BUILD)/$(VARIANT)/scan
 
 # --------------------------------------------------------------
 # Sign-off

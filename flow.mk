@@ -22,6 +22,7 @@ ORFS_RESULTS  := $(FLOW_BUILD)/orfs/results/asap7/$(FLOW_TOP)/$(FLOW_REVISION)
 ORFS_LOGS     := $(FLOW_BUILD)/orfs/logs/asap7/$(FLOW_TOP)/$(FLOW_REVISION)
 
 .PHONY: flow-synth flow-outline flow-gp flow-check flow-place flow-def flow-picture \
+        flow-cts flow-grt flow-route flow-final flow-final-picture \
         flow-equivalence flow-ci flow-all flow-clean
 
 # --------------------------------------------------------------
@@ -189,6 +190,86 @@ build/$(FLOW_REVISION)/placed.def: $(FLOW_OUT)/placed.def
 flow-def:     $(FLOW_OUT)/placed.def
 flow-picture: $(FLOW_OUT)/placed.png
 flow-all:     flow-place flow-picture
+
+# --------------------------------------------------------------
+# Clock tree, routing and finish
+# --------------------------------------------------------------
+FLOW_FINAL     ?= $(FLOW_ROOT)/build/$(FLOW_REVISION)
+FAST_LIBS       = $(foreach vt,LVT SLVT, \
+                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz) \
+                  $(SYNTH_MACRO_LIBS)
+LATE_INPUTS     = $(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts.tcl \
+                  $(FLOW_ROOT)/flow/route.tcl $(FLOW_ROOT)/flow/final.tcl $(LAYOUT_ROUTE_HOOK)
+ORFS_LATE       = $(ORFS) CTS_ARGS='$(LAYOUT_CTS_ARGS)' POST_DETAIL_ROUTE_TCL=$(LAYOUT_ROUTE_HOOK)
+# The clock reports fail on a spread of register arrivals over this share
+# of the period, as from a missing or broken tree.
+FLOW_SKEW_SHARE ?= 0.2
+
+$(FLOW_STAMPS)/late_$(FLOW_REVISION): $(FLOW_STAMPS)/layout_$(FLOW_REVISION) FORCE
+	$(call stamp,$@,$< $(LATE_INPUTS),$(LAYOUT_CTS_ARGS))
+
+# A changed hook restarts the layout from the placed design.
+$(ORFS_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/late_$(FLOW_REVISION) $(ORFS_RESULTS)/3_place.odb
+	@rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_* $(ORFS_RESULTS)/route.guide
+	@echo "layout to $(notdir $@), log in $(FLOW_OUT)/layout_cts.log"
+	@$(ORFS_LATE) $@ > $(FLOW_OUT)/layout_cts.log 2>&1 || { tail -30 $(FLOW_OUT)/layout_cts.log; exit 1; }
+
+# $(call run_late,target,log)
+define run_late
+	@echo "layout to $(notdir $(1)), log in $(2)"
+	@$(ORFS_LATE) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+	@grep -E '^[0-9]_[0-9a-z_]+ +[0-9]+ +[0-9]+ ' $(2) | cut -c1-52
+endef
+
+$(ORFS_RESULTS)/5_1_grt.odb: $(ORFS_RESULTS)/4_cts.odb
+	$(call run_late,$@,$(FLOW_OUT)/layout_grt.log)
+
+$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_1_grt.odb
+	$(call run_late,$@,$(FLOW_OUT)/layout_route.log)
+
+$(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/5_route.odb
+	$(call run_late,$@,$(FLOW_OUT)/layout_final.log)
+
+$(FLOW_REPORTS)/cts_clocks.txt: $(ORFS_RESULTS)/4_cts.odb $(FLOW_ROOT)/flow/clock_report.tcl
+	@mkdir -p $(FLOW_REPORTS)
+	@env FLOW_DB=$< FLOW_SDC=$(ORFS_RESULTS)/4_cts.sdc FLOW_REPORT=$@.new FLOW_PARASITICS=placement FLOW_SKEW_SHARE=$(FLOW_SKEW_SHARE) \
+	  FLOW_SLOW_LIBS='$(SYNTH_LIBS)' FLOW_FAST_LIBS='$(FAST_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call run_layout_script,$(FLOW_ROOT)/flow/clock_report.tcl,$(FLOW_OUT)/cts_clocks.log) > /dev/null
+	@cat $@.new
+	@if grep -q '^FAIL' $@.new; then exit 1; fi
+	@mv $@.new $@
+
+$(FLOW_REPORTS)/route_clocks.txt: $(ORFS_RESULTS)/5_route.odb $(FLOW_ROOT)/flow/clock_report.tcl
+	@mkdir -p $(FLOW_REPORTS)
+	@env FLOW_DB=$< FLOW_SDC=$(ORFS_RESULTS)/5_route.sdc FLOW_REPORT=$@.new FLOW_PARASITICS=extraction FLOW_SKEW_SHARE=$(FLOW_SKEW_SHARE) \
+	  FLOW_SLOW_LIBS='$(SYNTH_LIBS)' FLOW_FAST_LIBS='$(FAST_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call run_layout_script,$(FLOW_ROOT)/flow/clock_report.tcl,$(FLOW_OUT)/route_clocks.log) > /dev/null
+	@cat $@.new
+	@if grep -q '^FAIL' $@.new; then exit 1; fi
+	@mv $@.new $@
+
+# The sign-off reads the routed layout as DEF and GDS by revision.
+$(FLOW_FINAL)/final.gds: $(ORFS_RESULTS)/6_final.gds
+	@mkdir -p $(dir $@)
+	@env FLOW_DB=$(ORFS_RESULTS)/6_final.odb FLOW_DEF=$(FLOW_FINAL)/final.def FLOW_VERILOG=$(FLOW_FINAL)/final.v \
+	  $(call run_layout_script,$(FLOW_ROOT)/flow/write_final.tcl,$(FLOW_OUT)/write_final.log) > /dev/null
+	cp $(ORFS_RESULTS)/6_final.odb $(FLOW_FINAL)/final.odb
+	cp $< $@
+
+$(FLOW_OUT)/final.png: $(FLOW_FINAL)/final.gds $(FLOW_ROOT)/flow/picture_routed.tcl
+	@echo "picture $@"
+	@env QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_FINAL)/final.def FLOW_IMAGE=$@ $(FLOW_PLATFORM_ENV) \
+	  openroad -no_init -no_splash -exit -log $(FLOW_OUT)/final_picture.log $(FLOW_ROOT)/flow/picture_routed.tcl > /dev/null
+
+flow-cts:     $(FLOW_REPORTS)/cts_clocks.txt
+flow-grt:     $(ORFS_RESULTS)/5_1_grt.odb
+flow-route:   $(FLOW_REPORTS)/route_clocks.txt
+flow-final:   $(FLOW_FINAL)/final.gds
+flow-final-picture: $(FLOW_OUT)/final.png
 
 # --------------------------------------------------------------
 # Equivalence of the RTL and the netlist after global placement

@@ -66,3 +66,30 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
 export FLOW_SCAN_CHAINS     = 16
 export FLOW_SYNC_PATTERN    = *sync*
 export SKIP_REPORT_METRICS  = 1
+
+# --------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------
+# Timing is repaired in POST_CTS_TCL, after the constraints are read
+# again against the built tree. SDC_FILE is unset by then.
+export PRE_CTS_TCL            = $(FLOW_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_ROOT)/flow/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_CTS_SDC           = $(FLOW_SDC)
+
+export FLOW_MACRO_LEAD        = 60
+export FLOW_MACRO_DELAY_CELL  = BUFx2_ASAP7_75t_L
+
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 5
+
+# --------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_ROOT)/flow/route.tcl
+export FLOW_ROUTED_HOLD       = 3
+
+# --------------------------------------------------------------
+# Finish
+# --------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL   = $(FLOW_ROOT)/flow/final.tcl
