@@ -241,8 +241,9 @@ Stage  Unit                  Work
 4      fold address          hash and SRAM address in each lane
 5      fold read             SRAM read
 6      fold apply            tag compares, rule, delta, folded code point, real length
-7, 8   prefix sums           output offsets within the pass, pass total, window base
-9      crossbar              compaction within the window
+7, 8   prefix sums           output offsets within the pass, pass total, window base,
+                             and in stage 8 the crossbar's shift by the window base
+9      crossbar              selection of each output offset's unit within the window
 10     encoder, pointer      UTF-8 or UTF-16LE bytes, rotation by the output pointer into
                              staging
 11     buffer write          full beats into the even or odd macro pair, or straight to

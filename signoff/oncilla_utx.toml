@@ -39,6 +39,15 @@ name  = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.sv"]
 
 # --------------------------------------------------------------
+# Structure
+# --------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["cfg_bresp", "cfg_rresp"]
+reason = "every AXI4-Lite response is OKAY, as the interface specifies"
+
+# --------------------------------------------------------------
 # Crossings
 # --------------------------------------------------------------
 
@@ -47,12 +56,6 @@ scheme = "reset"
 from   = ["rst_n", "cfg_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each through a two-stage synchronizer on its own domain's clock"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "cfg_rst_n"]
-modes  = ["shift"]
-reason = "resets are held inactive while the chains shift"
 
 # --------------------------------------------------------------
 # Scan, added in layout
