@@ -31,12 +31,29 @@ proc by_pattern { insts pattern } {
   return $found
 }
 
+# The router reaches the SRAMs' M4 pins only on tracks, so each macro is
+# put on the track grid, which moves it by up to half an M4 pitch. A macro
+# pushed out of the core goes back in by one pitch.
 proc place_at { inst x y orient } {
-  set dbu [[ord::get_db_block] getDefUnits]
-  $inst setOrient $orient
-  $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set core  [$block getCoreArea]
+  set pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  set box [$inst getBBox]
+  lassign [$inst getLocation] left bottom
+  if { [$box yMin] < [$core yMin] } {
+    set bottom [expr { $bottom + $pitch }]
+  } elseif { [$box yMax] > [$core yMax] } {
+    set bottom [expr { $bottom - $pitch }]
+  }
+  $inst setPlacementStatus PLACED
+  place_macro -macro_name [$inst getName] -exact -orientation $orient \
+    -location [list [expr { double($left) / $dbu }] [expr { double($bottom) / $dbu }]]
   $inst setPlacementStatus FIRM
-  puts [format "macro %-50s %-5s at %9.3f %9.3f" [$inst getName] $orient $x $y]
+  lassign [$inst getLocation] left bottom
+  puts [format "macro %-50s %-5s at %9.3f %9.3f" [$inst getName] $orient \
+    [expr { double($left) / $dbu }] [expr { double($bottom) / $dbu }]]
 }
 
 # --------------------------------------------------------------
@@ -66,7 +83,7 @@ for { set lane 0 } { $lane < 8 } { incr lane } {
   set pair [expr { $slot / 2 }]
   set x [on_sites [expr { $fold_start + $pair * (2 * $fold_width + $fold_channel) }]]
   if { $slot % 2 } {
-    set x [on_sites [expr { $x + $fold_width }]]
+    set x [expr { $x + $fold_width }]
   }
   if { $lane < 4 } {
     set y $core_lly
@@ -112,9 +129,13 @@ if { 4 * $buffer_height > $core_ury - $core_lly } {
 }
 set buffer_x [on_sites [expr { $core_urx - $::env(FLOW_BUFFER_EAST_GAP) - $buffer_width }]]
 
+# Stacked macros stand three M4 pitches apart. Abutting, a wire to the
+# lowest pin of the upper one would run too close to the lower one's
+# obstruction.
+set stack_gap 0.144
 place_at [lindex $odd 0]  $buffer_x $core_lly R0
-place_at [lindex $odd 1]  $buffer_x [expr { $core_lly + $buffer_height }] R0
-place_at [lindex $even 0] $buffer_x [expr { $core_ury - 2 * $buffer_height }] R0
+place_at [lindex $odd 1]  $buffer_x [expr { $core_lly + $buffer_height + $stack_gap }] R0
+place_at [lindex $even 0] $buffer_x [expr { $core_ury - 2 * $buffer_height - $stack_gap }] R0
 place_at [lindex $even 1] $buffer_x [expr { $core_ury - $buffer_height }] R0
 
 # --------------------------------------------------------------

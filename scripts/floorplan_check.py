@@ -105,8 +105,13 @@ def check_macros(layout, sizes, findings, halo):
             outside.append(name)
     findings.item("macros/inside_core", not outside, "inside the core" + (f", not {outside}" if outside else ""))
     fold = {name: box for name, box in boxes.items() if macros[name]["master"] == "fakeram_256x128"}
-    flush = [name for name, box in fold.items() if abs(box[1] - y0) > 1e-3 and abs(box[3] - y1) > 1e-3]
-    findings.item("macros/fold_flush", not flush, "fold macros flush with the south or north core edge" + (f", not {flush}" if flush else ""))
+    # The floorplan puts each macro's pins on the M4 tracks, so flush means
+    # less than one M4 pitch (0.048 um) from the edge, where no row fits.
+    track = 0.048
+    flush = [name for name, box in fold.items()
+             if not (-1e-3 <= box[1] - y0 < track) and not (-1e-3 <= y1 - box[3] < track)]
+    findings.item("macros/fold_flush", not flush,
+                  f"fold macros within {track} um of the south or north core edge" + (f", not {flush}" if flush else ""))
     grid = 1e-4
     overlaps = [f"{a}/{b}" for a in boxes for b in boxes if a < b and not (
         boxes[a][2] <= boxes[b][0] + grid or boxes[b][2] <= boxes[a][0] + grid
