@@ -9,7 +9,7 @@ CONFIG     := signoff/oncilla_utx.toml
 VARIANT    ?= base
 BUILD      := build
 
-.PHONY: all test model-test cases quick early floorplan-check slvt-check utilization-check scan-check signoff clean
+.PHONY: all test model-test cases quick early floorplan-check slvt-check utilization-check scan-check pin-compare signoff clean
 
 all: test
 
@@ -58,7 +58,10 @@ early: $(BUILD)/$(VARIANT)/placed.def
 	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --early $< --out $(BUILD)/signoff/early-$(VARIANT)
 
 signoff:
-	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT)
+	VARIANT=$(VARIANT) bash scripts/signoff_steps.sh
+
+pin-compare: $(BUILD)/flow/placed.def $(BUILD)/flow/narrow/placed.def
+	$(PYTHON) scripts/pin_compare.py $^
 
 test:
 	bash scripts/test_steps.sh
