@@ -97,7 +97,11 @@ set_output_delay {*}$stream_clock -max [expr {0.4 * $period}] [get_ports scan_ou
 set_output_delay {*}$stream_clock -min 0.0 [get_ports scan_out*]
 
 # rst_n and cfg_rst_n are asynchronous at the pins and reach only
-# their two-stage synchronizers; bound them and drop the hold check
-set_max_delay [expr {0.8 * $period}] -ignore_clock_latency -from [get_ports rst_n]
+# their two-stage synchronizers; bound them and drop the hold check.
+# The bound counts from the clock edge at the pin, while the input delay
+# counts from the mean arrival at the registers, about 350 ps later at SS.
+# One period keeps rst_n at its synchronizer within the cycle of its
+# external timing.
+set_max_delay [expr {1.0 * $period}] -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay [expr {1.6 * $period}] -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
