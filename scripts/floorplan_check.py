@@ -142,13 +142,14 @@ def check_scan(layout, findings, chains):
     repeaters = {name for name, item in layout.components.items() if re.match(r"^(BUF|HB)", item["master"])}
     inverters = {name for name, item in layout.components.items() if item["master"].startswith("INV")}
 
-    # scan inputs reached from a net, through buffers and inverter pairs
+    # scan inputs reached from a net, through buffers and inverter pairs;
+    # hold repair strings up to a few dozen buffers on a scan input
     def scan_sinks(net, depth=0):
         found = []
         for inst, pin in layout.nets.get(net, []):
             if pin == "SI" and inst in flops:
                 found.append(inst)
-            elif depth < 8 and pin == "A" and (inst in repeaters or inst in inverters):
+            elif depth < 64 and pin == "A" and (inst in repeaters or inst in inverters):
                 found += scan_sinks(by_pin.get((inst, "Y")), depth + 1)
         return found
 
@@ -156,7 +157,7 @@ def check_scan(layout, findings, chains):
         for inst, pin in layout.nets.get(net, []):
             if inst == "PIN" and pin == port:
                 return True
-            if depth < 8 and pin == "A" and (inst in repeaters or inst in inverters):
+            if depth < 64 and pin == "A" and (inst in repeaters or inst in inverters):
                 if reaches_port(by_pin.get((inst, "Y")), port, depth + 1):
                     return True
         return False
