@@ -52,7 +52,7 @@ scan-check:
 # --------------------------------------------------------------
 
 quick:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/quick
+	$(SIGNOFF) run $(CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/quick
 
 early: $(BUILD)/$(VARIANT)/placed.def
 	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --early $< --out $(BUILD)/signoff/early-$(VARIANT)
