@@ -69,3 +69,9 @@ S6      Four-pass text uses most of the latency     serious   latency derived ov
         margin                                                ahead; table gaps made at the input, so no      specification 4.6
                                                               accepted beat waits for them
 ======  ==========================================  ========  ==============================================  ============================
+
+S6 holds for every beat of up to six passes. A beat of seven passes (a
+carried two-byte letter, four more in lane 0 and ill-formed bytes after them,
+with folding on) still makes the beat behind it wait 19 cycles against the
+limit of 18. No testbench run holds such a beat yet, and the case is open in
+the pending list (``latency_seven_pass``).
