@@ -8,11 +8,27 @@ set chains $::env(FLOW_SCAN_CHAINS)
 # --------------------------------------------------------------
 # Scan flops by place
 # --------------------------------------------------------------
+# Flops behind one clock gate share a branch of the tree, so a chain that
+# keeps them together needs hold buffers only where it changes branch. A
+# flop's group is its gate's row and name, or its own row when no gate
+# drives it.
+proc clock_group { inst y } {
+  set net [[$inst findITerm CLK] getNet]
+  if { $net != "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver != "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] } {
+      lassign [[$driver getInst] getLocation] gate_x gate_y
+      return [list $gate_y [$net getName]]
+    }
+  }
+  return [list $y ""]
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if { [string match SDFH* [[$inst getMaster] getName]] } {
     lassign [$inst getLocation] x y
-    lappend flops [list $x $y $inst]
+    lappend flops [list $x $y $inst {*}[clock_group $inst $y]]
   }
 }
 set count [llength $flops]
@@ -31,8 +47,10 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   set strip [lrange $flops $first [expr { $first + $size - 1 }]]
   incr first $size
   set half  [expr { $size / 2 }]
-  set north [lsort -integer -increasing -index 1 [lrange $strip 0 [expr { $half - 1 }]]]
-  set south [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+  set north [lrange $strip 0 [expr { $half - 1 }]]
+  set north [lsort -integer -increasing -index 3 [lsort -index 4 [lsort -integer -increasing -index 1 $north]]]
+  set south [lrange $strip $half end]
+  set south [lsort -integer -decreasing -index 3 [lsort -index 4 [lsort -integer -decreasing -index 1 $south]]]
   lappend order [lmap entry [concat $north $south] { lindex $entry 2 }]
 }
 
