@@ -132,6 +132,54 @@ The sign-off command's report of the run 5 layout gives the cause:
 The input delay counts from the mean clock arrival at the registers, and the
 ``-ignore_clock_latency`` bound counts from the edge at the pin, so the
 0.8-period bound left about 2 ps for a path whose buffer and flip-flop stand
-next to the pin. The bound is now one period (commit 783d4de). The synchronizer's first stage still sees the reset within the
-cycle of its external timing, and the 8-cycle minimum keeps its cycle of
-margin.
+next to the pin. The bound is now one period (commit 783d4de). The
+synchronizer's first stage still sees the reset within the cycle of its
+external timing, and the 8-cycle minimum keeps its cycle of margin.
+
+6 Chains by clock branch
+========================
+
+The routed layout of run 7 held 19,190 hold buffers, and 48.14% utilization
+against the 48% that the integration notes allow. About 16,000 of the
+buffers were on scan inputs. A scan input's own hold time is about -3 ps at
+FF, so a flop-to-flop shift path misses hold only where the two flops sit on
+clock branches that arrive apart, and the chains, stitched by place alone,
+changed branch at almost every flop.
+
+Commit 809f0d3 orders the flops of each half-strip by their clock gate's row
+and name, then by their own row. Run 8, from the same netlist, gave the
+figures below. A trial of the same commit with four threads in place of
+eight gave the same figures to the last digit.
+
+=================================  ===========  ===========
+Figure                             Run 7        Run 8
+=================================  ===========  ===========
+Hold endpoints at the clock tree   5,915        2,964
+Hold buffers at the clock tree     12,584       6,371
+Hold buffers, routed               19,190       9,560
+Setup slack after routed repair    +41.8 ps     +24.3 ps
+Hold slack after routed repair     +8.4 ps      +9.1 ps
+Global-route overflow (tracks)     278          257
+Detailed-route violations          0            0
+Utilization, routed                48.14%       47.28%
+Floorplan check, routed            FAIL         PASS
+Scan shift, routed netlist         PASS         PASS
+Four-state reset run, routed       PASS         PASS
+SLVT share, routed                 14.47%       16.96%
+Placed setup WNS before repair     -122.6 ps    -124.0 ps
+=================================  ===========  ===========
+
+The routed repair of run 8 added 374 hold buffers for 2 endpoints. The clock
+report of run 8:
+
+=======  ======  =======  =======  =======  =======  ========  ===========
+Clock    Corner  Sinks    Min ps   Mean ps  Max ps   Skew ps   p1-p99 ps
+=======  ======  =======  =======  =======  =======  ========  ===========
+clk      SS      25,250   245.8    328.3    388.8    143.0     35.1
+clk      FF      25,250   156.7    203.4    238.1    81.4      18.6
+cfg_clk  SS      519      298.1    332.2    371.1    73.0      17.3
+cfg_clk  FF      519      182.3    203.4    228.3    46.1      14.0
+=======  ======  =======  =======  =======  =======  ========  ===========
+
+Run 8 is the layout that the whole sign-off run was made on
+(``signoff_base.rst``).

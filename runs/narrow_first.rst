@@ -1,0 +1,58 @@
+.. ==============================================================
+.. narrow_first.rst  First placement of the narrow revision
+.. ==============================================================
+
+=============================================
+Run record: first placement, narrow revision
+=============================================
+
+1 Run
+=====
+
+The narrow revision was placed from the netlist of the frozen RTL at commit
+809f0d3 (``make flow-place VARIANT=narrow``), with the floorplan, pin and
+stitch scripts of that commit. An earlier placement with the stitch script
+of commit 783d4de gave 48.59% and -87.1 ps.
+
+The narrow core keeps the base revision's width and gives up the north strip
+that takes 8% of the area free for cells.
+
+==========================  ====================  ====================
+Figure                      Base (run 8)          Narrow
+==========================  ====================  ====================
+Core (um)                   368.982 x 245.970     368.982 x 230.040
+Utilization at floorplan    44.00%                47.05%
+Utilization placed          45.31%                48.60%
+Placed setup WNS (ps)       -124.0                -111.6
+Placed setup TNS (ps)       -89,617.9             -37,987.1
+Standard cells              158,272               157,088
+==========================  ====================  ====================
+
+Utilization is the project's own measure (``scripts/utilization.py``):
+cells, taps and macros over the core. The placed timing is at SS with ideal
+clocks before timing repair, and varies from run to run by about as much as
+the difference between the two revisions (``first_route.rst``).
+
+2 Pins
+======
+
+``make pin-compare`` compared the west, east and south pins of the two
+placed revisions:
+
+::
+
+   PINS PASS 1229 west, east and south pins compared, 0 differ
+
+The script fails on a moved pin (``own_checks.rst``).
+
+3 Open
+======
+
+The narrow revision is at 48.60% once placed, over its cap of 48% before
+the clock tree and hold repair add their cells. The routed base revision of
+run 8 holds 25,156 um2 of cells, 13% over the 22,212 um2 of the
+scan-inserted netlist, against the 5% that the integration notes allow. The
+same growth would take the narrow revision to about 50.5%. Run 8 already
+halved the hold buffers (``first_route.rst``, section 6), and 9,560 remain.
+The narrow revision has not been routed, and its routed utilization is
+open.
