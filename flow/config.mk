@@ -62,6 +62,11 @@ export MAX_ROUTING_LAYER   = M7
 # Placement
 # --------------------------------------------------------------
 export PLACE_DENSITY        = 0.55
+
+# Slews are repaired to 15% under their limit, because the sign-off's
+# extraction read the scan_en tree in the crossbar up to 11% slower than
+# the flow's estimate did.
+export SLEW_MARGIN          = 15
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
 export FLOW_SCAN_CHAINS     = 16
 export FLOW_SYNC_PATTERN    = *sync*

@@ -45,7 +45,27 @@ placed revisions:
 
 The script fails on a moved pin (``own_checks.rst``).
 
-3 Open
+3 Route
+=======
+
+The narrow revision was then routed to GDS with the same scripts
+(``make flow-final VARIANT=narrow``):
+
+=================================  ===========  ===========
+Figure                             Base, run 8  Narrow
+=================================  ===========  ===========
+Setup slack after routed repair    +24.3 ps     +31.0 ps
+Hold slack after routed repair     +9.1 ps      +7.4 ps
+Global-route overflow (tracks)     257          491
+Detailed-route violations          0            0
+Hold buffers                       9,560        8,356
+Cells (um2)                        25,156       25,357
+Utilization, routed                47.28%       50.78%
+=================================  ===========  ===========
+
+No sign-off run was made on the narrow revision.
+
+4 Open
 ======
 
 The narrow revision is at 48.60% once placed, over its cap of 48% before
@@ -54,5 +74,5 @@ run 8 holds 25,156 um2 of cells, 13% over the 22,212 um2 of the
 scan-inserted netlist, against the 5% that the integration notes allow. The
 same growth would take the narrow revision to about 50.5%. Run 8 already
 halved the hold buffers (``first_route.rst``, section 6), and 9,560 remain.
-The narrow revision has not been routed, and its routed utilization is
-open.
+Routed, the narrow revision ends at 50.78%, 2.78 points over its cap, so
+the refit needs about 2,400 um2 less cell area than this flow gives.
