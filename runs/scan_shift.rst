@@ -127,3 +127,21 @@ value, so a deep clock tree in the routed netlist does not pass data
 through two flops in one edge. Capture (``scan_en`` low with
 ``test_mode`` high) is not simulated. The routed netlist does not exist yet
 and has not been run. The bench has not been tried in Verilator.
+
+Clock inverters on a chain
+==========================
+
+On the routed netlist of run 9 the check failed on chain 10:
+
+::
+
+   SCAN FAIL chain 10 broken after 1309 flops at net \u_back._00304_:
+        0 scan inputs, 0 scan outputs (nothing)
+   SCAN chain 10: ... pattern out inverted after 1610 cycles, FAIL
+
+The routed repair had buffered that flop's output with a clock inverter
+(``CKINVDCx16``), which neither tracer took for an inverter. The simulation
+found the whole chain of 1,610 flops, inverted against the traced polarity.
+Both tracers now take ``CKINV`` cells as inverters, and the check passes on
+that netlist. The floorplan check failed on the same chain for the same
+reason, and passes too.

@@ -140,7 +140,7 @@ def check_scan(layout, findings, chains):
         for inst, pin in pins:
             by_pin[(inst, pin)] = net
     repeaters = {name for name, item in layout.components.items() if re.match(r"^(BUF|HB)", item["master"])}
-    inverters = {name for name, item in layout.components.items() if item["master"].startswith("INV")}
+    inverters = {name for name, item in layout.components.items() if item["master"].startswith(("INV", "CKINV"))}
 
     # scan inputs reached from a net, through buffers and inverter pairs;
     # hold repair strings up to a few dozen buffers on a scan input

@@ -21,7 +21,8 @@ KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "s
 SCAN_FLOP = re.compile(r"^SDFH")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL|SDFL)")
 REPEATER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+# the repair also uses the clock inverters (CKINVDC) as plain inverters
+INVERTER = re.compile(r"^(INV|CKINV)")
 MAX_DEPTH = 16
 
 
