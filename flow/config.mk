@@ -93,6 +93,7 @@ export HOLD_SLACK_MARGIN      = 5
 # --------------------------------------------------------------
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_ROOT)/flow/route.tcl
 export FLOW_ROUTED_HOLD       = 3
+export FLOW_ROUTED_SLEW       = 272
 
 # --------------------------------------------------------------
 # Finish
