@@ -6,5 +6,11 @@
 # wires are mended on extracted parasitics, and the changed nets are
 # routed again.
 set_propagated_clock [all_clocks]
+
+# The sign-off's extraction reads slews on long scan-enable nets up to
+# 11% slower than this one, so the repair holds slews to FLOW_ROUTED_SLEW
+# (ps) in place of the libraries' 320 ps.
+set_max_transition $::env(FLOW_ROUTED_SLEW) [current_design]
+
 repair_routed_timing -hold_margin $::env(FLOW_ROUTED_HOLD) \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
