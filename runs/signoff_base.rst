@@ -1,0 +1,80 @@
+.. ==============================================================
+.. signoff_base.rst  Whole sign-off runs of the base revision
+.. ==============================================================
+
+=======================================
+Run record: sign-off of the base layout
+=======================================
+
+1 Run on layout 8
+=================
+
+The whole sign-off command ran on the routed base layout of run 8
+(commit 809f0d3), in both modes (func, shift) and at the SS, TT and FF
+corners, with the workload's power and the static IR drop
+(``signoff run signoff/oncilla_utx.toml -j 6 --record``, 4,912 s). It wrote
+``runs/signoff.csv``. The verdict was:
+
+::
+
+   SIGNOFF FAIL oncilla_utx-base (not signed off): 27 passed; failed:
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults,
+   record
+
+The figures below are taken from its report. Paths that touch the SRAMs rest
+on the kit's typical-only macro views, and the SRAMs' power on the
+specification's figures, so those timing, power and drop figures are
+estimates.
+
+=====================  ===========================================================
+Check                  Result
+=====================  ===========================================================
+slack                  setup +29.7 ps at SS (fold SRAM read to ``fold_code``),
+                       hold +8.7 ps worst over all corners; 36 of 36 items
+clocks                 port skew 16.5 ps at SS (limit 47.1), clock slew 26.9 ps
+                       (limit 60)
+electrical             **fail**: 41 pins over the 320 ps slew limit at SS, worst
+                       355.2 ps, all on the ``scan_en`` tree in the crossbar;
+                       capacitance passes
+power                  94.16 mW on the workload at TT (58.7 mW of it in the
+                       SRAMs, 19.7 mW in the clock tree)
+ir                     VDD 1.96%, VSS 1.88% (limit 3%)
+drc                    passes on 190 of 950 windows; 108,058 markers in 15 rules
+                       that stock blocks break too, not judged
+lvs                    passes; the SRAMs are black boxes, no device extracted
+routing                0 opens, 0 shorts, 0 violations, no net above M7
+equiv                  25,757 registers and 655 outputs proved equal to the
+                       synthesized netlist
+gatesim                the twelve runs pass on the synthesized and the routed
+                       netlist from four start states each
+coverage               lines 96.8% (1,377 of 1,423), branches 95.0% (569 of
+                       599); no exclusion
+mutants                passes; survivors 18, 93 and 99 (``mutants.rst``)
+crossings              passes; the shift mode only shifts and was not searched
+=====================  ===========================================================
+
+Excerpt of the electrical check:
+
+::
+
+   fail slew/func/SS: 41 pins over; worst
+        u_back.u_crossbar.shifted_s9[74][21]$_DFFE_PP_/SE 0.3552 ns (at most 0.32)
+   slew/func/TT pass 0 pins over; worst ... 0.2787 ns (at most 0.32)
+
+2 Slew on the scan-enable tree
+==============================
+
+The flow's own routed repair reported no pin at or over its limits on the
+same layout, so the sign-off's extraction reads those long ``scan_en`` nets
+up to 11% slower. Run 9 (commit d93a577) repaired slews to 15% under the
+limit at placement and global routing (``SLEW_MARGIN``). A sign-off run of
+the slack and electrical checks alone on its layout gave:
+
+::
+
+   fail slew/func/SS: 14 pins over; worst
+        u_back.u_crossbar.shifted_s9[1][24]$_DFFE_PP_/SE 0.3338 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed
+
+The routed repair, which comes last, then still works to the library's
+320 ps. Run 10 holds it to 272 ps (``FLOW_ROUTED_SLEW``).
