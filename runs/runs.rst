@@ -26,13 +26,16 @@ Run   Commit    Stage reached    WNS (ps)  TNS (ps)      Hold    Overflow  DRC  
 6     ca5f1e6   GDS              -33.2     -33.2         +8.0    478       0      23,519.6      first_route.rst
 7     783d4de   GDS              +41.8     0.0           +8.4    278       0      23,365.4      first_route.rst
 8     809f0d3   GDS              +24.3     0.0           +9.1    257       0      23,370.2      first_route.rst
+9     d93a577   GDS              +28.3     0.0           +8.7    285       0      23,365.8      signoff_base.rst
+10    b1ebde1   GDS              +28.9     0.0           +8.7    285       0      23,365.8      signoff_base.rst
 ====  ========  ===============  ========  ============  ======  ========  =====  ============  ======================
 
 Run 1 was made on the working tree before the first RTL commit, with the
 front end's first segment search. Runs 3 and 4 were made on the working tree
-between commits 51bb990 and b8707ea. For runs 5 to 8, WNS, TNS and hold are
+between commits 51bb990 and b8707ea. For runs 5 to 10, WNS, TNS and hold are
 the routed repair's figures at SS after detailed routing (hold is the worst
 hold slack over both corners), overflow is the global router's count of
 tracks over its adjusted capacity (every such edge still had free tracks),
 DRC is the detailed router's count, and area is still the placed area. The
-whole sign-off figures of run 8 are in signoff.csv and signoff_base.rst.
+whole sign-off runs on layouts 8 and 10 are in signoff_base.rst, and
+signoff.csv holds the figures of the last one.
