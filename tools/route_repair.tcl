@@ -12,5 +12,11 @@ set_propagated_clock [all_clocks]
 # (ps) in place of the libraries' 320 ps.
 set_max_transition $::env(FLOW_ROUTED_SLEW) [current_design]
 
+# The functional constraints hold scan_en at 0, and a constant net gets no
+# slew, so the scan-enable tree is set free here for its slew repair. The
+# port has no input delay in either mode's functional budget, so no path
+# is timed from it.
+unset_case_analysis [get_ports scan_en]
+
 repair_routed_timing -hold_margin $::env(FLOW_ROUTED_HOLD) \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
