@@ -28,11 +28,12 @@ Run   Commit    Stage reached    WNS (ps)  TNS (ps)      Hold    Overflow  DRC  
 8     809f0d3   GDS              +24.3     0.0           +9.1    257       0      23,370.2      first_route.rst
 9     d93a577   GDS              +28.3     0.0           +8.7    285       0      23,365.8      signoff_base.rst
 10    b1ebde1   GDS              +28.9     0.0           +8.7    285       0      23,365.8      signoff_base.rst
+11    04a1037   GDS              +28.9     0.0           +8.7    285       0      23,365.8      signoff_base.rst
 ====  ========  ===============  ========  ============  ======  ========  =====  ============  ======================
 
 Run 1 was made on the working tree before the first RTL commit, with the
 front end's first segment search. Runs 3 and 4 were made on the working tree
-between commits 51bb990 and b8707ea. For runs 5 to 10, WNS, TNS and hold are
+between commits 51bb990 and b8707ea. For runs 5 to 11, WNS, TNS and hold are
 the routed repair's figures at SS after detailed routing (hold is the worst
 hold slack over both corners), overflow is the global router's count of
 tracks over its adjusted capacity (every such edge still had free tracks),

@@ -78,3 +78,55 @@ the slack and electrical checks alone on its layout gave:
 
 The routed repair, which comes last, then still works to the library's
 320 ps. Run 10 holds it to 272 ps (``FLOW_ROUTED_SLEW``).
+
+3 Run on layout 10
+==================
+
+The whole sign-off command ran again on layout 10 (commit b1ebde1), with
+the same options (-j 7, 5,092 s). It rewrote ``runs/signoff.csv``:
+
+::
+
+   SIGNOFF FAIL oncilla_utx-base (not signed off): 27 passed; failed:
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults,
+   record
+
+=====================  ===========================================================
+Check                  Result
+=====================  ===========================================================
+slack                  setup +34.2 ps at SS (fold SRAM read to ``fold_code``),
+                       hold +5.8 ps worst (shift mode, FF, ``cfg_wdata[3]``);
+                       36 of 36 items
+clocks                 port skew 17.2 ps at SS (limit 47.1)
+electrical             **fail**: 14 pins over the 320 ps slew limit at SS,
+                       worst 333.8 ps, on one ``scan_en`` net in the crossbar
+power                  93.28 mW on the workload at TT
+ir                     VDD 1.97%, VSS 1.86% (limit 3%)
+drc                    passes on 190 of 950 windows; 114,432 markers in 15 rules
+                       that stock blocks break too, not judged
+lvs, routing           pass; 0 of 181,157 signal nets open, 0 shorts
+equiv, gatesim, rtl    pass
+coverage               lines 96.8%, branches 95.0%; no exclusion
+=====================  ===========================================================
+
+The 14 pins are the same as on layout 9, so the routed repair had not
+touched their net. The functional constraints hold ``scan_en`` at 0, and
+the timer gives a constant net no slew, so neither repair saw the
+scan-enable tree at all.
+
+4 Layout 11
+===========
+
+Run 11 (commit 04a1037) sets ``scan_en`` free in the routed repair's own
+session, which then mended 563 pins in place of 477. The slack and
+electrical checks of the sign-off command alone, on layout 11:
+
+::
+
+   PASS  electrical   13 of 13 items passed, 1078 s
+   PASS  slack        36 of 36 items passed, 1080 s
+   figures: period_ns=0.941 setup_slack_ns=0.034163 hold_slack_ns=0.005265
+
+The whole sign-off has not been run on layout 11. Its project checks on the
+routed layout pass: utilization 47.45%, floorplan, SLVT 14.73%, scan shift
+of all sixteen chains and the four-state reset run.
