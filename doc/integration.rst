@@ -15,7 +15,9 @@ copy is one flat hard macro with its own power grid, clock tree and scan
 chains. The views handed over for each revision are the GDS, the LEF
 abstract, Liberty views at the slow and fast corners, the final netlist, the
 SPEF, the SDC of each mode, the pin placement and the timing and IR-drop
-reports. ``make handoff`` writes them under ``build/<variant>/handoff``.
+reports. The flow writes the GDS, the DEF and the final netlist under
+``build/<variant>``. The LEF abstract, the Liberty views and the SPEF are
+not written by the flow yet.
 
 2 Outline
 =========
