@@ -16,9 +16,17 @@ set driver            BUFx4_ASAP7_75t_L
 create_clock -name clk -period $period [get_ports clk]
 
 # cfg_clk is clk gated open every second cycle, in phase with the
-# configuration fabric's clock (clk_phase registered once on clk)
-create_generated_clock -name cfg_clk -source [get_ports clk] -edges {1 2 5} \
-    [get_pins -hierarchical *u_cfg_gate*/GCLK]
+# configuration fabric's clock (clk_phase registered once on clk).
+# The layout and the sign-off read a flat netlist, where the gate is
+# u_clocking.u_cfg_gate.u_cell; synthesis keeps the module levels and
+# names it u_clocking/u_cfg_gate/u_cell. Without the second name the
+# clock was missing in synthesis, which then timed every cfg_clk path
+# in one period of clk.
+set cfg_gate_pin [get_pins -quiet -hierarchical *u_cfg_gate*/GCLK]
+if {[llength $cfg_gate_pin] == 0} {
+  set cfg_gate_pin [get_pins u_clocking/u_cfg_gate/u_cell/GCLK]
+}
+create_generated_clock -name cfg_clk -source [get_ports clk] -edges {1 2 5} $cfg_gate_pin
 
 set_clock_uncertainty -setup $uncertainty_setup [all_clocks]
 set_clock_uncertainty -hold  $uncertainty_hold  [all_clocks]
