@@ -38,8 +38,13 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 # --------------------------------------------------------------
 # Build
 # --------------------------------------------------------------
+# The estimate met the clock by 10 ps where placement then missed it by
+# 92 ps on the front end's lane scans, so it aims at 90% of the period.
+# High effort keeps the area down against the tighter aim.
+set_layout_estimate -figures {aim 0.9}
+
 file delete -force $out_dir/stages
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 write_hints $out_dir/stages
 
 report_results                   > $out_dir/reports/synth_results.txt
