@@ -43,6 +43,51 @@ puts $out ""
 close $out
 
 # --------------------------------------------------------------
+# Failing endpoints by register group
+# --------------------------------------------------------------
+# Bit indices are folded to [*], so each row is one register array: its
+# worst slack, how many of its endpoints fail, and the start of its worst
+# path, folded the same way.
+proc group_name { name } {
+  regsub -all {\[[0-9]+\]} $name {[*]} name
+  regsub {/[A-Z]+$} $name {} name
+  return $name
+}
+
+set failing [find_timing_paths -path_delay max -group_path_count 100000 \
+               -endpoint_path_count 1 -slack_max 0]
+array set group_count {}
+array set group_slack {}
+array set group_start {}
+foreach path_end $failing {
+  set key   [group_name [get_full_name [get_property $path_end endpoint]]]
+  set slack [get_property $path_end slack]
+  if { ![info exists group_count($key)] } {
+    set group_count($key) 0
+    set group_slack($key) $slack
+    set group_start($key) [group_name [get_full_name [get_property $path_end startpoint]]]
+  }
+  incr group_count($key)
+  if { $slack < $group_slack($key) } {
+    set group_slack($key) $slack
+    set group_start($key) [group_name [get_full_name [get_property $path_end startpoint]]]
+  }
+}
+set rows {}
+foreach key [array names group_count] {
+  lappend rows [list $group_slack($key) $group_count($key) $key $group_start($key)]
+}
+set out [open $::env(FLOW_REPORT) a]
+puts $out [format "%-28s %d in %d register groups" "failing endpoints" \
+             [llength $failing] [llength $rows]]
+puts $out [format "%9s %6s  %s" "WNS (ps)" "ends" "endpoint group <- worst start"]
+foreach row [lsort -real -index 0 $rows] {
+  puts $out [format "%9.1f %6d  %s <- %s" {*}$row]
+}
+puts $out ""
+close $out
+
+# --------------------------------------------------------------
 # Worst paths
 # --------------------------------------------------------------
 set worst [lrange [find_timing_paths -path_delay max -group_path_count 10 -sort_by_slack] 0 9]
