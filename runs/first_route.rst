@@ -39,12 +39,9 @@ this stage in any run.
 
 The flow repairs timing after the clock tree, at both corners, against the
 constraints read again with the built tree. There every register path of
-run 5 met timing:
-
-::
-
-   [INFO LPN-0116] The worst path runs from rst_n to
-   u_clocking.u_core_sync.first$_DFF_P_/D, with slack -24.621.
+run 5 met timing; the router's repair log named as its worst path the one
+from ``rst_n`` to ``u_clocking.u_core_sync.first$_DFF_P_/D``, at -24.6 ps
+(mended since by the reset bound of commit 783d4de).
 
 2 Clock tree
 ============

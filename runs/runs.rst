@@ -29,14 +29,17 @@ Run   Commit    Stage reached    WNS (ps)  TNS (ps)      Hold    Overflow  DRC  
 9     d93a577   GDS              +28.3     0.0           +8.7    285       0      23,365.8      signoff_base.rst
 10    b1ebde1   GDS              +28.9     0.0           +8.7    285       0      23,365.8      signoff_base.rst
 11    04a1037   GDS              +28.9     0.0           +8.7    285       0      23,365.8      signoff_base.rst
+12    14b2f87   detailed place   -92.3     -1,532.8      --      --        --     23,655.2      placed_setup.rst
+13    ca36ce9   GDS              +42.6     0.0           +9.0    158       0      23,233.4      placed_setup.rst
 ====  ========  ===============  ========  ============  ======  ========  =====  ============  ======================
 
 Run 1 was made on the working tree before the first RTL commit, with the
 front end's first segment search. Runs 3 and 4 were made on the working tree
-between commits 51bb990 and b8707ea. For runs 5 to 11, WNS, TNS and hold are
+between commits 51bb990 and b8707ea. For runs 5 to 11 and 13, WNS, TNS and hold are
 the routed repair's figures at SS after detailed routing (hold is the worst
 hold slack over both corners), overflow is the global router's count of
 tracks over its adjusted capacity (every such edge still had free tracks),
-DRC is the detailed router's count, and area is still the placed area. The
+DRC is the detailed router's count, and area is still the placed area (runs
+5 to 13). The
 whole sign-off runs on layouts 8 and 10 are in signoff_base.rst, and
 signoff.csv holds the figures of the last one.
