@@ -22,7 +22,7 @@ ORFS_RESULTS  := $(FLOW_BUILD)/orfs/results/asap7/$(FLOW_TOP)/$(FLOW_REVISION)
 ORFS_LOGS     := $(FLOW_BUILD)/orfs/logs/asap7/$(FLOW_TOP)/$(FLOW_REVISION)
 
 .PHONY: flow-synth flow-outline flow-gp flow-check flow-place flow-def flow-picture \
-        flow-cts flow-grt flow-route flow-final flow-final-picture \
+        flow-cts flow-grt flow-route flow-final flow-final-picture flow-views \
         flow-equivalence flow-ci flow-all flow-clean
 
 # --------------------------------------------------------------
@@ -270,6 +270,48 @@ flow-grt:     $(ORFS_RESULTS)/5_1_grt.odb
 flow-route:   $(FLOW_REPORTS)/route_clocks.txt
 flow-final:   $(FLOW_FINAL)/final.gds
 flow-final-picture: $(FLOW_OUT)/final.png
+
+# --------------------------------------------------------------
+# Hand-off views of the routed block
+# --------------------------------------------------------------
+# One session a corner (flow/write_views.tcl). The views' constraints drop
+# the port driver, which a timing model would count into every arc, and
+# the block's 5% on-chip-variation derates, which the chip applies itself;
+# the SRAMs' derate for their typical-only views stays. The recipe fails if
+# the filter does not remove exactly those three lines. The test pins have
+# no check against clk in the views, since the functional mode holds them.
+VIEWS_DIR   = $(FLOW_FINAL)/views
+VIEWS_DROP  = ^set_driving_cell |^set_timing_derate -(early|late) +[0-9.]+$$
+VIEWS       = $(VIEWS_DIR)/$(FLOW_TOP)_slow.lib $(VIEWS_DIR)/$(FLOW_TOP)_fast.lib \
+              $(VIEWS_DIR)/$(FLOW_TOP).lef $(VIEWS_DIR)/$(FLOW_TOP).spef
+
+$(FLOW_STAMPS)/views_$(FLOW_REVISION): $(FLOW_FINAL)/final.gds FORCE
+	$(call stamp,$@,$(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.spef $(FLOW_SDC) \
+	  $(FLOW_ROOT)/flow/write_views.tcl $(FLOW_ROOT)/scripts/views_check.py,$(VIEWS_DROP))
+
+$(VIEWS_DIR)/views.txt: $(FLOW_STAMPS)/views_$(FLOW_REVISION)
+	@mkdir -p $(VIEWS_DIR)
+	@rm -f $@ $(VIEWS)
+	@grep -v -E '$(VIEWS_DROP)' $(FLOW_SDC) > $(VIEWS_DIR)/views.sdc
+	@test $$(( $$(wc -l < $(FLOW_SDC)) - $$(wc -l < $(VIEWS_DIR)/views.sdc) )) -eq 3 || \
+	  { echo "FAIL: the views' constraint filter did not drop exactly three lines"; exit 1; }
+	cp $(ORFS_RESULTS)/6_final.spef $(VIEWS_DIR)/$(FLOW_TOP).spef
+	@env FLOW_DB=$(ORFS_RESULTS)/6_final.odb FLOW_LIBS='$(SYNTH_LIBS)' FLOW_SDC=$(VIEWS_DIR)/views.sdc \
+	  FLOW_SPEF=$(VIEWS_DIR)/$(FLOW_TOP).spef FLOW_CORNER=slow FLOW_LIB=$(VIEWS_DIR)/$(FLOW_TOP)_slow.lib \
+	  FLOW_LEF=$(VIEWS_DIR)/$(FLOW_TOP).lef \
+	  $(call run_layout_script,$(FLOW_ROOT)/flow/write_views.tcl,$(FLOW_OUT)/views_slow.log) > /dev/null
+	@env FLOW_DB=$(ORFS_RESULTS)/6_final.odb FLOW_LIBS='$(FAST_LIBS)' FLOW_SDC=$(VIEWS_DIR)/views.sdc \
+	  FLOW_SPEF=$(VIEWS_DIR)/$(FLOW_TOP).spef FLOW_CORNER=fast FLOW_LIB=$(VIEWS_DIR)/$(FLOW_TOP)_fast.lib \
+	  FLOW_LEF= \
+	  $(call run_layout_script,$(FLOW_ROOT)/flow/write_views.tcl,$(FLOW_OUT)/views_fast.log) > /dev/null
+	@$(PYTHON) $(FLOW_ROOT)/scripts/views_check.py --def $(FLOW_FINAL)/final.def \
+	  --lef $(VIEWS_DIR)/$(FLOW_TOP).lef --lib $(VIEWS_DIR)/$(FLOW_TOP)_slow.lib $(VIEWS_DIR)/$(FLOW_TOP)_fast.lib \
+	  --config $(FLOW_ROOT)/signoff/oncilla_utx.toml --unchecked scan_en test_mode \
+	  > $@.new || { cat $@.new; exit 1; }
+	@cat $@.new
+	@mv $@.new $@
+
+flow-views: $(VIEWS_DIR)/views.txt
 
 # --------------------------------------------------------------
 # Equivalence of the RTL and the netlist after global placement

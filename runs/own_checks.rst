@@ -32,3 +32,25 @@ Two faults of the scripts were found on the real layout first and fixed:
 the chain tracer did not follow the port buffers that the flow inserts, and
 the macro overlap test counted abutting macros as overlapping by a rounding
 error.
+
+Views check
+===========
+
+``scripts/views_check.py`` (run by ``make flow-views``) was run on the views
+of layout 13 (commit ca36ce9, base revision), where it passed all 15 items,
+and on bad inputs: the slow view given twice, as if the fast view had taken
+the slow corner's delays; a copy of the LEF without the ``in_tvalid`` pin; a
+copy with the narrow revision's height; no list of unchecked inputs; and a
+missing LEF. The failing lines were:
+
+::
+
+   FAIL lib/corners: fast clock-to-output below slow on 0 of 667 outputs; not below: ['cfg_arready', 'cfg_awready', 'cfg_bvalid', 'cfg_rdata[0]', 'cfg_rdata[10]']
+   FAIL lef/pins: 1338 of 1339; missing ['in_tvalid'], extra []
+   FAIL lef/size: ('370.278', '231.39') against die 370.278 x 247.590
+   FAIL lib/oncilla_utx_slow/inputs: without a clk check: ['scan_en', 'test_mode']; not named as unchecked: ['scan_en', 'test_mode']
+   FAIL read: [Errno 2] No such file or directory: 'none.lef'
+
+Its first run on real views failed on the four AXI4-Lite response outputs,
+which are tied to OKAY and have no clock arc; the check now takes the
+constant outputs that the sign-off configuration allows.
