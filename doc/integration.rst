@@ -16,8 +16,26 @@ chains. The views handed over for each revision are the GDS, the LEF
 abstract, Liberty views at the slow and fast corners, the final netlist, the
 SPEF, the SDC of each mode, the pin placement and the timing and IR-drop
 reports. The flow writes the GDS, the DEF and the final netlist under
-``build/<variant>``. The LEF abstract, the Liberty views and the SPEF are
-not written by the flow yet.
+``build/<variant>``, and ``make flow-views`` writes the hand-off views under
+``build/<variant>/views``:
+
+- ``oncilla_utx.lef``, the LEF abstract: the die outline, every pin with
+  its layer and shape, and the blockages of the routing layers;
+- ``oncilla_utx_slow.lib`` and ``oncilla_utx_fast.lib``, one Liberty cell
+  each at SS and FF, with the built clock tree's delays inside every arc;
+- ``oncilla_utx.spef``, the routed block's parasitics from the flow's
+  extraction.
+
+Each Liberty view is written in a session that holds only its own corner's
+libraries, so that no delay of the other corner reaches it. The views are
+timed against the functional constraints less two things that the chip
+supplies itself: the driving cell of the ports, which a timing model would
+count into every arc, and the block's 5% on-chip-variation derates. The
+SRAMs' derate for their typical-only views stays inside the views. The test
+pins ``scan_en`` and ``test_mode`` have no check against ``clk`` in the
+views, since the functional mode holds them at 0. There is no typical-corner
+view, and the views carry no power figures. ``scripts/views_check.py``
+checks the views against the routed DEF each time they are written.
 
 2 Outline
 =========
