@@ -39,6 +39,7 @@ signoff_run() {
 
 mkdir -p build
 step layout       make --no-print-directory VARIANT="${variant}" flow-final flow-route flow-final-picture
+step views        make --no-print-directory VARIANT="${variant}" flow-views
 step signoff      signoff_run
 step scan         make --no-print-directory VARIANT="${variant}" scan-check
 step fourstate    bash tools/fourstate.sh "build/${variant}/final.v" "build/${variant}/xcheck"
