@@ -92,8 +92,9 @@ read cell by cell with placed coordinates:
 - ``owed``: a register's ``QN`` on ``SDFHx1`` drives an 85 um net (136.3
   ps clock to output), then 19 cells of x1 LVT logic within 50 um.
 
-Both are single weak cells on long wires, which placement does not size for
-timing; the repair after the clock tree does. The placed target of 47 ps is
+Both are single weak cells on long wires that the placer's own timing-driven
+buffering and sizing left in place; the repair after the clock tree sizes
+them. The placed target of 47 ps is
 therefore still missed, by 46.1 ps on two endpoints, and placed timing
 before repair moves by tens of picoseconds from run to run
 (``first_route.rst``): run 13's narrow revision, from the same netlist,
@@ -117,3 +118,69 @@ Placed standard-cell area       23,365.8 um2  23,233.4 um2
 
 The overflow counts tracks over the global router's adjusted capacity;
 every such edge still had free tracks.
+
+4 What placed timing includes
+=============================
+
+Placed timing in this flow, here and in the earlier records, is read after
+the floorplan's sizing pass and after the placer's timing-driven mode, which
+buffers and sizes for timing as it spreads the cells and keeps those changes;
+it is before the repair that follows the clock tree. A run of commit 6ac3523
+with the placer told to keep none of its changes (global placement's
+``-keep_resize_below_overflow 0``, as ``GPL_KEEP_OVERFLOW = 0``, in a scratch
+copy of ``flow/config.mk``) read:
+
+==================================  ==============  ==============
+Figure                              Run 13          Placer keeps
+                                                    nothing
+==================================  ==============  ==============
+Placed setup WNS, SS                -93.1 ps        -363.2 ps
+Placed setup TNS, SS                -1,040.8 ps     -348,340.7 ps
+Failing endpoints                   45              3,592
+Placed standard-cell area           23,233.4 um2    22,638.0 um2
+Setup slack, routed repair          +42.6 ps        +59.6 ps
+Hold slack, routed repair           +9.0 ps         +8.8 ps
+Routed cell area (final netlist)    24,723.5 um2    24,675.2 um2
+Routed utilization                  47.02%          46.97%
+==================================  ==============  ==============
+
+Without the placer's buffering, the repairs after it added the same area in
+slew and timing buffers, so that setting is no lever on cell growth, and the
+flow keeps the placer's changes. Routed cell area is summed from the final
+netlists' cells and the kit's LEF sizes, fill and taps left out.
+
+5 Cell growth
+=============
+
+``scripts/cell_tally.py`` sums the standard-cell area of a netlist by the
+origin of each cell (RTL cells by their module path or synthesis's own
+names, the layout's cells by the prefix of the step that added them), from
+the kit's LEF sizes, fill, taps and macros left out. On the final netlists
+of layout 13 (commit ca36ce9), against the scan-inserted netlist's
+22,027.6 um2 (synthesis's 20,149.9 um2 and the scan flip-flop swap's
+1,877.7 um2, from the outline report):
+
+===============  =========  ==========  ==========
+Origin           Cells      Base (um2)  Narrow
+===============  =========  ==========  ==========
+RTL              134,330    21,993.5
+timing buffers   13,672     1,165.4
+hold buffers     9,102      739.5
+clock buffers    4,684      625.2
+remapped logic   724        80.2
+port buffers     1,298      95.0
+slew buffers     274        24.4
+total            164,088    24,723.5    24,696.2
+growth                      12.2%       12.1%
+===============  =========  ==========  ==========
+
+The RTL cells end 34 um2 below their synthesized area, so the growth is all
+in cells that the layout adds: timing buffers from the placer's
+timing-driven mode and the repair after the tree, hold buffers, and the
+clock tree (4,684 buffers for 25,250 sinks behind the 3,609 clock gates that
+synthesis inferred). The
+specification's cap of about 5% would leave 1,101 um2 for all of them. With
+the placer's own buffering left out the total was the same within 0.2%
+(section 4), so the growth follows from the netlist's size and its paths
+rather than from that setting. At 12.1% the narrow revision ends at 50.23%
+against its 48%.
