@@ -27,6 +27,10 @@ SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_L
 SYNTH_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* \
                    ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_SL
 
+# Synthesis only warns on a constraint that it cannot apply, and carries
+# on without it; the flow fails on these lines of its log.
+SYNTH_LOG_FAIL   = Warning: \[SDC-[0-9]+\]
+
 # $(call run_synthesis,top,sources,sdc,output folder)
 run_synthesis = env SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT_DIR='$(4)' \
   SYNTH_THREADS=$(FLOW_THREADS) SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
