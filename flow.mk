@@ -56,6 +56,8 @@ $(FLOW_BUILD)/synth.v: $(FLOW_STAMPS)/synth
 	@/usr/bin/time -f 'synthesis %e s' -o $(FLOW_BUILD)/reports/synth_time.txt \
 	  $(call run_synthesis,$(FLOW_TOP),$(FLOW_RTL),$(FLOW_BUILD)/synth.sdc,$(FLOW_BUILD)) \
 	  > $(FLOW_BUILD)/synth.log 2>&1 || { tail -20 $(FLOW_BUILD)/synth.log; exit 1; }
+	@if grep -E '$(SYNTH_LOG_FAIL)' $(FLOW_BUILD)/synth.log; then \
+	  echo "FAIL: synthesis could not apply the constraints above"; rm -f $@; exit 1; fi
 	@env FLOW_NETLIST=$@ FLOW_UNITS=$(FLOW_BUILD)/reports/synth_units.txt $(FLOW_PLATFORM_ENV) \
 	  $(call run_layout_script,$(FLOW_ROOT)/flow/unit_counts.tcl,$(FLOW_BUILD)/unit_counts.log) > /dev/null
 	@cat $(FLOW_BUILD)/reports/synth_time.txt $(FLOW_BUILD)/reports/synth_units.txt
