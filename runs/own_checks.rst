@@ -54,3 +54,18 @@ missing LEF. The failing lines were:
 Its first run on real views failed on the four AXI4-Lite response outputs,
 which are tied to OKAY and have no clock arc; the check now takes the
 constant outputs that the sign-off configuration allows.
+
+Constraints in synthesis
+========================
+
+The synthesis target fails when synthesis reports a constraint line that it
+could not apply (commit 6283339). On a scratch copy of the repository with
+the functional constraints of commit 04a1037, ``make flow-synth`` printed
+the two warnings on the unmatched ``cfg_clk`` source pin and:
+
+::
+
+   FAIL: synthesis could not apply the constraints above
+
+and left no netlist; with the current constraints the log holds no such
+line.
