@@ -76,3 +76,35 @@ same growth would take the narrow revision to about 50.5%. Run 8 already
 halved the hold buffers (``first_route.rst``, section 6), and 9,560 remain.
 Routed, the narrow revision ends at 50.78%, 2.78 points over its cap, so
 the refit needs about 2,400 um2 less cell area than this flow gives.
+
+5 Layout 13
+===========
+
+The narrow revision was laid out again from the netlist of commit ca36ce9
+(``make flow-final flow-route VARIANT=narrow``), beside the base revision
+of run 13:
+
+=================================  ============  ============
+Figure                             Base, run 13  Narrow
+=================================  ============  ============
+Core (um)                          368.118 x     368.118 x
+                                   245.430       229.500
+Utilization at floorplan           44.00%        47.05%
+Utilization placed                 45.37%        48.54%
+Placed setup WNS (ps)              -93.1         -102.0
+Placed setup TNS (ps)              -1,040.8      -2,895.3
+Setup slack after routed repair    +42.6 ps      +44.6 ps
+Hold slack after routed repair     +9.0 ps       +8.6 ps
+Global-route overflow (tracks)     158           189
+Detailed-route violations          0             0
+Cells (um2, cell_tally.py)         24,723.5      24,696.2
+Utilization, routed                47.02%        50.23%
+=================================  ============  ============
+
+Every edge over the global router's adjusted capacity still had free
+tracks. ``make pin-compare`` passes on the placed revisions and
+``scripts/pin_compare.py`` on the routed ones (1,229 pins, none differs);
+the scan shift, four-state reset and SLVT checks (12.43%) pass on the
+routed narrow netlist, and the floorplan check fails on its utilization
+alone. At 12.1% cell growth the narrow revision is still 2.23 points over
+its 48%, about 1,890 um2 of cells (``placed_setup.rst``, section 5).
