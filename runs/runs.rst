@@ -41,5 +41,7 @@ hold slack over both corners), overflow is the global router's count of
 tracks over its adjusted capacity (every such edge still had free tracks),
 DRC is the detailed router's count, and area is still the placed area (runs
 5 to 13). The
-whole sign-off runs on layouts 8 and 10 are in signoff_base.rst, and
-signoff.csv holds the figures of the last one.
+whole sign-off runs on layouts 8, 10 and 13 are in signoff_base.rst, and
+signoff.csv holds the figures of the last one (layout 13, SIGNOFF PASS).
+Runs 12 and 13 are recorded in placed_setup.rst, and run 13's narrow
+revision in narrow_first.rst.

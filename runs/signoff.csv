@@ -1,16 +1,16 @@
 name,figure,value
 oncilla_utx-base,bench_first_byte_latency_cycles,13
 oncilla_utx-base,bench_peak_gbytes_per_s,68.01
-oncilla_utx-base,cell_area_um2,25310.2
-oncilla_utx-base,core_area_um2,90758.5
-oncilla_utx-base,die_area_um2,92091.5
+oncilla_utx-base,cell_area_um2,24723.5
+oncilla_utx-base,core_area_um2,90347.2
+oncilla_utx-base,die_area_um2,91677.1
 oncilla_utx-base,excepted_endpoints,8
 oncilla_utx-base,exceptions,9
-oncilla_utx-base,hold_slack_ns,0.005784
+oncilla_utx-base,hold_slack_ns,0.008655
 oncilla_utx-base,max_delays_ns,10.4466
 oncilla_utx-base,period_ns,0.941
-oncilla_utx-base,power_mw,93.2807
-oncilla_utx-base,setup_slack_ns,0.034163
-oncilla_utx-base,synth_cells,140804
-oncilla_utx-base,timed_endpoints,115120
-oncilla_utx-base,wire_length_um,2.1465e+06
+oncilla_utx-base,power_mw,93.3397
+oncilla_utx-base,setup_slack_ns,0.046086
+oncilla_utx-base,synth_cells,135626
+oncilla_utx-base,timed_endpoints,114910
+oncilla_utx-base,wire_length_um,2.00609e+06

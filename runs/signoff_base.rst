@@ -130,3 +130,55 @@ electrical checks of the sign-off command alone, on layout 11:
 The whole sign-off has not been run on layout 11. Its project checks on the
 routed layout pass: utilization 47.45%, floorplan, SLVT 14.73%, scan shift
 of all sixteen chains and the four-state reset run.
+
+5 Layout 13
+===========
+
+Layout 13 (commit ca36ce9) is the netlist in which synthesis finds the
+configuration clock and aims at 90% of the period (``placed_setup.rst``),
+routed with the flow of run 11. The whole sign-off command ran on it with
+the pending rows of commit ca36ce9 (-j 7, about 76 minutes):
+
+::
+
+   SIGNOFF FAIL oncilla_utx-base (not signed off): 27 passed; failed:
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults,
+   record
+   fail pending/slew/*/SS: nothing fails under the pending row
+        oncilla_utx:electrical:slew/*/SS: remove the row
+
+Every electrical item passed; the one failure was the slew row left in
+``signoff/pending`` from layout 10. Commit 75ccb77 removes it.
+
+=====================  ===========================================================
+Check                  Result
+=====================  ===========================================================
+slack                  setup +46.1 ps at SS (fold SRAM read to ``fold_code``),
+                       hold +8.7 ps worst (FF, ``u_staging.wr_data`` scan input);
+                       36 of 36 items
+clocks                 port skew 22.7 ps at SS (limit 47.1)
+electrical             0 pins over in both modes and three corners; worst slew
+                       265.3 ps at SS against 320, worst load 11.2 of 23.0 fF
+power                  93.34 mW on the workload at TT
+ir                     VDD 2.30%, VSS 1.92% (limit 3%)
+drc                    passes on 190 of 950 windows; 112,444 markers in 15 rules
+                       that stock blocks break too, not judged
+lvs, routing           pass; 0 of 169,745 signal nets open, 0 shorts
+equiv, gatesim, rtl    pass
+coverage               lines 96.8%, branches 95.0%; no exclusion
+=====================  ===========================================================
+
+The whole run was then made again on the same layout files with the pending
+rows of commit 75ccb77 (-j 7, about 75 minutes). It rewrote
+``runs/signoff.csv``, with the same figures as the first run:
+
+::
+
+   PASS  electrical   13 of 13 items passed, 1682 s
+   PASS  slack        36 of 36 items passed, 1685 s
+   figures: ... cell_area_um2=24723 ... power_mw=93.34 period_ns=0.941
+   setup_slack_ns=0.046086 hold_slack_ns=0.008655 ...
+   SIGNOFF PASS oncilla_utx-base: 28 passed; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+
+The base revision of layout 13 is signed off.

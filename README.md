@@ -10,55 +10,61 @@ integration notes in [doc/integration.rst](doc/integration.rst).
 
 ![Routed base revision](runs/routed_base.png)
 
-**Status: not signed off.** The base revision is routed to GDS. The whole
-sign-off run on layout 10 (commit b1ebde1) passed 27 checks and failed one,
-electrical, on 14 scan-enable pins up to 13.8 ps over the slew limit at SS.
-Layout 11 (commit 04a1037, the flow as committed) mends them: the sign-off's
-slack and electrical checks pass on it, and the whole run on it has not been
-made yet. Every item that does not pass stands in
-[signoff/pending](signoff/pending). The narrow revision has been placed and
-routed from the same netlist, without a sign-off run. The records are in
-[runs/signoff_base.rst](runs/signoff_base.rst) and
+**Status: base revision signed off (SIGNOFF PASS); narrow revision open.** The base revision of layout 13 (commit ca36ce9)
+is routed to GDS. Its first whole sign-off run passed 27 checks and failed
+only electrical, on a stale pending row with nothing left under it; with
+the row removed (commit 75ccb77) the second whole run printed `SIGNOFF PASS
+oncilla_utx-base: 28 passed`. Every item that does not
+pass stands in [signoff/pending](signoff/pending): the cell count, one
+7-pass latency case, placed setup before the repair after the tree, cell
+growth, and the narrow revision's utilization. The narrow revision is routed
+from the same netlist; no whole sign-off run on it has finished, and it
+ends at 50.23% against its 48%. The records are in
+[runs/signoff_base.rst](runs/signoff_base.rst),
+[runs/placed_setup.rst](runs/placed_setup.rst) and
 [runs/runs.rst](runs/runs.rst).
 
 **RTL freeze.** The RTL is frozen as of commit b8707ea, its last change.
-The base revision built from it (layout 11, commit 04a1037) measures a die
-of 371.142 x 248.130 um (92,091 um2) and a core of 368.982 x 245.970 um
-(90,758 um2), at 44.00% utilization at the floorplan and 47.45% routed.
-From here on an RTL change needs a reason from a report, a review or a
-failing test, written in its commit.
+The netlist changed since at commit 14b2f87, which lets synthesis find the
+configuration clock, and at ca36ce9, which sets synthesis's aim; both
+revisions of layout 13 come from that one netlist. The base revision
+measures a die of 370.278 x 247.590 um (91,677 um2) and a core of 368.118 x
+245.430 um (90,347 um2), at 44.00% utilization at the floorplan and 47.02%
+routed. From here on an RTL change needs a reason from a report, a review
+or a failing test, written in its commit.
 
 ## Targets and measured results
 
 Figures name the commit and the run that gave them. "Sign-off" marks a
-figure of the sign-off command's whole run on layout 10; the other figures
-come from the flow's reports and the project's own scripts. The block is one
-flat level, so its flat timing is its own timing.
+figure of the sign-off command's whole run on layout 13 (the second run, at commit 75ccb77); the
+other figures come from the flow's reports and the project's own scripts.
+The block is one flat level, so its flat timing is its own timing.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, both modes | 941 ps, slack >= 0 | +34.2 ps (sign-off); +34.2 ps on layout 11 | b1ebde1, run 10; 04a1037, run 11 (slack check) |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +5.8 ps (sign-off); +5.3 ps on layout 11 | b1ebde1, run 10; 04a1037, run 11 (slack check) |
-| Slew, capacitance | Liberty limits | slew: 14 pins over at SS, worst 333.8 ps against 320 (sign-off); 0 over on layout 11 | b1ebde1, run 10; 04a1037, run 11 (electrical check) |
-| Placed setup before repair | within 47 ps of the period | -125.0 ps (ideal clocks, no timing repair); missed, see pending | 04a1037, run 11 |
-| Peak rate, peak-eligible text | >= 68.0 GB/s | 68.01 GB/s (sign-off goal) | b1ebde1, bench run workload |
-| First output byte, no back-pressure | <= 18 cycles | 13 (workload), 18 worst over the checked runs; one 7-pass case gives 19, see pending | b1ebde1, bench runs |
-| Static IR drop | <= 3% per rail | VDD 1.97%, VSS 1.86% (sign-off; SRAM power from the specification's figures, an estimate) | b1ebde1, run 10 |
-| Power on the workload | -- | 93.28 mW at TT (sign-off; SRAM views typical only, an estimate) | b1ebde1, run 10 |
-| Start utilization, base | 44% | 44.00% | 04a1037, run 11 |
-| Routed utilization, base | <= 48% | 47.45% | 04a1037, run 11, scripts/utilization.py |
-| Cell growth after scan insertion | about 5% | 13% (25,310 against 22,212 um2 of cells, sign-off's cell area of layout 10); missed, see pending | b1ebde1, run 10 |
-| Outline | about 1.5:1, wider east-west | core 368.982 x 245.970 um (1.50:1) | 04a1037, run 11 |
-| Narrow revision | <= 48% at the end | 47.05% at the floorplan, 48.60% placed, 50.78% routed; missed, see pending | 809f0d3, runs/narrow_first.rst |
-| Narrow pins | west, east and south pins as the base revision's | 1,229 pins compared, none differs | 809f0d3, make pin-compare |
-| SLVT share | <= 28% of instances | 14.73% routed | 04a1037, run 11, scripts/slvt_share.py |
-| Cells | about 52,000 (estimate), 104,000 ceiling for synthesis | 140,816 after synthesis; see pending | 783d4de and later, synthesis |
-| Scan | 16 balanced chains, shift simulated | 16 x 1,609 to 1,610 flip-flops; shift passes on the routed netlist | 04a1037, run 11, make scan-check |
-| Reset | no control output unknown after reset | passes on the routed netlist | 04a1037, run 11, tools/fourstate.sh |
-| Coverage | 90% line and branch, all runs | lines 96.8%, branches 95.0%, no exclusion (sign-off) | b1ebde1, run 10 |
+| Setup at SS, 5% OCV, both modes | 941 ps, slack >= 0 | +46.1 ps (sign-off) | ca36ce9, layout 13 |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +8.7 ps (sign-off, FF) | ca36ce9, layout 13 |
+| Slew, capacitance | Liberty limits | 0 pins over; worst slew 265.3 ps against 320 (sign-off) | ca36ce9, layout 13 |
+| Placed setup | within 47 ps of the period | -93.1 ps (SS, ideal clocks, after the placer's own buffering, before the repair after the tree); -363.2 ps without the placer's changes; missed, see pending | ca36ce9, run 13, runs/placed_setup.rst |
+| Peak rate, peak-eligible text | >= 68.0 GB/s | 68.01 GB/s (sign-off goal) | ca36ce9, bench run workload |
+| First output byte, no back-pressure | <= 18 cycles | 13 (workload), 18 worst over the checked runs; one 7-pass case gives 19, see pending | ca36ce9, bench runs |
+| Static IR drop | <= 3% per rail | VDD 2.30%, VSS 1.92% (sign-off; SRAM power from the specification's figures, an estimate) | ca36ce9, layout 13 |
+| Power on the workload | -- | 93.34 mW at TT (sign-off; SRAM views typical only, an estimate) | ca36ce9, layout 13 |
+| Start utilization, base | 44% | 44.00% | ca36ce9, run 13 |
+| Routed utilization, base | <= 48% | 47.02% | ca36ce9, run 13, scripts/utilization.py |
+| Cell growth after scan insertion | about 5% | 12.2% (24,723.5 against 22,027.6 um2 of cells, equal to the sign-off's cell area); missed, see pending | ca36ce9, layout 13, scripts/cell_tally.py |
+| Outline | about 1.5:1, wider east-west | core 368.118 x 245.430 um (1.50:1) | ca36ce9, run 13 |
+| Narrow revision | <= 48% at the end | 47.05% at the floorplan, 48.54% placed, 50.23% routed; missed, see pending | ca36ce9, layout 13 (narrow) |
+| Narrow pins | west, east and south pins as the base revision's | 1,229 pins compared, none differs, placed and routed | ca36ce9, layout 13, scripts/pin_compare.py |
+| SLVT share | <= 28% of instances | 11.33% routed (narrow 12.43%) | ca36ce9, layout 13, scripts/slvt_share.py |
+| Cells | about 52,000 (estimate); the sign-off allows 1.5 times its planned 104,000 | 135,638 after synthesis; see pending | ca36ce9, synthesis |
+| Scan | 16 balanced chains, shift simulated | 16 x 1,609 to 1,610 flip-flops; shift passes on both routed netlists | ca36ce9, layout 13, make scan-check |
+| Reset | no control output unknown after reset | passes on both routed netlists | ca36ce9, layout 13, tools/fourstate.sh |
+| Coverage | 90% line and branch, all runs | lines 96.8%, branches 95.0%, no exclusion (sign-off) | ca36ce9, layout 13 |
 | Mutants | survivors get better tests | 47 of 50 caught; 3 survivors argued equivalent, no formal proof | 5a057f4 and later, runs/mutants.rst |
-| DRC, LVS, routing | no error beyond a stock block's | pass (sign-off; DRC on 190 of 950 windows, SRAMs black boxes) | b1ebde1, run 10 |
-| Sign-off | SIGNOFF PASS, both revisions | FAIL on electrical only (base, layout 10); narrow not run | b1ebde1, run 10 |
+| DRC, LVS, routing | no error beyond a stock block's | pass (sign-off; DRC on 190 of 950 windows, SRAMs black boxes) | ca36ce9, layout 13 |
+| Hand-off views | LEF, Liberty (SS, FF), SPEF | written and checked for both revisions (15 of 15 items) | ca36ce9, layout 13, make flow-views |
+| Sign-off | SIGNOFF PASS, both revisions | base: SIGNOFF PASS, 28 checks passed; narrow: not run | ca36ce9, layout 13 |
 
 ## Test command
 
@@ -76,11 +82,22 @@ floorplan, scan and SLVT checks. CI runs it from `.ci/run`.
 make signoff
 ```
 
-rebuilds the base revision from a clean checkout to GDS, runs the whole
-sign-off on it, the scan shift, four-state, utilization, SLVT and floorplan
-checks on the routed layout, places the narrow revision and compares its
-west, east and south pins with the base revision's. It runs outside CI and
-takes several hours, most of them in the sign-off command's DRC.
+rebuilds the base revision from a clean checkout to GDS, writes and checks
+its hand-off views, runs the whole sign-off on it, the scan shift,
+four-state, utilization, SLVT and floorplan checks on the routed layout,
+places the narrow revision and compares its west, east and south pins with
+the base revision's; `VARIANT=narrow` does the same for the narrow
+revision. It runs outside CI. On this machine the layout takes about ten
+minutes on 8 threads and the whole sign-off about 76 minutes, most of them in
+its timing audits and DRC.
+
+```
+make flow-views VARIANT=base
+```
+
+writes the LEF abstract, the Liberty views at SS and FF and the SPEF of a
+routed revision under `build/<variant>/views` and checks them against its
+DEF (see the integration notes).
 
 ## Tools
 
