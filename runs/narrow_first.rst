@@ -108,3 +108,22 @@ the scan shift, four-state reset and SLVT checks (12.43%) pass on the
 routed narrow netlist, and the floorplan check fails on its utilization
 alone. At 12.1% cell growth the narrow revision is still 2.23 points over
 its 48%, about 1,890 um2 of cells (``placed_setup.rst``, section 5).
+
+The whole sign-off command ran on the narrow revision of layout 13 at
+commit c0c524a (``-D variant=narrow``, -j 7, about 80 minutes):
+
+::
+
+   FAIL  electrical   12 of 13 items passed, 1193 s
+         fail port_buffers: 2 ports meet logic with no buffer or pad between:
+         cfg_rst_n, scan_out[9]
+   PASS  slack        36 of 36 items passed, 1198 s
+   SIGNOFF FAIL oncilla_utx-narrow (not signed off): 27 passed; failed:
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults,
+   record
+
+Setup +49.6 ps at SS, hold +8.5 ps at FF, IR VDD 2.33% and VSS 2.15%,
+93.50 mW; every other check passed. The base revision's run found no such
+port. The two port buffers were not kept through the narrow revision's
+repairs; no ECO has been made for them yet, and the item stands in
+``signoff/pending`` as narrow_signoff.

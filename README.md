@@ -17,8 +17,9 @@ the row removed (commit 75ccb77) the second whole run printed `SIGNOFF PASS
 oncilla_utx-base: 28 passed`. Every item that does not
 pass stands in [signoff/pending](signoff/pending): the cell count, one
 7-pass latency case, placed setup before the repair after the tree, cell
-growth, and the narrow revision's utilization. The narrow revision is routed
-from the same netlist; no whole sign-off run on it has finished, and it
+growth, and the narrow revision's utilization and sign-off. The narrow revision is routed
+from the same netlist; its whole sign-off run fails on one electrical item
+(two ports without a port buffer, `cfg_rst_n` and `scan_out[9]`), and it
 ends at 50.23% against its 48%. The records are in
 [runs/signoff_base.rst](runs/signoff_base.rst),
 [runs/placed_setup.rst](runs/placed_setup.rst) and
@@ -64,7 +65,7 @@ The block is one flat level, so its flat timing is its own timing.
 | Mutants | survivors get better tests | 47 of 50 caught; 3 survivors argued equivalent, no formal proof | 5a057f4 and later, runs/mutants.rst |
 | DRC, LVS, routing | no error beyond a stock block's | pass (sign-off; DRC on 190 of 950 windows, SRAMs black boxes) | ca36ce9, layout 13 |
 | Hand-off views | LEF, Liberty (SS, FF), SPEF | written and checked for both revisions (15 of 15 items) | ca36ce9, layout 13, make flow-views |
-| Sign-off | SIGNOFF PASS, both revisions | base: SIGNOFF PASS, 28 checks passed; narrow: not run | ca36ce9, layout 13 |
+| Sign-off | SIGNOFF PASS, both revisions | base: SIGNOFF PASS, 28 checks passed; narrow: SIGNOFF FAIL, 27 passed, electrical failed on 2 port buffers (see pending) | ca36ce9, layout 13 |
 
 ## Test command
 
