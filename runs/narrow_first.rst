@@ -110,7 +110,7 @@ alone. At 12.1% cell growth the narrow revision is still 2.23 points over
 its 48%, about 1,890 um2 of cells (``placed_setup.rst``, section 5).
 
 The whole sign-off command ran on the narrow revision of layout 13 at
-commit c0c524a (``-D variant=narrow``, -j 7, about 80 minutes):
+commit c0c524a (``-D variant=narrow``, -j 7, about 57 minutes):
 
 ::
 
