@@ -342,10 +342,14 @@ beats it is ``max(L, 1)`` plus the number of 16-byte quarters (UTF-8) or
 32-byte halves (UTF-16LE) after the first that hold kept bytes.
 
 A counter holds the extra passes owed by the beats accepted so far. It grows
-by the estimate less one when a beat reaches stage 1, falls by one for each
-extra pass that stage 3 issues, and gives back what the estimate exceeded
-the real count at the beat's last pass. ``in_tready`` is low while the
-counter is not zero. A beat accepted in the cycle before ``in_tready`` falls
+by the estimate less one in the cycle after a beat reaches stage 1, from a
+registered copy of the estimate, falls by one for each extra pass that
+stage 3 issues, and gives back what the estimate exceeded the real count at
+the beat's last pass. ``in_tready`` is low while the counter is not zero,
+and in the cycle before the counter grows it reads the copy as though the
+counter had grown already. The beat reaches stage 3 two cycles after stage 1
+at the earliest, so its extra passes are counted before the first of them is
+paid. A beat accepted in the cycle before ``in_tready`` falls
 therefore waits behind the extra passes of the beat ahead of it, and no other
 beat waits.
 

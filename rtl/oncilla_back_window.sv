@@ -188,12 +188,16 @@ module oncilla_back_window
     end
   end
 
-  node_t      level6_s7 [2];
-  logic [6:0] first_s7;
+  node_t                level6_s7 [2];
+  logic [6:0]           first_s7;
+  logic [BASE_BITS-1:0] reach_s7;
 
+  // reach: the candidate's constant part, WIDTH - 1 + first, made a stage
+  // early from a register so that stage 7 only adds the peak terms
   always_ff @(posedge clk) begin
     level6_s7 <= level6;
     first_s7  <= first_s6;
+    reach_s7  <= BASE_BITS'(7'(WIDTH - 1) + first_s6);
   end
 
   // --------------------------------------------------------------
@@ -202,19 +206,43 @@ module oncilla_back_window
 
   // The first unit's own term is its slot, so the root peak is never below
   // the segment's first slot, and it is the slot sum first + B itself.
-  node_t      root;
-  logic [6:0] top;
-  logic [6:0] candidate;
+  //
+  // The candidate is WIDTH - 1 - top + first in BASE_BITS bits. Both
+  // values that the root can take are turned into candidates beside the
+  // compare, so the compare only selects. The root's size, 64, is a
+  // multiple of 2 ** BASE_BITS, so it drops out of the shifted candidate.
+  node_t                root;
+  logic [6:0]           top;
+  logic [8:0]           shifted;
+  logic                 pick;
+  logic [BASE_BITS-1:0] shift_candidate;
+  logic [BASE_BITS-1:0] low_candidate;
+  logic [BASE_BITS-1:0] candidate;
+
+  if (BASE_BITS > 6) begin : g_window_too_wide
+    $error("oncilla_back_window: the root size must be a multiple of 2 ** BASE_BITS");
+  end
 
   always_comb begin
-    root      = combine(level6_s7[0], level6_s7[1], 64);
-    top       = root.used ? root.peak[6:0] : first_s7;
-    candidate = 7'(WIDTH - 1) - top + first_s7;
+    root            = combine(level6_s7[0], level6_s7[1], 64);
+    top             = root.used ? root.peak[6:0] : first_s7;
+    shifted         = level6_s7[1].peak + 9'd64 - {2'b00, level6_s7[0].sum};
+    pick            = level6_s7[1].used
+                    & (!level6_s7[0].used | ($signed(shifted) > $signed(level6_s7[0].peak)));
+    shift_candidate = reach_s7 + BASE_BITS'(level6_s7[0].sum) - BASE_BITS'(level6_s7[1].peak);
+    low_candidate   = reach_s7 - BASE_BITS'(level6_s7[0].peak);
+    if (!root.used) begin
+      candidate = BASE_BITS'(WIDTH - 1);
+    end else if (pick) begin
+      candidate = shift_candidate;
+    end else begin
+      candidate = low_candidate;
+    end
   end
 
   always_ff @(posedge clk) begin
     window_top      <= top;
-    first_candidate <= candidate[BASE_BITS-1:0];
+    first_candidate <= candidate;
   end
 
 endmodule

@@ -82,6 +82,8 @@ module oncilla_stream_in
   logic [4:0]        owed_added;
   logic [4:0]        owed_next;
   logic [4:0]        owed_paid;
+  logic              estimate_late_new;
+  logic [3:0]        estimate_late;
   logic [5:0]        records;
   logic [5:0]        records_next;
   logic [5:0]        records_taken;
@@ -304,15 +306,30 @@ module oncilla_stream_in
   // Throttle and room checks
   // ------------------------------------------------------------
 
-  // Extra passes owed by accepted beats. A beat adds its own when it
-  // enters the input register, and stage 3 pays them back as it issues
-  // them. An estimate above the real count is paid off with the beat's
-  // last pass.
-  // The payments come off the count while the estimate is still being
-  // made, so the estimate meets one add.
-  assign owed_added = owed + (input_new ? {1'b0, beat_estimate} - 5'd1 : 5'd0);
+  // Extra passes owed by accepted beats. A beat adds its own in the cycle
+  // after it enters the input register, from a registered copy of its
+  // estimate, and stage 3 pays them back as it issues them. An estimate
+  // above the real count is paid off with the beat's last pass.
+  // The beat reaches stage 3 two cycles after it enters the input
+  // register at the earliest, so its own passes are on the count before
+  // the first of them is paid. Until its estimate is added the throttle
+  // below reads it from the copy: in that cycle the count is met only if
+  // the estimate is 1.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      estimate_late_new <= 1'b0;
+    end else begin
+      estimate_late_new <= input_new;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    estimate_late <= beat_estimate;
+  end
+
+  assign owed_added = owed + (estimate_late_new ? {1'b0, estimate_late} - 5'd1 : 5'd0);
   assign owed_paid = pass_final ? owed - {1'b0, paid_last} : owed - {4'd0, paid_other};
-  assign owed_next = owed_paid + (input_new ? {1'b0, beat_estimate} - 5'd1 : 5'd0);
+  assign owed_next = owed_paid + (estimate_late_new ? {1'b0, estimate_late} - 5'd1 : 5'd0);
 
   always_ff @(posedge clk) begin
     if (!rst) begin
@@ -335,6 +352,7 @@ module oncilla_stream_in
   assign ready_held = skid_count == 2'd0
                    && (pass_final ? owed == {1'b0, paid_last} : owed == {4'd0, paid_other})
                    && (!input_new || estimate_one)
+                   && (!estimate_late_new || estimate_late == 4'd1)
                    && !gap_request;
 
   assign records_left = records - {5'd0, record_done};
