@@ -106,7 +106,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT_INPUTS = $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/synth.sdc $(FLOW_OUT)/outline.mk \
                 $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/macros.tcl $(FLOW_ROOT)/flow/pins.tcl \
                 $(FLOW_ROOT)/flow/pdn.tcl $(FLOW_ROOT)/flow/scan_swap.tcl \
-                $(FLOW_ROOT)/flow/scan_stitch.tcl
+                $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/flow/port_buffers.tcl
 
 $(FLOW_STAMPS)/layout_$(FLOW_REVISION): $(FLOW_OUT)/outline.mk FORCE
 	$(call stamp,$@,$(LAYOUT_INPUTS),$(ORFS_DONT_USE))

@@ -187,3 +187,16 @@ if { $tie_net != "NULL" } {
 }
 
 utl::info FLW 932 "Scan: $count flops in $chains chains of [lsort -integer -unique $sizes] flops."
+
+# --------------------------------------------------------------
+# Port buffers
+# --------------------------------------------------------------
+# The scan outputs are driven only now, and the placer may have taken a
+# port buffer away; each port that meets logic gets its buffer back.
+source [file join [file dirname [info script]] port_buffers.tcl]
+set ports [lmap miss [port_buffer_misses] { lindex $miss 0 }]
+set added [insert_port_buffers $ports]
+utl::info FLW 941 "Port buffers: $added added ([lsort -unique $ports])."
+if { [llength [port_buffer_misses]] > 0 } {
+  utl::error FLW 942 "Ports still meet logic without a buffer: [port_buffer_misses]"
+}
