@@ -96,10 +96,16 @@ flow-outline: $(FLOW_OUT)/outline.mk
 # --------------------------------------------------------------
 ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
+# Ports left without a buffer of their own: the clock, and the test inputs
+# that both modes' constraints hold by case analysis. Every other port
+# gets one after scan stitching, and the final layout is checked for it.
+FLOW_UNBUFFERED_PORTS = clk scan_en test_mode
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk FLOW_VARIANT=$(FLOW_REVISION) \
   FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_BUILD)/synth.v \
   FLOW_SDC=$(FLOW_BUILD)/synth.sdc FLOW_OUTLINE=$(FLOW_OUT)/outline.mk \
+  FLOW_UNBUFFERED_PORTS='$(FLOW_UNBUFFERED_PORTS)' \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(ORFS_DONT_USE)' \
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
@@ -109,7 +115,7 @@ LAYOUT_INPUTS = $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/synth.sdc $(FLOW_OUT)/outlin
                 $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/flow/port_buffers.tcl
 
 $(FLOW_STAMPS)/layout_$(FLOW_REVISION): $(FLOW_OUT)/outline.mk FORCE
-	$(call stamp,$@,$(LAYOUT_INPUTS),$(ORFS_DONT_USE))
+	$(call stamp,$@,$(LAYOUT_INPUTS),$(ORFS_DONT_USE) $(FLOW_UNBUFFERED_PORTS))
 
 # A changed input restarts the layout from the netlist.
 $(ORFS_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/layout_$(FLOW_REVISION)
@@ -255,9 +261,10 @@ $(FLOW_REPORTS)/route_clocks.txt: $(ORFS_RESULTS)/5_route.odb $(FLOW_ROOT)/flow/
 	@mv $@.new $@
 
 # The sign-off reads the routed layout as DEF and GDS by revision.
-$(FLOW_FINAL)/final.gds: $(ORFS_RESULTS)/6_final.gds
+$(FLOW_FINAL)/final.gds: $(ORFS_RESULTS)/6_final.gds $(FLOW_ROOT)/flow/write_final.tcl $(FLOW_ROOT)/flow/port_buffers.tcl
 	@mkdir -p $(dir $@)
 	@env FLOW_DB=$(ORFS_RESULTS)/6_final.odb FLOW_DEF=$(FLOW_FINAL)/final.def FLOW_VERILOG=$(FLOW_FINAL)/final.v \
+	  FLOW_UNBUFFERED_PORTS='$(FLOW_UNBUFFERED_PORTS)' \
 	  $(call run_layout_script,$(FLOW_ROOT)/flow/write_final.tcl,$(FLOW_OUT)/write_final.log) > /dev/null
 	cp $(ORFS_RESULTS)/6_final.odb $(FLOW_FINAL)/final.odb
 	cp $< $@

@@ -71,10 +71,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
 export FLOW_SCAN_CHAINS     = 16
 export FLOW_SYNC_PATTERN    = *sync*
 
-# After stitching, every port but these keeps a buffer of its own
-# (flow/port_buffers.tcl): the clock, and the test inputs that both
-# modes' constraints hold by case analysis.
-export FLOW_UNBUFFERED_PORTS = clk scan_en test_mode
+# After stitching, every port but FLOW_UNBUFFERED_PORTS (set in flow.mk,
+# which checks the final layout against the same list) keeps a buffer of
+# its own (flow/port_buffers.tcl).
+export FLOW_UNBUFFERED_PORTS
 export FLOW_PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
 export SKIP_REPORT_METRICS  = 1
 
