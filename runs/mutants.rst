@@ -19,6 +19,7 @@ Run        Tree                        Time     Caught      Survivors
 1          commit 488282c              703 s    41 of 50    9
 2          commit 5a057f4              525 s    47 of 50    3 (18, 93, 99)
 3          commit 5a057f4, again       560 s    47 of 50    3 (18, 93, 99)
+4          commit 09aaac8              469 s    47 of 50    3 (18, 93, 99)
 =========  ==========================  =======  ==========  =========================
 
 The check draws 30 mutants from all the logic and 20 from control logic. In
@@ -73,6 +74,14 @@ count, because the estimate is never below the real pass count
 run, and a copy of the stage-1 estimate in Python never fell below the
 model's pass count over about 667,000 random beats (a deliberately reduced
 copy failed at once).
+
+Run 4 followed the RTL change of commit 09aaac8, after which the throttle
+adds a beat's estimate one cycle after the beat enters the input register
+and, in that cycle, reads the registered estimate as though it were on the
+count. Read that way the argument for 99 is unchanged: the owed count above
+is the count with that estimate added. The survivors' places in the RTL are
+the same three as in runs 2 and 3; the argument was not checked again with
+the monitor.
 
 3 Open
 ======
