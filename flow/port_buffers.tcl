@@ -15,7 +15,7 @@
 # A cell that passes the port's value on, and nothing else.
 proc port_cell_is_buffer { inst } {
   set master [[$inst getMaster] getName]
-  foreach pattern {BUF* INV* HB*} {
+  foreach pattern {BUF* INV* CKINV* HB*} {
     if { [string match $pattern $master] } {
       return 1
     }
@@ -58,9 +58,10 @@ proc port_buffer_misses {} {
 }
 
 # Puts a buffer of FLOW_PORT_BUFFER_CELL between each port in the list and
-# its net, beside the pin, and returns how many it put. The port moves to
-# a net of its own: an input's buffer drives the old net and its loads,
-# and an output's buffer is driven by it.
+# the logic, beside the pin, and returns how many it put. The port keeps its
+# net, whose name the netlist gives the port; every cell pin on that net
+# moves to a new net on the buffer's far side: the loads of an input, and
+# the driver of an output with any loads inside the block.
 proc insert_port_buffers { ports } {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(FLOW_PORT_BUFFER_CELL)]
@@ -72,18 +73,20 @@ proc insert_port_buffers { ports } {
     set bterm [$block findBTerm $name]
     set net   [$bterm getNet]
     set inst  [odb::dbInst_create $block $master "port_buffer_$count"]
-    set pin   [odb::dbNet_create $block "port_buffer_net_$count"]
+    set inner [odb::dbNet_create $block "port_buffer_net_$count"]
     set box   [$bterm getBBox]
     $inst setLocation [$box xMin] [$box yMin]
     $inst setPlacementStatus PLACED
-    $bterm disconnect
-    $bterm connect $pin
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
     if { [$bterm getIoType] eq "INPUT" } {
-      [$inst findITerm A] connect $pin
-      [$inst findITerm Y] connect $net
-    } else {
       [$inst findITerm A] connect $net
-      [$inst findITerm Y] connect $pin
+      [$inst findITerm Y] connect $inner
+    } else {
+      [$inst findITerm A] connect $inner
+      [$inst findITerm Y] connect $net
     }
     incr count
   }
