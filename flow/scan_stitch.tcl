@@ -196,6 +196,8 @@ utl::info FLW 932 "Scan: $count flops in $chains chains of [lsort -integer -uniq
 source [file join [file dirname [info script]] port_buffers.tcl]
 set ports [lmap miss [port_buffer_misses] { lindex $miss 0 }]
 set added [insert_port_buffers $ports]
+# The new buffers take their supplies by the design's own connection rules.
+global_connect
 utl::info FLW 941 "Port buffers: $added added ([lsort -unique $ports])."
 if { [llength [port_buffer_misses]] > 0 } {
   utl::error FLW 942 "Ports still meet logic without a buffer: [port_buffer_misses]"
