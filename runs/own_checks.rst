@@ -69,3 +69,25 @@ the two warnings on the unmatched ``cfg_clk`` source pin and:
 
 and left no netlist; with the current constraints the log holds no such
 line.
+
+Port buffers
+============
+
+``flow/port_buffers.tcl`` lists the ports that meet a cell other than a
+buffer or inverter. Run on the placed database of the narrow revision of
+layout 13 (the stitch step's output), it listed 33 ports: ``cfg_rst_n``,
+whose only load was the first stage of its synchronizer, and all 32 scan
+ports; after its insertion on a copy of that database it listed none. The
+final check built on it (``flow/write_final.tcl``, commit 951cb39) was run
+on that revision's routed database and stopped with an exit status of 1 on
+the two ports that the sign-off had failed:
+
+::
+
+   [ERROR FLW-0943] Ports meet logic without a buffer in the routed layout:
+   {cfg_rst_n {u_clocking.u_cfg_sync.first$_DFF_P_} D}
+   {{scan_out[9]} {u_back.stage_pass\[9\]\[2\]$_DFFE_PP_} QN}
+
+On layout 14 it passes on both revisions. Its first run there stopped on a
+clock inverter (``CKINVDCx16``) at ``scan_in[8]``, which the check did not
+then take for an inverter; the sign-off's own port check passed that port.

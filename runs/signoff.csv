@@ -16,16 +16,16 @@ oncilla_utx-base,timed_endpoints,114910
 oncilla_utx-base,wire_length_um,2.00609e+06
 oncilla_utx-narrow,bench_first_byte_latency_cycles,13
 oncilla_utx-narrow,bench_peak_gbytes_per_s,68.01
-oncilla_utx-narrow,cell_area_um2,24696.2
-oncilla_utx-narrow,core_area_um2,84483.1
-oncilla_utx-narrow,die_area_um2,85778.6
+oncilla_utx-narrow,cell_area_um2,24720.5
+oncilla_utx-narrow,core_area_um2,84644.5
+oncilla_utx-narrow,die_area_um2,85941.2
 oncilla_utx-narrow,excepted_endpoints,8
 oncilla_utx-narrow,exceptions,9
-oncilla_utx-narrow,hold_slack_ns,0.008495
+oncilla_utx-narrow,hold_slack_ns,0.007867
 oncilla_utx-narrow,max_delays_ns,10.4466
 oncilla_utx-narrow,period_ns,0.941
-oncilla_utx-narrow,power_mw,93.5011
-oncilla_utx-narrow,setup_slack_ns,0.049643
-oncilla_utx-narrow,synth_cells,135626
-oncilla_utx-narrow,timed_endpoints,114910
-oncilla_utx-narrow,wire_length_um,2.02873e+06
+oncilla_utx-narrow,power_mw,94.9283
+oncilla_utx-narrow,setup_slack_ns,0.049682
+oncilla_utx-narrow,synth_cells,135747
+oncilla_utx-narrow,timed_endpoints,114950
+oncilla_utx-narrow,wire_length_um,2.02716e+06

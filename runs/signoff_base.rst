@@ -182,3 +182,51 @@ rows of commit 75ccb77 (-j 7, about 75 minutes). It rewrote
    antenna, rebuilt, levels, faults, record
 
 The base revision of layout 13 is signed off.
+
+6 Layout 14
+===========
+
+Layout 14 (commit e264215; ``layout14.rst``) has the RTL change of commit
+09aaac8, which brings placed setup within 47 ps, and a buffer on every
+port. A first whole run on it, with the port buffers' first version, was
+stopped after its structure check failed (``layout14.rst``, section 2). On
+the files rebuilt with commit e264215 the whole sign-off ran at that commit
+(-j 7, about 65 minutes) and rewrote the base rows of
+``runs/signoff.csv``:
+
+::
+
+   PASS  structure    7 of 7 items passed, 80 s
+   PASS  electrical   13 of 13 items passed, 1827 s
+   PASS  slack        36 of 36 items passed, 1833 s
+   figures: ... synth_cells=1.3575e+05 die_area_um2=91844 core_area_um2=90513
+   cell_area_um2=24847 ... power_mw=92.712 period_ns=0.941
+   setup_slack_ns=0.058795 hold_slack_ns=0.007053 ...
+   SIGNOFF PASS oncilla_utx-base: 28 passed; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+
+=====================  ===========================================================
+Check                  Result
+=====================  ===========================================================
+slack                  setup +58.8 ps at SS (fold SRAM read to ``fold_code``),
+                       hold +7.1 ps worst; 36 of 36 items
+clocks                 port skew 14.4 ps at SS (limit 47.1)
+electrical             0 pins over in both modes and three corners; worst slew
+                       263.1 ps at SS against 320, worst load 13.3 of 23.0 fF;
+                       port buffers: 0 ports meet logic without one
+power                  92.71 mW on the workload at TT
+ir                     VDD 2.36%, VSS 2.08% (limit 3%)
+drc                    passes on 190 of 950 windows; 112,897 markers in 14 rules
+                       that stock blocks break too, not judged
+lvs, routing           pass
+equiv, gatesim, rtl    pass
+coverage               lines 96.8%, branches 95.0%; no exclusion
+mutants                47 of 50 caught, survivors 18, 93 and 99
+=====================  ===========================================================
+
+Commit 23ecece then connects the port buffers' supplies where they are put
+in, for the check after global placement. Rebuilt with it, the base
+revision's final DEF and netlist are byte for byte the signed-off ones, and
+its GDS differs only in the dates of its library and structure records
+(compared record by record), so the sign-off stands for that commit too.
+The base revision of layout 14 is signed off.

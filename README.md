@@ -10,62 +10,63 @@ integration notes in [doc/integration.rst](doc/integration.rst).
 
 ![Routed base revision](runs/routed_base.png)
 
-**Status: base revision signed off (SIGNOFF PASS); narrow revision open.** The base revision of layout 13 (commit ca36ce9)
-is routed to GDS. Its first whole sign-off run passed 27 checks and failed
-only electrical, on a stale pending row with nothing left under it; with
-the row removed (commit 75ccb77) the second whole run printed `SIGNOFF PASS
-oncilla_utx-base: 28 passed`. Every item that does not
-pass stands in [signoff/pending](signoff/pending): the cell count, one
-7-pass latency case, placed setup before the repair after the tree, cell
-growth, and the narrow revision's utilization and sign-off. The narrow revision is routed
-from the same netlist; its whole sign-off run fails on one electrical item
-(two ports without a port buffer, `cfg_rst_n` and `scan_out[9]`), and it
-ends at 50.23% against its 48%. The records are in
-[runs/signoff_base.rst](runs/signoff_base.rst),
-[runs/placed_setup.rst](runs/placed_setup.rst) and
+**Status: base revision signed off (SIGNOFF PASS); narrow revision signed off (SIGNOFF PASS).**
+Layout 14 (commit e264215, rebuilt identically by commit 23ecece) is routed
+to GDS in both revisions. Its base revision's whole sign-off run printed
+`SIGNOFF PASS oncilla_utx-base: 28 passed`. Placed setup of the base
+revision is -35.3 ps at the slow corner, within the 47 ps margin, after an
+RTL change that shortened the two paths that missed it (commit 09aaac8).
+The narrow revision, refit from the same netlist to a core 16 um lower,
+printed `SIGNOFF PASS oncilla_utx-narrow: 28 passed` in its own whole run.
+Every item that does not pass stands in
+[signoff/pending](signoff/pending): the cell count, one 7-pass latency
+case, the narrow revision's placed setup (-197.7 ps), cell growth, and the
+narrow revision's utilization (50.17% routed against 48%). The records are
+in [runs/layout14.rst](runs/layout14.rst),
+[runs/signoff_base.rst](runs/signoff_base.rst) and
 [runs/runs.rst](runs/runs.rst).
 
-**RTL freeze.** The RTL is frozen as of commit b8707ea, its last change.
-The netlist changed since at commit 14b2f87, which lets synthesis find the
-configuration clock, and at ca36ce9, which sets synthesis's aim; both
-revisions of layout 13 come from that one netlist. The base revision
-measures a die of 370.278 x 247.590 um (91,677 um2) and a core of 368.118 x
-245.430 um (90,347 um2), at 44.00% utilization at the floorplan and 47.02%
-routed. From here on an RTL change needs a reason from a report, a review
-or a failing test, written in its commit.
+**RTL freeze.** The RTL is frozen as of commit 09aaac8, its last change,
+which the placed timing report of layout 13 called for (two register groups
+beyond the 47 ps margin). Both revisions of layout 14 come from its one
+netlist. The base revision measures a die of 370.548 x 247.860 um (91,844
+um2) and a core of 368.388 x 245.700 um (90,513 um2), at 43.98% utilization
+at the floorplan and 47.07% routed. From here on an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
 
 ## Targets and measured results
 
 Figures name the commit and the run that gave them. "Sign-off" marks a
-figure of the sign-off command's whole run on layout 13 (the second run, at commit 75ccb77); the
-other figures come from the flow's reports and the project's own scripts.
-The block is one flat level, so its flat timing is its own timing.
+figure of the sign-off command's whole run on layout 14 (commit e264215);
+the other figures come from the flow's reports and the project's own
+scripts. The block is one flat level, so its flat timing is its own timing.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, both modes | 941 ps, slack >= 0 | +46.1 ps (sign-off) | ca36ce9, layout 13 |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +8.7 ps (sign-off, FF) | ca36ce9, layout 13 |
-| Slew, capacitance | Liberty limits | 0 pins over; worst slew 265.3 ps against 320 (sign-off) | ca36ce9, layout 13 |
-| Placed setup | within 47 ps of the period | -93.1 ps (SS, ideal clocks, after the placer's own buffering, before the repair after the tree); -363.2 ps without the placer's changes; missed, see pending | ca36ce9, run 13, runs/placed_setup.rst |
-| Peak rate, peak-eligible text | >= 68.0 GB/s | 68.01 GB/s (sign-off goal) | ca36ce9, bench run workload |
-| First output byte, no back-pressure | <= 18 cycles | 13 (workload), 18 worst over the checked runs; one 7-pass case gives 19, see pending | ca36ce9, bench runs |
-| Static IR drop | <= 3% per rail | VDD 2.30%, VSS 1.92% (sign-off; SRAM power from the specification's figures, an estimate) | ca36ce9, layout 13 |
-| Power on the workload | -- | 93.34 mW at TT (sign-off; SRAM views typical only, an estimate) | ca36ce9, layout 13 |
-| Start utilization, base | 44% | 44.00% | ca36ce9, run 13 |
-| Routed utilization, base | <= 48% | 47.02% | ca36ce9, run 13, scripts/utilization.py |
-| Cell growth after scan insertion | about 5% | 12.2% (24,723.5 against 22,027.6 um2 of cells, equal to the sign-off's cell area); missed, see pending | ca36ce9, layout 13, scripts/cell_tally.py |
-| Outline | about 1.5:1, wider east-west | core 368.118 x 245.430 um (1.50:1) | ca36ce9, run 13 |
-| Narrow revision | <= 48% at the end | 47.05% at the floorplan, 48.54% placed, 50.23% routed; missed, see pending | ca36ce9, layout 13 (narrow) |
-| Narrow pins | west, east and south pins as the base revision's | 1,229 pins compared, none differs, placed and routed | ca36ce9, layout 13, scripts/pin_compare.py |
-| SLVT share | <= 28% of instances | 11.33% routed (narrow 12.43%) | ca36ce9, layout 13, scripts/slvt_share.py |
-| Cells | about 52,000 (estimate); the sign-off allows 1.5 times its planned 104,000 | 135,638 after synthesis; see pending | ca36ce9, synthesis |
-| Scan | 16 balanced chains, shift simulated | 16 x 1,609 to 1,610 flip-flops; shift passes on both routed netlists | ca36ce9, layout 13, make scan-check |
-| Reset | no control output unknown after reset | passes on both routed netlists | ca36ce9, layout 13, tools/fourstate.sh |
-| Coverage | 90% line and branch, all runs | lines 96.8%, branches 95.0%, no exclusion (sign-off) | ca36ce9, layout 13 |
-| Mutants | survivors get better tests | 47 of 50 caught; 3 survivors argued equivalent, no formal proof | 5a057f4 and later, runs/mutants.rst |
-| DRC, LVS, routing | no error beyond a stock block's | pass (sign-off; DRC on 190 of 950 windows, SRAMs black boxes) | ca36ce9, layout 13 |
-| Hand-off views | LEF, Liberty (SS, FF), SPEF | written and checked for both revisions (15 of 15 items) | ca36ce9, layout 13, make flow-views |
-| Sign-off | SIGNOFF PASS, both revisions | base: SIGNOFF PASS, 28 checks passed; narrow: SIGNOFF FAIL, 27 passed, electrical failed on 2 port buffers (see pending) | ca36ce9, layout 13 |
+| Setup at SS, 5% OCV, both modes | 941 ps, slack >= 0 | +58.8 ps (sign-off) | e264215, layout 14 |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +7.1 ps (sign-off, worst) | e264215, layout 14 |
+| Slew, capacitance | Liberty limits | 0 pins over; worst slew 263.1 ps against 320 (sign-off) | e264215, layout 14 |
+| Port buffers | every port meets a buffer | 0 ports without one (sign-off) | e264215, layout 14 |
+| Placed setup | within 47 ps of the period | base -35.3 ps (SS, ideal clocks, after the placer's own buffering, before the repair after the tree); narrow -197.7 ps, missed, see pending | e264215, run 14, runs/layout14.rst |
+| Peak rate, peak-eligible text | >= 68.0 GB/s | 68.01 GB/s (sign-off goal) | e264215, bench run workload |
+| First output byte, no back-pressure | <= 18 cycles | 13 (workload, e264215); every bench run checks 18 and passes; 18 worst over the checked runs at ca36ce9; one 7-pass case gives 19, see pending | bench runs, runs/latency.rst |
+| Static IR drop | <= 3% per rail | VDD 2.36%, VSS 2.08% (sign-off; SRAM power from the specification's figures, an estimate) | e264215, layout 14 |
+| Power on the workload | -- | 92.71 mW at TT (sign-off; SRAM views typical only, an estimate) | e264215, layout 14 |
+| Start utilization, base | 44% | 43.98% | e264215, run 14 |
+| Routed utilization, base | <= 48% | 47.07% | e264215, run 14, scripts/utilization.py |
+| Cell growth after scan insertion | about 5% | 12.5% (24,846.6 against 22,083.3 um2 of cells; the sign-off's cell area is 24,847); missed, see pending | e264215, layout 14, scripts/cell_tally.py |
+| Outline | about 1.5:1, wider east-west | core 368.388 x 245.700 um (1.50:1) | e264215, run 14 |
+| Narrow revision | <= 48% at the end | 47.03% at the floorplan, 48.43% placed, 50.17% routed; missed, see pending | e264215, layout 14 (narrow) |
+| Narrow pins | west, east and south pins as the base revision's | 1,229 pins compared, none differs, placed and routed | e264215, layout 14, scripts/pin_compare.py |
+| SLVT share | <= 28% of instances | 12.05% routed (narrow 12.74%) | e264215, layout 14, scripts/slvt_share.py |
+| Cells | about 52,000 (estimate); the sign-off allows 1.5 times its planned 104,000 | 135,759 after synthesis (sign-off's count 135,747); see pending | 09aaac8, synthesis |
+| Scan | 16 balanced chains, shift simulated | 16 x 1,610 to 1,611 flip-flops; shift passes on both routed netlists | e264215, layout 14, make scan-check |
+| Reset | no control output unknown after reset | passes on both routed netlists | e264215, layout 14, tools/fourstate.sh |
+| Coverage | 90% line and branch, all runs | lines 96.8%, branches 95.0%, no exclusion (sign-off) | e264215, layout 14 |
+| Mutants | survivors get better tests | 47 of 50 caught; 3 survivors argued equivalent, no formal proof | 09aaac8 and e264215, runs/mutants.rst |
+| DRC, LVS, routing | no error beyond a stock block's | pass (sign-off; DRC on 190 of 950 windows, SRAMs black boxes) | e264215, layout 14 |
+| Hand-off views | LEF, Liberty (SS, FF), SPEF | written and checked for both revisions (15 of 15 items) | e264215, layout 14, make flow-views |
+| Sign-off | SIGNOFF PASS, both revisions | base: SIGNOFF PASS, 28 checks passed; narrow: SIGNOFF PASS, 28 checks passed (setup +49.7 ps, hold +7.9 ps, IR 1.83% and 1.60%, 94.93 mW) | e264215, layout 14 |
 
 ## Test command
 
@@ -89,7 +90,7 @@ four-state, utilization, SLVT and floorplan checks on the routed layout,
 places the narrow revision and compares its west, east and south pins with
 the base revision's; `VARIANT=narrow` does the same for the narrow
 revision. It runs outside CI. On this machine the layout takes about ten
-minutes on 8 threads and the whole sign-off about 76 minutes, most of them in
+minutes on 8 threads and the whole sign-off 60 to 75 minutes, most of them in
 its timing audits and DRC.
 
 ```
