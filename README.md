@@ -37,7 +37,8 @@ reason from a report, a review or a failing test, written in its commit.
 ## Targets and measured results
 
 Figures name the commit and the run that gave them. "Sign-off" marks a
-figure of the sign-off command's whole run on layout 14 (commit e264215);
+figure of the sign-off command's whole run on layout 14 (the base revision's
+at commit e264215, the narrow revision's at 23ecece, on the same files);
 the other figures come from the flow's reports and the project's own
 scripts. The block is one flat level, so its flat timing is its own timing.
 
@@ -66,7 +67,7 @@ scripts. The block is one flat level, so its flat timing is its own timing.
 | Mutants | survivors get better tests | 47 of 50 caught; 3 survivors argued equivalent, no formal proof | 09aaac8 and e264215, runs/mutants.rst |
 | DRC, LVS, routing | no error beyond a stock block's | pass (sign-off; DRC on 190 of 950 windows, SRAMs black boxes) | e264215, layout 14 |
 | Hand-off views | LEF, Liberty (SS, FF), SPEF | written and checked for both revisions (15 of 15 items) | e264215, layout 14, make flow-views |
-| Sign-off | SIGNOFF PASS, both revisions | base: SIGNOFF PASS, 28 checks passed; narrow: SIGNOFF PASS, 28 checks passed (setup +49.7 ps, hold +7.9 ps, IR 1.83% and 1.60%, 94.93 mW) | e264215, layout 14 |
+| Sign-off | SIGNOFF PASS, both revisions | base: SIGNOFF PASS, 28 checks passed; narrow: SIGNOFF PASS, 28 checks passed (setup +49.7 ps, hold +7.9 ps, IR 1.83% and 1.60%, 94.93 mW) | e264215 and 23ecece, layout 14 |
 
 ## Test command
 
