@@ -89,3 +89,8 @@ min    = 68.0
 [[goal]]
 figure = "bench_first_byte_latency_cycles"
 max    = 18
+
+# outline of the base revision at RTL freeze, 44% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 91845
