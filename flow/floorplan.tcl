@@ -71,18 +71,31 @@ proc snap { value grid } {
 }
 
 # Taps follow the outline, so the outline is solved twice: first without
-# taps, then with the taps that the first outline would take.
+# taps, then with the taps that the first outline would take. The solved
+# outline is only reported: the core is frozen at the base outline of the
+# RTL freeze (FLOW_CORE_SIZE), so a later netlist moves the starting
+# utilization and not the die.
+proc tap_area_for { width height } {
+  set rows [expr { round($height / $::row_height) }]
+  set taps_per_row [expr { ceil($width / (2.0 * $::tap_pitch)) + 2 }]
+  return [expr { $rows * $taps_per_row * $::tap_area }]
+}
+
 set tap_estimate 0.0
 for { set pass 0 } { $pass < 2 } { incr pass } {
   set placed [expr { $cell_area + $scan_growth + $tap_estimate + $macro_area }]
   set core   [expr { $placed / $utilization }]
-  set width  [snap [expr { sqrt($core * $aspect) }] $site_width]
-  set height [snap [expr { $core / $width }] $row_height]
-  set rows   [expr { round($height / $row_height) }]
-  set taps_per_row [expr { ceil($width / (2.0 * $tap_pitch)) + 2 }]
-  set tap_estimate [expr { $rows * $taps_per_row * $tap_area }]
+  set solved_width  [snap [expr { sqrt($core * $aspect) }] $site_width]
+  set solved_height [snap [expr { $core / $solved_width }] $row_height]
+  set tap_estimate  [tap_area_for $solved_width $solved_height]
 }
-set base_height $height
+
+lassign $::env(FLOW_CORE_SIZE) frozen_width frozen_height
+set width       [snap $frozen_width $site_width]
+set base_height [snap $frozen_height $row_height]
+if { abs($width - $frozen_width) > 1e-6 || abs($base_height - $frozen_height) > 1e-6 } {
+  utl::error FLW 902 "Core size $::env(FLOW_CORE_SIZE) is off the site grid."
+}
 
 # Narrow revision: a full-width strip off the north edge
 set free_area   [expr { $width * $base_height - $macro_area }]
@@ -96,6 +109,7 @@ if { [info exists ::env(FLOW_CORE_HEIGHT)] && $::env(FLOW_CORE_HEIGHT) != "" } {
 } else {
   set height $base_height
 }
+set tap_estimate [tap_area_for $width $height]
 
 set margin_x [snap $::env(FLOW_CORE_MARGIN) $site_width]
 set margin_y [snap $::env(FLOW_CORE_MARGIN) $row_height]
@@ -118,7 +132,8 @@ set lines [list \
   [format "%-28s %12.2f um2" "taps (estimate)"    $tap_estimate] \
   [format "%-28s %12.2f um2  (%d macros)" "macros" $macro_area $macro_count] \
   [format "%-28s %12.2f" "target utilization" $utilization] \
-  [format "%-28s %12.3f x %.3f um" "core, base"   $width $base_height] \
+  [format "%-28s %12.3f x %.3f um" "core, solved at target" $solved_width $solved_height] \
+  [format "%-28s %12.3f x %.3f um" "core, base (frozen)" $width $base_height] \
   [format "%-28s %12.3f x %.3f um" "core, narrow" $width $narrow_height] \
   [format "%-28s %12s" "revision" $::env(FLOW_REVISION)] \
   [format "%-28s %12.3f x %.3f um" "core, this run" $width $height] \
