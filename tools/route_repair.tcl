@@ -18,5 +18,9 @@ set_max_transition $::env(FLOW_ROUTED_SLEW) [current_design]
 # is timed from it.
 unset_case_analysis [get_ports scan_en]
 
+# Area recovery: the first round gives back for area the setup slack above
+# FLOW_RECOVER_MARGIN (ps), and hold is padded only where it misses.
 repair_routed_timing -hold_margin $::env(FLOW_ROUTED_HOLD) \
+  -setup_margin $::env(FLOW_RECOVER_MARGIN) -recover \
+  -hold_args [list {*}$::env(FLOW_REPAIR_ARGS)] \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]

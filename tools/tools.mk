@@ -47,6 +47,12 @@ LAYOUT_EXE = $(LAYPNR)
 LAYOUT_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
                   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
+# Hold repair after the tree and after global routing pads only the ends
+# that miss its margin. Without this option it also pads ends that meet
+# it narrowly: 1,800 of the 2,360 buffers of layout 14's repair after
+# global routing went in with the worst hold slack already at +5.9 ps.
+LAYOUT_REPAIR_ARGS = -hold_missed_only
+
 # Hold and setup are mended once more after detailed routing.
 LAYOUT_ROUTE_HOOK = $(FLOW_ROOT)/tools/route_repair.tcl
 
