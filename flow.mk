@@ -99,7 +99,11 @@ flow-outline: $(FLOW_OUT)/outline.mk
 # --------------------------------------------------------------
 # Layout runs
 # --------------------------------------------------------------
-ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+# The platform bars every xp cell. The same list is kept here by first
+# letter, less the HB delay cells, which give hold repair about twice the
+# delay of a buffer chain for the same area.
+ORFS_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+                N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
 # Ports left without a buffer of their own: the clock, and the test inputs
 # that both modes' constraints hold by case analysis. Every other port
@@ -217,13 +221,14 @@ FAST_LIBS       = $(foreach vt,LVT SLVT, \
                   $(SYNTH_MACRO_LIBS)
 LATE_INPUTS     = $(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts.tcl \
                   $(FLOW_ROOT)/flow/route.tcl $(FLOW_ROOT)/flow/final.tcl $(LAYOUT_ROUTE_HOOK)
-ORFS_LATE       = $(ORFS) CTS_ARGS='$(LAYOUT_CTS_ARGS)' POST_DETAIL_ROUTE_TCL=$(LAYOUT_ROUTE_HOOK)
+ORFS_LATE       = $(ORFS) CTS_ARGS='$(LAYOUT_CTS_ARGS)' POST_DETAIL_ROUTE_TCL=$(LAYOUT_ROUTE_HOOK) \
+                  FLOW_REPAIR_ARGS='$(LAYOUT_REPAIR_ARGS)'
 # The clock reports fail on a spread of register arrivals over this share
 # of the period, as from a missing or broken tree.
 FLOW_SKEW_SHARE ?= 0.2
 
 $(FLOW_STAMPS)/late_$(FLOW_REVISION): $(FLOW_STAMPS)/layout_$(FLOW_REVISION) FORCE
-	$(call stamp,$@,$< $(LATE_INPUTS),$(LAYOUT_CTS_ARGS))
+	$(call stamp,$@,$< $(LATE_INPUTS),$(LAYOUT_CTS_ARGS) $(LAYOUT_REPAIR_ARGS))
 
 # A changed hook restarts the layout from the placed design.
 $(ORFS_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/late_$(FLOW_REVISION) $(ORFS_RESULTS)/3_place.odb

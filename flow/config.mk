@@ -97,9 +97,17 @@ export HOLD_SLACK_MARGIN      = 5
 # --------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------
+# The repair after global routing runs in route.tcl, after the port
+# budgets are taken again from the tree as the global routes time it.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_ROOT)/flow/route.tcl
 export FLOW_ROUTED_HOLD       = 3
 export FLOW_ROUTED_SLEW       = 272
+
+# Setup slack above this margin (ps) after detailed routing is given back
+# for area: 20 ps covers the 2 to 3 ps between the flow's extraction and
+# the sign-off's, and the 5% derate's spread between runs.
+export FLOW_RECOVER_MARGIN    = 20
 
 # --------------------------------------------------------------
 # Finish

@@ -202,7 +202,7 @@ read_sdc $::env(FLOW_CTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper
+repair_timing_helper {*}$::env(FLOW_REPAIR_ARGS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
