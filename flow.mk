@@ -287,34 +287,57 @@ flow-final-picture: $(FLOW_OUT)/final.png
 # the port driver, which a timing model would count into every arc, and
 # the block's 5% on-chip-variation derates, which the chip applies itself;
 # the SRAMs' derate for their typical-only views stays. The recipe fails if
-# the filter does not remove exactly those three lines. The test pins have
-# no check against clk in the views, since the functional mode holds them.
+# the filter does not remove exactly those three lines from each mode. The
+# test pins have no check against clk in the views, since the functional
+# mode holds them. A last session reads the shift mode only to write its
+# constraints back.
 VIEWS_DIR   = $(FLOW_FINAL)/views
 VIEWS_DROP  = ^set_driving_cell |^set_timing_derate -(early|late) +[0-9.]+$$
-VIEWS       = $(VIEWS_DIR)/$(FLOW_TOP)_slow.lib $(VIEWS_DIR)/$(FLOW_TOP)_fast.lib \
-              $(VIEWS_DIR)/$(FLOW_TOP).lef $(VIEWS_DIR)/$(FLOW_TOP).spef
+VIEWS_SHIFT_SDC = $(FLOW_ROOT)/constraints/oncilla_utx_shift.sdc
+VIEWS       = $(VIEWS_DIR)/$(FLOW_TOP)_slow.lib $(VIEWS_DIR)/$(FLOW_TOP)_typical.lib \
+              $(VIEWS_DIR)/$(FLOW_TOP)_fast.lib $(VIEWS_DIR)/$(FLOW_TOP).lef \
+              $(VIEWS_DIR)/$(FLOW_TOP).spef $(VIEWS_DIR)/$(FLOW_TOP)_func.sdc \
+              $(VIEWS_DIR)/$(FLOW_TOP)_shift.sdc
+TYPICAL_LIBS    = $(foreach vt,LVT SLVT, \
+                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz) \
+                  $(SYNTH_MACRO_LIBS)
+
+# $(call write_views,libraries,constraints,corner,liberty,lef,constraints out)
+define write_views
+	@env FLOW_DB=$(ORFS_RESULTS)/6_final.odb FLOW_LIBS='$(1)' FLOW_SDC=$(2) \
+	  FLOW_SPEF=$(VIEWS_DIR)/$(FLOW_TOP).spef FLOW_CORNER=$(3) FLOW_LIB=$(4) \
+	  FLOW_LEF=$(5) FLOW_SDC_OUT=$(6) \
+	  $(call run_layout_script,$(FLOW_ROOT)/flow/write_views.tcl,$(FLOW_OUT)/views_$(3).log) > /dev/null
+endef
+
+# $(call views_filter,constraints,filtered)
+define views_filter
+	@grep -v -E '$(VIEWS_DROP)' $(1) > $(2)
+	@test $$(( $$(wc -l < $(1)) - $$(wc -l < $(2)) )) -eq 3 || \
+	  { echo "FAIL: the views' constraint filter did not drop exactly three lines of $(notdir $(1))"; exit 1; }
+endef
 
 $(FLOW_STAMPS)/views_$(FLOW_REVISION): $(FLOW_FINAL)/final.gds FORCE
-	$(call stamp,$@,$(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.spef $(FLOW_SDC) \
-	  $(FLOW_ROOT)/flow/write_views.tcl $(FLOW_ROOT)/scripts/views_check.py,$(VIEWS_DROP))
+	$(call stamp,$@,$(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.spef $(FLOW_SDC) $(VIEWS_SHIFT_SDC) \
+	  $(FLOW_ROOT)/flow/write_views.tcl $(FLOW_ROOT)/scripts/views_check.py,$(VIEWS_DROP) $(notdir $(VIEWS)))
 
 $(VIEWS_DIR)/views.txt: $(FLOW_STAMPS)/views_$(FLOW_REVISION)
-	@mkdir -p $(VIEWS_DIR)
-	@rm -f $@ $(VIEWS)
-	@grep -v -E '$(VIEWS_DROP)' $(FLOW_SDC) > $(VIEWS_DIR)/views.sdc
-	@test $$(( $$(wc -l < $(FLOW_SDC)) - $$(wc -l < $(VIEWS_DIR)/views.sdc) )) -eq 3 || \
-	  { echo "FAIL: the views' constraint filter did not drop exactly three lines"; exit 1; }
+	@mkdir -p $(VIEWS_DIR) $(FLOW_OUT)
+	@rm -f $@ $(VIEWS) $(VIEWS_DIR)/views.sdc $(VIEWS_DIR)/views_shift.sdc
+	$(call views_filter,$(FLOW_SDC),$(VIEWS_DIR)/views.sdc)
+	$(call views_filter,$(VIEWS_SHIFT_SDC),$(VIEWS_DIR)/views_shift.sdc)
 	cp $(ORFS_RESULTS)/6_final.spef $(VIEWS_DIR)/$(FLOW_TOP).spef
-	@env FLOW_DB=$(ORFS_RESULTS)/6_final.odb FLOW_LIBS='$(SYNTH_LIBS)' FLOW_SDC=$(VIEWS_DIR)/views.sdc \
-	  FLOW_SPEF=$(VIEWS_DIR)/$(FLOW_TOP).spef FLOW_CORNER=slow FLOW_LIB=$(VIEWS_DIR)/$(FLOW_TOP)_slow.lib \
-	  FLOW_LEF=$(VIEWS_DIR)/$(FLOW_TOP).lef \
-	  $(call run_layout_script,$(FLOW_ROOT)/flow/write_views.tcl,$(FLOW_OUT)/views_slow.log) > /dev/null
-	@env FLOW_DB=$(ORFS_RESULTS)/6_final.odb FLOW_LIBS='$(FAST_LIBS)' FLOW_SDC=$(VIEWS_DIR)/views.sdc \
-	  FLOW_SPEF=$(VIEWS_DIR)/$(FLOW_TOP).spef FLOW_CORNER=fast FLOW_LIB=$(VIEWS_DIR)/$(FLOW_TOP)_fast.lib \
-	  FLOW_LEF= \
-	  $(call run_layout_script,$(FLOW_ROOT)/flow/write_views.tcl,$(FLOW_OUT)/views_fast.log) > /dev/null
+	$(call write_views,$(SYNTH_LIBS),$(VIEWS_DIR)/views.sdc,slow,$(VIEWS_DIR)/$(FLOW_TOP)_slow.lib,$(VIEWS_DIR)/$(FLOW_TOP).lef,$(VIEWS_DIR)/$(FLOW_TOP)_func.sdc)
+	$(call write_views,$(TYPICAL_LIBS),$(VIEWS_DIR)/views.sdc,typical,$(VIEWS_DIR)/$(FLOW_TOP)_typical.lib,,)
+	$(call write_views,$(FAST_LIBS),$(VIEWS_DIR)/views.sdc,fast,$(VIEWS_DIR)/$(FLOW_TOP)_fast.lib,,)
+	$(call write_views,$(SYNTH_LIBS),$(VIEWS_DIR)/views_shift.sdc,shift,,,$(VIEWS_DIR)/$(FLOW_TOP)_shift.sdc)
 	@$(PYTHON) $(FLOW_ROOT)/scripts/views_check.py --def $(FLOW_FINAL)/final.def \
-	  --lef $(VIEWS_DIR)/$(FLOW_TOP).lef --lib $(VIEWS_DIR)/$(FLOW_TOP)_slow.lib $(VIEWS_DIR)/$(FLOW_TOP)_fast.lib \
+	  --lef $(VIEWS_DIR)/$(FLOW_TOP).lef \
+	  --lib $(VIEWS_DIR)/$(FLOW_TOP)_slow.lib $(VIEWS_DIR)/$(FLOW_TOP)_typical.lib $(VIEWS_DIR)/$(FLOW_TOP)_fast.lib \
 	  --config $(FLOW_ROOT)/signoff/oncilla_utx.toml --unchecked scan_en test_mode \
 	  > $@.new || { cat $@.new; exit 1; }
 	@cat $@.new

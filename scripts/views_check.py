@@ -9,10 +9,10 @@ and no other, signal pins on M4 to M7, supplies marked as power and
 ground. Liberty: one cell of the design's name, every DEF signal pin and
 no other, clk as the clock, each input but those named as unchecked with a
 timing check against clk, and each output with a clk arc unless the
-sign-off configuration allows it to be constant. With a
-slow and a fast view, every clock-to-output delay of the fast view must be
-below the slow view's, as it would not be if the fast view had taken the
-slow corner's delays.
+sign-off configuration allows it to be constant. With views from slow to
+fast, every clock-to-output delay of each view must be below the one
+before, as it would not be if a faster view had taken a slower corner's
+delays.
 
 Prints one PASS or FAIL line per item and a VIEWS PASS or VIEWS FAIL line;
 exits 1 on any failure or on a file that can't be read or parsed.
@@ -158,7 +158,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--lib", nargs="+", required=True, help="slow view first, then fast")
+    parser.add_argument("--lib", nargs="+", required=True, help="views from the slowest corner to the fastest")
     parser.add_argument("--config", required=True,
                         help="sign-off configuration; its constant outputs need no clk arc")
     parser.add_argument("--unchecked", nargs="*", default=[],
@@ -181,13 +181,13 @@ def main():
         results.append((not unexpected,
                         f"lib/{library}/inputs: without a clk check: {no_check[:8]}; "
                         f"not named as unchecked: {unexpected[:5]}"))
-    if len(views) == 2:
-        slow, fast = clock_to_output(views[0][1]), clock_to_output(views[1][1])
+    for (slow_name, slow_pins, _), (fast_name, fast_pins, _) in zip(views, views[1:]):
+        slow, fast = clock_to_output(slow_pins), clock_to_output(fast_pins)
         common = sorted(set(slow) & set(fast))
         not_faster = [name for name in common if not fast[name] < slow[name]]
         results.append((bool(common) and not not_faster,
-                        f"lib/corners: fast clock-to-output below slow on {len(common) - len(not_faster)} "
-                        f"of {len(common)} outputs; not below: {not_faster[:5]}"))
+                        f"lib/corners: {fast_name} clock-to-output below {slow_name} on "
+                        f"{len(common) - len(not_faster)} of {len(common)} outputs; not below: {not_faster[:5]}"))
 
     for passed, text in results:
         print(f"{'PASS' if passed else 'FAIL'} {text}")
