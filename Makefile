@@ -1,5 +1,5 @@
 # ==============================================================
-# Makefile  Oncilla-UTX build, checks and hand-off views
+# Makefile  Oncilla-UTX build, checks and hand-off package
 # ==============================================================
 
 SHELL      := /bin/bash
@@ -59,6 +59,12 @@ early: $(BUILD)/$(VARIANT)/placed.def
 
 signoff:
 	VARIANT=$(VARIANT) bash scripts/signoff_steps.sh
+
+# --------------------------------------------------------------
+# Hand-off package after sign-off: handoff.mk
+# --------------------------------------------------------------
+
+include handoff.mk
 
 pin-compare: $(BUILD)/flow/placed.def $(BUILD)/flow/narrow/placed.def
 	$(PYTHON) scripts/pin_compare.py $^
