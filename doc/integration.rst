@@ -12,30 +12,74 @@ Oncilla-UTX integration notes
 The chip carries four copies of ``oncilla_utx``, one per scan pipeline,
 between the page decompressor (west) and the predicate engine (east). Each
 copy is one flat hard macro with its own power grid, clock tree and scan
-chains. The views handed over for each revision are the GDS, the LEF
-abstract, Liberty views at the slow and fast corners, the final netlist, the
-SPEF, the SDC of each mode, the pin placement and the timing and IR-drop
-reports. The flow writes the GDS, the DEF and the final netlist under
-``build/<variant>``, and ``make flow-views`` writes the hand-off views under
-``build/<variant>/views``:
+chains.
 
-- ``oncilla_utx.lef``, the LEF abstract: the die outline, every pin with
-  its layer and shape, and the blockages of the routing layers;
-- ``oncilla_utx_slow.lib`` and ``oncilla_utx_fast.lib``, one Liberty cell
-  each at SS and FF, with the built clock tree's delays inside every arc;
-- ``oncilla_utx.spef``, the routed block's parasitics from the flow's
-  extraction.
+1.1 Hand-off package
+--------------------
+
+``make handoff`` gathers what is handed over for each revision in
+``build/handoff/<revision>``. It is made after the flow, the views
+(``make flow-views``) and the whole sign-off have run on that revision. It
+runs none of them, and it fails when one of their outputs is missing or
+when the sign-off run read another DEF or GDS than the one handed over. The
+table lists the package.
+
+==============================  =================================================
+File                            Contents
+==============================  =================================================
+``oncilla_utx.gds``             the routed block
+``oncilla_utx.v``               final netlist, without supplies
+``oncilla_utx.lef``             LEF abstract: die outline, every pin with its
+                                layer and shape, blockages of the routing layers
+``oncilla_utx_slow.lib``,       one Liberty cell each at SS, TT and FF, with the
+``oncilla_utx_typical.lib``,    built clock tree's delays inside every arc
+``oncilla_utx_fast.lib``
+``oncilla_utx.spef``            routed parasitics from the flow's extraction
+``oncilla_utx_func.sdc``,       the constraints of each mode as integration reads
+``oncilla_utx_shift.sdc``       them (section 1.2)
+``oncilla_utx_pins.csv``        pin placement (section 1.3)
+``reports/``                    the sign-off's setup and hold paths, port budgets
+                                by mode and corner, port skew, IR-drop report of
+                                each rail and power, copied from its output
+``manifest.txt``                every file with its size, sha256 and the commit
+                                that wrote it
+==============================  =================================================
 
 Each Liberty view is written in a session that holds only its own corner's
-libraries, so that no delay of the other corner reaches it. The views are
-timed against the functional constraints less two things that the chip
-supplies itself: the driving cell of the ports, which a timing model would
-count into every arc, and the block's 5% on-chip-variation derates. The
-SRAMs' derate for their typical-only views stays inside the views. The test
-pins ``scan_en`` and ``test_mode`` have no check against ``clk`` in the
-views, since the functional mode holds them at 0. There is no typical-corner
-view, and the views carry no power figures. ``scripts/views_check.py``
-checks the views against the routed DEF each time they are written.
+libraries, so that no delay of another corner reaches it. The TT view is
+the corner of the sign-off's power figure. The views carry no power
+figures. The views are timed against the functional constraints less two
+things that the chip supplies itself: the driving cell of the ports, which
+a timing model would count into every arc, and the block's 5%
+on-chip-variation derates. The SRAMs' derate for their typical-only views
+stays inside the views. The test pins ``scan_en`` and ``test_mode`` have no
+check against ``clk`` in the views, since the functional mode holds them at
+0. ``scripts/views_check.py`` checks the views against the routed DEF each
+time they are written, and ``scripts/handoff_check.py`` checks the package
+(files, manifest sums, and the pins of the LEF, the DEF and the pin table).
+
+1.2 Constraints
+---------------
+
+Each mode's SDC in the package is the committed constraint file less the
+port driver and the block's derates, read into the routed block with the
+clock tree built and written back by the timer, with times in ps. Every
+port budget then stands as a plain ``set_input_delay`` or
+``set_output_delay`` against one register clock pin near the mean clock
+arrival (``-reference_pin``), so the file reads without the sign-off's
+helper. The shift file holds ``scan_en`` and ``test_mode`` high. The
+sign-off itself read the committed files with driver and derates, and its
+port budgets at each corner are in ``reports/ports`` (in ns).
+
+1.3 Pins
+--------
+
+``oncilla_utx_pins.csv`` has one row per pin shape, with its direction,
+use, edge, order along the edge, layer, lower-left corner and size in um.
+The order counts west and east pins from the south and north and south pins
+from the west, so the north pins can be read off in their order. The
+supplies are the M9 straps across the block, listed with the edge
+``inside``.
 
 2 Outline
 =========

@@ -66,7 +66,8 @@ scripts. The block is one flat level, so its flat timing is its own timing.
 | Coverage | 90% line and branch, all runs | lines 96.8%, branches 95.0%, no exclusion (sign-off) | e264215, layout 14 |
 | Mutants | survivors get better tests | 47 of 50 caught; 3 survivors argued equivalent, no formal proof | 09aaac8 and e264215, runs/mutants.rst |
 | DRC, LVS, routing | no error beyond a stock block's | pass (sign-off; DRC on 190 of 950 windows, SRAMs black boxes) | e264215, layout 14 |
-| Hand-off views | LEF, Liberty (SS, FF), SPEF | written and checked for both revisions (15 of 15 items) | e264215, layout 14, make flow-views |
+| Hand-off views | LEF, Liberty (SS, TT, FF), SPEF, SDC of each mode | written and checked for both revisions (20 of 20 items) | 773d5d4, layout 14, make flow-views |
+| Hand-off package | views, GDS, netlist, pin table, sign-off reports, manifest | narrow: written, check 12 of 12 items; base: waits for its next whole sign-off run | 32aabd0, layout 14, make handoff, runs/handoff.rst |
 | Sign-off | SIGNOFF PASS, both revisions | base: SIGNOFF PASS, 28 checks passed; narrow: SIGNOFF PASS, 28 checks passed (setup +49.7 ps, hold +7.9 ps, IR 1.83% and 1.60%, 94.93 mW) | e264215 and 23ecece, layout 14 |
 
 ## Test command
@@ -98,9 +99,24 @@ its timing audits and DRC.
 make flow-views VARIANT=base
 ```
 
-writes the LEF abstract, the Liberty views at SS and FF and the SPEF of a
-routed revision under `build/<variant>/views` and checks them against its
-DEF (see the integration notes).
+writes the LEF abstract, the Liberty views at SS, TT and FF, the SPEF and
+the constraints of each mode of a routed revision under
+`build/<variant>/views` and checks them against its DEF (see the
+integration notes).
+
+```
+make handoff
+```
+
+gathers the hand-off package of each revision under
+`build/handoff/<revision>`: the views, the GDS, the final netlist, the pin
+table, the sign-off's timing and IR-drop reports and a manifest, and checks
+it with `scripts/handoff_check.py`. It needs the routed layout, its views
+and the revision's whole sign-off run (`build/signoff/full-<revision>`), and
+fails, naming the file, if one is missing; it never runs them itself.
+`make handoff-narrow` makes one revision's package.
+`make signoff-excerpt VARIANT=<revision> SIGNOFF_RUN='layout N, <revision> revision, commit C'`
+writes the short report excerpts kept in `runs/`.
 
 ## Tools
 
