@@ -12,30 +12,31 @@ Oncilla-UTX integration notes
 The chip carries four copies of ``oncilla_utx``, one per scan pipeline,
 between the page decompressor (west) and the predicate engine (east). Each
 copy is one flat hard macro with its own power grid, clock tree and scan
-chains. The views handed over for each revision are the GDS, the LEF
-abstract, Liberty views at the slow and fast corners, the final netlist, the
-SPEF, the SDC of each mode, the pin placement and the timing and IR-drop
-reports. The flow writes the GDS, the DEF and the final netlist under
-``build/<variant>``, and ``make flow-views`` writes the hand-off views under
-``build/<variant>/views``:
+chains. The block is laid out in two revisions from one netlist, that of
+the RTL frozen at commit 09aaac8. The base revision uses the whole outline.
+The narrow revision gives up a full-width strip along the north edge and
+keeps every west, east and south pin where the base revision has it, so the
+chip can take either revision without moving its stream, clock, reset or
+scan wiring.
 
-- ``oncilla_utx.lef``, the LEF abstract: the die outline, every pin with
-  its layer and shape, and the blockages of the routing layers;
-- ``oncilla_utx_slow.lib`` and ``oncilla_utx_fast.lib``, one Liberty cell
-  each at SS and FF, with the built clock tree's delays inside every arc;
-- ``oncilla_utx.spef``, the routed block's parasitics from the flow's
-  extraction.
+The figures in these notes come from layout 14, the layout of commit
+e264215, rebuilt with commit 23ecece to the same final DEF and netlist in
+both revisions. Every table row names its run, so a later layout replaces
+rows rather than text. The runs behind today's figures are listed below.
 
-Each Liberty view is written in a session that holds only its own corner's
-libraries, so that no delay of the other corner reaches it. The views are
-timed against the functional constraints less two things that the chip
-supplies itself: the driving cell of the ports, which a timing model would
-count into every arc, and the block's 5% on-chip-variation derates. The
-SRAMs' derate for their typical-only views stays inside the views. The test
-pins ``scan_en`` and ``test_mode`` have no check against ``clk`` in the
-views, since the functional mode holds them at 0. There is no typical-corner
-view, and the views carry no power figures. ``scripts/views_check.py``
-checks the views against the routed DEF each time they are written.
+===================  ========  ==================================================
+Run                  Commit    Result
+===================  ========  ==================================================
+synthesis            09aaac8   135,759 cells (135,747 standard cells and twelve
+                               macros), 25,767 registers
+layout 14, base      e264215   routed to GDS, hand-off views checked (15 of 15)
+layout 14, narrow    e264215   routed to GDS, hand-off views checked (15 of 15)
+sign-off, base       e264215   ``SIGNOFF PASS oncilla_utx-base: 28 passed``
+sign-off, narrow     23ecece   ``SIGNOFF PASS oncilla_utx-narrow: 28 passed``
+===================  ========  ==================================================
+
+The runs are recorded in *Run record: layout 14, placed setup and port
+buffers* and in *Run record: sign-off of the base layout*, section 6.
 
 2 Outline
 =========
@@ -49,22 +50,82 @@ macros, without filler) over the core area. The macros cover
 - 8 x 16.72 x 84.0 = 11,235.8 um\ :sup:`2` of fold tables, and
 - 4 x 33.25 x 46.8 = 6,224.4 um\ :sup:`2` of elastic buffer,
 
-17,460.2 um\ :sup:`2` in all. The floorplan script adds the standard-cell
-area of the synthesized netlist, the growth of the scan flip-flop swap and
-the taps, divides by 0.44 and cuts a core 1.5 times as wide as it is tall.
-The measured figures are in the run records and in the table of targets.
+17,460.2 um\ :sup:`2` in all. The outline was solved once, from the
+synthesized netlist of the RTL freeze, and is fixed from there on. The
+table gives the area that it was solved for (outline report of layout 14,
+netlist of commit 09aaac8).
+
+==============================================  =======================
+Term                                            Area (um\ :sup:`2`)
+==============================================  =======================
+standard cells after synthesis                  20,204.9
+scan flip-flop swap (25,767 flip-flops)         1,878.4
+taps, 910 rows (estimate)                       265.4
+macros                                          17,460.2
+placed instances at the start                   39,808.9
+==============================================  =======================
+
+Divided by 0.44 this gives a core of 90,474.8 um\ :sup:`2`. A core 1.5
+times as wide as it is tall is then 368.39 um wide, which the 0.054 um site
+grid makes 368.388 um (6,822 sites), and 245.60 um tall, which the 0.270 um
+row grid makes 245.700 um (910 rows). The core of 90,512.9 um\ :sup:`2`
+starts at 43.98%. A margin of 1.080 um on every side gives the die of
+370.548 x 247.860 um (91,844.0 um\ :sup:`2`). The specification limits the
+die area to 91,845 um\ :sup:`2` at most.
+
+The flow takes the core size as a setting and only reports the outline that
+44% would give a new netlist. A netlist change after the freeze therefore
+moves the starting utilization and not the die.
 
 2.2 Narrow revision
 -------------------
 
 The narrow revision gives up a full-width strip along the north edge that
-takes 8% of the area free for cells (core less macros). With the same width
-``w`` the strip is ``0.08 (A_core - 17,460.2) / w`` tall, rounded up to the
-placement grid. Taps take their share of the smaller core, so the narrow
-revision starts about 2.7 points above the base, and the placed cell area
-may grow by at most about 5% over the scan-inserted netlist if it is to end
-at 48% or less. The base flow is held to the same growth, since both
-revisions use one netlist.
+takes 8% of the area free for cells (core less macros). With the base
+core's width ``w`` and area ``A``, the strip is
+``0.08 (A - 17,460.2) / w`` tall, rounded up to whole rows:
+0.08 x 73,052.7 / 368.388 = 15.864 um, which becomes 59 rows or 15.930 um.
+The narrow core is 368.388 x 229.770 um (851 rows, 84,644.5 um\ :sup:`2`)
+and the die 370.548 x 231.930 um (85,941.2 um\ :sup:`2`).
+
+Taps follow the rows, so the narrow revision starts with 248.2
+um\ :sup:`2` of them and 39,791.7 um\ :sup:`2` of instances, which is
+47.01% of its core, about 3.0 points above the base revision. To end at
+48% or less it can hold 0.48 x 84,644.5 = 40,629.4 um\ :sup:`2` of
+instances. Less the macros and taps, that leaves 22,921.0 um\ :sup:`2` for
+standard cells, so the cell area may grow by at most about 3.8% from the
+scan-inserted netlist (22,083.3 um\ :sup:`2`) to the routed layout. The
+base revision is held to the same growth, since both revisions use one
+netlist, and at that growth it would end at 44.9%.
+
+Earlier issues of these notes gave a start about 2.7 points above the base
+and a growth cap of about 5%. Those figures follow from the cells' share of
+the free area (30.6% in the base revision, 33.2% in the narrow one), while
+the utilization limit counts the macros too.
+
+2.3 Measured outline
+--------------------
+
+The table gives the outline and utilization of each revision.
+
+=====================================  ==================  ==================  ===================
+Figure                                 Base                Narrow              Run
+=====================================  ==================  ==================  ===================
+die (um)                               370.548 x 247.860   370.548 x 231.930   layout 14
+die area (um\ :sup:`2`)                91,844              85,941              sign-off, both
+core (um)                              368.388 x 245.700   368.388 x 229.770   layout 14
+core area (um\ :sup:`2`)               90,513              84,645              sign-off, both
+utilization at the floorplan           43.98%              47.03%              layout 14
+utilization placed                     45.36%              48.43%              layout 14
+utilization routed                     47.07%              50.17%              layout 14
+routed standard cells (um\ :sup:`2`)   24,846.6            24,720.5            layout 14
+growth over the scan-inserted netlist  12.5%               11.9%               layout 14
+=====================================  ==================  ==================  ===================
+
+Both revisions grow by more than the cap, so the narrow revision ends 2.17
+points over its 48%. The growth and the narrow revision's utilization are
+open items of the project's own. Neither is a sign-off check, and both
+revisions passed sign-off.
 
 3 Timing budgets
 ================
@@ -74,72 +135,343 @@ revisions use one netlist.
 
 Each register-to-register stage has 941 ps, less 28 ps of setup
 uncertainty. The 5% late derate on cells and nets and the early derate on
-the capturing clock take about 45 ps more, and clock-to-output and setup of
-the scan flip-flops at the slow corner about 70 ps, which leaves about
-800 ps for logic and wires.
+the capturing clock take about 45 ps more. Clock-to-output and setup of the
+scan flip-flops at the slow corner take about 70 ps (the kit's ``SDFHx1``
+at SS gives about 45 to 60 ps from clock to output and 15 to 25 ps of
+setup on D). That leaves 941 - 28 - 45 - 70 = 798 ps, about 800 ps, for
+logic and wires.
+
+The table gives the worst slacks of the routed revisions.
+
+=================================  ==========  ==========  ===================
+Figure                             Base        Narrow      Run
+=================================  ==========  ==========  ===================
+setup slack, SS, both modes        +58.8 ps    +49.7 ps    sign-off, both
+hold slack, SS, TT and FF          +7.1 ps     +7.9 ps     sign-off, both
+port skew at SS (limit 47.1 ps)    14.4 ps     34.3 ps     sign-off, both
+worst slew at SS (limit 320 ps)    263.1 ps    263.1 ps    sign-off, both
+=================================  ==========  ==========  ===================
+
+The base revision's worst setup path runs from a fold SRAM's read data to
+``fold_code``, and the narrow revision's from ``cfg_rst_n`` to its
+synchronizer under its maximum delay.
 
 3.2 Ports
 ---------
 
-The table gives what each interface leaves inside the block, from the
-external delays of the specification and the same overheads.
+Port delays are counted from the mean clock arrival at the block's
+registers (section 3.3). The minimum delays are 0 ps on every port in both
+modes. The constraints drive every input with a ``BUFx4_ASAP7_75t_L`` and
+load the stream and test outputs with 5 fF and the configuration and status
+outputs with 10 fF.
 
-==================  ===============  ==============  =============================
-Interface           Clock            External delay  Inside the block
-==================  ===============  ==============  =============================
-input stream        clk, 941 ps      380 ps          about 500 ps to the input
-                                                     registers
-output stream       clk, 941 ps      420 ps          about 450 ps from the output
-                                                     registers
-configuration       cfg_clk, 1,882   1,030 ps        about 820 ps
-and status          ps
-clk_phase, resets,  clk, 941 ps      40% (376 ps)    about 500 ps
-scan
-==================  ===============  ==============  =============================
+What an interface leaves inside the block is the period less the external
+delay, the 28 ps of setup uncertainty, the register's setup (about 20 ps)
+or clock-to-output (about 50 ps), and the 5% late derate on the rest. The
+table gives the functional mode.
 
-Port delays are counted from the mean clock arrival at the registers, so a
-copy of the block needs its clock pin driven with no more skew than the
-chip's clock plan allows between the block and its neighbours.
+==============================  ============  ===============  ===============================
+Ports                           Clock         External delay   Inside the block
+==============================  ============  ===============  ===============================
+input stream (``in_tvalid``,    clk, 941 ps   380 ps           about 490 ps to the input
+``in_tdata``, ``in_tkeep``,                                    registers
+``in_tlast``)
+``in_tready``                   clk           380 ps           about 460 ps from its register
+``out_tready``                  clk           420 ps           about 450 ps to the output
+                                                               register's clock gate
+output stream (``out_tvalid``,  clk           420 ps           about 420 ps from the output
+``out_tdata``, ``out_tkeep``,                                  registers
+``out_tlast``, ``out_tuser``)
+``cfg_`` inputs, with           cfg_clk,      1,030 ps         about 770 ps
+``cfg_rst_n``                   1,882 ps
+``cfg_`` and ``sts_`` outputs   cfg_clk       1,030 ps         about 740 ps
+``clk_phase``, ``rst_n``,       clk           40% (376.4 ps)   about 490 ps
+``scan_in``
+``scan_out``                    clk           40% (376.4 ps)   about 460 ps
+==============================  ============  ===============  ===============================
 
-3.3 Configuration clock
------------------------
+The resets are asynchronous at the pins and reach only their synchronizers,
+so they also carry a maximum delay from the pin, counted without clock
+latency, and no hold check. The table gives those bounds and the shift
+mode's port budget.
 
-``clk_phase`` must come from the divider that clocks the configuration
-fabric, launched high at each rising edge of the fabric's clock and low one
-``clk`` cycle later (specification, section 3.1). The block's ``cfg_clk``
-then rises with the fabric's clock, and the AXI4-Lite ports are timed against
-it. The phase input is timed as a ``clk`` input with 40% of the cycle.
+==========================  ======  =============================================
+Ports                       Mode    Constraint
+==========================  ======  =============================================
+``rst_n``                   func    941 ps from the pin to its synchronizer
+``cfg_rst_n``               func    1,505.6 ps (1.6 periods) to its synchronizer
+other inputs, every output  shift   40% of 10 ns (4,000 ps), about 5.6 ns inside
+``rst_n``, ``cfg_rst_n``    shift   8,000 ps to their synchronizers
+``scan_en``, ``test_mode``  both    held by case analysis, no timing check
+==========================  ======  =============================================
 
-4 Power
-=======
+``scan_en`` and ``test_mode`` are never timed, so the chip must settle them
+before the first clock of a shift or of functional operation. At layout 14
+``scan_en`` drives 29,124 sinks (base) and 29,315 (narrow) through a tree 19
+nets deep (flow clock report after routing).
 
-The supplies are VDD and VSS, with the block pins on M9 as feed points. The
-static drop is held to 3% of the supply on each rail inside the block, at the
-workload's power with 2.0 mW for each fold macro and 1.6 mW for each buffer
-macro. The chip's grid must keep its own drop to the block pins within what
-is left of the chip's budget, because the drops of the levels add.
+3.3 Clocks
+----------
 
-5 Pins
+The block has one clock input, ``clk``. The constraints define the clocks
+below, each with 28 ps of setup and 8 ps of hold uncertainty.
+
+=================  ============================================  ========
+Clock              Source                                        Period
+=================  ============================================  ========
+clk                port ``clk``                                  941 ps
+cfg_clk            clock gate on ``clk``, generated from its     1,882 ps
+                   edges 1, 2 and 5
+clk (shift mode)   port ``clk``, with the ``cfg_clk`` gate held  10 ns
+                   open
+=================  ============================================  ========
+
+``cfg_clk`` takes the phase of the configuration fabric's 531.25 MHz clock
+from ``clk_phase``. ``clk_phase`` must come from the divider that clocks
+the fabric, launched high at each rising edge of the fabric's clock (the
+``clk`` edges 0, 2, 4) and low one ``clk`` cycle later. The block registers
+it once on ``clk`` and uses the result as the enable of the ``cfg_clk``
+gate, whose latch is open while ``clk`` is low. The gate therefore passes
+``clk`` edges 2, 4 and 6, which are the fabric's rising edges.
+
+::
+
+   clk         _/~\_/~\_/~\_/~\_/~\_/~\_/~\_
+   edge          0   1   2   3   4   5   6
+   fabric clk  _/~~~\___/~~~\___/~~~\___/~~~
+   clk_phase   __/~~~\___/~~~\___/~~~\___/~~
+   phase reg   ______/~~~\___/~~~\___/~~~\__
+   cfg_clk     _________/~\_____/~\_____/~\_
+
+A ``clk_phase`` in the other phase makes ``cfg_clk`` rise one ``clk``
+cycle after the fabric, and the AXI4-Lite ports then lose 941 ps of their
+budget. The phase register is not reset, so ``cfg_clk`` runs during either
+reset. In test mode ``test_mode`` holds the gate open.
+
+The port delays of section 3.2 count from the mean arrival of the clock at
+the block's registers, which is the edge at the ``clk`` pin plus the
+insertion delay below. A chip that balances its tree to the ``clk`` pin
+must take that delay out of the neighbours' budgets or out of its own tree.
+The table gives the insertion delays of the routed revisions (flow clock
+report after routing).
+
+=========  ======  ===========================  ===========================  ===========
+Clock      Corner  Base, mean (min to max)      Narrow, mean (min to max)    Run
+=========  ======  ===========================  ===========================  ===========
+clk        SS      327.9 ps (244.1 to 387.3)    355.9 ps (271.9 to 420.6)    layout 14
+clk        FF      197.3 ps (152.0 to 233.5)    212.8 ps (166.7 to 249.3)    layout 14
+cfg_clk    SS      329.4 ps (291.5 to 363.8)    350.3 ps (316.4 to 386.5)    layout 14
+cfg_clk    FF      198.8 ps (176.3 to 218.8)    206.2 ps (186.8 to 228.4)    layout 14
+=========  ======  ===========================  ===========================  ===========
+
+The mean insertion delay of ``clk`` differs by 28 ps at SS between the
+revisions, so a chip that may take either revision should plan its clock
+for both.
+
+4 Pins
 ======
 
+Signal pins use M4 to M7. West and east pins alternate between M4 and M6,
+north and south pins between M5 and M7, and M8 and M9 carry power only. The
+table gives each edge's pins, read from the LEF views of layout 14.
+
+=====  =====  =============================================  ======  =====================================
+Edge   Pins   Ports                                          Layers  Span (um)
+=====  =====  =============================================  ======  =====================================
+west   579    input stream, byte 0 at the south              M4, M6  y 3.264 to 228.648, both revisions
+east   612    output stream, byte 0 at the south             M4, M6  y 3.264 to 228.704, both revisions
+south  38     ``clk`` at the centre, then ``scan_in``,       M5, M7  x 164.784 to 202.776, both revisions
+              ``scan_en``, ``test_mode``, ``rst_n``,
+              ``clk_phase`` to the west and ``cfg_rst_n``,
+              ``scan_out`` to the east
+north  108    configuration and status, at the centre        M5, M7  x 158.496 to 212.064, at y 247.860
+                                                                     (base) or 231.930 (narrow)
+=====  =====  =============================================  ======  =====================================
+
 Byte positions run from byte 0 at the south to byte 63 at the north on the
-west pins, through the block and on the east pins. The stream pins lie in the
-part of the west and east edges that the narrow revision keeps. The
-configuration and status pins sit at the centre of the north edge, and
-``clk`` at the centre of the south edge with the resets and scan pins beside
-it. Signal pins use M4 to M7, and M8 and M9 carry power only.
+west pins, through the block and on the east pins. The stream pins lie in
+the part of the west and east edges that the narrow revision keeps.
+``clk`` is on M7 at x = 185.280 um.
+
+The north pins move with the north edge. They keep their x positions and
+layers and lie 15.930 um lower in the narrow revision. The table gives the
+checks that compare the revisions' pins.
+
+==========================================  ==========================================  ===================
+Check                                       Result                                      Run
+==========================================  ==========================================  ===================
+``make pin-compare`` on the placed          1,229 west, east and south pins compared,   layout 14
+revisions, ``scripts/pin_compare.py`` on    none differs
+the routed ones
+views check, each revision's LEF            1,339 of 1,339 pins, size equal to the      layout 14,
+                                            routed die                                  ``make flow-views``
+north pins, read from the two LEF views     108 pins, x and layer equal, y 15.930 um    layout 14
+                                            lower
+==========================================  ==========================================  ===================
+
+No project check compares the north pins. The last row was read once from
+the two LEF views and is not repeated by any target.
+
+5 Power
+=======
+
+The supplies are VDD and VSS. The block's feed points are its M9 stripes,
+which the LEF gives as supply pins: 17 VDD and 17 VSS stripes, 1.6 um wide
+and 21.6 um apart for each net, the first VSS at x = 2.28 um and the first
+VDD at x = 5.88 um. They run the height of the core, 245.718 um in the base
+revision and 229.788 um in the narrow one, and the chip's grid connects to
+them there. The block's grid uses M1 and M2 rails, M5 and M6 stripes at
+10.8 um and M7, M8 and M9 stripes at 21.6 um, and the macros' M4 rails join
+it through M5 straps.
+
+The static drop inside the block is limited to 3% of the supply on each
+rail, and the chip's drop to the M9 pins adds to it. The table gives what
+the block uses at the workload's power and what is left to the chip.
+
+=========  ========  ========  ===============  ===============  =================
+Revision   VDD drop  VSS drop  Left, VDD        Left, VSS        Run
+=========  ========  ========  ===============  ===============  =================
+base       2.36%     2.08%     0.64%            0.92%            sign-off, e264215
+narrow     1.83%     1.60%     1.17%            1.40%            sign-off, 23ecece
+=========  ========  ========  ===============  ===============  =================
+
+A chip that may take either revision must hold its own drop to the base
+revision's remainder, 0.64% on VDD and 0.92% on VSS. The workload's power at
+TT is 92.71 mW (base) and 94.93 mW (narrow). The drop analysis takes the
+SRAMs' power from the specification's figures, 2.0 mW for each fold macro
+and 1.6 mW for each buffer macro (section 9).
 
 6 Resets
 ========
 
-Both resets are asynchronous at the pins and must be held low for at least
-8 ``clk`` cycles (specification, section 3.2). Either may be applied alone.
+``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration
+domain. Both are active low and asynchronous at the pins, and each passes
+through a two-stage synchronizer on its own domain's clock. Either may be
+applied alone. The table gives the reset requirements.
+
+================================================  ==============================
+Requirement                                       Value
+================================================  ==============================
+shortest reset, either pin                        8 ``clk`` cycles low
+``cfg_rst_n`` to act                              3 ``cfg_clk`` edges, at most
+                                                  6 ``clk`` cycles
+``rst_n`` to act                                  3 ``clk`` edges
+first transfer after release                      second cycle after the
+                                                  synchronized reset is released
+================================================  ==============================
+
+``clk`` must run during a reset, and the ``cfg_clk`` gate keeps running
+through either reset. ``in_tready`` and the AXI4-Lite ready signals stay
+low while their domain is in reset. The effect of each reset is given in
+the specification (*Oncilla-UTX specification*, section 3.2).
 
 7 Test
 ======
 
-Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` high. The sixteen
-chains run from ``scan_in[i]`` to ``scan_out[i]`` and are balanced to within
-one flip-flop. The kit's scan flip-flop has only an inverted output, so the
-data of a chain is inverted at every second flip-flop, which the pattern
-generator must take into account.
+Every register is a scan flip-flop on one of 16 chains, from ``scan_in[i]``
+to ``scan_out[i]``. Shift runs at 100 MHz with ``scan_en`` and ``test_mode``
+high. ``scan_en`` is the test enable of every clock gate, and
+``test_mode`` holds the ``cfg_clk`` gate open, so every register shifts on
+``clk``.
+
+The kit's scan flip-flop has only an inverted output, so a chain of odd
+length inverts its data and the pattern generator must take that into
+account. The chains of the two revisions have the same lengths and
+polarities. The table gives them (scan shift check, ``make scan-check``, on
+the routed netlists).
+
+==========  ===========  ===============  =================
+Chains      Flip-flops   Data at the end  Run
+==========  ===========  ===============  =================
+0 to 6      1,611 each   inverted         layout 14, both
+7 to 15     1,610 each   unchanged        layout 14, both
+all         25,767       --               layout 14, both
+==========  ===========  ===============  =================
+
+The check shifts zeros and then a pseudo-random pattern through all 16
+chains at once, 3,366 cycles in all, and passes on both routed netlists.
+It runs the cells without delays, so hold in the shift is covered by the
+sign-off's timing of the shift mode alone. Capture (``scan_en`` low with
+``test_mode`` high) has no constraints and has not been simulated.
+
+8 Hand-off package
+==================
+
+``make handoff`` writes one package for each revision into
+``build/handoff/<revision>/``. The table gives what each view holds.
+
+================================  ================================================================
+View                              Contents
+================================  ================================================================
+GDS                               the routed block, which places the twelve SRAM macros by name
+                                  and holds no structure for them (section 9)
+netlist                           the routed netlist, with scan chains, clock tree and port
+                                  buffers
+LEF                               the die outline, every signal pin with its layer and shape, the
+                                  M9 supply pins, and the blockages of the routing layers
+Liberty, SS, FF and TT            one cell each, with the built clock tree's delays inside every
+                                  arc
+SPEF                              the routed block's parasitics from the flow's extraction
+SDC, func and shift               the block's constraints of each mode
+pin table                         every signal pin with its edge, layer and position
+timing and IR-drop reports        the sign-off's reports of the revision
+manifest                          the revision, the commit and the run, and the files of the
+                                  package
+================================  ================================================================
+
+Each Liberty view is written in a session that holds only its own corner's
+libraries, so that no delay of another corner reaches it. The views are
+timed against the functional constraints less two things that the chip
+supplies itself: the driving cell of the inputs, which a timing model would
+count into every arc, and the block's 5% on-chip-variation derates. The
+SRAMs' derate for their typical-only views stays inside the views. The test
+pins ``scan_en`` and ``test_mode`` have no check against ``clk`` in the
+views, since the functional mode holds them at 0. The views carry no power
+figures. ``scripts/views_check.py`` checks the views against the routed
+DEF each time they are written.
+
+The mode constraints source the sign-off's SDC helper, which counts the
+port delays from the mean clock arrival at the registers (section 3.3). A
+chip tool that reads them needs that helper or an equivalent of its
+calls.
+
+At layout 14 the package was not yet written by ``make handoff``. The table
+gives what exists for each revision and where.
+
+================================  ==============================================  ===========================
+View                              Layout 14, both revisions                       Run
+================================  ==============================================  ===========================
+GDS, DEF, netlist                 ``build/<revision>/final.gds``, ``final.def``,  layout 14
+                                  ``final.v``
+LEF, Liberty SS and FF, SPEF      ``build/<revision>/views``, checked, 15 of 15   layout 14,
+                                  items                                           ``make flow-views``
+Liberty TT                        not written                                     --
+SDC                               the two mode constraints in ``constraints/``    14b2f87, used by layout 14
+timing and IR-drop reports        the sign-off's reports of each run              sign-off, both
+pin table, manifest               not written                                     --
+================================  ==============================================  ===========================
+
+9 Estimates and unchecked items
+===============================
+
+Some figures rest on views that the kit provides only in part. The table
+lists them.
+
+============================================  ===================================================
+Item                                          Effect
+============================================  ===================================================
+SRAM Liberty views are typical only           every corner derates the SRAMs' cell delays by 10%
+                                              early and late, so timing through the SRAMs is an
+                                              estimate
+SRAMs have no layout                          the GDS references them by name only, LVS takes them
+                                              as black boxes and DRC does not see inside them
+SRAM power from the specification             the drop analysis takes 2.0 mW per fold macro and
+                                              1.6 mW per buffer macro (22.4 mW for twelve), so
+                                              the drops of section 5 are estimates
+power on the workload                         the SRAMs' part rests on their typical-only views
+============================================  ===================================================
+
+The sign-off's DRC judges a sample of windows (190 of 950 in the base
+revision, 183 of 912 in the narrow one) and leaves the markers of rules
+that stock blocks break too unjudged. Its antenna and faults checks were
+listed as not applicable in both runs.
