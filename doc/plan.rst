@@ -12,8 +12,9 @@ Oncilla-UTX specification
 Oncilla-UTX validates UTF-8 text, applies simple case folding and transcodes
 it to UTF-8 or UTF-16LE at one 512-bit AXI4-Stream beat per cycle of a
 1.0625 GHz clock. It is one flat level, ``oncilla_utx``, in ASAP7, with about
-52,000 standard cells and twelve SRAM macros: eight fold-table macros
-(``fakeram_256x128``) and four elastic-buffer macros (``fakeram7_64x256``).
+135,700 standard cells (section 7) and twelve SRAM macros: eight fold-table
+macros (``fakeram_256x128``) and four elastic-buffer macros
+(``fakeram7_64x256``).
 
 Records enter on the west edge as packed beats and leave on the east edge as
 packed beats. A 32-bit AXI4-Lite port on the north edge sets the mode, loads
@@ -22,9 +23,9 @@ the interface document (*Oncilla-UTX interface*), and the fold-table image in
 *Oncilla-UTX fold-table format*.
 
 The block is laid out twice from one frozen netlist. The base revision uses
-the outline that 44% utilization gives. The narrow revision gives up a
-full-width strip along the north edge and keeps every west, east and south
-pin where it was.
+the outline that 44% utilization gave the netlist of the RTL freeze, and
+that outline stays fixed. The narrow revision gives up a full-width strip
+along the north edge and keeps every west, east and south pin where it was.
 
 2 Function
 ==========
@@ -439,6 +440,60 @@ U+023E.
 
 7 Sizes and budgets
 ===================
+
+7.1 Size
+--------
+
+The block was started from an estimate of about 52,000 standard cells. Its
+synthesis gives 135,759 cells (135,747 standard cells and the twelve
+macros) and 25,767 registers, and that is the design's own estimate of its
+size. The table splits it by unit (synthesis of commit 09aaac8, the netlist
+of the RTL freeze). Area is the cells' LEF area and includes the macros
+under ``u_back`` and ``u_buffer``. Share is the unit's share of the cells.
+
+============================  ========  =========  ==========  =======
+Unit                          Cells     Registers  Area (um2)  Share
+============================  ========  =========  ==========  =======
+u_back, crossbar              44,333    4,066      6,373.7     32.7%
+u_back, other (fold lanes,    44,571    9,670      17,826.4    32.8%
+prefix sums, window,
+staging, table)
+u_front                       29,475    5,867      4,212.0     21.7%
+u_buffer                      6,124     3,194      7,551.2     4.5%
+u_stream_out                  5,862     2,283      1,149.7     4.3%
+top level                     3,091     0          194.2       2.3%
+u_regs                        1,669     517        265.5       1.2%
+u_counters                    625       165        90.4        0.5%
+u_clocking                    9         5          1.9         0.0%
+total                         135,759   25,767     37,665.1    100%
+============================  ========  =========  ==========  =======
+
+The unit rows are the flow's unit report of that synthesis. The crossbar's
+row was counted by instance name (``u_back.u_crossbar``) in the same
+netlist, and the row below it is the rest of ``u_back``.
+
+The crossbar (section 4.4) is sized by the window ``W`` and the 67 output
+offsets of a pass. The slot array, shifted by the window base in stage 8,
+spans ``65 + W - 1`` = 96 positions of 27 bits (a valid bit, a
+``log2 W`` = 5-bit candidate index and a 21-bit code point), which gives 96
+x 27 = 2,592 registers. In stage 9 each position decodes its candidate
+index into ``W`` matches (3,072 in all), and each of the 67 offsets selects
+one of its ``W`` candidates for a valid bit and a code point, 67 x 32 x 22
+= 47,168 selected bits into 67 x 22 = 1,474 registers. The 4,066 registers
+of the table are exactly these two stages. The selection grows with ``W``
+at 67 x 22 bits a slot, and the first synthesis gave 1,180 to 1,280 cells
+for each slot of the window (runs of the back end alone at ``W`` = 24, 32
+and 48).
+
+The window stays at 32. Below 32 a UTF-16LE beat of ASCII needs three
+passes, against the two of section 4.4, and even at 24 the block would
+keep about 125,000 cells. The crossbar alone holds 85% of the starting
+estimate. The registers, twice what the start allowed for, are mostly the
+unit arrays carried from stage 4 to stage 9 and the 512-bit copies of the
+input and output sides.
+
+7.2 Budgets
+-----------
 
 The crossbar window ``W`` is set by the first synthesis (run records). The
 outline, the stage budget and the narrow revision's growth cap are derived in
