@@ -1353,14 +1353,37 @@ module oncilla_utx_tb;
       fail($sformatf("%s: set %0d lane %0d reads %h, image %h", what, set, lane, data, table_mem[set]));
   endtask
 
+  // The load of the fold-table format, step for step: all four ways of
+  // every set, even where staging already holds them, and the result of
+  // each command read before the next set.
   task automatic load_fold_table();
-    longint start;
+    logic [31:0] result;
+    longint      start;
+    longint      transfers;
+
     start = cycle;
-    for (int s = 0; s < TABLE_SETS; s++) table_write(s, table_mem[s], 1'b1, 0);
-    expect_reg(ADDR_TABLE_RESULT, 32'h1, "TABLE_RESULT after the table load");
+    transfers = axi_transactions;
+    axi_lock();
+    table_activity++;
+    for (int s = 0; s < TABLE_SETS; s++) begin
+      for (int w = 0; w < 4; w++) begin
+        raw_write(ADDR_TABLE_DATA0 + 12'(4 * w), table_mem[s][32*w +: 32]);
+        stage_shadow[w] = table_mem[s][32*w +: 32];
+      end
+      raw_write(ADDR_TABLE_ADDR, TABLE_ALL | 32'(s));
+      raw_write(ADDR_TABLE_CMD, CMD_WRITE);
+      wait_table_idle($sformatf("image load, set %0d", s));
+      raw_read(ADDR_TABLE_RESULT, result);
+      if (result !== 32'h1) fail($sformatf("image load, set %0d: TABLE_RESULT reads %h, not DONE alone", s, result));
+      table_commands++;
+    end
+    table_activity--;
+    axi_unlock();
+
     reg_write(ADDR_IRQ_STATUS, 32'h3);
     table_loaded = 1'b1;
-    $display("TABLE    loaded 256 sets into all lanes in %0d cycles", cycle - start);
+    $display("TABLE    loaded 256 sets into all lanes in %0d cycles and %0d AXI4-Lite transfers, each command DONE",
+             cycle - start, axi_transactions - transfers);
   endtask
 
   // Set index of a code point as the fold-table format gives it.
