@@ -398,7 +398,26 @@ def run_tables(rng):
             out += (word + " ").encode("utf-8")
         out += ascii_fill(rng, max(0, size - len(out)))
         beats += record_beats(bytes(out), True, rng.random() < 0.2)
+
+    # every code point of every block in the image, in both encodings
+    codes = image_codes(foldgen.build_image())
+    for utf16 in (False, True):
+        for start in range(0, len(codes), 96):
+            line = " ".join(chr(code) for code in codes[start:start + 96])
+            beats += record_beats(line.encode("utf-8"), True, utf16)
     return beats
+
+
+def image_codes(image):
+    codes = set()
+    for index, value in enumerate(image):
+        for way in range(utx.WAYS):
+            entry = utx.way_field(value, way)
+            if entry >> 31:
+                tag = (entry >> 20) & 0x7FF
+                block = (tag << 8) | (index ^ utx.set_index(tag << 10))
+                codes.update((block << 2) | low for low in range(4))
+    return sorted(code for code in codes if not 0xD800 <= code <= 0xDFFF)
 
 
 def run_mode_change(rng):
