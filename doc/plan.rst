@@ -158,9 +158,9 @@ or both. In test mode ``test_mode`` holds the gate open.
 
    clk         _/~\_/~\_/~\_/~\_/~\_/~\_/~\_
    edge          0   1   2   3   4   5   6
-   fabric clk  _/~~~~~~~\_______/~~~~~~~\___
-   clk_phase   __/~~~\_______/~~~\_______/~~
-   phase reg   ______/~~~\_______/~~~\______
+   fabric clk  _/~~~\___/~~~\___/~~~\___/~~~
+   clk_phase   __/~~~\___/~~~\___/~~~\___/~~
+   phase reg   ______/~~~\___/~~~\___/~~~\__
    cfg_clk     _________/~\_____/~\_____/~\_
 
 A ``clk_phase`` in the other phase makes ``cfg_clk`` rise one ``clk`` cycle
