@@ -23,7 +23,7 @@ ORFS_LOGS     := $(FLOW_BUILD)/orfs/logs/asap7/$(FLOW_TOP)/$(FLOW_REVISION)
 
 .PHONY: flow-synth flow-outline flow-gp flow-check flow-place flow-def flow-picture \
         flow-cts flow-grt flow-route flow-final flow-final-picture flow-views \
-        flow-equivalence flow-ci flow-all flow-clean
+        flow-equivalence flow-ci flow-all flow-clean flow-buffers
 
 # --------------------------------------------------------------
 # Content stamps
@@ -99,11 +99,7 @@ flow-outline: $(FLOW_OUT)/outline.mk
 # --------------------------------------------------------------
 # Layout runs
 # --------------------------------------------------------------
-# The platform bars every xp cell. The same list is kept here by first
-# letter, less the HB delay cells, which give hold repair about twice the
-# delay of a buffer chain for the same area.
-ORFS_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
-                N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
 # Ports left without a buffer of their own: the clock, and the test inputs
 # that both modes' constraints hold by case analysis. Every other port
@@ -284,6 +280,17 @@ $(FLOW_OUT)/final.png: $(FLOW_FINAL)/final.gds $(FLOW_ROOT)/flow/picture_routed.
 	@env QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_FINAL)/final.def FLOW_IMAGE=$@ $(FLOW_PLATFORM_ENV) \
 	  openroad -no_init -no_splash -exit -log $(FLOW_OUT)/final_picture.log $(FLOW_ROOT)/flow/picture_routed.tcl > /dev/null
 
+# Inserted cells by kind, and hold chains by endpoint class, clock branch
+# and net, from the routed DEF.
+$(FLOW_REPORTS)/buffers.txt: $(FLOW_FINAL)/final.gds $(FLOW_ROOT)/flow/buffer_report.tcl
+	@mkdir -p $(FLOW_REPORTS)
+	@rm -f $@
+	@env FLOW_DEF=$(FLOW_FINAL)/final.def FLOW_REPORT=$@.new $(FLOW_PLATFORM_ENV) \
+	  $(call run_layout_script,$(FLOW_ROOT)/flow/buffer_report.tcl,$(FLOW_OUT)/buffers.log) > /dev/null
+	@sed -n '1,12p' $@.new
+	@mv $@.new $@
+
+flow-buffers: $(FLOW_REPORTS)/buffers.txt
 flow-cts:     $(FLOW_REPORTS)/cts_clocks.txt
 flow-grt:     $(ORFS_RESULTS)/5_1_grt.odb
 flow-route:   $(FLOW_REPORTS)/route_clocks.txt

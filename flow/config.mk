@@ -63,6 +63,11 @@ export MAX_ROUTING_LAYER   = M7
 # --------------------------------------------------------------
 export PLACE_DENSITY        = 0.55
 
+# Timing-driven placement keeps only its repair at an overflow of 0.18.
+# The first one, at 0.3, buffers against the wires of cells still piled
+# up (1,064 um2, 4.8% of the cell area, in layout 14).
+export GPL_KEEP_OVERFLOW    = 0.2
+
 # Slews are repaired to 15% under their limit, because the sign-off's
 # extraction read the scan_en tree in the crossbar up to 11% slower than
 # the flow's estimate did.
@@ -90,6 +95,11 @@ export FLOW_CTS_SDC           = $(FLOW_SDC)
 
 export FLOW_MACRO_LEAD        = 60
 export FLOW_MACRO_DELAY_CELL  = BUFx2_ASAP7_75t_L
+
+# Hold repair may also take the HB delay cells, which give about twice the
+# delay of a buffer chain for the same area. Every other step keeps them
+# barred, so that no port or timing buffer becomes a delay cell.
+export FLOW_HOLD_CELLS        = HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 5

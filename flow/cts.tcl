@@ -202,7 +202,11 @@ read_sdc $::env(FLOW_CTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper {*}$::env(FLOW_REPAIR_ARGS)
+repair_timing_helper -setup
+set hold_cells [get_lib_cells $::env(FLOW_HOLD_CELLS)]
+unset_dont_use $hold_cells
+repair_timing_helper -hold {*}$::env(FLOW_REPAIR_ARGS)
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -22,7 +22,13 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
-repair_timing_helper {*}$::env(FLOW_REPAIR_ARGS)
+repair_timing_helper -setup
+
+set hold_cells [get_lib_cells $::env(FLOW_HOLD_CELLS)]
+unset_dont_use $hold_cells
+repair_timing_helper -hold {*}$::env(FLOW_REPAIR_ARGS)
+set_dont_use $hold_cells
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
