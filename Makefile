@@ -58,7 +58,7 @@ early: $(BUILD)/$(VARIANT)/placed.def
 	$(SIGNOFF) run $(CONFIG) -D variant=$(VARIANT) --early $< --out $(BUILD)/signoff/early-$(VARIANT)
 
 signoff:
-	VARIANT=$(VARIANT) bash scripts/signoff_steps.sh
+	bash scripts/signoff_steps.sh
 
 # --------------------------------------------------------------
 # Hand-off package after sign-off: handoff.mk
