@@ -62,3 +62,19 @@ EQUIVALENCE_INPUTS = $(wildcard $(FLOW_ROOT)/tools/eqcheck/*)
 run_equivalence = env FLOW_ROOT=$(FLOW_ROOT) LAYPNR=$(LAYPNR) GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) \
   SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_MACRO_LIBS='$(SYNTH_MACRO_LIBS)' FLOW_THREADS=$(FLOW_THREADS) \
   bash $(FLOW_ROOT)/tools/eqcheck/run.sh $(1) '$(2)' $(3) $(4)
+
+# --------------------------------------------------------------
+# Mutants
+# --------------------------------------------------------------
+# A mutant of the sign-off mutation check, synthesized and proved against
+# the same design with no mutant on (make mutant-proof MUTANT=18).
+MUTANT        ?= none
+MUTANT_DESIGN ?= $(FLOW_ROOT)/build/signoff/mutants/mutants/mutated.v
+
+.PHONY: mutant-proof
+mutant-proof:
+	@env FLOW_ROOT=$(FLOW_ROOT) GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) FLOW_THREADS=$(FLOW_THREADS) \
+	  SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
+	  SYNTH_SDC=$(FLOW_SDC) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
+	  bash $(FLOW_ROOT)/tools/mutant_proof.sh $$(realpath -m $(FLOW_ROOT)/build)/mutants/$(MUTANT) \
+	  $(MUTANT_DESIGN) $(MUTANT)
