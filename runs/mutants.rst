@@ -20,6 +20,7 @@ Run        Tree                        Time     Caught      Survivors
 2          commit 5a057f4              525 s    47 of 50    3 (18, 93, 99)
 3          commit 5a057f4, again       560 s    47 of 50    3 (18, 93, 99)
 4          commit 09aaac8              469 s    47 of 50    3 (18, 93, 99)
+5          commit a3e3d33              648 s    47 of 50    3 (18, 93, 99)
 =========  ==========================  =======  ==========  =========================
 
 The check draws 30 mutants from all the logic and 20 from control logic. In
@@ -83,9 +84,95 @@ is the count with that estimate added. The survivors' places in the RTL are
 the same three as in runs 2 and 3; the argument was not checked again with
 the monitor.
 
+2.1 Proofs
+----------
+
+Run 5 was made for the proofs, with three threads, and named the survivors
+as below in the check's report:
+
+.. code-block:: text
+
+   survivor 18 (all): rtl/oncilla_front_prefix.sv:45:
+     u_front.u_decoder.u_swing_sum.sum[85] inverted (Yosys's $add, pin Y, bit 5 of 8)
+   survivor 93 (control): rtl/oncilla_back.sv:178: 'stage_valid[6] && (hit ||
+     stage_pass[6].beat_first_pass)' stuck at 1 as the condition of 'if (...) begin',
+     in the logic of u_back.fold_code
+   survivor 99 (control): rtl/oncilla_stream_in.sv:146: u_front.u_stream_in.ahead_take[0] stuck at 0
+
+The check writes all drawn mutants into one flat print of the RTL, each
+behind one bit of a selector. Each survivor was taken from that print with
+the selector tied to it, synthesized with the flow's settings, and proved by
+the equivalence checker against the same print with no mutant on
+(``make mutant-proof MUTANT=N FLOW_THREADS=3``, Oncilla-UTX flow tools,
+section 5). The proof runs from 8 cycles of both resets, with registers free
+and ``scan_en`` held at 0, and has 900 s. Only exit 0 counts as a proof. The
+print with no mutant on was proved against itself through synthesis as a
+control, and mutant 97 (the same condition of ``u_back.fold_code`` as 93,
+caught by ``test=mode_change``) was run as a mutant that must not pass.
+
+The runs below were made on the RTL and bench of commit a3e3d33 with the
+script of commit 439a10e.
+
+=========  ===========  ============  ==================================================
+Mutant     Exit         Checker       Outcome
+=========  ===========  ============  ==================================================
+none       0            45 s          equivalent, as it must be
+18         2            697 s         no answer: no relation between the registers found
+                                      within the budget
+93         2            692 s         no answer, as for 18
+99         1            89 s          not equivalent: ``in_tready`` differs in frame 40
+97         2            686 s         no answer, so not proved (as it must not be)
+=========  ===========  ============  ==================================================
+
+Each run took about 70 s more for the reference and the synthesis. For 18
+and 93 the checker named the registers that the mutated value reaches
+(two for 18, 21 for 93) as the points that differ, and found no relation
+between the registers that settles them. That is the step which the
+arguments above take by hand.
+
+For 99 the checker gave a trace of 40 half-cycle frames, 16 of them in
+reset. The trace was replayed in the open simulator on both prints from an
+unknown start, and the mutant's ``in_tready`` was 0 in frames 39 and 40
+where the design's was 1. The outputs were known (not x) from frame 9 on.
+The checker marks its own waves as an incomplete witness, and its netlist
+values after reset do not match the replay, so the replay of the prints is
+the evidence for the difference.
+The same difference was seen with ``test_mode`` held at 0 throughout. The
+replay bench was written for this run in the build folder and was not kept.
+The frames at a rising edge of ``clk`` after reset are listed below, with
+the mutant's ``in_tready`` in parentheses where it differs.
+
+=======  ==========  ==========  ==========  ====================  ==========
+Frame    in_tvalid   in_tready   in_tlast    in_tkeep              out_tready
+=======  ==========  ==========  ==========  ====================  ==========
+23       1           1           1           4960b5cae602803d      0
+25       0           1           1           8d0c3eb3e52aa9b1      0
+27       0           1           1           68de166341886d93      1
+29       1           1           1           2c9c5a6bc09c8de3      0
+31       1           1           0           8a8dfb0360a207eb      0
+33       1           0           1           2e0c7752218309a3      1
+35       1           0           1           d34fd307f8035dbb      1
+37       1           0           1           8fcf5bb7c3a3899b      1
+39       1           1 (0)       1           994c7f02629bc5b3      0
+=======  ==========  ==========  ==========  ====================  ==========
+
+The trace takes three beats (frames 23, 29 and 31) with byte enables that
+have gaps, writes the configuration registers at random addresses while the
+stream runs, and drops ``in_tvalid`` in frame 36 while ``in_tready`` is low.
+Whether the specification allows these inputs was not checked, nor was the
+trace cut down or followed inside the design. The argument for 99 above does
+not hold for this trace.
+
 3 Open
 ======
 
-The three survivors stand as equivalent mutants. The arguments above were
-made by hand and checked by the monitor and the hand mutations; no formal
-proof of equivalence was run.
+Survivor 99 is not equivalent for the inputs that the checker allows: the checker's
+trace, replayed on the prints (section 2.1), shows a difference at
+``in_tready``. A test is owed that drives such a trace within the interface rules,
+or a reason from the specification why its inputs cannot occur.
+
+Survivors 18 and 93 remain argued equivalent by hand and checked by the
+monitor and the hand mutations. The checker gave no answer for either, so no
+formal proof of their equivalence exists. A longer budget, a proof with the
+registers of the next segment's swing base and of the fold codes given as
+hints, and the same mutation one slot over as a control were not run.

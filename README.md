@@ -64,7 +64,7 @@ scripts. The block is one flat level, so its flat timing is its own timing.
 | Scan | 16 balanced chains, shift simulated | 16 x 1,610 to 1,611 flip-flops; shift passes on both routed netlists | e264215, layout 14, make scan-check |
 | Reset | no control output unknown after reset | passes on both routed netlists | e264215, layout 14, tools/fourstate.sh |
 | Coverage | 90% line and branch, all runs | lines 96.8%, branches 95.0%, no exclusion (sign-off) | e264215, layout 14 |
-| Mutants | survivors get better tests | 47 of 50 caught; 3 survivors argued equivalent, no formal proof | 09aaac8 and e264215, runs/mutants.rst |
+| Mutants | survivors get better tests | 47 of 50 caught; survivor 99 not equivalent by a trace of the equivalence checker, 18 and 93 argued equivalent without formal proof | 09aaac8, e264215 and a3e3d33, runs/mutants.rst |
 | DRC, LVS, routing | no error beyond a stock block's | pass (sign-off; DRC on 190 of 950 windows, SRAMs black boxes) | e264215, layout 14 |
 | Hand-off views | LEF, Liberty (SS, FF), SPEF | written and checked for both revisions (15 of 15 items) | e264215, layout 14, make flow-views |
 | Sign-off | SIGNOFF PASS, both revisions | base: SIGNOFF PASS, 28 checks passed; narrow: SIGNOFF PASS, 28 checks passed (setup +49.7 ps, hold +7.9 ps, IR 1.83% and 1.60%, 94.93 mW) | e264215 and 23ecece, layout 14 |
