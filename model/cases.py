@@ -6,7 +6,7 @@ import os
 import random
 import sys
 
-from model import foldgen, utx
+from model import foldgen, utx, worst
 from model.utx import BEAT_BYTES, LONG_FOLDS, record_beats
 
 CASE_DIR   = os.path.join("tests", "cases")
@@ -287,7 +287,9 @@ def run_multipass(rng):
     beats = []
     for data, fold, utf16, sizes in records:
         beats += record_beats(data, fold, utf16, sizes)
-    return beats
+
+    # The bench holds twelve runs at most, so the longest beats close this one.
+    return beats + run_worst_beat(random.Random(13))
 
 
 def illformed_records(rng):
@@ -465,6 +467,36 @@ def run_phase(rng):
 
 def run_mixed(rng):
     return mixed_records(rng, 400, gaps=True, partial=True)
+
+
+def run_worst_beat(rng):
+    # The longest beats of the pass planner, each with a beat accepted right
+    # behind it, from an idle pipeline.
+    letter = "É".encode("utf-8")
+    combos = []
+    for fold, utf16, carried in ((True, False, True), (True, False, False),
+                                 (True, True, True), (False, False, True)):
+        tail, long_beat = worst.worst_beat(fold, utf16, carried=carried)
+        head = ascii_fill(rng, BEAT_BYTES - len(tail)) + tail
+        behind = [
+            [[head, long_beat, ascii_fill(rng, 64)]],
+            [[head, long_beat, ascii_fill(rng, 64), ascii_fill(rng, 64)]],
+            [[head, long_beat], [ascii_fill(rng, 5)]],
+            [[head, long_beat], [ascii_fill(rng, 64), ascii_fill(rng, 64)]],
+            [[head, long_beat, letter * 4 + ascii_fill(rng, 56), ascii_fill(rng, 64)]],
+            [[head, long_beat, b"\xff" * 64, ascii_fill(rng, 64)]],
+            [[head, long_beat, ascii_fill(rng, 63) + tail, long_beat, ascii_fill(rng, 64)]],
+        ]
+        combos += [(fold, utf16, records) for records in behind]
+
+    beats = []
+    for fold, utf16, records in combos:
+        for number, sizes_data in enumerate(records):
+            data = b"".join(sizes_data)
+            sizes = [len(part) for part in sizes_data]
+            gaps = [40 if number == 0 else 0] + [0] * (len(sizes) - 1)
+            beats += record_beats(data, fold, utf16, sizes, gaps)
+    return beats
 
 
 RUNS = [
