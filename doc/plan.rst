@@ -332,6 +332,56 @@ With ``W = 32``: 64 ASCII bytes in UTF-16LE give two passes of 32 units;
 and 29 units; a beat of 64 ill-formed bytes takes four passes of 16 units,
 or five when a unit is carried into it.
 
+The pass count of a beat is bounded by how its passes end. A pass ends at a
+unit whose rank is above the pass number (a rank stop), at the byte or
+window limit (a closed segment), or at the last unit of the beat. Only
+passes 1 to ``L - 1`` can end at a rank stop, and every pass places at least
+one unit, so there are ``S = max(L - 1, 0)`` rank stops at most, each
+taking at least one slot.
+
+A closed segment spans at least 16 slots in UTF-8 and 32 in UTF-16LE,
+counted from its first unit to the unit that did not fit. In UTF-8 a unit's
+swing is at most twice its span, with equality for a one-byte ill-formed
+unit, and only a carried four-byte letter with one byte in the beat swings
+more (5 over 2 slots). The window limit closes a segment when the swings up
+to the unit that did not fit add up to 32 or more, which takes at least 16
+slots. The byte limit closes it when the bound lengths add up to 64 or more
+(67 less a bound length of 4 at most), and a bound length is at most three
+times the span, which takes at least 22 slots. In UTF-16LE the swing is at
+most the span and the bound length at most twice it, so both limits take at
+least 32 slots. A beat has 65 slots (slot 0 and 64 bytes), and its last
+pass takes at least one. The pass count is therefore at most
+``S + floor((64 - S) / 16) + 1`` in UTF-8 and ``S + floor((64 - S) / 32) + 1``
+in UTF-16LE.
+
+Rank 5 is reached only in lane 0 with a carried letter, so ``S`` is at most
+4 with folding on and 0 with folding off. The bounds and the beats that
+reach them are given in the table below. The reference model's pass
+planner gives each of these counts for the beat shown, and a search over
+the planner (``model.worst``, hill climbing from random beats and from
+these ones) found no beat above them.
+
+================  ==  ==  ===============  ==  ==============================================
+Output, folding   L   S   Closed segments  P   Beat that reaches it
+================  ==  ==  ===============  ==  ==============================================
+UTF-8, on         5   4   3                8   a two-byte letter carried into lane 0, letters
+                                               at bytes 1, 3, 5 and 7, 55 ill-formed bytes
+UTF-16LE, on      5   4   1                6   the same
+UTF-8, off        0   0   4                5   an ill-formed unit carried in, 64 ill-formed
+                                               bytes
+UTF-16LE, off     0   0   2                3   the same
+================  ==  ==  ===============  ==  ==============================================
+
+The 8-pass beat places the carried letter and the letters at bytes 1, 3 and
+5 one pass each, then the letter at byte 7 with 16 ill-formed bytes, two
+passes of 16 and one of 7. Without the carried letter (letters at bytes 0,
+2, 4 and 6) it takes 7 passes. Ill-formed bytes are what close a UTF-8
+segment within 16 slots. In a well-formed UTF-8 beat only the carried unit
+swings more than its span, by 3 at most, so a closed segment spans at least
+29 slots. With four rank stops the carried letter is placed alone and one
+segment can close, and with three or fewer two can, so a well-formed beat
+takes at most 6 passes.
+
 4.5 Input throttle
 ------------------
 
@@ -379,10 +429,10 @@ Staging holds the bytes of the current output beat until it is full or the
 record ends. When its oldest byte was accepted 16 cycles ago, staging is
 written as a flush beat, which is on the port two cycles later, at the limit.
 
-Every content in the testbench's runs takes at most 6 passes. A beat can be
-built that takes 7: a two-byte letter carried into lane 0 and four more in
-bytes 0 to 7, then ill-formed bytes, with folding on. The beat accepted right
-behind it would take 19 cycles. This case is listed as open.
+A beat can take 8 passes (section 4.4), so the beat accepted right behind it
+can take up to 13 + 7 = 20 cycles. The multipass run holds the 8-pass beat
+with seven kinds of beat behind it, and every one of them takes 20 cycles.
+This case is listed as open.
 
 4.7 Output pointer
 ------------------

@@ -138,6 +138,8 @@ def search(fold, utf16, rounds=40, steps=400, seed=1, allowed=None, starts=()):
             new_carry = rng.choice(CARRIES) if rng.random() < 0.1 else carry
             new_pieces = list(pieces)
             for _ in range(rng.randint(1, 3)):
+                if not new_pieces:
+                    new_pieces.append(rng.choice(PIECES))
                 position = rng.randrange(len(new_pieces))
                 change = rng.random()
                 if change < 0.6:

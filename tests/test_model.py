@@ -8,7 +8,7 @@ import random
 import tempfile
 import unittest
 
-from model import cases, foldgen, utx
+from model import cases, foldgen, utx, worst
 from model.utx import ASCII, BAD, CHAR, Beat, Unit, record_beats
 
 ROOT      = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -455,6 +455,21 @@ class PassTest(unittest.TestCase):
                         real += len(unit.output)
                         drift += unit.shrink
                     self.assertLessEqual(max(shifts) - min(shifts), utx.WINDOW - 1)
+
+    def test_worst_beats(self):
+        # The constructed beats reach the bound of every mode and a short
+        # search over the planner finds none above it.
+        for fold, utf16 in worst.MODES:
+            most = worst.bound(fold, utf16, 5)
+            tail, data = worst.worst_beat(fold, utf16)
+            self.assertEqual(worst.beat_passes(tail, data, fold, utf16), most)
+            found, _, _ = worst.search(fold, utf16, rounds=4, steps=150,
+                                       starts=worst.constructed_starts(fold))
+            self.assertLessEqual(found, most)
+        self.assertEqual([worst.bound(True, False, lookups) for lookups in range(6)],
+                         [5, 5, 5, 6, 7, 8])
+        tail, data = worst.worst_beat(True, False, carried=False)
+        self.assertEqual(worst.beat_passes(tail, data, True, False), 7)
 
     def test_report(self):
         beats = record_beats(b"a" * 64, utf16=True) + record_beats(b"abc")
