@@ -45,6 +45,7 @@ module oncilla_stream_in
   // one buffered beat as it arrives
   localparam int ENTRY = 512 + 64 + 1 + 1 + 1 + 1 + 8;
   localparam int EXTENT_BYTES = 128;
+  localparam int LANE_BYTES = BEAT_BYTES / LANES;
 
   logic              accept;
   logic [ENTRY-1:0]  port_entry;
@@ -99,6 +100,8 @@ module oncilla_stream_in
   logic              ready_taken;
   logic              ready_idle;
   logic              ready_next;
+  logic [LANES-1:0]  port_lane_full;
+  logic              port_long;
 
   // ------------------------------------------------------------
   // Acceptance and record state
@@ -303,6 +306,28 @@ module oncilla_stream_in
   );
 
   // ------------------------------------------------------------
+  // Long beats at the port
+  // ------------------------------------------------------------
+
+  // in_tready falls at once behind a folded beat with three lead bytes in a
+  // lane (a continuation byte at byte 0 counts for lane 0). Such a beat can
+  // take up to 8 passes, and its estimate reaches the throttle a cycle late.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [3:0] leads;
+      leads = {3'd0, lane == 0 && in_tdata[7:6] == 2'b10};
+      for (int k = 0; k < LANE_BYTES; k++) begin
+        logic [7:0] value;
+        value = in_tdata[8*(LANE_BYTES*lane+k) +: 8];
+        leads = leads + {3'd0, value >= 8'hC2 && value <= 8'hF4};
+      end
+      port_lane_full[lane] = leads >= 4'd3;
+    end
+  end
+
+  assign port_long = entry_fold && port_lane_full != '0;
+
+  // ------------------------------------------------------------
   // Throttle and room checks
   // ------------------------------------------------------------
 
@@ -364,7 +389,7 @@ module oncilla_stream_in
   assign ready_idle = (record_open || records_left < 6'(RECORD_SLOTS))
                    && !room_left[9] && room_left >= 10'd7;
 
-  assign ready_next = ready_held && (accept ? ready_taken : ready_idle);
+  assign ready_next = ready_held && (accept ? ready_taken && !port_long : ready_idle);
 
   always_ff @(posedge clk) begin
     if (rst) begin
