@@ -547,8 +547,9 @@ def expect_words(record):
 
 
 def first_word(beat_result):
+    # pass count in bits 59:56, record in 55:32, offset of the first byte
     offset = NO_BYTE if beat_result.first is None else beat_result.first
-    return (beat_result.record << 32) | offset
+    return (beat_result.passes << 56) | (beat_result.record << 32) | offset
 
 
 def write_lines(path, lines):

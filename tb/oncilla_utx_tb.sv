@@ -224,6 +224,7 @@ module oncilla_utx_tb;
   logic [31:0] first_offset  [MAX_BEATS];
   int          beat_estimate [MAX_BEATS];
   int          beat_passes   [MAX_BEATS];
+  int          model_passes  [MAX_BEATS];
   int          record_first_beat [MAX_RECORDS];
   int          record_last_beat  [MAX_RECORDS];
   logic [1:0]  record_mode       [MAX_RECORDS];
@@ -292,6 +293,7 @@ module oncilla_utx_tb;
         fail($sformatf("beats line %0d has a tkeep that is not contiguous", i));
       beat_estimate[i] = 0;
       beat_passes[i] = 0;
+      model_passes[i] = 0;
       beat_starts[i] = !open;
       if (!open) begin
         if (record_count >= MAX_RECORDS) begin
@@ -351,10 +353,11 @@ module oncilla_utx_tb;
         fail($sformatf("first file ends early at line %0d", i));
         return;
       end
-      if (int'(first_mem[i][63:32]) != beat_record[i])
+      if (int'(first_mem[i][55:32]) != beat_record[i] || first_mem[i][63:60] != 4'd0)
         fail($sformatf("first file gives record %0d for beat %0d, beats file %0d",
-                       first_mem[i][63:32], i, beat_record[i]));
+                       first_mem[i][55:32], i, beat_record[i]));
       first_offset[i] = first_mem[i][31:0];
+      model_passes[i] = int'(first_mem[i][59:56]);
       if (first_offset[i] != 32'hFFFF_FFFF && first_offset[i] >= record_length[beat_record[i]])
         fail($sformatf("first file gives offset %0d for beat %0d beyond its record", first_offset[i], i));
     end
@@ -468,6 +471,7 @@ module oncilla_utx_tb;
       first_offset[index] = built_first[b];
       beat_estimate[index] = estimate;
       beat_passes[index] = passes;
+      model_passes[index] = passes;
     end
 
     // expected chunks
@@ -623,6 +627,13 @@ module oncilla_utx_tb;
   longint      throttle_next_pass = 0;
   longint      throttle_checks    = 0;
   int          throttle_delta [256];
+
+  // the beat accepted last, for the checks on the beat behind it
+  longint      ahead_accept_cycle = -2;
+  int          ahead_index        = 0;
+  bit          ahead_long         = 1'b0;
+  longint      back_to_back       = 0;
+  longint      long_beats         = 0;
 
   // first-byte latency queue, in acceptance order
   int          latency_record [MAX_BEATS];
@@ -795,12 +806,44 @@ module oncilla_utx_tb;
     end
   endtask
 
+  // A folded beat with three lead bytes in a lane, a continuation byte at
+  // byte 0 counting for lane 0, as the input port finds it.
+  function automatic bit long_beat(input int i);
+    int         leads;
+    logic [7:0] value;
+    if (!record_mode[beat_record[i]][0]) return 1'b0;
+    for (int lane = 0; lane < 8; lane++) begin
+      leads = (lane == 0 && beat_mem[i][7:6] == 2'b10) ? 1 : 0;
+      for (int k = 0; k < 8; k++) begin
+        value = beat_mem[i][8*(8*lane+k) +: 8];
+        if (value >= 8'hC2 && value <= 8'hF4) leads++;
+      end
+      if (leads >= 3) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   task automatic take_input_beat();
     int index;
     int record;
 
     index = offer_index;
     record = beat_record[index];
+
+    // back to back only behind a beat of 5 passes at most
+    if (cycle == ahead_accept_cycle + 1) begin
+      if (ahead_long)
+        fail($sformatf("input beat %0d accepted in the cycle after beat %0d, which has three lead bytes in a lane",
+                       index, ahead_index));
+      else if (model_passes[ahead_index] > 5)
+        fail($sformatf("input beat %0d accepted right behind beat %0d of %0d passes, so it waits for more than 4",
+                       index, ahead_index, model_passes[ahead_index]));
+      back_to_back++;
+    end
+    ahead_accept_cycle = cycle;
+    ahead_index = index;
+    ahead_long = long_beat(index);
+    if (ahead_long) long_beats++;
     if (beat_starts[index]) begin
       if (record_state[record] != RECORD_WAITING) begin
         fail($sformatf("record %0d started twice", record));
@@ -2269,6 +2312,8 @@ module oncilla_utx_tb;
     if (ready_mode != 0)
       $display("CHECK    out_tready: longest stall %0d cycles, %0d single-cycle lows, %0d single-cycle highs",
                longest_stall, ready_low_pulses, ready_high_pulses);
+    $display("CHECK    input: %0d beats accepted right behind another, none behind any of the %0d long beats or a beat of more than 5 passes",
+             back_to_back, long_beats);
     if (latency_checked)
       $display("LATENCY  worst first-byte latency %0d cycles over %0d beats, limit %0d checked",
                worst_latency, latency_samples, LATENCY_LIMIT);

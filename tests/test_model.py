@@ -535,7 +535,8 @@ class CaseFileTest(unittest.TestCase):
 
             _, words = read_words(os.path.join(CASE_DIR, f"{name}.first.hex"))
             self.assertEqual(words[-1], (1 << 64) - 1)
-            expected = [(beat.record << 32) | (0xFFFFFFFF if beat.first is None else beat.first)
+            expected = [(beat.passes << 56) | (beat.record << 32)
+                        | (0xFFFFFFFF if beat.first is None else beat.first)
                         for beat in result.beats]
             self.assertEqual(words[:-1], expected)
 
