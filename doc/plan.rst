@@ -403,6 +403,25 @@ paid. A beat accepted in the cycle before ``in_tready`` falls
 therefore waits behind the extra passes of the beat ahead of it, and no other
 beat waits.
 
+A beat that can take more than 5 passes is found at the port in the cycle
+in which it is accepted, a cycle before its estimate exists. It is a beat
+of a record with folding on in which some lane holds three or more lead
+bytes (``C2`` to ``F4``), a continuation byte at byte 0 counting as one for
+lane 0. Bytes beyond ``in_tkeep`` are counted as well, which can only flag
+more beats. ``in_tready`` is low in the cycle after such a beat is accepted,
+so no beat is accepted right behind it and the throttle holds the next one
+until its passes are paid. Peak-eligible text and UTF-16LE text of ASCII
+have no such lane.
+
+Every lookup unit starts with a lead byte of its lane, except a carried
+unit, whose first byte in the beat is a continuation byte at byte 0. A beat
+that is not flagged therefore has ``L`` of 2 at most and one rank stop at
+most, and takes at most ``1 + floor(63 / 16) + 1 = 5`` passes (section 4.4)
+in either encoding, with folding on or off. The search over the model's
+planner, kept to beats that are not flagged, found 5 passes in UTF-8 and 3
+in UTF-16LE. The same search found a 6-pass beat at once when the carried
+unit was not counted, or when four lead bytes were needed.
+
 A table command takes a cycle in which its lanes do no lookup. When a
 command has waited 16 cycles, ``in_tready`` is held low for one cycle and
 the command takes the gap that follows, so the gap delays no accepted beat.
@@ -422,17 +441,18 @@ when the elastic buffer is empty. A first byte that does not complete its
 output beat waits for the next beat's pass, so the latency of a beat that
 does not wait is at most 13 cycles (the worst latency of the workload run).
 A beat that waits does so behind the ``P - 1`` extra passes of the beat ahead
-of it (section 4.5), so the latency is at most ``13 + P - 1``, which meets
-the limit for ``P`` up to 6.
+of it (section 4.5), so the latency is at most ``13 + P - 1``. That beat was
+accepted in the cycle before and was not flagged at the port, so ``P`` is 5
+at most and the latency of a beat that waits is at most 17 cycles.
 
 Staging holds the bytes of the current output beat until it is full or the
 record ends. When its oldest byte was accepted 16 cycles ago, staging is
 written as a flush beat, which is on the port two cycles later, at the limit.
 
-A beat can take 8 passes (section 4.4), so the beat accepted right behind it
-can take up to 13 + 7 = 20 cycles. The multipass run holds the 8-pass beat
-with seven kinds of beat behind it, and every one of them takes 20 cycles.
-This case is listed as open.
+A beat can take 8 passes (section 4.4). Were a beat accepted right behind
+it, that beat could take 13 + 7 = 20 cycles, which is why such beats are
+flagged at the port. The multipass run holds the 8-pass beat with seven
+kinds of beat behind it.
 
 4.7 Output pointer
 ------------------

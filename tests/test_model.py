@@ -471,6 +471,23 @@ class PassTest(unittest.TestCase):
         tail, data = worst.worst_beat(True, False, carried=False)
         self.assertEqual(worst.beat_passes(tail, data, True, False), 7)
 
+    def test_port_flag(self):
+        # A beat that the port does not flag takes at most 5 passes, and a
+        # weaker flag lets a 6-pass beat through.
+        for utf16, most in ((False, 5), (True, 3)):
+            found, _, _ = worst.search(True, utf16, rounds=4, steps=150,
+                                       allowed=lambda data: not worst.port_flag(data, True),
+                                       starts=worst.constructed_starts(True))
+            self.assertLessEqual(found, most)
+        for units, carried in ((worst.FLAG_UNITS + 1, True), (worst.FLAG_UNITS, False)):
+            found, _, _ = worst.search(True, False, rounds=0, steps=20,
+                                       allowed=lambda data: not worst.port_flag(data, True, units, carried),
+                                       starts=worst.constructed_starts(True))
+            self.assertGreater(found, 5)
+        tail, data = worst.worst_beat(True, False)
+        self.assertTrue(worst.port_flag(data, True))
+        self.assertFalse(worst.port_flag(data, False))
+
     def test_report(self):
         beats = record_beats(b"a" * 64, utf16=True) + record_beats(b"abc")
         result = utx.run(beats)
