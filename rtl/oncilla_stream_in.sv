@@ -312,16 +312,32 @@ module oncilla_stream_in
   // in_tready falls at once behind a folded beat with three lead bytes in a
   // lane (a continuation byte at byte 0 counts for lane 0). Such a beat can
   // take up to 8 passes, and its estimate reaches the throttle a cycle late.
+  // The count is a tree of thermometer codes that stop at three, because
+  // in_tdata arrives late in the cycle and adders were too deep.
+  function automatic logic [2:0] count_join(input logic [2:0] a, input logic [2:0] b);
+    return {a[2] || b[2] || (a[1] && b[0]) || (a[0] && b[1]),
+            a[1] || b[1] || (a[0] && b[0]),
+            a[0] || b[0]};
+  endfunction
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [3:0] leads;
-      leads = {3'd0, lane == 0 && in_tdata[7:6] == 2'b10};
+      logic [8:0]      lead;
+      logic [4:0][2:0] pair;
+      logic [2:0]      count;
       for (int k = 0; k < LANE_BYTES; k++) begin
         logic [7:0] value;
         value = in_tdata[8*(LANE_BYTES*lane+k) +: 8];
-        leads = leads + {3'd0, value >= 8'hC2 && value <= 8'hF4};
+        lead[k] = value >= 8'hC2 && value <= 8'hF4;
       end
-      port_lane_full[lane] = leads >= 4'd3;
+      lead[8] = lane == 0 && in_tdata[7:6] == 2'b10;
+
+      for (int k = 0; k < 4; k++) begin
+        pair[k] = count_join({2'b00, lead[2*k]}, {2'b00, lead[2*k+1]});
+      end
+      pair[4] = {2'b00, lead[8]};
+      count = count_join(count_join(pair[0], pair[1]), count_join(pair[2], count_join(pair[3], pair[4])));
+      port_lane_full[lane] = count[2];
     end
   end
 
@@ -389,7 +405,7 @@ module oncilla_stream_in
   assign ready_idle = (record_open || records_left < 6'(RECORD_SLOTS))
                    && !room_left[9] && room_left >= 10'd7;
 
-  assign ready_next = ready_held && (accept ? ready_taken && !port_long : ready_idle);
+  assign ready_next = ready_held && (accept ? ready_taken : ready_idle) && !(accept && port_long);
 
   always_ff @(posedge clk) begin
     if (rst) begin
