@@ -20,6 +20,8 @@ Run        Tree                        Time     Caught      Survivors
 2          commit 5a057f4              525 s    47 of 50    3 (18, 93, 99)
 3          commit 5a057f4, again       560 s    47 of 50    3 (18, 93, 99)
 4          commit 09aaac8              469 s    47 of 50    3 (18, 93, 99)
+5          commit fb860c5              575 s    47 of 50    3 (18, 93, 99)
+6          commit d5fe5d0              522 s    47 of 50    3 (18, 93, 99)
 =========  ==========================  =======  ==========  =========================
 
 The check draws 30 mutants from all the logic and 20 from control logic. In
@@ -81,6 +83,16 @@ and, in that cycle, reads the registered estimate as though it were on the
 count. Read that way the argument for 99 is unchanged: the owed count above
 is the count with that estimate added. The survivors' places in the RTL are
 the same three as in runs 2 and 3; the argument was not checked again with
+the monitor.
+
+Runs 5 and 6 followed the port flag of commits 6eb9268 and d5fe5d0, which
+holds ``in_tready`` low in the cycle after a folded beat with three lead
+bytes in a lane. The flag only lowers ``in_tready``, so the argument for 99
+stands. The same three survive in both. In each, mutant 102 was proved
+equivalent, and 29 of 30 and 18 of 20 were caught. Mutant 3 of run 5 (the
+flag's lead-byte compare inverted) was caught by the resets run, and that
+of run 6 (``ready_idle`` stuck at 1 in the ready term, whose text the tree
+changed) by the backpressure run. The argument was not checked again with
 the monitor.
 
 3 Open

@@ -19,8 +19,8 @@ RTL change that shortened the two paths that missed it (commit 09aaac8).
 The narrow revision, refit from the same netlist to a core 16 um lower,
 printed `SIGNOFF PASS oncilla_utx-narrow: 28 passed` in its own whole run.
 Every item that does not pass stands in
-[signoff/pending](signoff/pending): the cell count, one 7-pass latency
-case, the narrow revision's placed setup (-197.7 ps), cell growth, and the
+[signoff/pending](signoff/pending): the cell count, the narrow
+revision's placed setup (-197.7 ps), cell growth, and the
 narrow revision's utilization (50.17% routed against 48%). The records are
 in [runs/layout14.rst](runs/layout14.rst),
 [runs/signoff_base.rst](runs/signoff_base.rst) and
@@ -50,7 +50,7 @@ scripts. The block is one flat level, so its flat timing is its own timing.
 | Port buffers | every port meets a buffer | 0 ports without one (sign-off) | e264215, layout 14 |
 | Placed setup | within 47 ps of the period | base -35.3 ps (SS, ideal clocks, after the placer's own buffering, before the repair after the tree); narrow -197.7 ps, missed, see pending | e264215, run 14, runs/layout14.rst |
 | Peak rate, peak-eligible text | >= 68.0 GB/s | 68.01 GB/s (sign-off goal) | e264215, bench run workload |
-| First output byte, no back-pressure | <= 18 cycles | 13 (workload, e264215); every bench run checks 18 and passes; 18 worst over the checked runs at ca36ce9; one 7-pass case gives 19, see pending | bench runs, runs/latency.rst |
+| First output byte, no back-pressure | <= 18 cycles | 13 (workload, e264215); every bench run checks 18 and passes; 18 worst over the checked runs at d5fe5d0, where the beat behind an 8-pass beat is no longer accepted right behind it (20 before) | bench runs, runs/latency.rst |
 | Static IR drop | <= 3% per rail | VDD 2.36%, VSS 2.08% (sign-off; SRAM power from the specification's figures, an estimate) | e264215, layout 14 |
 | Power on the workload | -- | 92.71 mW at TT (sign-off; SRAM views typical only, an estimate) | e264215, layout 14 |
 | Start utilization, base | 44% | 43.98% | e264215, run 14 |
