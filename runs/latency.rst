@@ -122,7 +122,9 @@ tree           in_tdata[301]   11     743.5 ps  +153.9 ps
 The path is not among the ten worst of ``synth_paths.txt``, all of which
 end at the validator's clock gates (slack -142.8 ps at d5fe5d0, a fan-out
 of 141 that the layout buffers). Synthesis gave 135,007 cells at d5fe5d0
-(134,907 with the first flag). Both equivalence checks of
+(134,907 with the first flag) against 135,759 at c511c1b, run again from
+that commit's tree. The front end grew from 29,475 to 29,576 cells, and the
+rest moved by synthesis alone. Both equivalence checks of
 ``make flow-equivalence`` passed at d5fe5d0:
 
 ::
