@@ -45,6 +45,7 @@ module oncilla_stream_in
   // one buffered beat as it arrives
   localparam int ENTRY = 512 + 64 + 1 + 1 + 1 + 1 + 8;
   localparam int EXTENT_BYTES = 128;
+  localparam int LANE_BYTES = BEAT_BYTES / LANES;
 
   logic              accept;
   logic [ENTRY-1:0]  port_entry;
@@ -99,6 +100,8 @@ module oncilla_stream_in
   logic              ready_taken;
   logic              ready_idle;
   logic              ready_next;
+  logic [LANES-1:0]  port_lane_full;
+  logic              port_long;
 
   // ------------------------------------------------------------
   // Acceptance and record state
@@ -303,6 +306,44 @@ module oncilla_stream_in
   );
 
   // ------------------------------------------------------------
+  // Long beats at the port
+  // ------------------------------------------------------------
+
+  // in_tready falls at once behind a folded beat with three lead bytes in a
+  // lane (a continuation byte at byte 0 counts for lane 0). Such a beat can
+  // take up to 8 passes, and its estimate reaches the throttle a cycle late.
+  // The count is a tree of thermometer codes that stop at three, because
+  // in_tdata arrives late in the cycle and adders were too deep.
+  function automatic logic [2:0] count_join(input logic [2:0] a, input logic [2:0] b);
+    return {a[2] || b[2] || (a[1] && b[0]) || (a[0] && b[1]),
+            a[1] || b[1] || (a[0] && b[0]),
+            a[0] || b[0]};
+  endfunction
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [8:0]      lead;
+      logic [4:0][2:0] pair;
+      logic [2:0]      count;
+      for (int k = 0; k < LANE_BYTES; k++) begin
+        logic [7:0] value;
+        value = in_tdata[8*(LANE_BYTES*lane+k) +: 8];
+        lead[k] = value >= 8'hC2 && value <= 8'hF4;
+      end
+      lead[8] = lane == 0 && in_tdata[7:6] == 2'b10;
+
+      for (int k = 0; k < 4; k++) begin
+        pair[k] = count_join({2'b00, lead[2*k]}, {2'b00, lead[2*k+1]});
+      end
+      pair[4] = {2'b00, lead[8]};
+      count = count_join(count_join(pair[0], pair[1]), count_join(pair[2], count_join(pair[3], pair[4])));
+      port_lane_full[lane] = count[2];
+    end
+  end
+
+  assign port_long = entry_fold && port_lane_full != '0;
+
+  // ------------------------------------------------------------
   // Throttle and room checks
   // ------------------------------------------------------------
 
@@ -364,7 +405,7 @@ module oncilla_stream_in
   assign ready_idle = (record_open || records_left < 6'(RECORD_SLOTS))
                    && !room_left[9] && room_left >= 10'd7;
 
-  assign ready_next = ready_held && (accept ? ready_taken : ready_idle);
+  assign ready_next = ready_held && (accept ? ready_taken : ready_idle) && !(accept && port_long);
 
   always_ff @(posedge clk) begin
     if (rst) begin

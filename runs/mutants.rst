@@ -21,6 +21,8 @@ Run        Tree                        Time     Caught      Survivors
 3          commit 5a057f4, again       560 s    47 of 50    3 (18, 93, 99)
 4          commit 09aaac8              469 s    47 of 50    3 (18, 93, 99)
 5          commit a3e3d33              648 s    47 of 50    3 (18, 93, 99)
+6          commit fb860c5              575 s    47 of 50    3 (18, 93, 99)
+7          commit d5fe5d0              522 s    47 of 50    3 (18, 93, 99)
 =========  ==========================  =======  ==========  =========================
 
 The check draws 30 mutants from all the logic and 20 from control logic. In
@@ -162,6 +164,16 @@ stream runs, and drops ``in_tvalid`` in frame 36 while ``in_tready`` is low.
 Whether the specification allows these inputs was not checked, nor was the
 trace cut down or followed inside the design. The argument for 99 above does
 not hold for this trace.
+
+Runs 6 and 7 followed the port flag of commits 6eb9268 and d5fe5d0, which
+holds ``in_tready`` low in the cycle after a folded beat with three lead
+bytes in a lane. The flag only lowers ``in_tready``, and the hand argument for 99 was read again against it,
+but see section 2.1. The same three survive in both. In each, mutant 102 was proved
+equivalent, and 29 of 30 and 18 of 20 were caught. Mutant 3 of run 6 (the
+flag's lead-byte compare inverted) was caught by the resets run, and that
+of run 7 (``ready_idle`` stuck at 1 in the ready term, whose text the tree
+changed) by the backpressure run. The argument was not checked again with
+the monitor.
 
 3 Open
 ======

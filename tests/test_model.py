@@ -8,7 +8,7 @@ import random
 import tempfile
 import unittest
 
-from model import cases, foldgen, utx
+from model import cases, foldgen, utx, worst
 from model.utx import ASCII, BAD, CHAR, Beat, Unit, record_beats
 
 ROOT      = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -456,6 +456,38 @@ class PassTest(unittest.TestCase):
                         drift += unit.shrink
                     self.assertLessEqual(max(shifts) - min(shifts), utx.WINDOW - 1)
 
+    def test_worst_beats(self):
+        # The constructed beats reach the bound of every mode and a short
+        # search over the planner finds none above it.
+        for fold, utf16 in worst.MODES:
+            most = worst.bound(fold, utf16, 5)
+            tail, data = worst.worst_beat(fold, utf16)
+            self.assertEqual(worst.beat_passes(tail, data, fold, utf16), most)
+            found, _, _ = worst.search(fold, utf16, rounds=4, steps=150,
+                                       starts=worst.constructed_starts(fold))
+            self.assertLessEqual(found, most)
+        self.assertEqual([worst.bound(True, False, lookups) for lookups in range(6)],
+                         [5, 5, 5, 6, 7, 8])
+        tail, data = worst.worst_beat(True, False, carried=False)
+        self.assertEqual(worst.beat_passes(tail, data, True, False), 7)
+
+    def test_port_flag(self):
+        # A beat that the port does not flag takes at most 5 passes, and a
+        # weaker flag lets a 6-pass beat through.
+        for utf16, most in ((False, 5), (True, 3)):
+            found, _, _ = worst.search(True, utf16, rounds=4, steps=150,
+                                       allowed=lambda data: not worst.port_flag(data, True),
+                                       starts=worst.constructed_starts(True))
+            self.assertLessEqual(found, most)
+        for units, carried in ((worst.FLAG_UNITS + 1, True), (worst.FLAG_UNITS, False)):
+            found, _, _ = worst.search(True, False, rounds=0, steps=20,
+                                       allowed=lambda data: not worst.port_flag(data, True, units, carried),
+                                       starts=worst.constructed_starts(True))
+            self.assertGreater(found, 5)
+        tail, data = worst.worst_beat(True, False)
+        self.assertTrue(worst.port_flag(data, True))
+        self.assertFalse(worst.port_flag(data, False))
+
     def test_report(self):
         beats = record_beats(b"a" * 64, utf16=True) + record_beats(b"abc")
         result = utx.run(beats)
@@ -520,7 +552,8 @@ class CaseFileTest(unittest.TestCase):
 
             _, words = read_words(os.path.join(CASE_DIR, f"{name}.first.hex"))
             self.assertEqual(words[-1], (1 << 64) - 1)
-            expected = [(beat.record << 32) | (0xFFFFFFFF if beat.first is None else beat.first)
+            expected = [(beat.passes << 56) | (beat.record << 32)
+                        | (0xFFFFFFFF if beat.first is None else beat.first)
                         for beat in result.beats]
             self.assertEqual(words[:-1], expected)
 
