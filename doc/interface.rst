@@ -179,8 +179,10 @@ Software stages a 128-bit set in ``TABLE_DATA0`` to ``TABLE_DATA3`` and its
 address in ``TABLE_ADDR``, then writes ``TABLE_CMD``. The command takes a
 copy of the staged set and address when it is written, so the staging
 registers may be rewritten at once. ``TABLE_BUSY`` is high from the command
-until it completes, and a command written while ``TABLE_BUSY`` is high is
-ignored.
+until it completes. A command written while ``TABLE_BUSY`` is high is
+ignored and leaves ``TABLE_RESULT`` as the previous command set it, so a
+loader must wait for ``TABLE_BUSY`` to fall before the next command. The
+values 0 and 3 of ``TABLE_CMD`` are ignored in the same way.
 
 - A write (``TABLE_CMD`` = 1) writes the set to lane ``LANE``, or to every
   lane when ``ALL_LANES`` is set.
@@ -189,8 +191,8 @@ ignored.
 
 The access takes the first ``clk`` cycle in which the target lanes have no
 lookup. A lookup that reads the SRAM before that cycle sees the old set, and
-one after it the new set. A command that has waited 16 cycles takes a gap
-made by the input throttle (specification, section 4.5). On completion
+one after it the new set. A command that has waited 16 cycles is given a
+gap by the input throttle (specification, section 4.5). On completion
 ``TABLE_RESULT.DONE`` and ``IRQ_STATUS.TABLE_DONE`` are set. A core reset
 that acts before the access is granted cancels the command:
 ``TABLE_RESULT`` then reads DONE and CANCELLED, and the SRAM is unchanged.

@@ -424,8 +424,10 @@ in UTF-16LE. The same search found a 6-pass beat at once when the carried
 unit was not counted, or when four lead bytes were needed.
 
 A table command takes a cycle in which its lanes do no lookup. When a
-command has waited 16 cycles, ``in_tready`` is held low for one cycle and
-the command takes the gap that follows, so the gap delays no accepted beat.
+command has waited 16 cycles, ``in_tready`` is held low from the next cycle
+until the command is granted. The beats already accepted finish their
+passes, and the command takes the first cycle after them in which its
+lanes do no lookup, so the gap delays no accepted beat.
 
 4.6 Latency
 -----------
