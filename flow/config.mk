@@ -63,11 +63,6 @@ export MAX_ROUTING_LAYER   = M7
 # --------------------------------------------------------------
 export PLACE_DENSITY        = 0.55
 
-# Timing-driven placement keeps only its repair at an overflow of 0.18.
-# The first one, at 0.3, buffers against the wires of cells still piled
-# up (1,064 um2, 4.8% of the cell area, in layout 14).
-export GPL_KEEP_OVERFLOW    = 0.2
-
 # Slews are repaired to 15% under their limit, because the sign-off's
 # extraction read the scan_en tree in the crossbar up to 11% slower than
 # the flow's estimate did.
