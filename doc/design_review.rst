@@ -40,7 +40,7 @@ R7      Buffer and record FIFO overran under        serious   ``in_tready`` rese
 R8      The throughput figure failed a correct      moderate  ``peak_gbytes_per_s`` counts accepted beats     run ``workload``, goal
         design                                                                                                ``bench_peak_gbytes_per_s``
 R9      Taps left out of the utilization budget     moderate  outline from the area after scan and taps;      utilization script on the
-                                                              growth capped at about 5%                       placed layout
+                                                              growth capped at about 3.8%                       placed layout
 ======  ==========================================  ========  ==============================================  ============================
 
 2 Second review
@@ -70,8 +70,20 @@ S6      Four-pass text uses most of the latency     serious   latency derived ov
                                                               accepted beat waits for them
 ======  ==========================================  ========  ==============================================  ============================
 
-S6 holds for every beat of up to six passes. A beat of seven passes (a
-carried two-byte letter, four more in lane 0 and ill-formed bytes after them,
-with folding on) still makes the beat behind it wait 19 cycles against the
-limit of 18. No testbench run holds such a beat yet, and the case is open in
-the pending list (``latency_seven_pass``).
+S6 holds for every beat of up to six passes. The case below was found
+after the RTL freeze and reviewed in the same way, with the change that it
+led to.
+
+3 Review after the RTL freeze
+=============================
+
+======  ==========================================  ========  ==============================================  ============================
+Item    Failing case                                Severity  Fix                                             Cover
+======  ==========================================  ========  ==============================================  ============================
+S7      A two-byte letter carried into lane 0,      serious   a folded beat with three lead bytes in a lane   run ``multipass`` (the
+        four more in lane 0 and ill-formed bytes              drops ``in_tready`` for the next cycle, so no   worst beats of the pass
+        after them take 8 passes; the beat                    beat is accepted behind a beat that can take    planner, each with seven
+        accepted right behind waits to 20 cycles              more than 5 passes (specification 4.5 and 4.6)  kinds of beat behind it:
+        against 18                                                                                            20 cycles before the fix,
+                                                                                                              18 after, commit d5fe5d0)
+======  ==========================================  ========  ==============================================  ============================

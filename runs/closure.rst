@@ -14,7 +14,7 @@ revision ended at 50.17% routed utilization against 48%, and the base
 revision's cells grew 12.5% over the scan-inserted netlist. The narrow core
 (84,645 um2) holds 40,630 um2 of placed instances at 48%, so with 17,460
 um2 of macros and about 250 um2 of taps its standard cells may grow by
-about 820 um2 (3.7%) from the floorplan to GDS.
+about 820 um2 (3.8%) from the floorplan to GDS.
 
 The flow's new buffer report (``make flow-buffers``, ``flow/buffer_report.tcl``)
 counted the inserted cells of layout 14's routed base revision by kind, and
@@ -70,7 +70,11 @@ which attempt 2 took back.
 **Attempt 2 (commit 66b4508).** The HB cells are free for hold repair
 only. The placer keeps only its late timing repair (``GPL_KEEP_OVERFLOW``
 0.2): its buffering fell from 1,227 to 547 um2, but the repairs after the
-tree and after global routing added back most of it. A recovery pass on
+tree and after global routing added back most of it, and the base
+revision of the netlist of commit d5fe5d0 then placed at -243.4 ps WNS
+and -190.0 ns TNS (2,551 failing ends, mostly the crossbar's and the
+staging's), far from the 47 ps margin. That setting was taken back in
+commit 2dbba72. A recovery pass on
 the global routes (``repair_timing -recover_power 100`` with a 5 ps setup
 margin, then hold repair) changed the cell area by +18.3 um2 in the base
 revision and -13.6 um2 in the narrow one, so it was taken out again. The
