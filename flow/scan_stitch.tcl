@@ -202,3 +202,24 @@ utl::info FLW 941 "Port buffers: $added added ([lsort -unique $ports])."
 if { [llength [port_buffer_misses]] > 0 } {
   utl::error FLW 942 "Ports still meet logic without a buffer: [port_buffer_misses]"
 }
+
+# The repairs after the tree and after global routing may take out any
+# buffer that does not pay for itself, a port's too (cfg_rst_n lost its
+# buffer that way in one build). Each port's buffer is kept untouched from
+# here on.
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$net getSigType] ne "SIGNAL" \
+         || [lsearch -exact $::env(FLOW_UNBUFFERED_PORTS) [$bterm getName]] >= 0 } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [port_cell_is_buffer $inst] } {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+utl::info FLW 944 "Port buffers kept untouched: $kept."
