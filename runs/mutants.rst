@@ -23,6 +23,7 @@ Run        Tree                        Time     Caught      Survivors
 5          commit a3e3d33              648 s    47 of 50    3 (18, 93, 99)
 6          commit fb860c5              575 s    47 of 50    3 (18, 93, 99)
 7          commit d5fe5d0              522 s    47 of 50    3 (18, 93, 99)
+8          commit 49fbe5e              1014 s   47 of 50    3 (18, 93, 99)
 =========  ==========================  =======  ==========  =========================
 
 The check draws 30 mutants from all the logic and 20 from control logic. In
@@ -158,12 +159,108 @@ Frame    in_tvalid   in_tready   in_tlast    in_tkeep              out_tready
 39       1           1 (0)       1           994c7f02629bc5b3      0
 =======  ==========  ==========  ==========  ====================  ==========
 
-The trace takes three beats (frames 23, 29 and 31) with byte enables that
-have gaps, writes the configuration registers at random addresses while the
-stream runs, and drops ``in_tvalid`` in frame 36 while ``in_tready`` is low.
-Whether the specification allows these inputs was not checked, nor was the
-trace cut down or followed inside the design. The argument for 99 above does
-not hold for this trace.
+The table above misreads the trace. The replay bench changed the inputs at
+the same instant as the rising edge of ``clk``, and in that race the
+registers sampled the values of the frame before the edge. A bench that
+holds every input through both frames of its cycle gives the run-5 replay's
+``in_tready`` exactly when each edge takes the value of the frame before it,
+and gives another ``in_tready`` and no difference when it takes the value
+of the frame at the edge. The table below reads the trace the first way,
+by the frame of each edge, with ``in_tready`` as it stands after the edge.
+
+=======  ==========  ====================  ==========  ==========================
+Edge     in_tvalid   in_tkeep              in_tlast    Outcome
+=======  ==========  ====================  ==========  ==========================
+27       1           6f1c1ac3491b059f      1           beat A accepted
+29       1           6adc7a0273350c93      1           beat B accepted
+31       1           aa4e7b63c8930fe3      0           beat C accepted
+33       0           --                    --          ``in_tready`` falls
+35       1           8adc7bc2c0b685b3      1           beat D offered, waits
+37       0           --                    --          D withdrawn
+39       1           8bdf5ba3601ba557      0           design 1, mutant 0
+=======  ==========  ====================  ==========  ==========================
+
+The trace breaks two rules. The specification (section 2.1) requires
+``in_tkeep`` to be contiguous from byte 0, and every beat of the trace has
+gaps. AXI4-Stream does not let a master withdraw TVALID before the
+handshake, and beat D is withdrawn at edge 37 and changed at edge 39. The
+interface document states that hold rule for the output only, and for the
+input defers to the specification and to AXI4-Stream by name. The writes at
+random configuration addresses are allowed: an unmapped write changes
+nothing and a CTRL write applies from the next record.
+
+The trace was cut down with the race-free bench on the two prints of run 5
+(RTL of commit a3e3d33). The difference stays with every input change below
+but the last:
+
+* Beat D held valid and unchanged from edge 35 until accepted.
+* The AXI4-Lite valids held low throughout, so no register is written.
+* ``test_mode`` held at 0, ``clk_phase`` alternating each cycle and
+  ``out_tready`` held high.
+* All of the above at once.
+* ``in_tkeep`` all ones on any one of beats A, B and C, the others as they
+  were. The difference is gone, so the gaps in all three are needed.
+
+The trace with the first four changes was then run in the simulator on two
+copies of the RTL of commit 49fbe5e, one with ``ahead_take[0]`` tied to 0 by
+hand, with the assertions on. It gives the same difference and shows its
+cause. Beat A has the estimate 1 (the proof of a single pass), yet the
+decoder gives it two passes, and the design's own ``estimate_covers``
+assertion fails in A's second pass. In A's first pass A is in stage 3 and
+not on its last pass, B is in stage 2 and C in the input register, which is
+the one case that section 2 names. The design holds C. The mutant frees the input register, which loads no beat, so C is lost
+while its 2 extra passes are already on the owed count. Nothing pays them,
+and the mutant's ``in_tready`` stays low. The estimate reads ``in_tkeep`` as
+contiguous: a character counts as whole when the keep bit of its last byte
+is set. With gaps it can fall below the real count, which the argument of
+section 2 takes as given. On the same copies, with 40 idle cycles added,
+``in_tkeep`` was made contiguous on every beat (the count of kept bytes, the
+highest kept byte plus one, all 64, and 20 random lengths). No port differed
+and no assertion failed in any of these 23 runs.
+
+A random search then looked for a legal trace on the same two copies of
+the RTL. A bench drove beats of random UTF-8 text, rich in lead and
+continuation bytes and with some random bytes, with contiguous ``in_tkeep``
+(full, except that the last beat of a record may be partial), ``in_tvalid``
+held until accepted, random idle cycles and a random ``out_tready``. The
+stream ports and ``sts_busy`` of both copies were compared in every cycle,
+and the design was watched for the case of section 2 (input register,
+stage 2 and stage 3 full and stage 3 not on its last pass). The same search with random ``in_tkeep`` served as a control.
+
+=========================  =======  ==========  ===========  ===========  ==========
+Search                     Seeds    Beats       Case seen    Seeds that   Failed
+                                                (cycles)     differ       assertions
+                                                                          (design)
+=========================  =======  ==========  ===========  ===========  ==========
+contiguous ``in_tkeep``    1,000    104,476     0            0            0
+random ``in_tkeep``        200      29,455      69           50           5,573
+=========================  =======  ==========  ===========  ===========  ==========
+
+Each seed ran 400 cycles. CTRL was never written, so the search covers
+UTF-8 with folding off only. The testbench's own runs cover the other
+modes, and the mutation check's runs of them did not catch 99.
+
+The equivalence checker cannot be given the interface rules. Its job keys
+can hold an input at a constant but take no other assumption on the inputs,
+so neither the contiguity of ``in_tkeep`` nor the hold rule of ``in_tvalid``
+can be stated. Two proofs were run on the print of run 8 (below) with two
+threads. The proof of section 2.1 as it stands was run again, and the same
+job with the 64 bits of ``in_tkeep`` held at 1 in its constants was then run
+by hand in the same folder. Holding ``in_tkeep`` at all ones leaves out every
+partial last beat, so even a pass would cover full beats only.
+
+==========================  ======  ==========  ==============================================
+Proof of 99                 Exit    Checker     Outcome
+==========================  ======  ==========  ==============================================
+as in section 2.1           1       346 s       not equivalent, ``in_tready`` differs
+``in_tkeep`` held at ones   2       701 s       no answer: no relation between the registers
+                                    (search)    found within the budget
+==========================  ======  ==========  ==============================================
+
+With full beats the checker found no difference, but no proof either, so
+equivalence under the interface rules is not shown formally. It left one
+register open as a point that may differ. The replay and search benches
+were written in the build folder and were not kept.
 
 Runs 6 and 7 followed the port flag of commits 6eb9268 and d5fe5d0, which
 holds ``in_tready`` low in the cycle after a folded beat with three lead
@@ -175,13 +272,25 @@ of run 7 (``ready_idle`` stuck at 1 in the ready term, whose text the tree
 changed) by the backpressure run. The argument was not checked again with
 the monitor.
 
+Run 8 was made on commit 49fbe5e with two threads, after the analysis of 99
+above, and added no test. It drew the same 50 mutants, with the same three
+survivors (99 now named at ``rtl/oncilla_stream_in.sv:149``), mutant 102
+proved equivalent, and 29 of 30 and 18 of 20 caught.
+
 3 Open
 ======
 
-Survivor 99 is not equivalent for the inputs that the checker allows: the checker's
-trace, replayed on the prints (section 2.1), shows a difference at
-``in_tready``. A test is owed that drives such a trace within the interface rules,
-or a reason from the specification why its inputs cannot occur.
+The one trace in which survivor 99 is seen to differ from the design
+breaks the specification, because it needs gaps in ``in_tkeep`` (section
+2.1). No trace with contiguous ``in_tkeep`` and ``in_tvalid`` held until
+accepted was found by the cut-down replays or by the random search, and the
+equivalence checker with ``in_tkeep`` held at all ones gave no answer. That
+is not a proof. The argument of section 2 still rests on the estimate never
+being below the real count for legal beats, which the ``estimate_covers``
+assertion checks in every run and which the equivalence checker cannot be
+told. No test was added, because none was found that tells the mutant
+apart within the rules, and a bench that drove gaps in ``in_tkeep`` would
+break the specification that it checks.
 
 Survivors 18 and 93 remain argued equivalent by hand and checked by the
 monitor and the hand mutations. The checker gave no answer for either, so no
