@@ -275,7 +275,9 @@ the monitor.
 Run 8 was made on commit 49fbe5e with two threads, after the analysis of 99
 above, and added no test. It drew the same 50 mutants, with the same three
 survivors (99 now named at ``rtl/oncilla_stream_in.sv:149``), mutant 102
-proved equivalent, and 29 of 30 and 18 of 20 caught.
+proved equivalent, and 29 of 30 and 18 of 20 caught. The coverage check on the
+same commit passed with 1,414 of 1,460 lines (96.8%) and 575 of 604
+branches (95.2%), unchanged by this work since the bench was not changed.
 
 3 Open
 ======
