@@ -277,7 +277,7 @@ above, and added no test. It drew the same 50 mutants, with the same three
 survivors (99 now named at ``rtl/oncilla_stream_in.sv:149``), mutant 102
 proved equivalent, and 29 of 30 and 18 of 20 caught. The coverage check on the
 same commit passed with 1,414 of 1,460 lines (96.8%) and 575 of 604
-branches (95.2%), unchanged by this work since the bench was not changed.
+branches (95.2%).
 
 3 Open
 ======
