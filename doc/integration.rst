@@ -111,19 +111,19 @@ The table gives the outline and utilization of each revision.
 =====================================  ==================  ==================  ===================
 Figure                                 Base                Narrow              Run
 =====================================  ==================  ==================  ===================
-die (um)                               370.548 x 247.860   370.548 x 231.930   layout 14
+die (um)                               370.548 x 247.860   370.548 x 231.930   layout 15
 die area (um\ :sup:`2`)                91,844              85,941              sign-off, both
-core (um)                              368.388 x 245.700   368.388 x 229.770   layout 14
+core (um)                              368.388 x 245.700   368.388 x 229.770   layout 15
 core area (um\ :sup:`2`)               90,513              84,645              sign-off, both
-utilization at the floorplan           43.98%              47.03%              layout 14
-utilization placed                     45.36%              48.43%              layout 14
-utilization routed                     47.07%              50.17%              layout 14
-routed standard cells (um\ :sup:`2`)   24,846.6            24,720.5            layout 14
-growth over the scan-inserted netlist  12.5%               11.9%               layout 14
+utilization at the floorplan           43.96%              46.99%              layout 15
+utilization routed                     46.40%              49.61%              layout 15
+routed standard cells (um\ :sup:`2`)   24,242.2            24,253.6            layout 15
+growth over the scan-inserted netlist  9.9%                9.9%                layout 15
 =====================================  ==================  ==================  ===================
 
-Both revisions grow by more than the cap, so the narrow revision ends 2.17
-points over its 48%. The growth and the narrow revision's utilization are
+Both revisions grow by more than the cap, so the narrow revision ends 1.61
+points over its 48% (*Run record: cell growth, hold buffers and the narrow
+utilization*). The growth and the narrow revision's utilization are
 open items of the project's own. Neither is a sign-off check, and both
 revisions passed sign-off.
 
@@ -206,9 +206,9 @@ other inputs, every output  shift   40% of 10 ns (4,000 ps), about 5.6 ns inside
 ==========================  ======  =============================================
 
 ``scan_en`` and ``test_mode`` are never timed, so the chip must settle them
-before the first clock of a shift or of functional operation. At layout 14
-``scan_en`` drives 29,124 sinks (base) and 29,315 (narrow) through a tree 19
-nets deep (flow clock report after routing).
+before the first clock of a shift or of functional operation. At layout 15
+``scan_en`` drives 29,122 sinks (base) and 28,451 (narrow) through a tree 16
+and 18 nets deep (flow clock report after routing).
 
 3.3 Clocks
 ----------
@@ -258,13 +258,13 @@ report after routing).
 =========  ======  ===========================  ===========================  ===========
 Clock      Corner  Base, mean (min to max)      Narrow, mean (min to max)    Run
 =========  ======  ===========================  ===========================  ===========
-clk        SS      327.9 ps (244.1 to 387.3)    355.9 ps (271.9 to 420.6)    layout 14
-clk        FF      197.3 ps (152.0 to 233.5)    212.8 ps (166.7 to 249.3)    layout 14
-cfg_clk    SS      329.4 ps (291.5 to 363.8)    350.3 ps (316.4 to 386.5)    layout 14
-cfg_clk    FF      198.8 ps (176.3 to 218.8)    206.2 ps (186.8 to 228.4)    layout 14
+clk        SS      334.3 ps (242.8 to 397.0)    345.0 ps (257.2 to 417.9)    layout 15
+clk        FF      206.8 ps (156.0 to 243.3)    206.4 ps (157.9 to 240.2)    layout 15
+cfg_clk    SS      334.2 ps (298.9 to 368.9)    345.8 ps (313.4 to 379.0)    layout 15
+cfg_clk    FF      209.1 ps (188.3 to 229.0)    206.1 ps (185.3 to 227.9)    layout 15
 =========  ======  ===========================  ===========================  ===========
 
-The mean insertion delay of ``clk`` differs by 28 ps at SS between the
+The mean insertion delay of ``clk`` differs by 11 ps at SS between the
 revisions, so a chip that may take either revision should plan its clock
 for both.
 
@@ -273,7 +273,8 @@ for both.
 
 Signal pins use M4 to M7. West and east pins alternate between M4 and M6,
 north and south pins between M5 and M7, and M8 and M9 carry power only. The
-table gives each edge's pins, read from the LEF views of layout 14.
+table gives each edge's pins, read from the LEF views of layout 14. The
+pin shapes of layout 15's routed DEFs are the same in both revisions.
 
 =====  =====  =============================================  ======  =====================================
 Edge   Pins   Ports                                          Layers  Span (um)
@@ -300,13 +301,13 @@ checks that compare the revisions' pins.
 ==========================================  ==========================================  ===================
 Check                                       Result                                      Run
 ==========================================  ==========================================  ===================
-``make pin-compare`` on the placed          1,229 west, east and south pins compared,   layout 14
+``make pin-compare`` on the placed          1,229 west, east and south pins compared,   layout 15
 revisions, ``scripts/pin_compare.py`` on    none differs
 the routed ones
-views check, each revision's LEF            1,339 of 1,339 pins, size equal to the      layout 14,
+views check, each revision's LEF            1,339 of 1,339 pins, size equal to the      layout 15,
                                             routed die                                  ``make flow-views``
-north pins, read from the two LEF views     108 pins, x and layer equal, y 15.930 um    layout 14
-                                            lower
+north pins, read from the two LEF views     108 pins, x and layer equal, y 15.930 um    layout 14,
+                                            lower                                       same at layout 15
 ==========================================  ==========================================  ===================
 
 No project check compares the north pins. The last row was read once from

@@ -80,3 +80,27 @@ Layout 14 placed the base revision at -35.3 ps from the netlist before the
 change. In the narrow revision the new path from ``in_tvalid`` to the
 ``in_tready`` register places at -124.8 ps. Both close after the tree.
 No further change was made for the placed figure.
+
+3 Sign-off
+==========
+
+Each revision's whole sign-off run recorded its figures into
+``runs/signoff.csv`` in the same ``make signoff`` call (commit 0d674cd).
+The base revision's run took 4,156 s with 7 cores and printed:
+
+::
+
+   PASS  slack        36 of 36 items passed, 1212 s
+   PASS  ir           2 of 2 items passed, 2157 s
+   PASS  drc          3 of 3 items passed, 3809 s
+   PASS  mutants      2 of 2 items passed, 3838 s
+   SIGNOFF PASS oncilla_utx-base: 28 passed; not applicable: frozen,
+     antenna, rebuilt, levels, faults, record
+
+Its worst paths are new. The worst setup path, +32.2 ps at SS, runs from
+``in_tdata[141]`` to the ``in_tready`` register through the port flag of
+commit d5fe5d0. The worst hold slack, +1.9 ps at FF in shift mode, is from
+``in_tkeep[1]`` to its input register: hold repair now pads only the ends
+that miss its margin, so port paths that met it narrowly keep little more
+than that margin (layout 14: +7.1 ps). Port skew is 10.5 ps against 47.05
+ps.

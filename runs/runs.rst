@@ -32,16 +32,17 @@ Run   Commit    Stage reached    WNS (ps)  TNS (ps)      Hold    Overflow  DRC  
 12    14b2f87   detailed place   -92.3     -1,532.8      --      --        --     23,655.2      placed_setup.rst
 13    ca36ce9   GDS              +42.6     0.0           +9.0    158       0      23,233.4      placed_setup.rst
 14    e264215   GDS              +56.5     0.0           +7.7    229       0      23,300.7      layout14.rst
+15    0d674cd   GDS              +28.9     0.0           +3.3    86        0      23,273.6      layout15.rst
 ====  ========  ===============  ========  ============  ======  ========  =====  ============  ======================
 
 Run 1 was made on the working tree before the first RTL commit, with the
 front end's first segment search. Runs 3 and 4 were made on the working tree
-between commits 51bb990 and b8707ea. For runs 5 to 11, 13 and 14, WNS, TNS and hold are
+between commits 51bb990 and b8707ea. For runs 5 to 11 and 13 to 15, WNS, TNS and hold are
 the routed repair's figures at SS after detailed routing (hold is the worst
 hold slack over both corners), overflow is the global router's count of
 tracks over its adjusted capacity (every such edge still had free tracks),
 DRC is the detailed router's count, and area is still the placed area (runs
-5 to 14). The
+5 to 15). The
 whole sign-off runs of the base revision on layouts 8, 10, 13 and 14 are in
 signoff_base.rst, and signoff.csv holds the figures of the last runs of both
 revisions (layout 14, SIGNOFF PASS for each; layout14.rst).
@@ -49,3 +50,11 @@ Runs 12 and 13 are recorded in placed_setup.rst, and run 13's narrow
 revision in narrow_first.rst. Run 14 (layout 14) placed at -35.3 ps WNS
 and -258.4 ps TNS before routing, within the 47 ps margin; it and its
 narrow revision are recorded in layout14.rst.
+
+Run 15 (layout 15) is the first layout of the RTL changed after the freeze
+(commit d5fe5d0), built with the flow's hold and port-buffer changes from
+one clean checkout by ``make signoff``. It placed at -100.4 ps WNS and
+-3,255.4 ps TNS; its narrow revision placed at -126.8 ps and routed at
++27.9 ps setup, +3.1 ps hold, 159 overflow tracks and 0 DRC. The attempts
+at cell growth between runs 14 and 15 are in closure.rst, and both
+revisions' sign-off runs in layout15.rst.

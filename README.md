@@ -10,65 +10,72 @@ integration notes in [doc/integration.rst](doc/integration.rst).
 
 ![Routed base revision](runs/routed_base.png)
 
-**Status: base revision signed off (SIGNOFF PASS); narrow revision signed off (SIGNOFF PASS).**
-Layout 14 (commit e264215, rebuilt identically by commit 23ecece) is routed
-to GDS in both revisions. Its base revision's whole sign-off run printed
-`SIGNOFF PASS oncilla_utx-base: 28 passed`. Placed setup of the base
-revision is -35.3 ps at the slow corner, within the 47 ps margin, after an
-RTL change that shortened the two paths that missed it (commit 09aaac8).
-The narrow revision, refit from the same netlist to a core 16 um lower,
-printed `SIGNOFF PASS oncilla_utx-narrow: 28 passed` in its own whole run.
-Every item that does not pass stands in
-[signoff/pending](signoff/pending): the cell count, the narrow
-revision's placed setup (-197.7 ps), cell growth, and the
-narrow revision's utilization (50.17% routed against 48%). The records are
-in [runs/layout14.rst](runs/layout14.rst),
-[runs/signoff_base.rst](runs/signoff_base.rst) and
-[runs/runs.rst](runs/runs.rst).
+**Release 1.0, not signed off.** Both revisions of layout 15 come from one
+netlist of commit d5fe5d0 and were built by one `make signoff` from a clean
+checkout of commit 0d674cd. The sign-off command printed
+`@B_VERDICT@` and `@N_VERDICT@`. The block is not signed off, because
+the project's own utilization and floorplan checks fail on the narrow
+revision: it ends at 49.61% routed utilization against the 48% that the
+requirements allow. Three attempts at the causes that the counts showed
+(hold buffers, the placer's buffering, area recovery) took it from 50.17%
+and are recorded in [runs/closure.rst](runs/closure.rst). The other open
+items are the cell growth (9.9% against about 3.8%) and the placed setup of
+both revisions (-100.4 and -126.8 ps against -47 ps, closed after the
+tree). Each stands in [signoff/pending](signoff/pending) with its figure.
+The sign-off command's release run (`--release`) was not made: it fails on
+any open item, and three stand.
 
-**RTL freeze.** The RTL is frozen as of commit 09aaac8, its last change,
-which the placed timing report of layout 13 called for (two register groups
-beyond the 47 ps margin). Both revisions of layout 14 come from its one
-netlist. The base revision measures a die of 370.548 x 247.860 um (91,844
-um2) and a core of 368.388 x 245.700 um (90,513 um2), at 43.98% utilization
-at the floorplan and 47.07% routed. From here on an RTL change needs a
-reason from a report, a review or a failing test, written in its commit.
+Closed since layout 14: the worst beat of the pass planner (8 passes) is in
+the bench, and the beat behind it meets the 18-cycle limit after an RTL
+change; the hold buffers fell from 9,918 to about 2,700; the outline is
+frozen at the base die of the RTL freeze (91,844 um2, within the
+specification's 91,845); one `make signoff` builds and signs off both
+revisions and writes the hand-off package of each. The records are
+[runs/layout15.rst](runs/layout15.rst), [runs/closure.rst](runs/closure.rst),
+[runs/latency.rst](runs/latency.rst) and [runs/mutants.rst](runs/mutants.rst).
+
+**RTL freeze.** The RTL was frozen at commit 09aaac8 and changed once after
+that, in commits 6eb9268 and d5fe5d0, because the `multipass` bench run
+failed: the beat accepted behind an 8-pass beat took 20 cycles against 18
+(`BENCH FAIL latency 20 cycles for input beat 114`, commit b16cda0). A
+folded beat with three lead bytes in a lane now drops `in_tready` for the
+next cycle. The freeze commit is now d5fe5d0. The outline is fixed at the
+base revision's die of layout 14, 370.548 x 247.860 um, so the changed
+netlist moved the starting utilization (43.96%) and not the die.
 
 ## Targets and measured results
 
-Figures name the commit and the run that gave them. "Sign-off" marks a
-figure of the sign-off command's whole run on layout 14 (the base revision's
-at commit e264215, the narrow revision's at 23ecece, on the same files);
-the other figures come from the flow's reports and the project's own
-scripts. The block is one flat level, so its flat timing is its own timing.
+Both revisions are measured on layout 15 (commit 0d674cd, netlist of
+commit d5fe5d0). "Sign-off" marks a figure of the sign-off command's whole
+run of that revision in the same `make signoff` call; the other figures
+come from the flow's reports and the project's own scripts on the same
+build (runs/layout15.rst).
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Setup at SS, 5% OCV, both modes | 941 ps, slack >= 0 | +58.8 ps (sign-off) | e264215, layout 14 |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +7.1 ps (sign-off, worst) | e264215, layout 14 |
-| Slew, capacitance | Liberty limits | 0 pins over; worst slew 263.1 ps against 320 (sign-off) | e264215, layout 14 |
-| Port buffers | every port meets a buffer | 0 ports without one (sign-off) | e264215, layout 14 |
-| Placed setup | within 47 ps of the period | base -35.3 ps (SS, ideal clocks, after the placer's own buffering, before the repair after the tree); narrow -197.7 ps, missed, see pending | e264215, run 14, runs/layout14.rst |
-| Peak rate, peak-eligible text | >= 68.0 GB/s | 68.01 GB/s (sign-off goal) | e264215, bench run workload |
-| First output byte, no back-pressure | <= 18 cycles | 13 (workload, e264215); every bench run checks 18 and passes; 18 worst over the checked runs at d5fe5d0, where the beat behind an 8-pass beat is no longer accepted right behind it (20 before) | bench runs, runs/latency.rst |
-| Static IR drop | <= 3% per rail | VDD 2.36%, VSS 2.08% (sign-off; SRAM power from the specification's figures, an estimate) | e264215, layout 14 |
-| Power on the workload | -- | 92.71 mW at TT (sign-off; SRAM views typical only, an estimate) | e264215, layout 14 |
-| Start utilization, base | 44% | 43.98% | e264215, run 14 |
-| Routed utilization, base | <= 48% | 47.07% | e264215, run 14, scripts/utilization.py |
-| Cell growth after scan insertion | about 5% | 12.5% (24,846.6 against 22,083.3 um2 of cells; the sign-off's cell area is 24,847); missed, see pending | e264215, layout 14, scripts/cell_tally.py |
-| Outline | about 1.5:1, wider east-west | core 368.388 x 245.700 um (1.50:1) | e264215, run 14 |
-| Narrow revision | <= 48% at the end | 47.03% at the floorplan, 48.43% placed, 50.17% routed; missed, see pending | e264215, layout 14 (narrow) |
-| Narrow pins | west, east and south pins as the base revision's | 1,229 pins compared, none differs, placed and routed | e264215, layout 14, scripts/pin_compare.py |
-| SLVT share | <= 28% of instances | 12.05% routed (narrow 12.74%) | e264215, layout 14, scripts/slvt_share.py |
-| Cells | about 52,000 (estimate); the sign-off allows 1.5 times its planned 104,000 | 135,759 after synthesis (sign-off's count 135,747); see pending | 09aaac8, synthesis |
-| Scan | 16 balanced chains, shift simulated | 16 x 1,610 to 1,611 flip-flops; shift passes on both routed netlists | e264215, layout 14, make scan-check |
-| Reset | no control output unknown after reset | passes on both routed netlists | e264215, layout 14, tools/fourstate.sh |
-| Coverage | 90% line and branch, all runs | lines 96.8%, branches 95.0%, no exclusion (sign-off) | e264215, layout 14 |
-| Mutants | survivors get better tests | 47 of 50 caught; survivor 99 not equivalent by a trace of the equivalence checker, 18 and 93 argued equivalent without formal proof | 09aaac8, e264215 and a3e3d33, runs/mutants.rst |
-| DRC, LVS, routing | no error beyond a stock block's | pass (sign-off; DRC on 190 of 950 windows, SRAMs black boxes) | e264215, layout 14 |
-| Hand-off views | LEF, Liberty (SS, TT, FF), SPEF, SDC of each mode | written and checked for both revisions (20 of 20 items) | 773d5d4, layout 14, make flow-views |
-| Hand-off package | views, GDS, netlist, pin table, sign-off reports, manifest | narrow: written, check 12 of 12 items; base: waits for its next whole sign-off run | 32aabd0, layout 14, make handoff, runs/handoff.rst |
-| Sign-off | SIGNOFF PASS, both revisions | base: SIGNOFF PASS, 28 checks passed; narrow: SIGNOFF PASS, 28 checks passed (setup +49.7 ps, hold +7.9 ps, IR 1.83% and 1.60%, 94.93 mW) | e264215 and 23ecece, layout 14 |
+| Target | Limit | Base | Narrow | Source |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | @B_VERDICT_SHORT@ | @N_VERDICT_SHORT@ | sign-off, 0d674cd |
+| Setup at SS, 5% OCV, both modes | 941 ps, slack >= 0 | @B_SETUP@ ps (sign-off) | @N_SETUP@ ps (sign-off) | sign-off, 0d674cd |
+| Hold at SS, TT and FF, both modes | slack >= 0 | @B_HOLD@ ps (sign-off) | @N_HOLD@ ps (sign-off) | sign-off, 0d674cd |
+| Port skew | within the sign-off's budget | @B_SKEW@ ps | @N_SKEW@ ps | sign-off, 0d674cd |
+| Slew, capacitance, fanout | Liberty limits | electrical @B_ELEC@ | electrical @N_ELEC@ | sign-off, 0d674cd |
+| Static IR drop | <= 3% per rail | @B_IR@% worst rail (an estimate: SRAM power from the specification) | @N_IR@% | sign-off, 0d674cd |
+| Power on the workload | -- | @B_POWER@ mW at TT (estimate) | @N_POWER@ mW | sign-off, 0d674cd |
+| Peak rate, peak-eligible text | >= 68.0 GB/s | @B_PEAK@ GB/s | same RTL | sign-off bench, 0d674cd |
+| First output byte, no back-pressure | <= 18 cycles | 18 worst over every bench run (multipass, pauses, tables, resets and others); 13 in the workload | same RTL | bench, d5fe5d0, runs/latency.rst |
+| Outline | die at most 91,845 um2, about 1.5:1 | @B_DIE@ um2, core 368.388 x 245.700 um (1.50:1) | @N_DIE@ um2, core 368.388 x 229.770 um | sign-off, 0d674cd |
+| Start utilization | 44% (base) | 43.96% | 46.99% | layout 15 |
+| Routed utilization | <= 48% | 46.40% | **49.61%, missed** | layout 15, scripts/utilization.py |
+| Cell growth after scan insertion | about 3.8% (the narrow revision's 48%) | **9.9%, missed** (24,242.2 um2) | **9.9%, missed** (24,253.6 um2) | layout 15, scripts/cell_tally.py |
+| Placed setup | within 47 ps | **-100.4 ps, missed** | **-126.8 ps, missed** | layout 15, flow/place_report.tcl |
+| Narrow pins | west, east and south pins as the base's | 1,229 pins compared, none differs (routed) | | layout 15, scripts/pin_compare.py |
+| SLVT share | <= 28% of instances | 8.11% | 10.92% | layout 15, scripts/slvt_share.py |
+| Cells | planned 135,700 (specification 7.1); the sign-off allows 1.5 x 104,000 | @B_CELLS@ (sign-off count) | same netlist | sign-off, 0d674cd |
+| Scan | 16 balanced chains, shift simulated | @B_SCAN@ | @N_SCAN@ | layout 15, make scan-check |
+| Reset | no control output unknown after reset | @B_X@ | @N_X@ | layout 15, tools/fourstate.sh |
+| Coverage | 90% line and branch | lines @B_LINES@%, branches @B_BRANCHES@% | same RTL | sign-off, 0d674cd |
+| Mutants | survivors get better tests | @B_MUT@; survivors 18, 93 and 99 without a formal proof (99: the checker's counterexample needs byte enables with gaps, which the specification forbids) | same RTL | sign-off, 0d674cd; runs/mutants.rst |
+| DRC, LVS, routing | no error beyond a stock block's | @B_DRC@ | @N_DRC@ | sign-off, 0d674cd |
+| Hand-off package | views, reports, pins, manifest | @B_HANDOFF@ | @N_HANDOFF@ | layout 15, make handoff |
 
 ## Test command
 
@@ -86,37 +93,28 @@ floorplan, scan and SLVT checks. CI runs it from `.ci/run`.
 make signoff
 ```
 
-rebuilds the base revision from a clean checkout to GDS, writes and checks
-its hand-off views, runs the whole sign-off on it, the scan shift,
-four-state, utilization, SLVT and floorplan checks on the routed layout,
-places the narrow revision and compares its west, east and south pins with
-the base revision's; `VARIANT=narrow` does the same for the narrow
-revision. It runs outside CI. On this machine the layout takes about ten
-minutes on 8 threads and the whole sign-off 60 to 75 minutes, most of them in
-its timing audits and DRC.
-
-```
-make flow-views VARIANT=base
-```
-
-writes the LEF abstract, the Liberty views at SS, TT and FF, the SPEF and
-the constraints of each mode of a routed revision under
-`build/<variant>/views` and checks them against its DEF (see the
-integration notes).
+rebuilds both revisions from a clean checkout to GDS and writes and checks
+their hand-off views, compares the west, east and south pins of the two
+routed layouts, runs the whole sign-off on each revision in turn (each
+recording its figures into `runs/signoff.csv`), runs the scan shift,
+four-state, utilization, SLVT, floorplan and buffer scripts on each routed
+layout, and writes the hand-off package of each revision. It fails if any
+step fails and lists the failed steps. It runs outside CI. On this machine
+the layouts take about six minutes each on 8 threads and each sign-off run
+about 70 minutes.
 
 ```
 make handoff
 ```
 
 gathers the hand-off package of each revision under
-`build/handoff/<revision>`: the views, the GDS, the final netlist, the pin
-table, the sign-off's timing and IR-drop reports and a manifest, and checks
-it with `scripts/handoff_check.py`. It needs the routed layout, its views
-and the revision's whole sign-off run (`build/signoff/full-<revision>`), and
-fails, naming the file, if one is missing; it never runs them itself.
-`make handoff-narrow` makes one revision's package.
-`make signoff-excerpt VARIANT=<revision> SIGNOFF_RUN='layout N, <revision> revision, commit C'`
-writes the short report excerpts kept in `runs/`.
+`build/handoff/<revision>`: the GDS, the final netlist, the LEF abstract,
+Liberty at SS, TT and FF, the SPEF, each mode's SDC, the pin table, the
+sign-off's timing and IR-drop reports and a manifest with checksums, and
+checks it with `scripts/handoff_check.py`. It needs the routed layout, its
+views and the revision's whole sign-off run, and fails, naming the file, if
+one is missing. `make flow-views VARIANT=<revision>` writes the views alone,
+and `make flow-buffers VARIANT=<revision>` counts the inserted cells by kind.
 
 ## Tools
 
