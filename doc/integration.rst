@@ -13,30 +13,34 @@ The chip carries four copies of ``oncilla_utx``, one per scan pipeline,
 between the page decompressor (west) and the predicate engine (east). Each
 copy is one flat hard macro with its own power grid, clock tree and scan
 chains. The block is laid out in two revisions from one netlist, that of
-the RTL frozen at commit 09aaac8. The base revision uses the whole outline.
+the RTL of commit d5fe5d0. The base revision uses the whole outline.
 The narrow revision gives up a full-width strip along the north edge and
 keeps every west, east and south pin where the base revision has it, so the
 chip can take either revision without moving its stream, clock, reset or
 scan wiring.
 
-The figures in these notes come from layout 14, the layout of commit
-e264215, rebuilt with commit 23ecece to the same final DEF and netlist in
-both revisions. Every table row names its run, so a later layout replaces
-rows rather than text. The runs behind today's figures are listed below.
+The figures in these notes come from layout 15, built and signed off in
+both revisions by one ``make signoff`` from a clean checkout of commit
+0d674cd, from the netlist of the RTL of commit d5fe5d0 (changed after the
+freeze for the latency of the beat behind an 8-pass beat). A row that
+still names layout 14 was not measured again. Every table row names its
+run, so a later layout replaces rows rather than text. The runs behind the
+figures are listed below.
 
 ===================  ========  ==================================================
 Run                  Commit    Result
 ===================  ========  ==================================================
-synthesis            09aaac8   135,759 cells (135,747 standard cells and twelve
+synthesis            d5fe5d0   135,007 cells (134,995 standard cells and twelve
                                macros), 25,767 registers
-layout 14, base      e264215   routed to GDS, hand-off views checked (15 of 15)
-layout 14, narrow    e264215   routed to GDS, hand-off views checked (15 of 15)
-sign-off, base       e264215   ``SIGNOFF PASS oncilla_utx-base: 28 passed``
-sign-off, narrow     23ecece   ``SIGNOFF PASS oncilla_utx-narrow: 28 passed``
+layout 15, base      0d674cd   routed to GDS, hand-off views checked (20 of 20)
+layout 15, narrow    0d674cd   routed to GDS, hand-off views checked (20 of 20)
+sign-off, base       0d674cd   ``SIGNOFF PASS oncilla_utx-base: 28 passed``
+sign-off, narrow     0d674cd   ``SIGNOFF PASS oncilla_utx-narrow: 28 passed``
 ===================  ========  ==================================================
 
-The runs are recorded in *Run record: layout 14, placed setup and port
-buffers* and in *Run record: sign-off of the base layout*, section 6.
+The runs are recorded in *Run record: layout 15, both revisions from one
+build*. The narrow revision ends at 49.61% utilization against 48%, so the
+block is not signed off (section 2.3).
 
 2 Outline
 =========
@@ -332,13 +336,14 @@ the block uses at the workload's power and what is left to the chip.
 =========  ========  ========  ===============  ===============  =================
 Revision   VDD drop  VSS drop  Left, VDD        Left, VSS        Run
 =========  ========  ========  ===============  ===============  =================
-base       2.36%     2.08%     0.64%            0.92%            sign-off, e264215
-narrow     1.83%     1.60%     1.17%            1.40%            sign-off, 23ecece
+base       1.72%     1.76%     1.28%            1.24%            sign-off, 0d674cd
+narrow     1.84%     2.05%     1.16%            0.95%            sign-off, 0d674cd
 =========  ========  ========  ===============  ===============  =================
 
-A chip that may take either revision must hold its own drop to the base
-revision's remainder, 0.64% on VDD and 0.92% on VSS. The workload's power at
-TT is 92.71 mW (base) and 94.93 mW (narrow). The drop analysis takes the
+A chip that may take either revision must hold its own drop to the
+smaller of the two remainders, 1.16% on VDD and 0.95% on VSS. The
+workload's power at TT is 90.06 mW (base) and 88.97 mW (narrow), sign-off
+of layout 15. The drop analysis takes the
 SRAMs' power from the specification's figures, 2.0 mW for each fold macro
 and 1.6 mW for each buffer macro (section 9).
 
@@ -384,9 +389,9 @@ the routed netlists).
 ==========  ===========  ===============  =================
 Chains      Flip-flops   Data at the end  Run
 ==========  ===========  ===============  =================
-0 to 6      1,611 each   inverted         layout 14, both
-7 to 15     1,610 each   unchanged        layout 14, both
-all         25,767       --               layout 14, both
+0 to 6      1,611 each   inverted         layout 15, both
+7 to 15     1,610 each   unchanged        layout 15, both
+all         25,767       --               layout 15, both
 ==========  ===========  ===============  =================
 
 The check shifts zeros and then a pseudo-random pattern through all 16

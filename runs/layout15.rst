@@ -104,3 +104,58 @@ commit d5fe5d0. The worst hold slack, +1.9 ps at FF in shift mode, is from
 that miss its margin, so port paths that met it narrowly keep little more
 than that margin (layout 14: +7.1 ps). Port skew is 10.5 ps against 47.05
 ps.
+
+The narrow revision's run took 4,211 s and printed ``SIGNOFF PASS
+oncilla_utx-narrow: 28 passed`` with the same checks not applicable. Its
+worst setup path, +35.9 ps, ends at the validator's ``lane_bound``; its
+worst hold, +2.4 ps at FF, runs from ``in_tdata[505]`` to its input
+register. Its port skew is 41.2 ps against 47.05 ps, at a register of the
+buffer's write data (``macro_wdata``) clocked 41 ps after the mean.
+
+The table compares the two runs (``runs/signoff.csv``).
+
+===============================  ======================  ======================
+Sign-off figure                  Base                    Narrow
+===============================  ======================  ======================
+Setup, worst (SS)                +32.2 ps                +35.9 ps
+Hold, worst (FF)                 +1.9 ps                 +2.4 ps
+Port skew                        10.5 ps                 41.2 ps
+Worst slew at SS                 261.4 ps of 320         262.5 ps of 320
+IR drop, VDD and VSS             1.72%, 1.76%            1.84%, 2.05%
+Power on the workload (TT)       90.06 mW                88.97 mW
+DRC beyond the stock rules       0                       0
+Die                              91,844 um2              85,941 um2
+===============================  ======================  ======================
+
+4 Own checks and hand-off
+=========================
+
+In the same call the project's scripts passed on both revisions, but for
+the narrow revision's utilization:
+
+::
+
+   SCAN PASS 16 chains shifted 3366 cycles                  (both)
+   XCHECK PASS no control output unknown in 200 cycles after reset (both)
+   SLVT PASS 8.11% of instances (limit 28.0%)               (base)
+   SLVT PASS 10.92% of instances (limit 28.0%)              (narrow)
+   UTILIZATION PASS 46.40%                                  (base)
+   UTILIZATION FAIL 49.61% (allowed 0.0 to 48.0)            (narrow)
+   FLOORPLAN FAIL (utilization)                             (narrow)
+   HANDOFF PASS 12 items                                    (both)
+   failed steps: utilization-narrow floorplan-narrow
+   18 passed, 2 failed
+
+The buffer report (``make flow-buffers``) counted these inserted cells:
+
+=============  ====================  ====================
+Kind           Base                  Narrow
+=============  ====================  ====================
+hold           2,727, 221.4 um2      3,258, 265.3 um2
+timing         13,433, 1,158.4 um2   14,188, 1,184.7 um2
+clock          4,504, 616.5 um2      4,225, 575.9 um2
+ports, slew    1,681, 132.8 um2      1,545, 120.1 um2
+=============  ====================  ====================
+
+The narrow revision's utilization stays open with its three attempts
+(``runs/closure.rst``).

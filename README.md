@@ -13,7 +13,7 @@ integration notes in [doc/integration.rst](doc/integration.rst).
 **Release 1.0, not signed off.** Both revisions of layout 15 come from one
 netlist of commit d5fe5d0 and were built by one `make signoff` from a clean
 checkout of commit 0d674cd. The sign-off command printed
-`SIGNOFF PASS oncilla_utx-base: 28 passed` and `@N_VERDICT@`. The block is not signed off, because
+`SIGNOFF PASS oncilla_utx-base: 28 passed` and `SIGNOFF PASS oncilla_utx-narrow: 28 passed`. The block is not signed off, because
 the project's own utilization and floorplan checks fail on the narrow
 revision: it ends at 49.61% routed utilization against the 48% that the
 requirements allow. Three attempts at the causes that the counts showed
@@ -53,16 +53,16 @@ build (runs/layout15.rst).
 
 | Target | Limit | Base | Narrow | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 28 checks passed | @N_VERDICT_SHORT@ | sign-off, 0d674cd |
-| Setup at SS, 5% OCV, both modes | 941 ps, slack >= 0 | +32.2 ps (sign-off) | @N_SETUP@ ps (sign-off) | sign-off, 0d674cd |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +1.9 ps (sign-off) | @N_HOLD@ ps (sign-off) | sign-off, 0d674cd |
-| Port skew | within the sign-off's budget | 10.5 ps | @N_SKEW@ ps | sign-off, 0d674cd |
-| Slew, capacitance, fanout | Liberty limits | electrical passes, 0 pins over; worst slew 261.4 ps of 320 at SS | electrical @N_ELEC@ | sign-off, 0d674cd |
-| Static IR drop | <= 3% per rail | VDD 1.72%, VSS 1.76% (an estimate: SRAM power from the specification) | @N_IR@% | sign-off, 0d674cd |
-| Power on the workload | -- | 90.06 mW at TT (estimate) | @N_POWER@ mW | sign-off, 0d674cd |
-| Peak rate, peak-eligible text | >= 68.0 GB/s | 68.01 GB/s | same RTL | sign-off bench, 0d674cd |
+| Sign-off | SIGNOFF PASS | PASS, 28 checks passed | PASS, 28 checks passed | sign-off, 0d674cd |
+| Setup at SS, 5% OCV, both modes | 941 ps, slack >= 0 | +32.2 ps (sign-off) | +35.9 ps (sign-off) | sign-off, 0d674cd |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +1.9 ps (sign-off) | +2.4 ps (sign-off) | sign-off, 0d674cd |
+| Port skew | 47.05 ps at SS (5% of the period) | 10.5 ps | 41.2 ps | sign-off, 0d674cd |
+| Slew, capacitance, fanout | Liberty limits | electrical passes, 0 pins over; worst slew 261.4 ps of 320 at SS | electrical passes, 0 pins over; worst slew 262.5 ps of 320 at SS | sign-off, 0d674cd |
+| Static IR drop | <= 3% per rail | VDD 1.72%, VSS 1.76% (an estimate: SRAM power from the specification) | VDD 1.84%, VSS 2.05% | sign-off, 0d674cd |
+| Power on the workload | -- | 90.06 mW at TT (estimate) | 88.97 mW | sign-off, 0d674cd |
+| Peak rate, peak-eligible text | >= 68.0 GB/s | 68.01 GB/s | 68.01 GB/s | sign-off bench, 0d674cd |
 | First output byte, no back-pressure | <= 18 cycles | 18 worst over every bench run (multipass, pauses, tables, resets and others); 13 in the workload | same RTL | bench, d5fe5d0, runs/latency.rst |
-| Outline | die at most 91,845 um2, about 1.5:1 | 91,844 um2, core 368.388 x 245.700 um (1.50:1) | @N_DIE@ um2, core 368.388 x 229.770 um | sign-off, 0d674cd |
+| Outline | die at most 91,845 um2, about 1.5:1 | 91,844 um2, core 368.388 x 245.700 um (1.50:1) | 85,941 um2, core 368.388 x 229.770 um | sign-off, 0d674cd |
 | Start utilization | 44% (base) | 43.96% | 46.99% | layout 15 |
 | Routed utilization | <= 48% | 46.40% | **49.61%, missed** | layout 15, scripts/utilization.py |
 | Cell growth after scan insertion | about 3.8% (the narrow revision's 48%) | **9.9%, missed** (24,242.2 um2) | **9.9%, missed** (24,253.6 um2) | layout 15, scripts/cell_tally.py |
@@ -70,12 +70,12 @@ build (runs/layout15.rst).
 | Narrow pins | west, east and south pins as the base's | 1,229 pins compared, none differs (routed) | | layout 15, scripts/pin_compare.py |
 | SLVT share | <= 28% of instances | 8.11% | 10.92% | layout 15, scripts/slvt_share.py |
 | Cells | planned 135,700 (specification 7.1); the sign-off allows 1.5 x 104,000 | 134,995 (sign-off count) | same netlist | sign-off, 0d674cd |
-| Scan | 16 balanced chains, shift simulated | @B_SCAN@ | @N_SCAN@ | layout 15, make scan-check |
-| Reset | no control output unknown after reset | @B_X@ | @N_X@ | layout 15, tools/fourstate.sh |
+| Scan | 16 balanced chains, shift simulated | 16 chains of 1,610 to 1,611 flip-flops, shift passes | same chains, shift passes | layout 15, make scan-check |
+| Reset | no control output unknown after reset | passes | passes | layout 15, tools/fourstate.sh |
 | Coverage | 90% line and branch | lines 96.8%, branches 95.2% | same RTL | sign-off, 0d674cd |
 | Mutants | survivors get better tests | 47 of 50 caught; survivors 18, 93 and 99 without a formal proof (99: the checker's counterexample needs byte enables with gaps, which the specification forbids) | same RTL | sign-off, 0d674cd; runs/mutants.rst |
-| DRC, LVS, routing | no error beyond a stock block's | pass (DRC 0 beyond the stock rules, 114,644 stock markers; LVS and routing pass) | @N_DRC@ | sign-off, 0d674cd |
-| Hand-off package | views, reports, pins, manifest | @B_HANDOFF@ | @N_HANDOFF@ | layout 15, make handoff |
+| DRC, LVS, routing | no error beyond a stock block's | pass (DRC 0 beyond the stock rules, 114,644 stock markers; LVS and routing pass) | pass (DRC 0 beyond the stock rules, 108,900 stock markers; LVS and routing pass) | sign-off, 0d674cd |
+| Hand-off package | views, reports, pins, manifest | written and checked, 12 of 12 items | written and checked, 12 of 12 items | layout 15, make handoff |
 
 ## Test command
 
