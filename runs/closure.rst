@@ -118,3 +118,7 @@ um2, but leaves the gated branches unbalanced; it was not tried. The
 narrow revision's macro placement was not changed: its timing buffers
 (1,061 um2) are fewer than the base revision's (1,110 um2), so its placed
 WNS of -197.7 ps does not cost area.
+
+Layout 15 (commit 0d674cd) carries attempt 1 and the HB cells for hold
+only, on the netlist of commit d5fe5d0. It ends at 46.40% (base) and 49.61%
+(narrow), with 2,727 and 3,258 hold buffers (``runs/layout15.rst``).

@@ -10,9 +10,10 @@ integration notes in [doc/integration.rst](doc/integration.rst).
 
 ![Routed base revision](runs/routed_base.png)
 
-**Release 1.0, not signed off.** Both revisions of layout 15 come from one
-netlist of commit d5fe5d0 and were built by one `make signoff` from a clean
-checkout of commit 0d674cd. The sign-off command printed
+**Release 1.0 (commit 0d674cd), not signed off.** Both revisions of
+layout 15 come from one netlist of commit d5fe5d0 and were built and
+signed off by `make signoff` from a clean checkout of commit 0d674cd (two
+calls on one build; [runs/release.rst](runs/release.rst)). The sign-off command printed
 `SIGNOFF PASS oncilla_utx-base: 28 passed` and `SIGNOFF PASS oncilla_utx-narrow: 28 passed`. The block is not signed off, because
 the project's own utilization and floorplan checks fail on the narrow
 revision: it ends at 49.61% routed utilization against the 48% that the
@@ -27,7 +28,7 @@ any open item, and three stand.
 
 Closed since layout 14: the worst beat of the pass planner (8 passes) is in
 the bench, and the beat behind it meets the 18-cycle limit after an RTL
-change; the hold buffers fell from 9,918 to about 2,700; the outline is
+change; the hold buffers fell from 9,918 to 2,727 in the base revision; the outline is
 frozen at the base die of the RTL freeze (91,844 um2, within the
 specification's 91,845); one `make signoff` builds and signs off both
 revisions and writes the hand-off package of each. The records are
