@@ -68,14 +68,14 @@ build (runs/layout15.rst).
 | Routed utilization | <= 48% | 46.40% | **49.61%, missed** | layout 15, scripts/utilization.py |
 | Cell growth after scan insertion | about 3.8% (the narrow revision's 48%) | **9.9%, missed** (24,242.2 um2) | **9.9%, missed** (24,253.6 um2) | layout 15, scripts/cell_tally.py |
 | Placed setup | within 47 ps | **-100.4 ps, missed** | **-126.8 ps, missed** | layout 15, flow/place_report.tcl |
-| Narrow pins | west, east and south pins as the base's | 1,229 pins compared, none differs (routed) | | layout 15, scripts/pin_compare.py |
+| Narrow pins | west, east and south pins as the base's | 1,229 pins compared, none differs (routed) | the same compare | layout 15, scripts/pin_compare.py |
 | SLVT share | <= 28% of instances | 8.11% | 10.92% | layout 15, scripts/slvt_share.py |
 | Cells | planned 135,700 (specification 7.1); the sign-off allows 1.5 x 104,000 | 134,995 (sign-off count) | same netlist | sign-off, 0d674cd |
 | Scan | 16 balanced chains, shift simulated | 16 chains of 1,610 to 1,611 flip-flops, shift passes | same chains, shift passes | layout 15, make scan-check |
 | Reset | no control output unknown after reset | passes | passes | layout 15, tools/fourstate.sh |
 | Coverage | 90% line and branch | lines 96.8%, branches 95.2% | same RTL | sign-off, 0d674cd |
 | Mutants | survivors get better tests | 47 of 50 caught; survivors 18, 93 and 99 without a formal proof (99: the checker's counterexample needs byte enables with gaps, which the specification forbids) | same RTL | sign-off, 0d674cd; runs/mutants.rst |
-| DRC, LVS, routing | no error beyond a stock block's | pass (DRC 0 beyond the stock rules, 114,644 stock markers; LVS and routing pass) | pass (DRC 0 beyond the stock rules, 108,900 stock markers; LVS and routing pass) | sign-off, 0d674cd |
+| DRC, LVS, routing | no error beyond a stock block's | pass (DRC 0 beyond the stock rules on the 190 of 950 windows that the deck ran, 114,644 stock markers; LVS and routing pass) | pass (DRC 0 beyond the stock rules on 183 of 912 windows, 108,900 stock markers; LVS and routing pass) | sign-off, 0d674cd |
 | Hand-off package | views, reports, pins, manifest | written and checked, 12 of 12 items | written and checked, 12 of 12 items | layout 15, make handoff |
 
 ## Test command
