@@ -23,7 +23,7 @@ ORFS_LOGS     := $(FLOW_BUILD)/orfs/logs/asap7/$(FLOW_TOP)/$(FLOW_REVISION)
 
 .PHONY: flow-synth flow-outline flow-gp flow-check flow-place flow-def flow-picture \
         flow-cts flow-grt flow-route flow-final flow-final-picture flow-views \
-        flow-equivalence flow-ci flow-all flow-clean flow-buffers
+        flow-equivalence flow-ci flow-all flow-clean flow-buffers flow-net-buffers flow-stage-summary
 
 # --------------------------------------------------------------
 # Content stamps
@@ -291,6 +291,34 @@ $(FLOW_REPORTS)/buffers.txt: $(FLOW_FINAL)/final.gds $(FLOW_ROOT)/flow/buffer_re
 	@mv $@.new $@
 
 flow-buffers: $(FLOW_REPORTS)/buffers.txt
+
+# Timing buffers by the net that they serve, on the global routes
+# (FLOW_STAGE=5_1_grt) or on the routed layout (6_final).
+FLOW_STAGE ?= 6_final
+FLOW_STAGE_DEPENDS = $(if $(filter 6_final,$(FLOW_STAGE)),$(FLOW_FINAL)/final.gds,$(ORFS_RESULTS)/$(FLOW_STAGE).odb)
+FLOW_STAGE_SDC     = $(ORFS_RESULTS)/$(if $(filter 6_final,$(FLOW_STAGE)),6_1_fill,$(FLOW_STAGE)).sdc
+
+$(FLOW_REPORTS)/net_buffers_$(FLOW_STAGE).txt: $(FLOW_STAGE_DEPENDS) $(FLOW_ROOT)/flow/net_buffers.tcl
+	@mkdir -p $(FLOW_REPORTS)
+	@rm -f $@
+	@env FLOW_DB=$(ORFS_RESULTS)/$(FLOW_STAGE).odb FLOW_SDC=$(FLOW_STAGE_SDC) FLOW_REPORT=$@.new \
+	  FLOW_LIBS='$(SYNTH_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call run_layout_script,$(FLOW_ROOT)/flow/net_buffers.tcl,$(FLOW_OUT)/net_buffers_$(FLOW_STAGE).log) > /dev/null
+	@sed -n '1,40p' $@.new
+	@mv $@.new $@
+
+flow-net-buffers: $(FLOW_REPORTS)/net_buffers_$(FLOW_STAGE).txt
+
+# Area by kind, clock gates and the tree cells right behind them.
+$(FLOW_REPORTS)/stage_$(FLOW_STAGE).txt: $(FLOW_STAGE_DEPENDS) $(FLOW_ROOT)/flow/stage_summary.tcl
+	@mkdir -p $(FLOW_REPORTS)
+	@rm -f $@
+	@env FLOW_DB=$(ORFS_RESULTS)/$(FLOW_STAGE).odb FLOW_REPORT=$@.new \
+	  $(call run_layout_script,$(FLOW_ROOT)/flow/stage_summary.tcl,$(FLOW_OUT)/stage_$(FLOW_STAGE).log) > /dev/null
+	@cat $@.new
+	@mv $@.new $@
+
+flow-stage-summary: $(FLOW_REPORTS)/stage_$(FLOW_STAGE).txt
 flow-cts:     $(FLOW_REPORTS)/cts_clocks.txt
 flow-grt:     $(ORFS_RESULTS)/5_1_grt.odb
 flow-route:   $(FLOW_REPORTS)/route_clocks.txt
