@@ -30,7 +30,10 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 set_flatten_separator .
 
-set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
+# A gate takes at most SYNTH_GATE_REGISTERS registers. Left to cost and
+# drive, gatesyn split each enable into gates of about seven, and the tree
+# builder then put a leaf buffer behind nearly every gate.
+set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -max_bits $::env(SYNTH_GATE_REGISTERS)
 
 # The constraints source the sign-off helper from its own folder.
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
@@ -40,11 +43,12 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 # --------------------------------------------------------------
 # The estimate met the clock by 10 ps where placement then missed it by
 # 92 ps on the front end's lane scans, so it aims at 90% of the period.
-# High effort keeps the area down against the tighter aim.
+# High effort keeps the area down against the tighter aim, and the area
+# goal takes the smaller of its build and the balanced one.
 set_layout_estimate -figures {aim 0.9}
 
 file delete -force $out_dir/stages
-synthesize -effort high -stages $out_dir/stages
+synthesize -effort high -goal area -stages $out_dir/stages
 write_hints $out_dir/stages
 
 report_results                   > $out_dir/reports/synth_results.txt

@@ -22,10 +22,15 @@ SYNTH_LIBS      = $(SYNTH_VT_LIBS) $(SYNTH_MACRO_LIBS)
 
 SYNTH_SDC_DIR   = /opt/signoff
 
-# One clock gate cell, and only flops that have a scan twin (DFFHQNx1-3).
-SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_L
-SYNTH_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* \
-                   ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_SL
+# Inferred clock gates on ICGx5 alone, which drives the leaf buffers of
+# its registers without a buffer between (specification, section 3.4).
+# The RTL's own gates are ICGx1. Only flops that have a scan twin
+# (DFFHQNx1-3).
+SYNTH_CLOCK_GATE     = ICGx5_ASAP7_75t_L
+SYNTH_GATE_REGISTERS = 64
+SYNTH_DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* \
+                       ICGx2* ICGx3* ICGx4* ICGx5_ASAP7_75t_SL ICGx5p33DC* ICGx6* ICGx8* \
+                       ICGx1_ASAP7_75t_SL
 
 # Synthesis only warns on a constraint that it cannot apply, and carries
 # on without it; the flow fails on these lines of its log.
@@ -34,8 +39,8 @@ SYNTH_LOG_FAIL   = Warning: \[SDC-[0-9]+\]
 # $(call run_synthesis,top,sources,sdc,output folder)
 run_synthesis = env SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT_DIR='$(4)' \
   SYNTH_THREADS=$(FLOW_THREADS) SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
-  SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
-  $(GATESYN) $(FLOW_ROOT)/tools/synth.tcl
+  SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_GATE_REGISTERS=$(SYNTH_GATE_REGISTERS) \
+  SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) $(GATESYN) $(FLOW_ROOT)/tools/synth.tcl
 
 # --------------------------------------------------------------
 # Layout
@@ -81,6 +86,6 @@ MUTANT_DESIGN ?= $(FLOW_ROOT)/build/signoff/mutants/mutants/mutated.v
 mutant-proof:
 	@env FLOW_ROOT=$(FLOW_ROOT) GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) FLOW_THREADS=$(FLOW_THREADS) \
 	  SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
-	  SYNTH_SDC=$(FLOW_SDC) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
+	  SYNTH_GATE_REGISTERS=$(SYNTH_GATE_REGISTERS) SYNTH_SDC=$(FLOW_SDC) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
 	  bash $(FLOW_ROOT)/tools/mutant_proof.sh $$(realpath -m $(FLOW_ROOT)/build)/mutants/$(MUTANT) \
 	  $(MUTANT_DESIGN) $(MUTANT)
