@@ -23,7 +23,7 @@ ORFS_LOGS     := $(FLOW_BUILD)/orfs/logs/asap7/$(FLOW_TOP)/$(FLOW_REVISION)
 
 .PHONY: flow-synth flow-outline flow-gp flow-check flow-place flow-def flow-picture \
         flow-cts flow-grt flow-route flow-final flow-final-picture flow-views \
-        flow-equivalence flow-ci flow-all flow-clean flow-buffers flow-net-buffers flow-stage-summary
+        flow-equivalence flow-ci flow-all flow-clean flow-buffers flow-net-buffers flow-stage-summary flow-gates
 
 # --------------------------------------------------------------
 # Content stamps
@@ -319,6 +319,24 @@ $(FLOW_REPORTS)/stage_$(FLOW_STAGE).txt: $(FLOW_STAGE_DEPENDS) $(FLOW_ROOT)/flow
 	@mv $@.new $@
 
 flow-stage-summary: $(FLOW_REPORTS)/stage_$(FLOW_STAGE).txt
+
+# Clock gates: registers and tree levels behind each, and enable slack.
+# The report fails on an inferred gate with more registers than the
+# specification's clocking section allows, or without scan_en as its
+# test enable.
+FLOW_GATE_REGISTERS ?= 64
+
+$(FLOW_REPORTS)/gates_$(FLOW_STAGE).txt: $(FLOW_STAGE_DEPENDS) $(FLOW_ROOT)/flow/gate_report.tcl
+	@mkdir -p $(FLOW_REPORTS)
+	@rm -f $@
+	@env FLOW_DB=$(ORFS_RESULTS)/$(FLOW_STAGE).odb FLOW_SDC=$(FLOW_STAGE_SDC) FLOW_REPORT=$@.new \
+	  FLOW_LIBS='$(SYNTH_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) FLOW_GATE_REGISTERS=$(FLOW_GATE_REGISTERS) \
+	  $(call run_layout_script,$(FLOW_ROOT)/flow/gate_report.tcl,$(FLOW_OUT)/gates_$(FLOW_STAGE).log) > /dev/null
+	@cat $@.new
+	@if grep -q '^FAIL' $@.new; then exit 1; fi
+	@mv $@.new $@
+
+flow-gates: $(FLOW_REPORTS)/gates_$(FLOW_STAGE).txt
 flow-cts:     $(FLOW_REPORTS)/cts_clocks.txt
 flow-grt:     $(ORFS_RESULTS)/5_1_grt.odb
 flow-route:   $(FLOW_REPORTS)/route_clocks.txt

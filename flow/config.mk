@@ -61,7 +61,10 @@ export MAX_ROUTING_LAYER   = M7
 # --------------------------------------------------------------
 # Placement
 # --------------------------------------------------------------
-export PLACE_DENSITY        = 0.55
+# Half of the timing buffers serve nets of 16 to 64 sinks that span 50 to
+# 200 um, most of them in the crossbar. A denser placement shortens them:
+# at 0.55 the cells spread over a core that is only about a third full.
+export PLACE_DENSITY        = 0.72
 
 # Slews are repaired to 15% under their limit, because the sign-off's
 # extraction read the scan_en tree in the crossbar up to 11% slower than
@@ -89,6 +92,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_CTS_SDC           = $(FLOW_SDC)
 
 export FLOW_MACRO_LEAD        = 60
+export FLOW_SCAN_ENABLE_CELL  = BUFx4_ASAP7_75t_L
 export FLOW_MACRO_DELAY_CELL  = BUFx2_ASAP7_75t_L
 
 # Hold repair may also take the HB delay cells, which give about twice the
