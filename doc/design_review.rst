@@ -87,3 +87,71 @@ S7      A two-byte letter carried into lane 0,      serious   a folded beat with
         against 18                                                                                            20 cycles before the fix,
                                                                                                               18 after, commit d5fe5d0)
 ======  ==========================================  ========  ==============================================  ============================
+
+4 Review of the clock gates
+===========================
+
+The clock gates were changed after the RTL freeze to cut the narrow
+revision's area (specification 3.4). One reviewer who had no part in the
+change got the specification and the change alone, and worked the cases
+below through them: enable timing to a gate with a tree behind it, hold at
+the gated branches, scan shift through gated registers, and the
+``cfg_clk`` gate. Each row gives the run or report that settles it.
+
+======  ==========================================  ========  ==============================================  ============================
+Item    Failing case                                Severity  Fix                                             Cover
+======  ==========================================  ========  ==============================================  ============================
+C1      An enable reaching 2,636 registers now      moderate  none needed: the constraints time the enable    make flow-gates after the
+        drives 42 gates, and a gate's edge leads              at the gate's clock pin, and the repair after   tree: worst enable setup
+        its registers' edge by the gate and one or            the tree sees the built tree (specification     slack 96.2 ps in the narrow
+        two tree levels, so the enable has less               3.4)                                            revision of layout 16, 4.7
+        time than a register's data                                                                           ps in layout 15; sign-off
+                                                                                                              slack
+C2      Hold from a register behind a gate into     moderate  none in the plan: hold repair pads the short    sign-off hold at SS, TT and
+        one on a free branch and back, with up to             paths. The hold buffers of the narrow revision  FF in both modes; make
+        30 ps of tree skew and the 5 ps margin                rose from 3,258 to 3,894 (265.3 to 323.7 um2),  flow-buffers
+                                                              which is listed as a weakness
+C3      Shift with every functional enable at 0 or  none      ``scan_en`` is the test enable of every         make scan-check flushes all
+        unknown                                               inferred gate, so every gated register shifts   16 chains of each routed
+                                                                                                              netlist from the unknown
+                                                                                                              state; make flow-gates fails
+                                                                                                              on a gate without
+                                                                                                              ``scan_en``
+C4      The capture edge after shift: the fall of   moderate  open: the specification defines no capture      own run on the routed narrow
+        ``scan_en`` must reach every gate and                 mode, and neither mode times ``scan_en``. A     revision (latest fall at an
+        register first, and the scan-enable tree              capture at the functional period with           SE pin, placement
+        of ``BUFx4`` takes 1,648 ps at SS, where              ``scan_en`` falling one cycle earlier would     parasitics); sign-off
+        the tree of ``BUFx12f`` took 833 ps                   fail                                            electrical for the tree's
+                                                                                                              slews
+C5      Chains that pass from one gate's registers  moderate  none: every gate is open in shift mode, and     sign-off hold in the shift
+        to another's, clocked through the                     the shift mode's hold is repaired and signed    mode; make scan-check
+        functional tree in shift mode                         off like the functional one
+C6      The change could alter the ``cfg_clk``      none      the gate is written in the RTL and kept, and    make flow-gates:
+        gate, its test enable or its generated                the limit applies to inferred gates only        ``u_cfg_gate`` is ``ICGx1``
+        clock                                                                                                 with ``test_mode`` as its
+                                                                                                              test enable and 348
+                                                                                                              registers and 19 gates
+                                                                                                              behind it; sign-off clocks
+                                                                                                              and equiv; run ``phase``
+C7      The output register's gate (``ICGx1``, 611  minor     none new: the gate and its budget are           make flow-gates: enable
+        registers) needs three to five levels                 unchanged                                       setup slack 85.8 ps (narrow,
+        behind it, which ``out_tready``'s path to                                                             layout 16), 81.9 ps in
+        its enable loses                                                                                      layout 15; sign-off slack
+C8      Freeing ``ICGx5`` in the synthesis list of  minor     both barred again before the first build of     make flow-gates: 587
+        barred cells also freed its SLVT and DC               the change                                      ``ICGx5_ASAP7_75t_L`` and
+        variants                                                                                              two ``ICGx1_ASAP7_75t_L``
+C9      The scan-enable step logged only the        minor     the tree is walked again after the repair and   layout log: 533 cells, 138.6
+        buffers that it found before its repair               logged with its cells, area and masters         um2 before and 54.2 um2
+                                                                                                              after (base, layout 16)
+C10     The denser placement came in the same       minor     each was run alone at global routing            runs/area16.rst, attempts 1
+        change as the gates, so their effects                                                                 to 3
+        could not be told apart
+C11     The one-level argument holds only where a   moderate  specification 3.4 says so, and the layout       make flow-gates: 108 of 587
+        gate's registers lie together, since                  reports the levels behind every gate            gates with two levels and 6
+        synthesis groups them by enable and bit                                                               with three (narrow, layout
+                                                                                                              16)
+C12     The first text of section 3.4 disagreed     minor     corrected in section 3.4                        specification 3.4
+        with its own figures (leaves per gate, the
+        load of a gate's clock pin)
+======  ==========================================  ========  ==============================================  ============================
+

@@ -12,7 +12,7 @@ Oncilla-UTX specification
 Oncilla-UTX validates UTF-8 text, applies simple case folding and transcodes
 it to UTF-8 or UTF-16LE at one 512-bit AXI4-Stream beat per cycle of a
 1.0625 GHz clock. It is one flat level, ``oncilla_utx``, in ASAP7, with about
-135,700 standard cells (section 7) and twelve SRAM macros: eight fold-table
+132,000 standard cells (section 7) and twelve SRAM macros: eight fold-table
 macros (``fakeram_256x128``) and four elastic-buffer macros
 (``fakeram7_64x256``).
 
@@ -223,6 +223,67 @@ shift             ``scan_en`` = 1, ``test_mode`` = 1    ``clk`` at 10 ns
 Every register is a scan flip-flop on one of sixteen chains, from
 ``scan_in[i]`` to ``scan_out[i]``. The clock gates take ``scan_en`` as their
 test enable, and ``test_mode`` opens the ``cfg_clk`` gate.
+
+3.4 Clock gates
+---------------
+
+Synthesis turns the shared load enable of registers into integrated clock
+gates (``ICGx5_ASAP7_75t_L``). Two further gates are written in the RTL
+through the clock-gate wrapper (``ICGx1_ASAP7_75t_L``) and are kept as they
+are: the ``cfg_clk`` gate of section 3.1, whose test enable is
+``test_mode``, and the gate of the output register. Every inferred gate
+takes ``scan_en`` as its test enable, so its registers are clocked in shift
+mode whatever their enable, and no gate is held open in the functional
+mode.
+
+An inferred gate drives at most 64 registers. The limit follows from the
+tree that the layout builds behind a gate:
+
+- A leaf buffer (``BUFx12f``) drives about 20 register clock pins at the
+  tree's slew aim at the registers, about 33 ps at SS.
+- A gate can be its own leaf only for a few registers. ``ICGx1`` gives
+  62 ps of slew into 5 fF at SS, and ``ICGx5`` gives 31 ps into 10 fF,
+  about eight register pins with their wire.
+- ``ICGx5`` drives three leaf inputs (2.3 fF each) and the wire between
+  them, about 20 fF in all, at 54 ps of slew. A gate of up to 64 registers
+  that lie together therefore needs one level of leaves. ``ICGx1`` needs a
+  buffer between itself and its leaves, a second level.
+- A larger set needs four leaves or more and a second level behind the
+  gate. The gate's edge then leads its registers' edge by a further buffer
+  delay, about 30 ps at SS, which the enable's path loses.
+
+Synthesis groups a gate's registers by enable and bit, not by place, so a
+gate whose registers spread gets a second level anyway. The clock-gate
+report of the layout counts the levels behind every gate. The gate's clock
+pin loads the tree above it with 2.1 fF, the load of about four and a half
+register clock pins, and the gate is 0.32 um2, the area of a leaf. An
+enable that reaches more than 64 registers gets one gate for each set of up
+to 64.
+
+The enable must reach the gate before the gate's own clock edge, which
+leads its registers' edge by the gate's delay and the levels behind it.
+The constraints time it at the gate's clock pin, and the repair after the
+clock tree sees it with the tree built.
+
+The table compares the gates of layout 15, which synthesis split into sets
+of about seven, with those of layout 16, in the narrow revision. Levels
+and enable slack are taken after the clock tree with placement parasitics,
+the tree cells and the hold buffers on the routed layout.
+
+=====================================  ===========================  ===========================
+Figure                                 Layout 15                    Layout 16
+=====================================  ===========================  ===========================
+inferred gates                         3,609 ``ICGx1``, 947.2 um2   587 ``ICGx5``, 188.3 um2
+registers behind them                  23,725, mean 6.6, most 7     23,725, mean 40.4, most 64
+gates by levels behind them            none 263, one 3,304, two     none 153, one 320, two 108,
+                                       36, three 6                  three 6
+worst enable setup slack at SS         4.7 ps                       96.2 ps
+clock-tree cells                       4,225, 575.9 um2             1,822, 422.4 um2
+mean insertion at SS, routed           345.0 ps                     326.5 ps
+spread of register arrivals (1st to    40.1 ps at SS, 21.0 ps       38.1 ps at SS, 23.9 ps
+99th percentile), routed               at FF                        at FF
+hold buffers, routed                   3,258, 265.3 um2             3,894, 323.7 um2
+=====================================  ===========================  ===========================
 
 4 Pipeline
 ==========
@@ -543,6 +604,12 @@ total                         135,759   25,767     37,665.1    100%
 The unit rows are the flow's unit report of that synthesis. The crossbar's
 row was counted by instance name (``u_back.u_crossbar``) in the same
 netlist, and the row below it is the rest of ``u_back``.
+
+The netlist of layout 16 comes from the same RTL (commit d5fe5d0) with
+clock gates of up to 64 registers (section 3.4) and synthesis for area. It
+has 132,046 cells (132,034 standard cells and the twelve macros) and
+36,891.2 um2. The 3,022 clock gates that it no longer has make up nearly
+all of the 2,961 cells fewer than the netlist of layout 15.
 
 The crossbar (section 4.4) is sized by the window ``W`` and the 67 output
 offsets of a pass. The slot array, shifted by the window base in stage 8,
