@@ -216,7 +216,8 @@ FAST_LIBS       = $(foreach vt,LVT SLVT, \
                     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz) \
                   $(SYNTH_MACRO_LIBS)
 LATE_INPUTS     = $(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts.tcl \
-                  $(FLOW_ROOT)/flow/route.tcl $(FLOW_ROOT)/flow/final.tcl $(LAYOUT_ROUTE_HOOK)
+                  $(FLOW_ROOT)/flow/route.tcl $(FLOW_ROOT)/flow/final.tcl $(LAYOUT_ROUTE_HOOK) \
+                  $(FLOW_ROOT)/flow/port_skew.tcl
 ORFS_LATE       = $(ORFS) CTS_ARGS='$(LAYOUT_CTS_ARGS)' POST_DETAIL_ROUTE_TCL=$(LAYOUT_ROUTE_HOOK) \
                   FLOW_REPAIR_ARGS='$(LAYOUT_REPAIR_ARGS)'
 # The clock reports fail on a spread of register arrivals over this share

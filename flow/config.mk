@@ -113,6 +113,14 @@ export POST_GLOBAL_ROUTE_TCL  = $(FLOW_ROOT)/flow/route.tcl
 export FLOW_ROUTED_HOLD       = 3
 export FLOW_ROUTED_SLEW       = 272
 
+# After the routed repair, a port register whose clock comes more than
+# FLOW_PORT_SKEW_AIM (ps) after the mean has its weakest clock buffer sized
+# up (flow/port_skew.tcl). The flow's extracted arrival of the register
+# that failed the sign-off's 47.05 ps read within 0.4 ps of the sign-off's.
+export FLOW_PORT_SKEW_SCRIPT  = $(FLOW_ROOT)/flow/port_skew.tcl
+export FLOW_PORT_SKEW_AIM     = 40
+export FLOW_PORT_SKEW_CELL    = BUFx12f_ASAP7_75t_L
+
 # Setup slack above this margin (ps) after detailed routing is given back
 # for area: 20 ps covers the 2 to 3 ps between the flow's extraction and
 # the sign-off's, and the 5% derate's spread between runs.
