@@ -24,3 +24,7 @@ repair_routed_timing -hold_margin $::env(FLOW_ROUTED_HOLD) \
   -setup_margin $::env(FLOW_RECOVER_MARGIN) -recover \
   -hold_args [list {*}$::env(FLOW_REPAIR_ARGS)] \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+
+# Port registers that came out late against the mean clock arrival get a
+# stronger clock buffer above them, and the design is routed again.
+source $::env(FLOW_PORT_SKEW_SCRIPT)
