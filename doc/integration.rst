@@ -19,28 +19,31 @@ keeps every west, east and south pin where the base revision has it, so the
 chip can take either revision without moving its stream, clock, reset or
 scan wiring.
 
-The figures in these notes come from layout 15, built and signed off in
-both revisions by one ``make signoff`` from a clean checkout of commit
-0d674cd, from the netlist of the RTL of commit d5fe5d0 (changed after the
-freeze for the latency of the beat behind an 8-pass beat). A row that
-still names layout 14 was not measured again. Every table row names its
+The figures in these notes come from layout 16, from a new netlist of the
+RTL of commit d5fe5d0 (changed after the freeze for the latency of the
+beat behind an 8-pass beat) with clock gates of up to 64 registers. Its
+narrow revision was built and signed off by ``make signoff`` from a clean
+checkout of commit 6dc6713, and its base revision built from a clean
+checkout of commit dc62d3e, whose narrow layout is the same, and signed
+off there. A row that still names layout 14 or 15 was not measured again. Every table row names its
 run, so a later layout replaces rows rather than text. The runs behind the
 figures are listed below.
 
 ===================  ========  ==================================================
 Run                  Commit    Result
 ===================  ========  ==================================================
-synthesis            d5fe5d0   135,007 cells (134,995 standard cells and twelve
-                               macros), 25,767 registers
-layout 15, base      0d674cd   routed to GDS, hand-off views checked (20 of 20)
-layout 15, narrow    0d674cd   routed to GDS, hand-off views checked (20 of 20)
-sign-off, base       0d674cd   ``SIGNOFF PASS oncilla_utx-base: 28 passed``
-sign-off, narrow     0d674cd   ``SIGNOFF PASS oncilla_utx-narrow: 28 passed``
+synthesis            db926f3   132,046 cells (132,034 standard cells and twelve
+                               macros), 25,767 registers, RTL of d5fe5d0
+layout 16, base      dc62d3e   routed to GDS, hand-off views checked (20 of 20)
+layout 16, narrow    6dc6713   routed to GDS, hand-off views checked (20 of 20),
+                               the same layout at dc62d3e
+sign-off, base       dc62d3e   ``SIGNOFF PASS oncilla_utx-base: 28 passed``
+sign-off, narrow     6dc6713   ``SIGNOFF PASS oncilla_utx-narrow: 28 passed``
 ===================  ========  ==================================================
 
-The runs are recorded in *Run record: layout 15, both revisions from one
-build*. The narrow revision ends at 49.61% utilization against 48%, so the
-block is not signed off (section 2.3).
+The runs are recorded in *Run record: layout 16, both revisions of a new
+netlist*. The narrow revision ends at 48.39% utilization against 48%, so
+the block is not signed off (section 2.3).
 
 2 Outline
 =========
@@ -115,19 +118,19 @@ The table gives the outline and utilization of each revision.
 =====================================  ==================  ==================  ===================
 Figure                                 Base                Narrow              Run
 =====================================  ==================  ==================  ===================
-die (um)                               370.548 x 247.860   370.548 x 231.930   layout 15
+die (um)                               370.548 x 247.860   370.548 x 231.930   layout 16
 die area (um\ :sup:`2`)                91,844              85,941              sign-off, both
-core (um)                              368.388 x 245.700   368.388 x 229.770   layout 15
+core (um)                              368.388 x 245.700   368.388 x 229.770   layout 16
 core area (um\ :sup:`2`)               90,513              84,645              sign-off, both
-utilization at the floorplan           43.96%              46.99%              layout 15
-utilization routed                     46.40%              49.61%              layout 15
-routed standard cells (um\ :sup:`2`)   24,242.2            24,253.6            layout 15
-growth over the scan-inserted netlist  9.9%                9.9%                layout 15
+utilization at the floorplan           43.13%              46.10%              layout 16
+utilization routed                     45.16%              48.39%              layout 16
+routed standard cells (um\ :sup:`2`)   23,120.3            23,216.2            layout 16
+growth over the scan-inserted netlist  8.5%                8.9%                layout 16
 =====================================  ==================  ==================  ===================
 
-Both revisions grow by more than the cap, so the narrow revision ends 1.61
-points over its 48% (*Run record: cell growth, hold buffers and the narrow
-utilization*). The growth and the narrow revision's utilization are
+Both revisions grow by more than the 7.4% that 48% allows with this
+netlist, so the narrow revision ends 0.39 points over its 48% (*Run
+record: clock gates, timing buffers and the synthesis aim*). The growth and the narrow revision's utilization are
 open items of the project's own. Neither is a sign-off check, and both
 revisions passed sign-off.
 
@@ -210,9 +213,12 @@ other inputs, every output  shift   40% of 10 ns (4,000 ps), about 5.6 ns inside
 ==========================  ======  =============================================
 
 ``scan_en`` and ``test_mode`` are never timed, so the chip must settle them
-before the first clock of a shift or of functional operation. At layout 15
-``scan_en`` drives 29,122 sinks (base) and 28,451 (narrow) through a tree 16
-and 18 nets deep (flow clock report after routing).
+before the first clock of a shift or of functional operation. At layout 16
+``scan_en`` drives 22,087 sinks (base) and 22,411 (narrow) through a tree 19
+and 25 nets deep (flow clock report after routing). Its latest fall at a
+scan-enable pin came 1,648 ps after the port at SS in the narrow revision
+(flow estimate), so the chip must allow two cycles of ``clk`` after
+``scan_en`` falls before a capture edge.
 
 3.3 Clocks
 ----------
@@ -262,13 +268,13 @@ report after routing).
 =========  ======  ===========================  ===========================  ===========
 Clock      Corner  Base, mean (min to max)      Narrow, mean (min to max)    Run
 =========  ======  ===========================  ===========================  ===========
-clk        SS      334.3 ps (242.8 to 397.0)    345.0 ps (257.2 to 417.9)    layout 15
-clk        FF      206.8 ps (156.0 to 243.3)    206.4 ps (157.9 to 240.2)    layout 15
-cfg_clk    SS      334.2 ps (298.9 to 368.9)    345.8 ps (313.4 to 379.0)    layout 15
-cfg_clk    FF      209.1 ps (188.3 to 229.0)    206.1 ps (185.3 to 227.9)    layout 15
+clk        SS      285.5 ps (212.7 to 347.5)    326.5 ps (236.6 to 385.5)    layout 16
+clk        FF      172.5 ps (131.3 to 208.5)    205.2 ps (154.7 to 238.9)    layout 16
+cfg_clk    SS      282.3 ps (253.1 to 311.5)    316.3 ps (282.7 to 349.9)    layout 16
+cfg_clk    FF      170.2 ps (151.9 to 189.4)    203.8 ps (182.5 to 223.6)    layout 16
 =========  ======  ===========================  ===========================  ===========
 
-The mean insertion delay of ``clk`` differs by 11 ps at SS between the
+The mean insertion delay of ``clk`` differs by 41 ps at SS between the
 revisions, so a chip that may take either revision should plan its clock
 for both.
 
@@ -278,7 +284,7 @@ for both.
 Signal pins use M4 to M7. West and east pins alternate between M4 and M6,
 north and south pins between M5 and M7, and M8 and M9 carry power only. The
 table gives each edge's pins, read from the LEF views of layout 14. The
-pin shapes of layout 15's routed DEFs are the same in both revisions.
+pin shapes of layout 16's routed DEFs are the same in both revisions.
 
 =====  =====  =============================================  ======  =====================================
 Edge   Pins   Ports                                          Layers  Span (um)
@@ -305,13 +311,13 @@ checks that compare the revisions' pins.
 ==========================================  ==========================================  ===================
 Check                                       Result                                      Run
 ==========================================  ==========================================  ===================
-``make pin-compare`` on the placed          1,229 west, east and south pins compared,   layout 15
+``make pin-compare`` on the placed          1,229 west, east and south pins compared,   layout 16
 revisions, ``scripts/pin_compare.py`` on    none differs
 the routed ones
-views check, each revision's LEF            1,339 of 1,339 pins, size equal to the      layout 15,
+views check, each revision's LEF            1,339 of 1,339 pins, size equal to the      layout 16,
                                             routed die                                  ``make flow-views``
 north pins, read from the two LEF views     108 pins, x and layer equal, y 15.930 um    layout 14,
-                                            lower                                       same at layout 15
+                                            lower                                       same at layout 16
 ==========================================  ==========================================  ===================
 
 No project check compares the north pins. The last row was read once from
@@ -336,14 +342,15 @@ the block uses at the workload's power and what is left to the chip.
 =========  ========  ========  ===============  ===============  =================
 Revision   VDD drop  VSS drop  Left, VDD        Left, VSS        Run
 =========  ========  ========  ===============  ===============  =================
-base       1.72%     1.76%     1.28%            1.24%            sign-off, 0d674cd
-narrow     1.84%     2.05%     1.16%            0.95%            sign-off, 0d674cd
+base       1.85%     1.58%     1.15%            1.42%            sign-off, dc62d3e
+narrow     1.47%     1.25%     1.53%            1.75%            sign-off, 6dc6713
 =========  ========  ========  ===============  ===============  =================
 
 A chip that may take either revision must hold its own drop to the
-smaller of the two remainders, 1.16% on VDD and 0.95% on VSS. The
-workload's power at TT is 90.06 mW (base) and 88.97 mW (narrow), sign-off
-of layout 15. The drop analysis takes the
+smaller of the two remainders, 1.15% on VDD and 1.42% on VSS. The
+workload's power at TT is 80.02 mW (base) and 80.96 mW (narrow), sign-off
+of layout 16, of which 8.6 mW is the clock tree's in the base revision
+(90.06 and 88.97 mW at layout 15). The drop analysis takes the
 SRAMs' power from the specification's figures, 2.0 mW for each fold macro
 and 1.6 mW for each buffer macro (section 9).
 
@@ -389,9 +396,9 @@ the routed netlists).
 ==========  ===========  ===============  =================
 Chains      Flip-flops   Data at the end  Run
 ==========  ===========  ===============  =================
-0 to 6      1,611 each   inverted         layout 15, both
-7 to 15     1,610 each   unchanged        layout 15, both
-all         25,767       --               layout 15, both
+0 to 6      1,611 each   inverted         layout 16, both
+7 to 15     1,610 each   unchanged        layout 16, both
+all         25,767       --               layout 16, both
 ==========  ===========  ===============  =================
 
 The check shifts zeros and then a pseudo-random pattern through all 16

@@ -33,19 +33,20 @@ Run   Commit    Stage reached    WNS (ps)  TNS (ps)      Hold    Overflow  DRC  
 13    ca36ce9   GDS              +42.6     0.0           +9.0    158       0      23,233.4      placed_setup.rst
 14    e264215   GDS              +56.5     0.0           +7.7    229       0      23,300.7      layout14.rst
 15    0d674cd   GDS              +28.9     0.0           +3.3    86        0      23,273.6      layout15.rst
+16    dc62d3e   GDS              +22.7     0.0           +3.2    745       0      22,330.0      layout16.rst
 ====  ========  ===============  ========  ============  ======  ========  =====  ============  ======================
 
 Run 1 was made on the working tree before the first RTL commit, with the
 front end's first segment search. Runs 3 and 4 were made on the working tree
-between commits 51bb990 and b8707ea. For runs 5 to 11 and 13 to 15, WNS, TNS and hold are
+between commits 51bb990 and b8707ea. For runs 5 to 11 and 13 to 16, WNS, TNS and hold are
 the routed repair's figures at SS after detailed routing (hold is the worst
 hold slack over both corners), overflow is the global router's count of
 tracks over its adjusted capacity (every such edge still had free tracks),
 DRC is the detailed router's count, and area is still the placed area (runs
-5 to 15). The
+5 to 16). The
 whole sign-off runs of the base revision on layouts 8, 10, 13 and 14 are in
 signoff_base.rst, and signoff.csv holds the figures of the last runs of both
-revisions (layout 14, SIGNOFF PASS for each; layout14.rst).
+revisions (layout 16; layout16.rst).
 Runs 12 and 13 are recorded in placed_setup.rst, and run 13's narrow
 revision in narrow_first.rst. Run 14 (layout 14) placed at -35.3 ps WNS
 and -258.4 ps TNS before routing, within the 47 ps margin; it and its
@@ -58,3 +59,11 @@ one clean checkout by ``make signoff``. It placed at -100.4 ps WNS and
 +27.9 ps setup, +3.1 ps hold, 159 overflow tracks and 0 DRC. The attempts
 at cell growth between runs 14 and 15 are in closure.rst, and both
 revisions' sign-off runs in layout15.rst.
+
+Run 16 (layout 16) is the first layout of a new netlist of the same RTL,
+with clock gates of up to 64 registers, synthesis for area, a denser
+placement and a smaller scan-enable tree (area16.rst). It placed at -46.5
+ps WNS and -428.8 ps TNS; its narrow revision placed at -38.9 ps and
+routed at +22.3 ps setup, +3.1 ps hold, 602 overflow tracks and 0 DRC.
+Routed setup and hold of run 16 are the flow's own extraction after the
+port-skew step, which first ran in this layout (layout16.rst).

@@ -10,30 +10,31 @@ integration notes in [doc/integration.rst](doc/integration.rst).
 
 ![Routed base revision](runs/routed_base.png)
 
-**Release 1.0 (commit 0d674cd), not signed off.** Both revisions of
-layout 15 come from one netlist of commit d5fe5d0 and were built and
-signed off by `make signoff` from a clean checkout of commit 0d674cd (two
-calls on one build; [runs/release.rst](runs/release.rst)). The sign-off command printed
-`SIGNOFF PASS oncilla_utx-base: 28 passed` and `SIGNOFF PASS oncilla_utx-narrow: 28 passed`. The block is not signed off, because
-the project's own utilization and floorplan checks fail on the narrow
-revision: it ends at 49.61% routed utilization against the 48% that the
-requirements allow. Three attempts at the causes that the counts showed
-(hold buffers, the placer's buffering, area recovery) took it from 50.17%
-and are recorded in [runs/closure.rst](runs/closure.rst). The other open
-items are the cell growth (9.9% against about 3.8%) and the placed setup of
-both revisions (-100.4 and -126.8 ps against -47 ps, closed after the
-tree). Each stands in [signoff/pending](signoff/pending) with its figure.
-The sign-off command's release run (`--release`) was not made: it fails on
-any open item, and three stand.
+**Layout 16 (commit dc62d3e), not signed off and not released.** Both
+revisions come from one new netlist of the RTL frozen at commit d5fe5d0,
+with clock gates of up to 64 registers and synthesis for area
+(netlist of commit db926f3). The sign-off command printed `SIGNOFF PASS
+oncilla_utx-narrow: 28 passed` and `SIGNOFF PASS oncilla_utx-base: 28 passed`. The block is not signed off, because the narrow
+revision ends at 48.39% routed utilization against the 48% that the
+requirements allow, 328 um2 of cells too many. Layout 15 ended it at
+49.61%. The clock gates, a denser placement, a smaller scan-enable tree
+and synthesis for area took it down, and the causes left are the
+crossbar's timing buffers, the clock tree and the hold buffers
+([runs/area16.rst](runs/area16.rst)). The cell growth and the narrow
+utilization stand in [signoff/pending](signoff/pending). How the two
+builds behind layout 16 were made is in
+[runs/layout16.rst](runs/layout16.rst): `make signoff` from a clean
+checkout of commit 6dc6713, whose base revision failed the sign-off's port
+skew by 0.6 ps, then commit dc62d3e, whose flow mends that, built again
+from a clean checkout, with the same narrow layout and a new base sign-off.
+Release 1.1 was not made, since `signoff run --release` fails on any open
+item.
 
-Closed since layout 14: the worst beat of the pass planner (8 passes) is in
-the bench, and the beat behind it meets the 18-cycle limit after an RTL
-change; the hold buffers fell from 9,918 to 2,727 in the base revision; the outline is
-frozen at the base die of the RTL freeze (91,844 um2, within the
-specification's 91,845); one `make signoff` builds and signs off both
-revisions and writes the hand-off package of each. The records are
-[runs/layout15.rst](runs/layout15.rst), [runs/closure.rst](runs/closure.rst),
-[runs/latency.rst](runs/latency.rst) and [runs/mutants.rst](runs/mutants.rst).
+**Release 1.0 (commit 0d674cd), not signed off.** Both revisions of layout
+15 were built and signed off by `make signoff` from a clean checkout of
+commit 0d674cd ([runs/release.rst](runs/release.rst)), and `make
+signoff` in a checkout of that commit builds it again; that was not rerun
+for layout 16. Its narrow revision ended at 49.61% routed utilization.
 
 **RTL freeze.** The RTL was frozen at commit 09aaac8 and changed once after
 that, in commits 6eb9268 and d5fe5d0, because the `multipass` bench run
@@ -41,42 +42,44 @@ failed: the beat accepted behind an 8-pass beat took 20 cycles against 18
 (`BENCH FAIL latency 20 cycles for input beat 114`, commit b16cda0). A
 folded beat with three lead bytes in a lane now drops `in_tready` for the
 next cycle. The freeze commit is now d5fe5d0. The outline is fixed at the
-base revision's die of layout 14, 370.548 x 247.860 um, so the changed
-netlist moved the starting utilization (43.96%) and not the die.
+base revision's die of layout 14, 370.548 x 247.860 um, so later netlists
+move the starting utilization (43.13% at layout 16) and not the die.
 
 ## Targets and measured results
 
-Both revisions are measured on layout 15 (commit 0d674cd, netlist of
-commit d5fe5d0). "Sign-off" marks a figure of the sign-off command's whole
-run of that revision in the same `make signoff` call; the other figures
-come from the flow's reports and the project's own scripts on the same
-build (runs/layout15.rst).
+Both revisions are measured on layout 16. The narrow revision's sign-off
+figures come from the `make signoff` of commit 6dc6713, whose narrow layout
+is the same as that of commit dc62d3e; the base revision's from the whole
+sign-off run of commit dc62d3e. The other figures come from the flow's
+reports and the project's own scripts on the same builds
+(runs/layout16.rst).
 
 | Target | Limit | Base | Narrow | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 28 checks passed | PASS, 28 checks passed | sign-off, 0d674cd |
-| Setup at SS, 5% OCV, both modes | 941 ps, slack >= 0 | +32.2 ps (sign-off) | +35.9 ps (sign-off) | sign-off, 0d674cd |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +1.9 ps (sign-off) | +2.4 ps (sign-off) | sign-off, 0d674cd |
-| Port skew | 47.05 ps at SS (5% of the period) | 10.5 ps | 41.2 ps | sign-off, 0d674cd |
-| Slew, capacitance, fanout | Liberty limits | electrical passes, 0 pins over; worst slew 261.4 ps of 320 at SS | electrical passes, 0 pins over; worst slew 262.5 ps of 320 at SS | sign-off, 0d674cd |
-| Static IR drop | <= 3% per rail | VDD 1.72%, VSS 1.76% (an estimate: SRAM power from the specification) | VDD 1.84%, VSS 2.05% | sign-off, 0d674cd |
-| Power on the workload | -- | 90.06 mW at TT (estimate) | 88.97 mW | sign-off, 0d674cd |
-| Peak rate, peak-eligible text | >= 68.0 GB/s | 68.01 GB/s | 68.01 GB/s | sign-off bench, 0d674cd |
+| Sign-off | SIGNOFF PASS | PASS, 28 checks passed | PASS, 28 checks passed | sign-off, dc62d3e (base), 6dc6713 (narrow) |
+| Setup at SS, 5% OCV, both modes | 941 ps, slack >= 0 | +32.0 ps | +30.6 ps | sign-off |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +1.3 ps | +2.8 ps | sign-off |
+| Port skew | 47.05 ps at SS (5% of the period) | 29.8 ps (47.7 ps, failed, before the port-skew step) | 25.5 ps | sign-off |
+| Slew, capacitance, fanout | Liberty limits | electrical passes, 0 pins over; worst slew 263.0 ps of 320 at SS | electrical passes, 0 pins over; worst slew 271.1 ps of 320 at SS | sign-off |
+| Static IR drop | <= 3% per rail | VDD 1.85%, VSS 1.58% (an estimate: SRAM power from the specification) | VDD 1.47%, VSS 1.25% | sign-off |
+| Power on the workload | -- | 80.02 mW at TT (estimate) | 80.96 mW (90.06 and 88.97 mW at layout 15) | sign-off |
+| Peak rate, peak-eligible text | >= 68.0 GB/s | 68.01 GB/s | 68.01 GB/s | sign-off bench |
 | First output byte, no back-pressure | <= 18 cycles | 18 worst over every bench run (multipass, pauses, tables, resets and others); 13 in the workload | same RTL | bench, d5fe5d0, runs/latency.rst |
-| Outline | die at most 91,845 um2, about 1.5:1 | 91,844 um2, core 368.388 x 245.700 um (1.50:1) | 85,941 um2, core 368.388 x 229.770 um | sign-off, 0d674cd |
-| Start utilization | 44% (base) | 43.96% | 46.99% | layout 15 |
-| Routed utilization | <= 48% | 46.40% | **49.61%, missed** | layout 15, scripts/utilization.py |
-| Cell growth after scan insertion | about 3.8% (the narrow revision's 48%) | **9.9%, missed** (24,242.2 um2) | **9.9%, missed** (24,253.6 um2) | layout 15, scripts/cell_tally.py |
-| Placed setup | within 47 ps | **-100.4 ps, missed** | **-126.8 ps, missed** | layout 15, flow/place_report.tcl |
-| Narrow pins | west, east and south pins as the base's | 1,229 pins compared, none differs (routed) | the same compare | layout 15, scripts/pin_compare.py |
-| SLVT share | <= 28% of instances | 8.11% | 10.92% | layout 15, scripts/slvt_share.py |
-| Cells | planned 135,700 (specification 7.1); the sign-off allows 1.5 x 104,000 | 134,995 (sign-off count) | same netlist | sign-off, 0d674cd |
-| Scan | 16 balanced chains, shift simulated | 16 chains of 1,610 to 1,611 flip-flops, shift passes | same chains, shift passes | layout 15, make scan-check |
-| Reset | no control output unknown after reset | passes | passes | layout 15, tools/fourstate.sh |
-| Coverage | 90% line and branch | lines 96.8%, branches 95.2% | same RTL | sign-off, 0d674cd |
-| Mutants | survivors get better tests | 47 of 50 caught; survivors 18, 93 and 99 without a formal proof (99: the checker's counterexample needs byte enables with gaps, which the specification forbids) | same RTL | sign-off, 0d674cd; runs/mutants.rst |
-| DRC, LVS, routing | no error beyond a stock block's | pass (DRC 0 beyond the stock rules on the 190 of 950 windows that the deck ran, 114,644 stock markers; LVS and routing pass) | pass (DRC 0 beyond the stock rules on 183 of 912 windows, 108,900 stock markers; LVS and routing pass) | sign-off, 0d674cd |
-| Hand-off package | views, reports, pins, manifest | written and checked, 12 of 12 items | written and checked, 12 of 12 items | layout 15, make handoff |
+| Outline | die at most 91,845 um2, about 1.5:1 | 91,844 um2, core 368.388 x 245.700 um (1.50:1) | 85,941 um2, core 368.388 x 229.770 um | sign-off |
+| Start utilization | 44% (base) | 43.13% | 46.10% | layout 16 |
+| Routed utilization | <= 48% | 45.16% | **48.39%, missed** | layout 16, scripts/utilization.py |
+| Cell growth after scan insertion | 7.4% with this netlist (the narrow revision's 48%) | 8.5% (23,120.3 um2) | **8.9%, missed** (23,216.2 um2) | layout 16, scripts/utilization.py |
+| Placed setup (flow figure) | within 47 ps | -46.5 ps | -38.9 ps | layout 16, flow/place_report.tcl |
+| Clock gates | at most 64 registers each (specification 3.4) | 587 inferred, most 64 registers | same netlist | layout 16, make flow-gates |
+| Narrow pins | west, east and south pins as the base's | 1,229 pins compared, none differs (routed) | the same compare | layout 16, scripts/pin_compare.py |
+| SLVT share | <= 28% of instances | 9.36% | 7.65% | layout 16, scripts/slvt_share.py |
+| Cells | 132,000 (specification 7.1); the sign-off allows 1.5 x 104,000 | 132,034 (sign-off count) | same netlist | sign-off |
+| Scan | 16 balanced chains, shift simulated | 16 chains of 1,610 to 1,611 flip-flops, shift passes | same chains, shift passes | layout 16, make scan-check |
+| Reset | no control output unknown after reset | passes | passes | layout 16, tools/fourstate.sh |
+| Coverage | 90% line and branch | lines 96.8%, branches 95.2% | same RTL | sign-off |
+| Mutants | survivors get better tests | 47 of 50 caught; survivors 18, 93 and 99 without a formal proof (99: the checker's counterexample needs byte enables with gaps, which the specification forbids) | same RTL | sign-off; runs/mutants.rst |
+| DRC, LVS, routing | no error beyond a stock block's | pass (DRC 0 beyond the stock rules on the 190 of 950 windows that the deck ran, 127,875 stock markers; LVS and routing pass) | pass (DRC 0 beyond the stock rules on 183 of 912 windows, 133,333 stock markers; LVS and routing pass) | sign-off |
+| Hand-off package | views, reports, pins, manifest | written and checked, 12 of 12 items | written and checked, 12 of 12 items | layout 16, make handoff |
 
 ## Test command
 
@@ -116,6 +119,11 @@ checks it with `scripts/handoff_check.py`. It needs the routed layout, its
 views and the revision's whole sign-off run, and fails, naming the file, if
 one is missing. `make flow-views VARIANT=<revision>` writes the views alone,
 and `make flow-buffers VARIANT=<revision>` counts the inserted cells by kind.
+At any stage (`FLOW_STAGE=4_cts`, `5_1_grt` or `6_final`), `make
+flow-stage-summary` gives the area by kind and the utilization, `make
+flow-net-buffers` counts the timing buffers by the net that they serve,
+and `make flow-gates` reports every clock gate with the tree behind it and
+fails on an inferred gate of more than 64 registers.
 
 ## Tools
 
