@@ -21,8 +21,12 @@ read_rtl -top $top -ignore_assertions {*}$::env(SYNTH_SOURCES)
 
 # Registers are kept by name, and never stored inverted, so that the
 # sign-off check and the equivalence check can pair them with the RTL.
+# Registers that are constant or equal to another from reset on go. Of
+# layout 16's 25,767 registers that took 456 constant ones and 103 equal
+# ones, 437 of them in the window's shift levels, and 7 that nothing read
+# any more (build/flow/reports/synth_registers.tsv gives each one's fate).
+# set_keep_registers, which kept them, is left out.
 set_register_policy keep
-set_keep_registers
 set_design_rules -same_polarity
 
 # Modules keep their cells' names but not their borders, so the netlist

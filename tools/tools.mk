@@ -58,6 +58,10 @@ LAYOUT_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
 # global routing went in with the worst hold slack already at +5.9 ps.
 LAYOUT_REPAIR_ARGS = -hold_missed_only
 
+# Settings of laypnr's own, stored in the database before global placement
+# (tools/place_settings.tcl): slack beyond the target goes for area.
+LAYOUT_PLACE_HOOK = $(FLOW_ROOT)/tools/place_settings.tcl
+
 # Hold and setup are mended once more after detailed routing.
 LAYOUT_ROUTE_HOOK = $(FLOW_ROOT)/tools/route_repair.tcl
 
