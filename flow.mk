@@ -112,12 +112,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_SDC=$(FLOW_BUILD)/synth.sdc FLOW_OUTLINE=$(FLOW_OUT)/outline.mk \
   FLOW_UNBUFFERED_PORTS='$(FLOW_UNBUFFERED_PORTS)' \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(ORFS_DONT_USE)' \
+  PRE_GLOBAL_PLACE_TCL=$(LAYOUT_PLACE_HOOK) \
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
 LAYOUT_INPUTS = $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/synth.sdc $(FLOW_OUT)/outline.mk \
                 $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/macros.tcl $(FLOW_ROOT)/flow/pins.tcl \
                 $(FLOW_ROOT)/flow/pdn.tcl $(FLOW_ROOT)/flow/scan_swap.tcl \
-                $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/flow/port_buffers.tcl
+                $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_ROOT)/flow/port_buffers.tcl \
+                $(LAYOUT_PLACE_HOOK)
 
 $(FLOW_STAMPS)/layout_$(FLOW_REVISION): $(FLOW_OUT)/outline.mk FORCE
 	$(call stamp,$@,$(LAYOUT_INPUTS),$(ORFS_DONT_USE) $(FLOW_UNBUFFERED_PORTS))
