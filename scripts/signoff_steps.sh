@@ -30,12 +30,15 @@ step() {
 
 # The whole sign-off prints SIGNOFF OPEN (exit 0) while pending rows
 # cover every miss; only SIGNOFF PASS is signed off. Both revisions record
-# their figures into runs/signoff.csv from the same tree.
+# their figures into runs/signoff.csv from the same tree. A release run
+# records nothing: the sign-off refuses --record beside --release, and
+# compares the run's figures with the committed runs/signoff.csv instead,
+# so a recording run and a commit of its figures come first.
 signoff_run() {
     local variant=$1
     local options=(--record)
     if [ "${release}" = 1 ]; then
-        options+=(--release)
+        options=(--release)
     fi
     signoff run signoff/oncilla_utx.toml -D variant="${variant}" -j "${jobs}" "${options[@]}" \
         --out "build/signoff/full-${variant}" | tee "build/signoff-${variant}.log"
