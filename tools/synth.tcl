@@ -23,8 +23,9 @@ read_rtl -top $top -ignore_assertions {*}$::env(SYNTH_SOURCES)
 # sign-off check and the equivalence check can pair them with the RTL.
 # Registers that are constant or equal to another from reset on go. Of
 # layout 16's 25,767 registers that took 456 constant ones and 103 equal
-# ones, 437 of them in the window's shift levels, and 7 that nothing read
-# any more (build/flow/reports/synth_registers.tsv gives each one's fate).
+# ones, 437 of them bits of the sums and peaks in the window unit's tree
+# (stages 5 to 7), and 7 that nothing read any more. The register record
+# (build/flow/reports/synth_registers.tsv) gives each one's fate.
 # set_keep_registers, which kept them, is left out.
 set_register_policy keep
 set_design_rules -same_polarity
