@@ -118,21 +118,21 @@ The table gives the outline and utilization of each revision.
 =====================================  ==================  ==================  ===================
 Figure                                 Base                Narrow              Run
 =====================================  ==================  ==================  ===================
-die (um)                               370.548 x 247.860   370.548 x 231.930   layout 16
+die (um)                               370.548 x 247.860   370.548 x 231.930   layout 17
 die area (um\ :sup:`2`)                91,844              85,941              sign-off, both
-core (um)                              368.388 x 245.700   368.388 x 229.770   layout 16
+core (um)                              368.388 x 245.700   368.388 x 229.770   layout 17
 core area (um\ :sup:`2`)               90,513              84,645              sign-off, both
-utilization at the floorplan           43.13%              46.10%              layout 16
-utilization routed                     45.16%              48.39%              layout 16
-routed standard cells (um\ :sup:`2`)   23,120.3            23,216.2            layout 16
-growth over the scan-inserted netlist  8.5%                8.9%                layout 16
+utilization at the floorplan           42.82%              45.77%              layout 17
+utilization routed                     44.86%              47.87%              layout 17
+routed standard cells (um\ :sup:`2`)   22,842.4            22,775.5            layout 17
+growth over the scan-inserted netlist  8.6%                8.3%                layout 17
 =====================================  ==================  ==================  ===================
 
-Both revisions grow by more than the 7.4% that 48% allows with this
-netlist, so the narrow revision ends 0.39 points over its 48% (*Run
-record: clock gates, timing buffers and the synthesis aim*). The growth and the narrow revision's utilization are
-open items of the project's own. Neither is a sign-off check, and both
-revisions passed sign-off.
+The scan-inserted netlist has 21,030.3 um\ :sup:`2` of standard cells
+(19,193.1 after synthesis and 1,837.2 of scan flip-flop growth), and 48%
+allows the narrow revision 8.8% over it. The narrow revision ends 0.13
+points under its 48% (*Run record: constant registers and spare slack*).
+At layout 16 it ended at 48.39%.
 
 3 Timing budgets
 ================
@@ -213,12 +213,13 @@ other inputs, every output  shift   40% of 10 ns (4,000 ps), about 5.6 ns inside
 ==========================  ======  =============================================
 
 ``scan_en`` and ``test_mode`` are never timed, so the chip must settle them
-before the first clock of a shift or of functional operation. At layout 16
-``scan_en`` drives 22,087 sinks (base) and 22,411 (narrow) through a tree 19
-and 25 nets deep (flow clock report after routing). Its latest fall at a
-scan-enable pin came 1,648 ps after the port at SS in the narrow revision
-(flow estimate), so the chip must allow two cycles of ``clk`` after
-``scan_en`` falls before a capture edge.
+before the first clock of a shift or of functional operation. At layout 17
+``scan_en`` drives 21,961 sinks (base) and 22,486 (narrow) through a tree 18
+and 25 nets deep (flow clock report after routing). At layout 16 its latest
+fall at a scan-enable pin came 1,648 ps after the port at SS in the narrow
+revision (flow estimate); that was not measured again at layout 17. The
+chip must allow two cycles of ``clk`` after ``scan_en`` falls before a
+capture edge.
 
 3.3 Clocks
 ----------
@@ -268,13 +269,13 @@ report after routing).
 =========  ======  ===========================  ===========================  ===========
 Clock      Corner  Base, mean (min to max)      Narrow, mean (min to max)    Run
 =========  ======  ===========================  ===========================  ===========
-clk        SS      285.5 ps (212.7 to 347.5)    326.5 ps (236.6 to 385.5)    layout 16
-clk        FF      172.5 ps (131.3 to 208.5)    205.2 ps (154.7 to 238.9)    layout 16
-cfg_clk    SS      282.3 ps (253.1 to 311.5)    316.3 ps (282.7 to 349.9)    layout 16
-cfg_clk    FF      170.2 ps (151.9 to 189.4)    203.8 ps (182.5 to 223.6)    layout 16
+clk        SS      285.2 ps (204.5 to 343.9)    340.8 ps (242.8 to 408.8)    layout 17
+clk        FF      173.0 ps (129.7 to 205.4)    205.4 ps (149.7 to 247.4)    layout 17
+cfg_clk    SS      276.8 ps (247.4 to 315.9)    331.1 ps (296.6 to 360.3)    layout 17
+cfg_clk    FF      167.8 ps (151.0 to 192.8)    200.2 ps (179.9 to 218.0)    layout 17
 =========  ======  ===========================  ===========================  ===========
 
-The mean insertion delay of ``clk`` differs by 41 ps at SS between the
+The mean insertion delay of ``clk`` differs by 56 ps at SS between the
 revisions, so a chip that may take either revision should plan its clock
 for both.
 
@@ -284,7 +285,7 @@ for both.
 Signal pins use M4 to M7. West and east pins alternate between M4 and M6,
 north and south pins between M5 and M7, and M8 and M9 carry power only. The
 table gives each edge's pins, read from the LEF views of layout 14. The
-pin shapes of layout 16's routed DEFs are the same in both revisions.
+pin shapes of layout 17's routed DEFs are the same in both revisions.
 
 =====  =====  =============================================  ======  =====================================
 Edge   Pins   Ports                                          Layers  Span (um)
@@ -311,17 +312,19 @@ checks that compare the revisions' pins.
 ==========================================  ==========================================  ===================
 Check                                       Result                                      Run
 ==========================================  ==========================================  ===================
-``make pin-compare`` on the placed          1,229 west, east and south pins compared,   layout 16
+the pin compare on the placed              1,229 west, east and south pins compared,   layout 17
 revisions, ``scripts/pin_compare.py`` on    none differs
 the routed ones
-views check, each revision's LEF            1,339 of 1,339 pins, size equal to the      layout 16,
+views check, each revision's LEF            1,339 of 1,339 pins, size equal to the      layout 17,
                                             routed die                                  ``make flow-views``
-north pins, read from the two LEF views     108 pins, x and layer equal, y 15.930 um    layout 14,
-                                            lower                                       same at layout 16
+north pins, read from the two LEF views     108 pins, x and layer equal, y 15.930 um    layout 14, and the
+                                            lower                                       routed DEFs of
+                                                                                        layout 17
 ==========================================  ==========================================  ===================
 
-No project check compares the north pins. The last row was read once from
-the two LEF views and is not repeated by any target.
+No project check compares the north pins. The last row was read from the
+two LEF views of layout 14 and from the two routed DEFs of layout 17 by a
+one-off script, and no target repeats it.
 
 5 Power
 =======
@@ -396,13 +399,13 @@ the routed netlists).
 ==========  ===========  ===============  =================
 Chains      Flip-flops   Data at the end  Run
 ==========  ===========  ===============  =================
-0 to 6      1,611 each   inverted         layout 16, both
-7 to 15     1,610 each   unchanged        layout 16, both
-all         25,767       --               layout 16, both
+0           1,576        unchanged        layout 17, both
+1 to 15     1,575 each   inverted         layout 17, both
+all         25,201       --               layout 17, both
 ==========  ===========  ===============  =================
 
 The check shifts zeros and then a pseudo-random pattern through all 16
-chains at once, 3,366 cycles in all, and passes on both routed netlists.
+chains at once, 3,296 cycles in all, and passes on both routed netlists.
 It runs the cells without delays, so hold in the shift is covered by the
 sign-off's timing of the shift mode alone. Capture (``scan_en`` low with
 ``test_mode`` high) has no constraints and has not been simulated.

@@ -611,6 +611,15 @@ has 132,046 cells (132,034 standard cells and the twelve macros) and
 36,891.2 um2. The 3,022 clock gates that it no longer has make up nearly
 all of the 2,961 cells fewer than the netlist of layout 15.
 
+The netlist of layout 17 (synthesis of commit 0e6ab6e, the same RTL) no
+longer keeps registers that are constant or equal to another from reset
+on. It has 131,927 cells and 25,201 registers, 566 fewer, and 36,653.4
+um2. 437 of the registers that went are bits of the sums and peaks in the
+window unit's tree of stages 5 to 7 (section 4.4) that hold a constant or
+copy another bit; the others lie in the prefix sums, the decoder and the
+validator. Which register went, and why, is in synthesis's register
+record (``build/flow/reports/synth_registers.tsv``).
+
 The crossbar (section 4.4) is sized by the window ``W`` and the 67 output
 offsets of a pass. The slot array, shifted by the window base in stage 8,
 spans ``65 + W - 1`` = 96 positions of 27 bits (a valid bit, a

@@ -34,6 +34,7 @@ Run   Commit    Stage reached    WNS (ps)  TNS (ps)      Hold    Overflow  DRC  
 14    e264215   GDS              +56.5     0.0           +7.7    229       0      23,300.7      layout14.rst
 15    0d674cd   GDS              +28.9     0.0           +3.3    86        0      23,273.6      layout15.rst
 16    dc62d3e   GDS              +22.7     0.0           +3.2    745       0      22,330.0      layout16.rst
+17    3372635   GDS              +22.9     0.0           +3.2    518       0      21,997.4      layout17.rst
 ====  ========  ===============  ========  ============  ======  ========  =====  ============  ======================
 
 Run 1 was made on the working tree before the first RTL commit, with the
@@ -67,3 +68,13 @@ ps WNS and -428.8 ps TNS; its narrow revision placed at -38.9 ps and
 routed at +22.3 ps setup, +3.1 ps hold, 602 overflow tracks and 0 DRC.
 Routed setup and hold of run 16 are the flow's own extraction after the
 port-skew step, which first ran in this layout (layout16.rst).
+
+Run 17 (layout 17) is the netlist without the constant and equal
+registers, placed with the setting that gives spare slack back for area
+(area17.rst). Its layouts were built by ``make signoff`` from a clean
+clone of commit 34f5bb0, and the sign-off ran in a second call of
+``make signoff`` on the same build at commit 3372635, which changes only
+the sign-off steps script. It placed at -141.2 ps WNS and -2,355.4 ps TNS,
+the worst path from the ``in_tdata`` ports to ``in_tready``; its narrow
+revision placed at -101.8 ps and routed at +22.8 ps setup, +3.2 ps hold,
+537 overflow tracks and 0 DRC (layout17.rst).

@@ -1,31 +1,31 @@
 name,figure,value
 oncilla_utx-base,bench_first_byte_latency_cycles,13
 oncilla_utx-base,bench_peak_gbytes_per_s,68.01
-oncilla_utx-base,cell_area_um2,23120.3
+oncilla_utx-base,cell_area_um2,22842.4
 oncilla_utx-base,core_area_um2,90512.9
 oncilla_utx-base,die_area_um2,91844
 oncilla_utx-base,excepted_endpoints,8
 oncilla_utx-base,exceptions,9
-oncilla_utx-base,hold_slack_ns,0.001282
+oncilla_utx-base,hold_slack_ns,0.002634
 oncilla_utx-base,max_delays_ns,10.4466
 oncilla_utx-base,period_ns,0.941
-oncilla_utx-base,power_mw,80.0231
-oncilla_utx-base,setup_slack_ns,0.032027
-oncilla_utx-base,synth_cells,132034
-oncilla_utx-base,timed_endpoints,108906
-oncilla_utx-base,wire_length_um,1.84634e+06
+oncilla_utx-base,power_mw,79.6223
+oncilla_utx-base,setup_slack_ns,0.030315
+oncilla_utx-base,synth_cells,131915
+oncilla_utx-base,timed_endpoints,107522
+oncilla_utx-base,wire_length_um,1.89115e+06
 oncilla_utx-narrow,bench_first_byte_latency_cycles,13
 oncilla_utx-narrow,bench_peak_gbytes_per_s,68.01
-oncilla_utx-narrow,cell_area_um2,23216.2
+oncilla_utx-narrow,cell_area_um2,22775.5
 oncilla_utx-narrow,core_area_um2,84644.5
 oncilla_utx-narrow,die_area_um2,85941.2
 oncilla_utx-narrow,excepted_endpoints,8
 oncilla_utx-narrow,exceptions,9
-oncilla_utx-narrow,hold_slack_ns,0.002776
+oncilla_utx-narrow,hold_slack_ns,0.000131
 oncilla_utx-narrow,max_delays_ns,10.4466
 oncilla_utx-narrow,period_ns,0.941
-oncilla_utx-narrow,power_mw,80.9582
-oncilla_utx-narrow,setup_slack_ns,0.030574
-oncilla_utx-narrow,synth_cells,132034
-oncilla_utx-narrow,timed_endpoints,108906
-oncilla_utx-narrow,wire_length_um,1.86235e+06
+oncilla_utx-narrow,power_mw,80.4602
+oncilla_utx-narrow,setup_slack_ns,0.029707
+oncilla_utx-narrow,synth_cells,131915
+oncilla_utx-narrow,timed_endpoints,107522
+oncilla_utx-narrow,wire_length_um,1.88634e+06

@@ -10,31 +10,28 @@ integration notes in [doc/integration.rst](doc/integration.rst).
 
 ![Routed base revision](runs/routed_base.png)
 
-**Layout 16 (commit dc62d3e), not signed off and not released.** Both
-revisions come from one new netlist of the RTL frozen at commit d5fe5d0,
-with clock gates of up to 64 registers and synthesis for area
-(netlist of commit db926f3). The sign-off command printed `SIGNOFF PASS
-oncilla_utx-narrow: 28 passed` and `SIGNOFF PASS oncilla_utx-base: 28 passed`. The block is not signed off, because the narrow
-revision ends at 48.39% routed utilization against the 48% that the
-requirements allow, 328 um2 of cells too many. Layout 15 ended it at
-49.61%. The clock gates, a denser placement, a smaller scan-enable tree
-and synthesis for area took it down, and the causes left are the
-crossbar's timing buffers, the clock tree and the hold buffers
-([runs/area16.rst](runs/area16.rst)). The cell growth and the narrow
-utilization stand in [signoff/pending](signoff/pending). How the two
-builds behind layout 16 were made is in
-[runs/layout16.rst](runs/layout16.rst): `make signoff` from a clean
-checkout of commit 6dc6713, whose base revision failed the sign-off's port
-skew by 0.6 ps, then commit dc62d3e, whose flow mends that, built again
-from a clean checkout, with the same narrow layout and a new base sign-off.
-Release 1.1 was not made, since `signoff run --release` fails on any open
-item.
+**Layout 17 (commit 3372635), signed off.** Both revisions come from one
+netlist of the RTL frozen at commit d5fe5d0, synthesized by commit 0e6ab6e
+without the registers that are constant or equal to another from reset on,
+and placed with the setting that gives spare setup slack back for area
+([runs/area17.rst](runs/area17.rst)). `make signoff` from a clean checkout
+of commit 34f5bb0 built both layouts, and its second call on that build at
+commit 3372635, which changes only the sign-off steps script, ran both
+whole sign-offs and the project's checks: `SIGNOFF PASS oncilla_utx-base:
+28 passed`, `SIGNOFF PASS oncilla_utx-narrow: 28 passed`, `20 passed, 0
+failed` ([runs/layout17.rst](runs/layout17.rst)). The narrow revision ends
+at 47.87% routed utilization against the 48% that the requirements allow
+(48.39% at layout 16, 49.61% at layout 15), and
+[signoff/pending](signoff/pending) is empty. Its hold at sign-off passes by
+only 0.13 ps. Release 1.1 is made from a clean checkout of the commit that
+carries these records, with `make signoff RELEASE=1`.
 
 **Release 1.0 (commit 0d674cd), not signed off.** Both revisions of layout
 15 were built and signed off by `make signoff` from a clean checkout of
 commit 0d674cd ([runs/release.rst](runs/release.rst)), and `make
 signoff` in a checkout of that commit builds it again; that was not rerun
-for layout 16. Its narrow revision ended at 49.61% routed utilization.
+for layouts 16 and 17. Its narrow revision ended at 49.61% routed
+utilization.
 
 **RTL freeze.** The RTL was frozen at commit 09aaac8 and changed once after
 that, in commits 6eb9268 and d5fe5d0, because the `multipass` bench run
@@ -43,43 +40,42 @@ failed: the beat accepted behind an 8-pass beat took 20 cycles against 18
 folded beat with three lead bytes in a lane now drops `in_tready` for the
 next cycle. The freeze commit is now d5fe5d0. The outline is fixed at the
 base revision's die of layout 14, 370.548 x 247.860 um, so later netlists
-move the starting utilization (43.13% at layout 16) and not the die.
+move the starting utilization (42.82% at layout 17) and not the die.
 
 ## Targets and measured results
 
-Both revisions are measured on layout 16. The narrow revision's sign-off
-figures come from the `make signoff` of commit 6dc6713, whose narrow layout
-is the same as that of commit dc62d3e; the base revision's from the whole
-sign-off run of commit dc62d3e. The other figures come from the flow's
-reports and the project's own scripts on the same builds
-(runs/layout16.rst).
+Both revisions are measured on layout 17. The sign-off figures come from
+the whole sign-off runs of the `make signoff` of commit 3372635 on the
+layouts that its clean checkout at commit 34f5bb0 built; the other figures
+come from the flow's reports and the project's own scripts on the same
+build (runs/layout17.rst).
 
 | Target | Limit | Base | Narrow | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 28 checks passed | PASS, 28 checks passed | sign-off, dc62d3e (base), 6dc6713 (narrow) |
-| Setup at SS, 5% OCV, both modes | 941 ps, slack >= 0 | +32.0 ps | +30.6 ps | sign-off |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +1.3 ps | +2.8 ps | sign-off |
-| Port skew | 47.05 ps at SS (5% of the period) | 29.8 ps (47.7 ps, failed, before the port-skew step) | 25.5 ps | sign-off |
-| Slew, capacitance, fanout | Liberty limits | electrical passes, 0 pins over; worst slew 263.0 ps of 320 at SS | electrical passes, 0 pins over; worst slew 271.1 ps of 320 at SS | sign-off |
-| Static IR drop | <= 3% per rail | VDD 1.85%, VSS 1.58% (an estimate: SRAM power from the specification) | VDD 1.47%, VSS 1.25% | sign-off |
-| Power on the workload | -- | 80.02 mW at TT (estimate) | 80.96 mW (90.06 and 88.97 mW at layout 15) | sign-off |
+| Sign-off | SIGNOFF PASS | PASS, 28 checks passed | PASS, 28 checks passed | sign-off, 3372635 |
+| Setup at SS, 5% OCV, both modes | 941 ps, slack >= 0 | +30.3 ps | +29.7 ps | sign-off |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +2.6 ps | +0.1 ps (0.131 ps, thin) | sign-off |
+| Port skew | 47.05 ps at SS (5% of the period) | 34.1 ps | 22.2 ps | sign-off |
+| Slew, capacitance, fanout | Liberty limits | electrical passes, 0 pins over; worst slew 264 ps of 320 at SS | electrical passes, 0 pins over; worst slew 263 ps of 320 at SS | sign-off |
+| Static IR drop | <= 3% per rail | VDD 1.73%, VSS 1.55% (an estimate: SRAM power from the specification) | VDD 1.46%, VSS 1.53% | sign-off |
+| Power on the workload | -- | 79.62 mW at TT (estimate) | 80.46 mW (80.02 and 80.96 mW at layout 16) | sign-off |
 | Peak rate, peak-eligible text | >= 68.0 GB/s | 68.01 GB/s | 68.01 GB/s | sign-off bench |
 | First output byte, no back-pressure | <= 18 cycles | 18 worst over every bench run (multipass, pauses, tables, resets and others); 13 in the workload | same RTL | bench, d5fe5d0, runs/latency.rst |
 | Outline | die at most 91,845 um2, about 1.5:1 | 91,844 um2, core 368.388 x 245.700 um (1.50:1) | 85,941 um2, core 368.388 x 229.770 um | sign-off |
-| Start utilization | 44% (base) | 43.13% | 46.10% | layout 16 |
-| Routed utilization | <= 48% | 45.16% | **48.39%, missed** | layout 16, scripts/utilization.py |
-| Cell growth after scan insertion | 7.4% with this netlist (the narrow revision's 48%) | 8.5% (23,120.3 um2) | **8.9%, missed** (23,216.2 um2) | layout 16, scripts/utilization.py |
-| Placed setup (flow figure) | within 47 ps | -46.5 ps | -38.9 ps | layout 16, flow/place_report.tcl |
-| Clock gates | at most 64 registers each (specification 3.4) | 587 inferred, most 64 registers | same netlist | layout 16, make flow-gates |
-| Narrow pins | west, east and south pins as the base's | 1,229 pins compared, none differs (routed) | the same compare | layout 16, scripts/pin_compare.py |
-| SLVT share | <= 28% of instances | 9.36% | 7.65% | layout 16, scripts/slvt_share.py |
-| Cells | 132,000 (specification 7.1); the sign-off allows 1.5 x 104,000 | 132,034 (sign-off count) | same netlist | sign-off |
-| Scan | 16 balanced chains, shift simulated | 16 chains of 1,610 to 1,611 flip-flops, shift passes | same chains, shift passes | layout 16, make scan-check |
-| Reset | no control output unknown after reset | passes | passes | layout 16, tools/fourstate.sh |
+| Start utilization | 44% (base) | 42.82% | 45.77% | layout 17 |
+| Routed utilization | <= 48% | 44.86% | 47.87% | layout 17, scripts/utilization.py |
+| Cell growth after scan insertion | 8.8% with this netlist (the narrow revision's 48%) | 8.6% (22,842.4 um2) | 8.3% (22,775.5 um2) | layout 17, scripts/utilization.py |
+| Placed setup (flow figure) | within 47 ps at layout 16; no requirement | -141.2 ps (`in_tdata` to `in_tready`) | -101.8 ps | layout 17, flow/place_report.tcl |
+| Clock gates | at most 64 registers each (specification 3.4) | 580 inferred, most 64 registers, each with scan_en as test enable | same netlist | layout 17, make flow-gates (base, after the tree) |
+| Narrow pins | west, east and south pins as the base's | 1,229 pins compared, none differs (placed and routed) | the same compare | layout 17, scripts/pin_compare.py |
+| SLVT share | <= 28% of instances | 11.59% | 11.66% | layout 17, scripts/slvt_share.py |
+| Cells | 132,000 (specification 7.1); the sign-off allows 1.5 x 104,000 | 131,915 (sign-off count) | same netlist | sign-off |
+| Scan | 16 balanced chains, shift simulated | 16 chains of 1,575 to 1,576 flip-flops, shift passes | same chains, shift passes | layout 17, make scan-check |
+| Reset | no control output unknown after reset | passes | passes | layout 17, tools/fourstate.sh |
 | Coverage | 90% line and branch | lines 96.8%, branches 95.2% | same RTL | sign-off |
 | Mutants | survivors get better tests | 47 of 50 caught; survivors 18, 93 and 99 without a formal proof (99: the checker's counterexample needs byte enables with gaps, which the specification forbids) | same RTL | sign-off; runs/mutants.rst |
-| DRC, LVS, routing | no error beyond a stock block's | pass (DRC 0 beyond the stock rules on the 190 of 950 windows that the deck ran, 127,875 stock markers; LVS and routing pass) | pass (DRC 0 beyond the stock rules on 183 of 912 windows, 133,333 stock markers; LVS and routing pass) | sign-off |
-| Hand-off package | views, reports, pins, manifest | written and checked, 12 of 12 items | written and checked, 12 of 12 items | layout 16, make handoff |
+| DRC, LVS, routing | no error beyond a stock block's | pass (DRC 0 beyond the stock rules on the 190 of 950 windows that the deck ran, 133,856 stock markers; LVS and routing pass) | pass (DRC 0 beyond the stock rules on 183 of 912 windows, 124,414 stock markers; LVS and routing pass) | sign-off |
+| Hand-off package | views, reports, pins, manifest | written and checked, 12 of 12 items | written and checked, 12 of 12 items | layout 17, make handoff |
 
 ## Test command
 
