@@ -19,31 +19,31 @@ keeps every west, east and south pin where the base revision has it, so the
 chip can take either revision without moving its stream, clock, reset or
 scan wiring.
 
-The figures in these notes come from layout 16, from a new netlist of the
-RTL of commit d5fe5d0 (changed after the freeze for the latency of the
-beat behind an 8-pass beat) with clock gates of up to 64 registers. Its
-narrow revision was built and signed off by ``make signoff`` from a clean
-checkout of commit 6dc6713, and its base revision built from a clean
-checkout of commit dc62d3e, whose narrow layout is the same, and signed
-off there. A row that still names layout 14 or 15 was not measured again. Every table row names its
+The figures in these notes come from layout 17, from a netlist of the RTL
+of commit d5fe5d0 (changed after the freeze for the latency of the beat
+behind an 8-pass beat) with clock gates of up to 64 registers and without
+the registers that are constant or equal to another from reset on. Both
+revisions were built by ``make signoff`` from a clean checkout of commit
+34f5bb0 and signed off by its second call on the same build at commit
+3372635, which changes only the sign-off steps script. A row that still
+names layout 14, 15 or 16 was not measured again. Every table row names its
 run, so a later layout replaces rows rather than text. The runs behind the
 figures are listed below.
 
 ===================  ========  ==================================================
 Run                  Commit    Result
 ===================  ========  ==================================================
-synthesis            db926f3   132,046 cells (132,034 standard cells and twelve
-                               macros), 25,767 registers, RTL of d5fe5d0
-layout 16, base      dc62d3e   routed to GDS, hand-off views checked (20 of 20)
-layout 16, narrow    6dc6713   routed to GDS, hand-off views checked (20 of 20),
-                               the same layout at dc62d3e
-sign-off, base       dc62d3e   ``SIGNOFF PASS oncilla_utx-base: 28 passed``
-sign-off, narrow     6dc6713   ``SIGNOFF PASS oncilla_utx-narrow: 28 passed``
+synthesis            0e6ab6e   131,927 cells (131,915 standard cells and twelve
+                               macros), 25,201 registers, RTL of d5fe5d0
+layout 17, base      34f5bb0   routed to GDS, hand-off views checked (20 of 20)
+layout 17, narrow    34f5bb0   routed to GDS, hand-off views checked (20 of 20)
+sign-off, base       3372635   ``SIGNOFF PASS oncilla_utx-base: 28 passed``
+sign-off, narrow     3372635   ``SIGNOFF PASS oncilla_utx-narrow: 28 passed``
 ===================  ========  ==================================================
 
-The runs are recorded in *Run record: layout 16, both revisions of a new
-netlist*. The narrow revision ends at 48.39% utilization against 48%, so
-the block is not signed off (section 2.3).
+The runs are recorded in *Run record: layout 17, both revisions signed
+off, and release 1.1*. The narrow revision ends at 47.87% utilization
+against 48% (section 2.3).
 
 2 Outline
 =========
@@ -345,15 +345,15 @@ the block uses at the workload's power and what is left to the chip.
 =========  ========  ========  ===============  ===============  =================
 Revision   VDD drop  VSS drop  Left, VDD        Left, VSS        Run
 =========  ========  ========  ===============  ===============  =================
-base       1.85%     1.58%     1.15%            1.42%            sign-off, dc62d3e
-narrow     1.47%     1.25%     1.53%            1.75%            sign-off, 6dc6713
+base       1.73%     1.55%     1.27%            1.45%            sign-off, 3372635
+narrow     1.46%     1.53%     1.54%            1.47%            sign-off, 3372635
 =========  ========  ========  ===============  ===============  =================
 
 A chip that may take either revision must hold its own drop to the
-smaller of the two remainders, 1.15% on VDD and 1.42% on VSS. The
-workload's power at TT is 80.02 mW (base) and 80.96 mW (narrow), sign-off
-of layout 16, of which 8.6 mW is the clock tree's in the base revision
-(90.06 and 88.97 mW at layout 15). The drop analysis takes the
+smaller of the two remainders, 1.27% on VDD and 1.45% on VSS. The
+workload's power at TT is 79.62 mW (base) and 80.46 mW (narrow), sign-off
+of layout 17, of which 8.3 mW is the clock tree's in the base revision
+(80.02 and 80.96 mW at layout 16, 90.06 and 88.97 mW at layout 15). The drop analysis takes the
 SRAMs' power from the specification's figures, 2.0 mW for each fold macro
 and 1.6 mW for each buffer macro (section 9).
 
