@@ -153,15 +153,21 @@ The table gives the worst slacks of the routed revisions.
 =================================  ==========  ==========  ===================
 Figure                             Base        Narrow      Run
 =================================  ==========  ==========  ===================
-setup slack, SS, both modes        +58.8 ps    +49.7 ps    sign-off, both
-hold slack, SS, TT and FF          +7.1 ps     +7.9 ps     sign-off, both
-port skew at SS (limit 47.1 ps)    14.4 ps     34.3 ps     sign-off, both
-worst slew at SS (limit 320 ps)    263.1 ps    263.1 ps    sign-off, both
+setup slack, SS, both modes        +30.3 ps    +29.7 ps    sign-off, layout 17
+hold slack, SS, TT and FF          +2.6 ps     +0.1 ps     sign-off, layout 17
+port skew at SS (limit 47.1 ps)    34.1 ps     22.2 ps     sign-off, layout 17
+worst slew at SS (limit 320 ps)    264 ps      263 ps      sign-off, layout 17
 =================================  ==========  ==========  ===================
 
-The base revision's worst setup path runs from a fold SRAM's read data to
-``fold_code``, and the narrow revision's from ``cfg_rst_n`` to its
-synchronizer under its maximum delay.
+The base revision's worst setup path runs from the validator's
+``out_swing`` to the decoder's ``base_bound``, and the narrow revision's
+from the prefix sums' ``group_step_s8`` to the crossbar's ``shifted_s9``.
+The worst hold paths are a scan input in the elastic buffer's
+``entry_count`` (base) and the decoder's ``pass`` into the back end's
+``stage_pass`` (narrow). The narrow revision meets hold by 0.13 ps, so a
+chip that times the block flat, with its own clock tree and parasitics
+around it, has no hold margin inside the block to spend; that flat
+timing has not been run.
 
 3.2 Ports
 ---------
