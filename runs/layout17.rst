@@ -158,3 +158,10 @@ timing         12,345, 1,082.1 um2   12,313, 1,073.2 um2
 clock          2,042, 403.0 um2      1,811, 422.9 um2
 ports          1,329, 99.4 um2       1,329, 98.7 um2
 =============  ====================  ====================
+
+5 Release 1.1
+=============
+
+Commit 56db56e, which carries this record and the figures above in
+``runs/signoff.csv``, is release 1.1: ``make signoff RELEASE=1`` passed
+both revisions with nothing open (``runs/release.rst``).

@@ -10,27 +10,30 @@ integration notes in [doc/integration.rst](doc/integration.rst).
 
 ![Routed base revision](runs/routed_base.png)
 
-**Layout 17 (commit 3372635), signed off.** Both revisions come from one
-netlist of the RTL frozen at commit d5fe5d0, synthesized by commit 0e6ab6e
-without the registers that are constant or equal to another from reset on,
-and placed with the setting that gives spare setup slack back for area
-([runs/area17.rst](runs/area17.rst)). `make signoff` from a clean checkout
-of commit 34f5bb0 built both layouts, and its second call on that build at
-commit 3372635, which changes only the sign-off steps script, ran both
-whole sign-offs and the project's checks: `SIGNOFF PASS oncilla_utx-base:
-28 passed`, `SIGNOFF PASS oncilla_utx-narrow: 28 passed`, `20 passed, 0
-failed` ([runs/layout17.rst](runs/layout17.rst)). The narrow revision ends
-at 47.87% routed utilization against the 48% that the requirements allow
+**Release 1.1 (commit 56db56e), signed off.** Layout 17. Both revisions
+come from one netlist of the RTL frozen at commit d5fe5d0, synthesized by
+commit 0e6ab6e without the registers that are constant or equal to another
+from reset on, and placed with the setting that gives spare setup slack
+back for area ([runs/area17.rst](runs/area17.rst)). `make signoff
+RELEASE=1` in a clean clone printed `SIGNOFF PASS oncilla_utx-base: 29
+passed` and `SIGNOFF PASS oncilla_utx-narrow: 29 passed` under the
+release bars, with nothing open, and ended `20 passed, 0 failed`
+([runs/release.rst](runs/release.rst)). The clone built its layouts at
+commit b737fbd and was brought to commit 56db56e, which adds only records
+and documents, before that call. The figures below come from the recording
+`make signoff` before it, of commit 3372635 on a clean checkout of commit
+34f5bb0, whose routed layouts are byte for byte the release's
+([runs/layout17.rst](runs/layout17.rst)). The narrow revision ends at
+47.87% routed utilization against the 48% that the requirements allow
 (48.39% at layout 16, 49.61% at layout 15), and
 [signoff/pending](signoff/pending) is empty. Its hold at sign-off passes by
-only 0.13 ps. Release 1.1 is made from a clean checkout of the commit that
-carries these records, with `make signoff RELEASE=1`.
+only 0.13 ps.
 
 **Release 1.0 (commit 0d674cd), not signed off.** Both revisions of layout
 15 were built and signed off by `make signoff` from a clean checkout of
 commit 0d674cd ([runs/release.rst](runs/release.rst)), and `make
 signoff` in a checkout of that commit builds it again; that was not rerun
-for layouts 16 and 17. Its narrow revision ended at 49.61% routed
+for layout 16 or release 1.1. Its narrow revision ended at 49.61% routed
 utilization.
 
 **RTL freeze.** The RTL was frozen at commit 09aaac8 and changed once after
@@ -52,7 +55,7 @@ build (runs/layout17.rst).
 
 | Target | Limit | Base | Narrow | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 28 checks passed | PASS, 28 checks passed | sign-off, 3372635 |
+| Sign-off | SIGNOFF PASS | PASS, 28 checks passed; 29 with the record check in the release run | PASS, 28 checks passed; 29 in the release run | sign-off, 3372635; release run, 56db56e |
 | Setup at SS, 5% OCV, both modes | 941 ps, slack >= 0 | +30.3 ps | +29.7 ps | sign-off |
 | Hold at SS, TT and FF, both modes | slack >= 0 | +2.6 ps | +0.1 ps (0.131 ps, thin) | sign-off |
 | Port skew | 47.05 ps at SS (5% of the period) | 34.1 ps | 22.2 ps | sign-off |
@@ -99,9 +102,12 @@ routed layouts, runs the whole sign-off on each revision in turn (each
 recording its figures into `runs/signoff.csv`), runs the scan shift,
 four-state, utilization, SLVT, floorplan and buffer scripts on each routed
 layout, and writes the hand-off package of each revision. It fails if any
-step fails and lists the failed steps. It runs outside CI. On this machine
+step fails and lists the failed steps. `make signoff RELEASE=1` runs the
+sign-off under its release bars instead, which fail on any open item, and
+records nothing: its record check compares the figures with the committed
+`runs/signoff.csv` of a recording run. It runs outside CI. On this machine
 the layouts take about six minutes each on 8 threads and each sign-off run
-about 70 minutes.
+about 60 to 65 minutes.
 
 ```
 make handoff
