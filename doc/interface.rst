@@ -125,7 +125,7 @@ Addresses are byte addresses of 32-bit registers. The table lists the map.
 =======  =================  ======  ==========  ==============================================
 Offset   Name               Access  Reset       Function
 =======  =================  ======  ==========  ==============================================
-0x000    ID                 RO      0x55545801  block identifier and version
+0x000    ID                 RO      0x55545802  block identifier and version
 0x004    CTRL               RW      0x0         ``[0]`` FOLD_EN, ``[1]`` UTF16
 0x008    STATUS             RO      --          ``[0]`` BUSY, ``[1]`` CORE_RESET, ``[2]``
                                                 TABLE_BUSY
@@ -148,10 +148,21 @@ Offset   Name               Access  Reset       Function
 0x088    CNT_OUT_BEATS      RO      0x0         beats transferred at the output
 0x08C    CNT_OUT_RECORDS    RO      0x0         beats transferred with ``out_tlast``
 0x090    CNT_ERROR_RECORDS  RO      0x0         records sent with the error flag
+0x094    CNT_EXTRA_PASSES   RO      0x0         passes after the first of each beat
 =======  =================  ======  ==========  ==============================================
 
 The counters belong to the core domain. They wrap at ``2^32``, are cleared by
 a core reset and are read without stopping.
+
+``CNT_EXTRA_PASSES`` counts every pass that stage 3 issues after the first
+pass of a beat (specification, sections 4.3 and 8), so a beat that takes
+``P`` passes adds ``P - 1``. A beat of one pass adds nothing, so a run of
+peak-eligible text leaves it unchanged, and a UTF-16LE beat of ASCII adds one
+when it holds more than 32 kept bytes.
+
+The register and the version byte 0x02 of ``ID`` are new in release 1.2.
+Releases 1.0 and 1.1 read ``ID`` as 0x55545801 and read 0 at 0x094, as at an
+unmapped address, and a read of 0x094 there does not wait for a core reset.
 
 4.2 Status and interrupt
 ------------------------

@@ -646,3 +646,77 @@ input and output sides.
 The crossbar window ``W`` is set by the first synthesis (run records). The
 outline, the stage budget and the narrow revision's growth cap are derived in
 the integration notes (*Oncilla-UTX integration notes*, sections 2 and 3).
+
+8 Engineering change 1
+======================
+
+Release 1.2 adds one counter to the signed-off design of release 1.1 as a
+functional engineering change (ECO). The RTL, testbench and scripts of
+release 1.1 stay as they are, so that the flow still rebuilds its routed
+databases. The change is a scripted stage on those databases, and its RTL,
+model and testbench changes are patches in ``eco/`` that the build applies
+to a copy.
+
+8.1 Extra-pass counter
+----------------------
+
+``CNT_EXTRA_PASSES`` (0x094) counts every pass that stage 3 issues after the
+first pass of its beat (section 4.3), so a beat of ``P`` passes adds
+``P - 1``. It behaves as the other counters (*Oncilla-UTX interface*,
+section 4.1). It belongs to the core domain, wraps at ``2^32``, is cleared by
+a core reset and is read without stopping. A beat of one pass adds nothing,
+so peak-eligible text leaves it unchanged, and UTF-16LE text of ASCII adds
+one for every beat of more than 32 bytes (section 4.5, where the estimate is
+exact). The version byte of ``ID`` becomes 0x02.
+
+8.2 Event and tap
+-----------------
+
+Stage 3 issues an extra pass in a cycle in which it is active and its pass
+state is not fresh. The decoder's pass register holds the same event one
+cycle later, as ``pass_valid`` high with ``pass.beat_first_pass`` low, and
+the counter takes it from there:
+
+- ``extra_pass = pass_valid & ~pass.beat_first_pass``, one AND gate at the
+  top level;
+- ``event_q[5]`` registers it in ``u_counters``, as ``event_q[4:0]`` do for
+  the other counters, and ``extra_passes`` adds it in the next cycle.
+
+The tap loads two register outputs with one gate input each and adds
+nothing to the one-cycle pass decision (section 4.7 and the take of
+section 4.5). The count lags the issue by two cycles, as the other counts
+lag their events. Both tap registers are cleared by the core reset, and the
+counter with them.
+
+8.3 Clock, reset and scan
+-------------------------
+
+The 33 new registers (``u_counters.event_q[5]`` and
+``u_counters.extra_passes[31:0]``) are on ``clk`` without a clock gate, as
+the other counters are. In the routed layout they take their clock from the
+leaf buffer of the nearest counter registers, and the rest of the tree is
+kept. They are scan flip-flops like every other register, each inserted
+into the scan chain of its nearest existing flip-flop, so a chain grows by
+the new registers placed next to it.
+
+8.4 Read path
+-------------
+
+``cfg_rdata`` is loaded in the configuration domain from the request
+address of the read. Address 0x094 selects ``cnt_extra_passes``, a
+synchronous path from ``clk`` to ``cfg_clk`` like the other counters', with
+one cycle of ``clk`` (941 ps) from the counter's edge to the next
+``cfg_clk`` edge at the slow corner. The range of core-domain addresses
+grows to 0x094, so a read of the new counter waits while the core domain is
+in reset, as reads of the other counters do. Releases 1.0 and 1.1 read 0 at
+0x094, as at an unmapped address.
+
+8.5 Area
+--------
+
+The change adds 33 scan flip-flops (12.0 um2 as SDFHx1), a 32-bit
+incrementer of about 8.5 um2 (as each existing counter in the netlist of
+section 7.1), one more 32-bit input of the read multiplexer with its address
+decode (about 5 um2), and the hold and repair buffers that routing needs. The narrow revision of release 1.1 ends at 47.87% routed
+utilization, which leaves about 110 um2 under the 48% cap, so the change
+with its buffers must stay within that.
