@@ -1,0 +1,95 @@
+# ==============================================================
+# oncilla_utx_eco.toml  Sign-off configuration of engineering change 1
+# ==============================================================
+
+include = "signoff/oncilla_utx.limits.toml"
+design  = "eco/design.json"
+name    = "oncilla_utx-eco-$variant"
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/eco/synth.v"
+def   = "build/eco/$variant/final.def"
+gds   = "build/eco/$variant/final.gds"
+
+# --------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/oncilla_utx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/oncilla_utx_shift.sdc"]
+
+# --------------------------------------------------------------
+# Macros, with the project's own simulation models
+# --------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+# --------------------------------------------------------------
+# Structure
+# --------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["cfg_bresp", "cfg_rresp"]
+reason = "every AXI4-Lite response is OKAY, as the interface specifies"
+
+# --------------------------------------------------------------
+# Crossings
+# --------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each through a two-stage synchronizer on its own domain's clock"
+
+# --------------------------------------------------------------
+# Scan, added in layout
+# --------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and chains stitched after the floorplan"
+
+# --------------------------------------------------------------
+# Power
+# --------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+
+# --------------------------------------------------------------
+# Targets of the change
+# --------------------------------------------------------------
+
+# The change keeps every pin, the outline and every placed cell of the
+# release layout. The clock tree is kept except for the new registers.
+[frozen]
+start  = "build/$variant/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "a functional change on the routed layout of release 1.1"
+
+# Release 1.1 ended at +2.6 and +0.13 ps.
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.002
+
+[[goal]]
+figure = "utilisation_pct"
+max    = 48.0
