@@ -65,6 +65,9 @@ LAYOUT_PLACE_HOOK = $(FLOW_ROOT)/tools/place_settings.tcl
 # Hold and setup are mended once more after detailed routing.
 LAYOUT_ROUTE_HOOK = $(FLOW_ROOT)/tools/route_repair.tcl
 
+# Repair of the engineering change's layout (eco.mk).
+LAYOUT_ECO_HOOK = $(FLOW_ROOT)/tools/eco_repair.tcl
+
 # $(call run_layout_script,script,log)
 run_layout_script = $(LAYPNR) -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $(2) $(1)
 
