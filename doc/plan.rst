@@ -684,9 +684,9 @@ the counter takes it from there:
 
 The tap loads two register outputs with one gate input each and adds
 nothing to the one-cycle pass decision (section 4.7 and the take of
-section 4.5). The count lags the issue by two cycles, as the other counts
-lag their events. Both tap registers are cleared by the core reset, and the
-counter with them.
+section 4.5). The count changes three cycles after the issue, one cycle
+later than the other counters follow their events. Both tap registers are
+cleared by the core reset, and the counter with them.
 
 8.3 Clock, reset and scan
 -------------------------
@@ -708,15 +708,26 @@ synchronous path from ``clk`` to ``cfg_clk`` like the other counters', with
 one cycle of ``clk`` (941 ps) from the counter's edge to the next
 ``cfg_clk`` edge at the slow corner. The range of core-domain addresses
 grows to 0x094, so a read of the new counter waits while the core domain is
-in reset, as reads of the other counters do. Releases 1.0 and 1.1 read 0 at
-0x094, as at an unmapped address.
+in reset, as reads of the other counters do, and so does a write to it,
+which changes nothing. Releases 1.0 and 1.1 read 0 at 0x094, as at an
+unmapped address, and accept requests to it during a core reset. The
+constant that address 0x000 reads changes in bits 0 and 1 for the version
+byte 0x02.
 
 8.5 Area
 --------
 
-The change adds 33 scan flip-flops (12.0 um2 as SDFHx1), a 32-bit
+The counter itself needs 33 scan flip-flops (12.0 um2 as SDFHx1), a 32-bit
 incrementer of about 8.5 um2 (as each existing counter in the netlist of
 section 7.1), one more 32-bit input of the read multiplexer with its address
-decode (about 5 um2), and the hold and repair buffers that routing needs. The narrow revision of release 1.1 ends at 47.87% routed
-utilization, which leaves about 110 um2 under the 48% cap, so the change
-with its buffers must stay within that.
+decode (about 5 um2), and the hold and repair buffers that routing needs.
+The layout change copies the cones of every register whose next state
+changes, so it also rebuilds the read multiplexer and the request
+handshake of the register file, and removes the cells that these cones
+replace. The net growth is smaller than the cells added (run record of
+the change, section 2).
+
+The narrow revision of release 1.1 ends at 47.87% routed utilization of
+its 84,644.5 um2 core (the sign-off's figures: cells, taps and macros over
+the core). That leaves about 110 um2 under the 48% cap, and the change
+with its buffers must stay within it.

@@ -2,17 +2,19 @@
 # oncilla_utx_eco.toml  Sign-off configuration of engineering change 1
 # ==============================================================
 
-include = "signoff/oncilla_utx.limits.toml"
+include = ["signoff/oncilla_utx.limits.toml", "signoff/oncilla_utx_eco_$variant.frozen.toml"]
 design  = "eco/design.json"
 name    = "oncilla_utx-eco-$variant"
 
+# stage = "repaired" reads the layout before its last hold step.
 [vars]
 variant = "base"
+stage   = "final"
 
 [files]
 synth = "build/eco/synth.v"
-def   = "build/eco/$variant/final.def"
-gds   = "build/eco/$variant/final.gds"
+def   = "build/eco/$variant/$stage.def"
+gds   = "build/eco/$variant/$stage.gds"
 
 # --------------------------------------------------------------
 # Modes
@@ -77,13 +79,6 @@ workload = "test=workload"
 # --------------------------------------------------------------
 # Targets of the change
 # --------------------------------------------------------------
-
-# The change keeps every pin, the outline and every placed cell of the
-# release layout. The clock tree is kept except for the new registers.
-[frozen]
-start  = "build/$variant/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "a functional change on the routed layout of release 1.1"
 
 # Release 1.1 ended at +2.6 and +0.13 ps.
 [[goal]]
