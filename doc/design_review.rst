@@ -155,3 +155,60 @@ C12     The first text of section 3.4 disagreed     minor     corrected in secti
         load of a gate's clock pin)
 ======  ==========================================  ========  ==============================================  ============================
 
+
+5 Review of engineering change 1
+================================
+
+The extra-pass counter of release 1.2 (specification, section 8) was
+reviewed before any layout work by one reviewer who had no part in it and
+got the requirements, the specification and the interface alone. The
+rows give each case worked, with its cover in the testbench runs, the
+change's sign-off configuration or its run record (*Engineering change 1*).
+The reviewer also worked fifteen cases that held: one-pass beats, the
+8-pass beat, a beat behind a waiting beat, table-command gaps, mode
+changes, a core reset in mid-beat, the pass register that loads every
+cycle, the tap's timing, the ungated clock, the 941 ps read path from
+``clk`` to ``cfg_clk``, releases 1.0 and 1.1 at 0x094, the UTF-16LE
+estimate, peak-eligible beats, the wrap and the pins.
+
+======  ==========================================  ========  ==============================================  ============================
+Item    Failing case                                Severity  Fix                                             Cover
+======  ==========================================  ========  ==============================================  ============================
+E1      All 33 new clock pins on one counter leaf   serious   the new registers take the nearest ungated      sign-off clocks, slack and
+        (about 53 pins) slow that leaf by 5 to 10             ``clk`` leaf with at most three new sinks a     electrical of both changed
+        ps at FF, and every register on it with               leaf (11 leaves); no clock buffer is added,     revisions
+        it, against +0.13 ps of narrow hold                   since the tree stays as released
+E2      An AND gate placed far from the pass        moderate  the gate goes to the mean of its pins in a      sign-off setup slack of both
+        register puts 15 to 20 fF of wire on the              free site; the taps take the nearest buffered   revisions
+        register's output                                     copy of ``pass_valid``
+E3      Moving or rerouting cells next to the       moderate  every release cell is locked while new cells    sign-off hold at FF; the
+        narrow revision's worst hold path (+0.13              are legalized, and a last step pads every end   change's hold target of +2
+        ps) can make it negative                              under +3 ps on the sign-off's parasitics        ps in its configuration
+E4      ``pass_valid`` or ``beat_first_pass``       minor     both are kept registers of the netlist by       register compare (both
+        could have been merged away by synthesis              name; the compare maps every release net by     proved); sign-off equiv
+                                                              proof
+E5      The 110 um2 of headroom seemed to rest on   none      none: the narrow core is 84,644.5 um2 by the    utilization target of 48% in
+        a core of 80,151 um2, which would leave               sign-off, which leaves about 110 um2            the change's configuration
+        104 um2
+E6      The count changes three cycles after the    minor     specification 8.2 corrected                     run ``multipass`` compares
+        issue, not two                                                                                        the count at the end
+E7      After a configuration reset alone, a        minor     interface 4.1: a configuration reset leaves     run ``resets`` (counters
+        counter could read 0 or its count                     every counter as it is                          compared at its end, after a
+                                                                                                              configuration reset alone)
+E8      A write to 0x094 during a core reset:       minor     the range covers writes too, and section 8.4    not covered by a bench run;
+        wait or not                                           says so                                         the RTL patch widens the one
+                                                                                                              range that reads and writes
+                                                                                                              share
+E9      The ID's version byte was missing from      minor     section 8.4 lists bits 0 and 1 of address       every run's reset values (ID
+        the change list                                       0x000                                           0x55545802); the failing run
+                                                                                                              on release 1.1's RTL
+E10     A new gate in front of ``cfg_rdata`` adds   minor     none needed: the change copies the read         sign-off setup of both
+        a level to every counter read                         multiplexer of the patched RTL's synthesis      revisions
+E11     Scan insertion breaks existing stitches,    minor     each new register goes right after the          scan shift simulation of
+        and the chains' lengths and inversions                nearest scan flip-flop whose output feeds a     both changed netlists;
+        change                                                scan input; the chains are traced from the      sign-off hold in shift mode
+                                                              netlist
+E12     Section 8 named no sign-off                 minor     the change has its own configuration with the   signoff/oncilla_utx_eco.toml
+        configuration and no equivalence check                locked limits, a [frozen] table and its own
+                                                              targets
+======  ==========================================  ========  ==============================================  ============================

@@ -152,7 +152,8 @@ Offset   Name               Access  Reset       Function
 =======  =================  ======  ==========  ==============================================
 
 The counters belong to the core domain. They wrap at ``2^32``, are cleared by
-a core reset and are read without stopping.
+a core reset and are read without stopping. A configuration reset alone
+leaves them as they are.
 
 ``CNT_EXTRA_PASSES`` counts every pass that stage 3 issues after the first
 pass of a beat (specification, sections 4.3 and 8), so a beat that takes

@@ -655,7 +655,9 @@ functional engineering change (ECO). The RTL, testbench and scripts of
 release 1.1 stay as they are, so that the flow still rebuilds its routed
 databases. The change is a scripted stage on those databases, and its RTL,
 model and testbench changes are patches in ``eco/`` that the build applies
-to a copy.
+to a copy. The change has its own sign-off configuration, with the
+specification's limits, a table of what it keeps frozen and its own
+targets.
 
 8.1 Extra-pass counter
 ----------------------

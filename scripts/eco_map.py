@@ -15,12 +15,19 @@ from eco_netlist import Netlist, NetlistError, Simulator, read_functions  # noqa
 
 
 def port_buffer_output(routed, port):
-    """Logic meets an input port through its own buffer."""
-    loads = routed.loads.get(port, [])
-    if len(loads) == 1 and routed.cells[loads[0][0]].startswith("BUF"):
-        instance = loads[0][0]
-        return routed.pins[instance]["Y"]
-    raise NetlistError(f"input port {port} has no buffer of its own in the routed netlist")
+    """Logic meets an input port through its own buffer, behind any delay
+    cells that hold repair put on the port's net."""
+    net = port
+    buffered = False
+    while True:
+        loads = routed.loads.get(net, [])
+        if len(loads) != 1 or not routed.cells[loads[0][0]].startswith(("BUF", "HB")):
+            break
+        buffered = buffered or routed.cells[loads[0][0]].startswith("BUF")
+        net = routed.pins[loads[0][0]]["Y"]
+    if not buffered:
+        raise NetlistError(f"input port {port} has no buffer of its own in the routed netlist")
+    return net
 
 
 def main():
