@@ -13,7 +13,7 @@ ECO_ORIGINAL := $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv $(FLOW_ROOT)/tb/*.sv $(F
 # adds case files.
 ECO_CASES_COMMAND ?=
 
-.PHONY: eco-frozen eco eco-sources eco-quick eco-synth eco-compare eco-layout eco-final
+.PHONY: eco-views eco-frozen eco eco-sources eco-quick eco-synth eco-compare eco-layout eco-final
 
 # --------------------------------------------------------------
 # Patched copy of the RTL, model and testbench
@@ -128,17 +128,23 @@ ECO_ROUTED_SLEW := $(shell sed -n 's/^export FLOW_ROUTED_SLEW *= *//p' $(FLOW_RO
 ECO_REPAIR_ENV   = FLOW_SLOW_LIBS='$(SYNTH_LIBS)' FLOW_FAST_LIBS='$(FAST_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
                    ECO_SDC=$(ORFS_RESULTS)/6_1_fill.sdc ECO_HOLD_CELLS='$(ECO_HOLD_CELLS)' $(ECO_SETTINGS)
 
-$(ECO_OUT)/repaired.odb: $(ECO_OUT)/eco.odb $(FLOW_ROOT)/flow/eco_repair.tcl $(LAYOUT_ECO_HOOK)
+$(FLOW_STAMPS)/eco_repair_$(FLOW_REVISION): $(ECO_OUT)/eco.odb FORCE
+	$(call stamp,$@,$(ECO_OUT)/eco.odb $(FLOW_ROOT)/flow/eco_repair.tcl $(LAYOUT_ECO_HOOK),$(ECO_FLOW_HOLD) $(ECO_ROUTED_SLEW) $(LAYOUT_REPAIR_ARGS) $(ECO_SETTINGS))
+
+$(ECO_OUT)/repaired.odb: $(FLOW_STAMPS)/eco_repair_$(FLOW_REVISION)
 	@echo "timing repair of revision $(FLOW_REVISION), log in $(ECO_OUT)/repair.log"
 	@rm -f $@
-	@env $(ECO_REPAIR_ENV) ECO_DB=$< ECO_OUT_DB=$@ ECO_REPAIR_HOOK=$(LAYOUT_ECO_HOOK) \
+	@env $(ECO_REPAIR_ENV) ECO_DB=$(ECO_OUT)/eco.odb ECO_OUT_DB=$@ ECO_REPAIR_HOOK=$(LAYOUT_ECO_HOOK) \
 	  ECO_FLOW_HOLD=$(ECO_FLOW_HOLD) FLOW_ROUTED_SLEW=$(ECO_ROUTED_SLEW) FLOW_REPAIR_ARGS='$(LAYOUT_REPAIR_ARGS)' \
 	  $(call run_layout_script,$(FLOW_ROOT)/flow/eco_repair.tcl,$(ECO_OUT)/repair.log) > /dev/null || { tail -20 $(ECO_OUT)/repair.log; exit 1; }
 	@grep -E '^ECO repair' $(ECO_OUT)/repair.log
 
 # The repaired layout as DEF, for the sign-off's extraction.
-$(ECO_OUT)/repaired.def: $(ECO_OUT)/repaired.odb $(FLOW_ROOT)/flow/write_final.tcl
-	@env FLOW_DB=$< FLOW_DEF=$@ FLOW_VERILOG=$(ECO_OUT)/repaired.v FLOW_UNBUFFERED_PORTS='$(FLOW_UNBUFFERED_PORTS)' \
+$(FLOW_STAMPS)/eco_repaired_$(FLOW_REVISION): $(ECO_OUT)/repaired.odb FORCE
+	$(call stamp,$@,$(ECO_OUT)/repaired.odb $(FLOW_ROOT)/flow/write_final.tcl,)
+
+$(ECO_OUT)/repaired.def: $(FLOW_STAMPS)/eco_repaired_$(FLOW_REVISION)
+	@env FLOW_DB=$(ECO_OUT)/repaired.odb FLOW_DEF=$@ FLOW_VERILOG=$(ECO_OUT)/repaired.v FLOW_UNBUFFERED_PORTS='$(FLOW_UNBUFFERED_PORTS)' \
 	  $(call run_layout_script,$(FLOW_ROOT)/flow/write_final.tcl,$(ECO_OUT)/write_repaired.log) > /dev/null
 
 # --------------------------------------------------------------
@@ -159,11 +165,15 @@ $(ECO_EXTRACT)/parasitics/FF.spef: $(ECO_OUT)/repaired.def
 	@grep -E '^(PASS|FAIL) ' $(ECO_OUT)/extract.log || true
 	@test -s $(ECO_EXTRACT)/parasitics/SS.spef -a -s $@ || { tail -20 $(ECO_OUT)/extract.log; exit 1; }
 
-$(ECO_OUT)/held.odb: $(ECO_EXTRACT)/parasitics/FF.spef $(FLOW_ROOT)/flow/eco_hold.tcl
+$(FLOW_STAMPS)/eco_hold_$(FLOW_REVISION): $(ECO_EXTRACT)/parasitics/FF.spef FORCE
+	$(call stamp,$@,$(ECO_OUT)/repaired.odb $(ECO_EXTRACT)/parasitics/SS.spef $(ECO_EXTRACT)/parasitics/FF.spef \
+	  $(FLOW_ROOT)/flow/eco_hold.tcl,$(ECO_HOLD_TARGET) $(ECO_SETUP_SPARE) $(ECO_SETTINGS))
+
+$(ECO_OUT)/held.odb: $(FLOW_STAMPS)/eco_hold_$(FLOW_REVISION)
 	@echo "hold on sign-off parasitics, revision $(FLOW_REVISION), log in $(ECO_OUT)/hold.log"
 	@rm -f $@
 	@env $(ECO_REPAIR_ENV) ECO_DB=$(ECO_OUT)/repaired.odb ECO_OUT_DB=$@ \
-	  ECO_SPEF_SLOW=$(ECO_EXTRACT)/parasitics/SS.spef ECO_SPEF_FAST=$< \
+	  ECO_SPEF_SLOW=$(ECO_EXTRACT)/parasitics/SS.spef ECO_SPEF_FAST=$(ECO_EXTRACT)/parasitics/FF.spef \
 	  ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_SETUP_SPARE=$(ECO_SETUP_SPARE) ECO_DELAY_CELL=HB1xp67_ASAP7_75t_L \
 	  ECO_REPORT=$(ECO_OUT)/hold.txt ECO_DRC_REPORT=$(ECO_OUT)/hold_drc.rpt \
 	  $(call run_layout_script,$(FLOW_ROOT)/flow/eco_hold.tcl,$(ECO_OUT)/hold.log) > /dev/null || { tail -20 $(ECO_OUT)/hold.log; exit 1; }
@@ -189,12 +199,15 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_OUT)/held.odb
 	@echo "final report and GDS of the changed layout, log in $(ECO_OUT)/final.log"
 	@$(ORFS_ECO) do-6_final.sdc do-6_report do-gds > $(ECO_OUT)/final.log 2>&1 || { tail -30 $(ECO_OUT)/final.log; exit 1; }
 
-$(ECO_OUT)/final.gds: $(ECO_RESULTS)/6_final.gds $(FLOW_ROOT)/flow/write_final.tcl
+$(FLOW_STAMPS)/eco_final_$(FLOW_REVISION): $(ECO_RESULTS)/6_final.gds FORCE
+	$(call stamp,$@,$(ECO_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/write_final.tcl,)
+
+$(ECO_OUT)/final.gds: $(FLOW_STAMPS)/eco_final_$(FLOW_REVISION)
 	@env FLOW_DB=$(ECO_RESULTS)/6_final.odb FLOW_DEF=$(ECO_OUT)/final.def FLOW_VERILOG=$(ECO_OUT)/final.v \
 	  FLOW_UNBUFFERED_PORTS='$(FLOW_UNBUFFERED_PORTS)' \
 	  $(call run_layout_script,$(FLOW_ROOT)/flow/write_final.tcl,$(ECO_OUT)/write_final.log) > /dev/null
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_OUT)/final.odb
-	cp $< $@
+	cp $(ECO_RESULTS)/6_final.gds $@
 
 eco-final: $(ECO_OUT)/final.gds eco-frozen
 
@@ -207,7 +220,10 @@ eco:
 # clock sinks. It is committed, and must equal the one of this build.
 ECO_FROZEN = $(FLOW_ROOT)/signoff/oncilla_utx_eco_$(FLOW_REVISION).frozen.toml
 
-$(ECO_OUT)/frozen.toml: $(ECO_OUT)/eco.odb $(FLOW_ROOT)/scripts/eco_frozen.py
+$(FLOW_STAMPS)/eco_frozen_$(FLOW_REVISION): $(ECO_OUT)/eco.odb FORCE
+	$(call stamp,$@,$(ECO_OUT)/eco.txt $(ECO_DIR)/patch.json $(FLOW_ROOT)/scripts/eco_frozen.py,)
+
+$(ECO_OUT)/frozen.toml: $(FLOW_STAMPS)/eco_frozen_$(FLOW_REVISION)
 	@$(PYTHON) $(FLOW_ROOT)/scripts/eco_frozen.py --report $(ECO_OUT)/eco.txt --patch $(ECO_DIR)/patch.json \
 	  --revision $(FLOW_REVISION) --out $@.new
 	@mv $@.new $@
@@ -216,3 +232,22 @@ eco-frozen: $(ECO_OUT)/frozen.toml
 	@if ! cmp -s $< $(ECO_FROZEN); then \
 	  echo "FAIL: $(notdir $(ECO_FROZEN)) differs from this build's table ($<)"; exit 1; fi
 	@echo "$(notdir $(ECO_FROZEN)) equals this build's table"
+
+# --------------------------------------------------------------
+# Hand-off views of the changed layout
+# --------------------------------------------------------------
+# The flow's recipe (flow.mk, make_views) on the change's own layout.
+ECO_VIEWS_DIR = $(ECO_OUT)/views
+
+$(FLOW_STAMPS)/eco_views_$(FLOW_REVISION): $(ECO_OUT)/final.gds FORCE
+	$(call stamp,$@,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(FLOW_SDC) $(VIEWS_SHIFT_SDC) \
+	  $(FLOW_ROOT)/flow/write_views.tcl $(FLOW_ROOT)/scripts/views_check.py,$(VIEWS_DROP) $(notdir $(VIEWS)))
+
+$(ECO_VIEWS_DIR)/views.txt: ORFS_RESULTS = $(ECO_RESULTS)
+$(ECO_VIEWS_DIR)/views.txt: FLOW_FINAL = $(ECO_OUT)
+$(ECO_VIEWS_DIR)/views.txt: FLOW_OUT = $(ECO_OUT)
+$(ECO_VIEWS_DIR)/views.txt: VIEWS_DIR = $(ECO_VIEWS_DIR)
+$(ECO_VIEWS_DIR)/views.txt: $(FLOW_STAMPS)/eco_views_$(FLOW_REVISION)
+	$(make_views)
+
+eco-views: $(ECO_VIEWS_DIR)/views.txt

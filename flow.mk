@@ -391,7 +391,9 @@ $(FLOW_STAMPS)/views_$(FLOW_REVISION): $(FLOW_FINAL)/final.gds FORCE
 	$(call stamp,$@,$(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.spef $(FLOW_SDC) $(VIEWS_SHIFT_SDC) \
 	  $(FLOW_ROOT)/flow/write_views.tcl $(FLOW_ROOT)/scripts/views_check.py,$(VIEWS_DROP) $(notdir $(VIEWS)))
 
-$(VIEWS_DIR)/views.txt: $(FLOW_STAMPS)/views_$(FLOW_REVISION)
+# The recipe reads ORFS_RESULTS, FLOW_FINAL, FLOW_OUT and VIEWS_DIR, which
+# the engineering change's views set to its own layout (eco.mk).
+define make_views
 	@mkdir -p $(VIEWS_DIR) $(FLOW_OUT)
 	@rm -f $@ $(VIEWS) $(VIEWS_DIR)/views.sdc $(VIEWS_DIR)/views_shift.sdc
 	$(call views_filter,$(FLOW_SDC),$(VIEWS_DIR)/views.sdc)
@@ -408,6 +410,10 @@ $(VIEWS_DIR)/views.txt: $(FLOW_STAMPS)/views_$(FLOW_REVISION)
 	  > $@.new || { cat $@.new; exit 1; }
 	@cat $@.new
 	@mv $@.new $@
+endef
+
+$(VIEWS_DIR)/views.txt: $(FLOW_STAMPS)/views_$(FLOW_REVISION)
+	$(make_views)
 
 flow-views: $(VIEWS_DIR)/views.txt
 

@@ -30,6 +30,49 @@ foreach inst [$block getInsts] {
     set_dont_touch [$inst getName]
   }
 }
+# --------------------------------------------------------------
+# Slews and setup on the extracted wires, then routes
+# --------------------------------------------------------------
+# The change's cones come from synthesis without the buffers that the
+# flow's placement adds, and some of their nets drive fifty loads. They
+# are buffered and sized here, where the routed repair below would judge
+# a large miss too far for new wires to pay.
+remove_fillers
+global_route -start_incremental
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_worst_slack -max
+repair_design
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
+set changed [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $release [$inst getName]] && ![string match *eco1_* [$inst getName]]} {
+    continue
+  }
+  if {[[$inst getMaster] isFiller]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+detailed_placement
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO setup repair rerouted [dict size $changed] nets"
+global_route -end_incremental
+detailed_route -bottom_routing_layer [lindex [split $::env(ECO_SIGNAL_LAYERS) -] 0] \
+  -top_routing_layer [lindex [split $::env(ECO_SIGNAL_LAYERS) -] 1] -verbose 0
+filler_placement $::env(ECO_FILL_CELLS)
+
+# --------------------------------------------------------------
+# Routed repair
+# --------------------------------------------------------------
 set hold_cells [get_lib_cells $::env(ECO_HOLD_CELLS)]
 unset_dont_use $hold_cells
 source $::env(ECO_REPAIR_HOOK)
