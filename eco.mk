@@ -13,7 +13,7 @@ ECO_ORIGINAL := $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv $(FLOW_ROOT)/tb/*.sv $(F
 # adds case files.
 ECO_CASES_COMMAND ?=
 
-.PHONY: eco-views eco-frozen eco eco-sources eco-quick eco-synth eco-compare eco-layout eco-final
+.PHONY: eco-picture eco-views eco-frozen eco eco-sources eco-quick eco-synth eco-compare eco-layout eco-final
 
 # --------------------------------------------------------------
 # Patched copy of the RTL, model and testbench
@@ -251,3 +251,8 @@ $(ECO_VIEWS_DIR)/views.txt: $(FLOW_STAMPS)/eco_views_$(FLOW_REVISION)
 	$(make_views)
 
 eco-views: $(ECO_VIEWS_DIR)/views.txt
+
+# Picture of the change's region for runs/: new cells red, delay cells of
+# the last hold step yellow, release cells grey and macros green.
+eco-picture: $(ECO_OUT)/final.gds
+	@$(PYTHON) $(FLOW_ROOT)/scripts/eco_picture.py $(ECO_OUT)/final.def --out $(FLOW_ROOT)/runs/eco_$(FLOW_REVISION).png
