@@ -388,7 +388,9 @@ note "release nets       [dict size $root_net], [llength $old_pins] new pins on 
 # --------------------------------------------------------------
 # Each new register takes the clock leaf of the nearest register on an
 # ungated leaf of clk, at most ECO_LEAF_SINKS new sinks a leaf, and goes
-# into the scan chain right after the nearest scan flip-flop.
+# into a scan chain right after the nearest scan flip-flop of a chain that
+# can take it. The chains stay within one flip-flop of each other, as the
+# shift check asks, so each takes two or three new registers.
 set leaf_pattern $::env(ECO_LEAF_PATTERN)
 set leaf_sinks $::env(ECO_LEAF_SINKS)
 set scan_flops [list]
@@ -402,6 +404,74 @@ foreach inst [$block getInsts] {
     continue
   }
   lappend scan_flops [list $inst [center $inst] [[$clk getNet] getName]]
+}
+
+# the chains, from each scan input through buffers, inverters and delay
+# cells, which repair put on some stitches
+proc scan_next {net} {
+  set queue [list $net]
+  while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return [$iterm getInst]
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return NULL
+}
+set chain_of [dict create]
+set chain_length [dict create]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
+    continue
+  }
+  set count 0
+  set flop [scan_next [$bterm getNet]]
+  while {$flop ne "NULL" && ![dict exists $chain_of [$flop getName]]} {
+    dict set chain_of [$flop getName] $chain
+    incr count
+    set output [[$flop findITerm QN] getNet]
+    set flop [expr {$output eq "NULL" ? "NULL" : [scan_next $output]}]
+  }
+  dict set chain_length $chain $count
+}
+set chains [dict size $chain_length]
+set total [llength $new_registers]
+dict for {chain count} $chain_length {
+  incr total $count
+}
+set chain_floor [expr {$total / $chains}]
+set chain_extra [expr {$total % $chains}]
+note "scan chains        $chains, [dict size $chain_of] flip-flops traced, [expr {$total - [dict size $chain_of]}] to add"
+
+proc chain_open {chain} {
+  set length [dict get $::chain_length $chain]
+  if {$length < $::chain_floor} {
+    return 1
+  }
+  if {$length > $::chain_floor} {
+    return 0
+  }
+  set full 0
+  dict for {other count} $::chain_length {
+    if {$count > $::chain_floor} {
+      incr full
+    }
+  }
+  return [expr {$full < $::chain_extra}]
 }
 set leaf_added [dict create]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $new_registers] {
@@ -436,6 +506,9 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   set best_distance inf
   foreach entry $scan_flops {
     lassign $entry flop place leaf
+    if {![dict exists $chain_of [$flop getName]] || ![chain_open [dict get $chain_of [$flop getName]]]} {
+      continue
+    }
     set output [$flop findITerm QN]
     if {[$output getNet] eq "NULL"} {
       continue
@@ -472,10 +545,14 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   foreach net [list $chain_net $own_net [[$flop findITerm SE] getNet]] {
     dict set touched [$net getName] $net
   }
+  set chain [dict get $chain_of [$flop getName]]
+  dict set chain_of [$inst getName] $chain
+  dict incr chain_length $chain
   lappend scan_flops [list $inst $here [$leaf_net getName]]
-  puts $report "  register [$inst getName] clock [$leaf_net getName] scan after [$flop getName]"
+  puts $report "  register [$inst getName] clock [$leaf_net getName] chain $chain after [$flop getName]"
 }
 note "new registers      [llength $new_registers] on [dict size $leaf_added] clock leaves"
+note "chain lengths      [lsort -integer -unique [dict values $chain_length]]"
 
 # --------------------------------------------------------------
 # Legal places
