@@ -243,12 +243,8 @@ $(FLOW_STAMPS)/eco_views_$(FLOW_REVISION): $(ECO_OUT)/final.gds FORCE
 	$(call stamp,$@,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(FLOW_SDC) $(VIEWS_SHIFT_SDC) \
 	  $(FLOW_ROOT)/flow/write_views.tcl $(FLOW_ROOT)/scripts/views_check.py,$(VIEWS_DROP) $(notdir $(VIEWS)))
 
-$(ECO_VIEWS_DIR)/views.txt: ORFS_RESULTS = $(ECO_RESULTS)
-$(ECO_VIEWS_DIR)/views.txt: FLOW_FINAL = $(ECO_OUT)
-$(ECO_VIEWS_DIR)/views.txt: FLOW_OUT = $(ECO_OUT)
-$(ECO_VIEWS_DIR)/views.txt: VIEWS_DIR = $(ECO_VIEWS_DIR)
 $(ECO_VIEWS_DIR)/views.txt: $(FLOW_STAMPS)/eco_views_$(FLOW_REVISION)
-	$(make_views)
+	$(call make_views,$(ECO_RESULTS),$(ECO_OUT),$(ECO_OUT),$(ECO_VIEWS_DIR))
 
 eco-views: $(ECO_VIEWS_DIR)/views.txt
 

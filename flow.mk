@@ -372,12 +372,12 @@ TYPICAL_LIBS    = $(foreach vt,LVT SLVT, \
                     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz) \
                   $(SYNTH_MACRO_LIBS)
 
-# $(call write_views,libraries,constraints,corner,liberty,lef,constraints out)
+# $(call write_views,libraries,constraints,corner,liberty,lef,constraints out,results,logs,views)
 define write_views
-	@env FLOW_DB=$(ORFS_RESULTS)/6_final.odb FLOW_LIBS='$(1)' FLOW_SDC=$(2) \
-	  FLOW_SPEF=$(VIEWS_DIR)/$(FLOW_TOP).spef FLOW_CORNER=$(3) FLOW_LIB=$(4) \
+	@env FLOW_DB=$(7)/6_final.odb FLOW_LIBS='$(1)' FLOW_SDC=$(2) \
+	  FLOW_SPEF=$(9)/$(FLOW_TOP).spef FLOW_CORNER=$(3) FLOW_LIB=$(4) \
 	  FLOW_LEF=$(5) FLOW_SDC_OUT=$(6) \
-	  $(call run_layout_script,$(FLOW_ROOT)/flow/write_views.tcl,$(FLOW_OUT)/views_$(3).log) > /dev/null
+	  $(call run_layout_script,$(FLOW_ROOT)/flow/write_views.tcl,$(8)/views_$(3).log) > /dev/null
 endef
 
 # $(call views_filter,constraints,filtered)
@@ -391,21 +391,21 @@ $(FLOW_STAMPS)/views_$(FLOW_REVISION): $(FLOW_FINAL)/final.gds FORCE
 	$(call stamp,$@,$(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.spef $(FLOW_SDC) $(VIEWS_SHIFT_SDC) \
 	  $(FLOW_ROOT)/flow/write_views.tcl $(FLOW_ROOT)/scripts/views_check.py,$(VIEWS_DROP) $(notdir $(VIEWS)))
 
-# The recipe reads ORFS_RESULTS, FLOW_FINAL, FLOW_OUT and VIEWS_DIR, which
-# the engineering change's views set to its own layout (eco.mk).
+# $(call make_views,results,final layout folder,logs,views): also for the
+# engineering change's layout (eco.mk)
 define make_views
-	@mkdir -p $(VIEWS_DIR) $(FLOW_OUT)
-	@rm -f $@ $(VIEWS) $(VIEWS_DIR)/views.sdc $(VIEWS_DIR)/views_shift.sdc
-	$(call views_filter,$(FLOW_SDC),$(VIEWS_DIR)/views.sdc)
-	$(call views_filter,$(VIEWS_SHIFT_SDC),$(VIEWS_DIR)/views_shift.sdc)
-	cp $(ORFS_RESULTS)/6_final.spef $(VIEWS_DIR)/$(FLOW_TOP).spef
-	$(call write_views,$(SYNTH_LIBS),$(VIEWS_DIR)/views.sdc,slow,$(VIEWS_DIR)/$(FLOW_TOP)_slow.lib,$(VIEWS_DIR)/$(FLOW_TOP).lef,$(VIEWS_DIR)/$(FLOW_TOP)_func.sdc)
-	$(call write_views,$(TYPICAL_LIBS),$(VIEWS_DIR)/views.sdc,typical,$(VIEWS_DIR)/$(FLOW_TOP)_typical.lib,,)
-	$(call write_views,$(FAST_LIBS),$(VIEWS_DIR)/views.sdc,fast,$(VIEWS_DIR)/$(FLOW_TOP)_fast.lib,,)
-	$(call write_views,$(SYNTH_LIBS),$(VIEWS_DIR)/views_shift.sdc,shift,,,$(VIEWS_DIR)/$(FLOW_TOP)_shift.sdc)
-	@$(PYTHON) $(FLOW_ROOT)/scripts/views_check.py --def $(FLOW_FINAL)/final.def \
-	  --lef $(VIEWS_DIR)/$(FLOW_TOP).lef \
-	  --lib $(VIEWS_DIR)/$(FLOW_TOP)_slow.lib $(VIEWS_DIR)/$(FLOW_TOP)_typical.lib $(VIEWS_DIR)/$(FLOW_TOP)_fast.lib \
+	@mkdir -p $(4) $(3)
+	@rm -f $@ $(addprefix $(4)/,$(notdir $(VIEWS))) $(4)/views.sdc $(4)/views_shift.sdc
+	$(call views_filter,$(FLOW_SDC),$(4)/views.sdc)
+	$(call views_filter,$(VIEWS_SHIFT_SDC),$(4)/views_shift.sdc)
+	cp $(1)/6_final.spef $(4)/$(FLOW_TOP).spef
+	$(call write_views,$(SYNTH_LIBS),$(4)/views.sdc,slow,$(4)/$(FLOW_TOP)_slow.lib,$(4)/$(FLOW_TOP).lef,$(4)/$(FLOW_TOP)_func.sdc,$(1),$(3),$(4))
+	$(call write_views,$(TYPICAL_LIBS),$(4)/views.sdc,typical,$(4)/$(FLOW_TOP)_typical.lib,,,$(1),$(3),$(4))
+	$(call write_views,$(FAST_LIBS),$(4)/views.sdc,fast,$(4)/$(FLOW_TOP)_fast.lib,,,$(1),$(3),$(4))
+	$(call write_views,$(SYNTH_LIBS),$(4)/views_shift.sdc,shift,,,$(4)/$(FLOW_TOP)_shift.sdc,$(1),$(3),$(4))
+	@$(PYTHON) $(FLOW_ROOT)/scripts/views_check.py --def $(2)/final.def \
+	  --lef $(4)/$(FLOW_TOP).lef \
+	  --lib $(4)/$(FLOW_TOP)_slow.lib $(4)/$(FLOW_TOP)_typical.lib $(4)/$(FLOW_TOP)_fast.lib \
 	  --config $(FLOW_ROOT)/signoff/oncilla_utx.toml --unchecked scan_en test_mode \
 	  > $@.new || { cat $@.new; exit 1; }
 	@cat $@.new
@@ -413,7 +413,7 @@ define make_views
 endef
 
 $(VIEWS_DIR)/views.txt: $(FLOW_STAMPS)/views_$(FLOW_REVISION)
-	$(make_views)
+	$(call make_views,$(ORFS_RESULTS),$(FLOW_FINAL),$(FLOW_OUT),$(VIEWS_DIR))
 
 flow-views: $(VIEWS_DIR)/views.txt
 

@@ -508,3 +508,29 @@ The sign-off's DRC judges a sample of windows (190 of 950 in the base
 revision, 183 of 912 in the narrow one) and leaves the markers of rules
 that stock blocks break too unjudged. Its antenna and faults checks were
 listed as not applicable in both runs.
+
+10 Release 1.2
+==============
+
+Release 1.2 is engineering change 1 (specification, section 8) on both
+revisions of release 1.1. It adds the read-only register
+``CNT_EXTRA_PASSES`` at 0x094 and moves the version byte of ``ID`` to 0x02
+(0x55545802), so firmware can tell the releases apart. Releases 1.0 and
+1.1 read 0 at 0x094. The change is a layout change on the routed
+databases of release 1.1, so for chip integration:
+
+- the ports, pins, pin order, outline and every placed cell of release
+  1.1 are unchanged (the change's sign-off checks them against the release
+  layout), and the west, east and south pins of the two revisions still
+  compare equal;
+- the GDS, the netlist, the Liberty views, the SPEF and the LEF must be
+  taken again, because cells, wires and timing changed inside the block.
+  The constraints are unchanged;
+- the scan chains grow to 1,577 and 1,578 flip-flops. Which chains hold the
+  new registers, and so the inversion of each chain, can differ between the
+  revisions and must be read from each revision's netlist (``make
+  scan-check`` on it prints each chain's length and inversion) before
+  patterns are made again.
+
+The change's own run record (*Run record: engineering change 1*) gives its
+figures. Section 7's table of chains holds for release 1.1 only.

@@ -35,6 +35,7 @@ Run   Commit    Stage reached    WNS (ps)  TNS (ps)      Hold    Overflow  DRC  
 15    0d674cd   GDS              +28.9     0.0           +3.3    86        0      23,273.6      layout15.rst
 16    dc62d3e   GDS              +22.7     0.0           +3.2    745       0      22,330.0      layout16.rst
 17    3372635   GDS              +22.9     0.0           +3.2    518       0      21,997.4      layout17.rst
+18    60c3274   change, GDS      +22.6     0.0           +5.1    --        0      22,866.7      eco1.rst
 ====  ========  ===============  ========  ============  ======  ========  =====  ============  ======================
 
 Run 1 was made on the working tree before the first RTL commit, with the
@@ -78,3 +79,11 @@ the sign-off steps script. It placed at -141.2 ps WNS and -2,355.4 ps TNS,
 the worst path from the ``in_tdata`` ports to ``in_tready``; its narrow
 revision placed at -101.8 ps and routed at +22.8 ps setup, +3.2 ps hold,
 537 overflow tracks and 0 DRC (layout17.rst).
+
+Run 18 is engineering change 1 on run 17's routed layouts (eco1.rst).
+Its figures are the routed repair's own extraction after the layout
+change, and the area is the routed standard cells of
+``scripts/utilization.py``. The change does no global routing of its own,
+so it has no overflow figure. Its narrow revision routed at +22.5 ps setup,
++5.1 ps hold, 0 DRC and 22,805.4 um2. Both revisions were built twice
+before this one; eco1.rst gives why.
