@@ -16,7 +16,7 @@ oncilla_utx-base,timed_endpoints,107522
 oncilla_utx-base,wire_length_um,1.89115e+06
 oncilla_utx-eco-narrow,bench_first_byte_latency_cycles,13
 oncilla_utx-eco-narrow,bench_peak_gbytes_per_s,68.01
-oncilla_utx-eco-narrow,cell_area_um2,22802.4
+oncilla_utx-eco-narrow,cell_area_um2,22805.4
 oncilla_utx-eco-narrow,core_area_um2,84644.5
 oncilla_utx-eco-narrow,die_area_um2,85941.2
 oncilla_utx-eco-narrow,excepted_endpoints,8
@@ -24,11 +24,11 @@ oncilla_utx-eco-narrow,exceptions,9
 oncilla_utx-eco-narrow,hold_slack_ns,0.003435
 oncilla_utx-eco-narrow,max_delays_ns,10.4466
 oncilla_utx-eco-narrow,period_ns,0.941
-oncilla_utx-eco-narrow,power_mw,80.5571
-oncilla_utx-eco-narrow,setup_slack_ns,0.029697
+oncilla_utx-eco-narrow,power_mw,80.56
+oncilla_utx-eco-narrow,setup_slack_ns,0.029688
 oncilla_utx-eco-narrow,synth_cells,132033
 oncilla_utx-eco-narrow,timed_endpoints,107654
-oncilla_utx-eco-narrow,wire_length_um,1.90359e+06
+oncilla_utx-eco-narrow,wire_length_um,1.9086e+06
 oncilla_utx-narrow,bench_first_byte_latency_cycles,13
 oncilla_utx-narrow,bench_peak_gbytes_per_s,68.01
 oncilla_utx-narrow,cell_area_um2,22775.5
