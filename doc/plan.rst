@@ -695,11 +695,11 @@ cleared by the core reset, and the counter with them.
 
 The 33 new registers (``u_counters.event_q[5]`` and
 ``u_counters.extra_passes[31:0]``) are on ``clk`` without a clock gate, as
-the other counters are. In the routed layout they take their clock from the
-leaf buffer of the nearest counter registers, and the rest of the tree is
-kept. They are scan flip-flops like every other register, each inserted
-into the scan chain of its nearest existing flip-flop, so a chain grows by
-the new registers placed next to it.
+the other counters are. In the routed layout each takes the nearest leaf of
+the ungated ``clk`` tree, with at most three new sinks a leaf, and the rest
+of the tree is kept. They are scan flip-flops like every other register.
+Each goes into a chain right after a nearby scan flip-flop, so that the 16
+chains stay within one flip-flop of each other (1,577 and 1,578).
 
 8.4 Read path
 -------------

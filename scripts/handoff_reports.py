@@ -184,7 +184,7 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--def", dest="def_path", help="layout DEF that the run must have read")
     parser.add_argument("--gds", help="layout GDS that the run must have read")
-    parser.add_argument("--revision", help="revision, as in build/REVISION/final.def of report.json")
+    parser.add_argument("--revision", help="revision named in the package")
     parser.add_argument("--out", type=Path, help="reports folder of the package")
     parser.add_argument("--excerpt", type=Path, help="excerpt file for the run records")
     parser.add_argument("--run", default="", help="which layout, revision and commit the run was of")
@@ -201,8 +201,7 @@ def main():
         if args.out:
             if not (args.def_path and args.gds and args.revision):
                 raise ReportError("the package needs --def, --gds and --revision")
-            same_layout(report, {f"build/{args.revision}/final.def": Path(args.def_path),
-                                 f"build/{args.revision}/final.gds": Path(args.gds)})
+            same_layout(report, {str(args.def_path): Path(args.def_path), str(args.gds): Path(args.gds)})
             package(args, report)
         else:
             excerpt(args, report)

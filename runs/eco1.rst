@@ -1,0 +1,263 @@
+.. ==============================================================
+.. eco1.rst  Engineering change 1: the extra-pass counter
+.. ==============================================================
+
+=====================================================
+Run record: engineering change 1, the extra-pass counter
+=====================================================
+
+1 Change
+========
+
+Release 1.2 adds ``CNT_EXTRA_PASSES`` (0x094) and moves the version byte of
+``ID`` to 0x02 (specification, section 8). The RTL, model and testbench
+changes are patches in ``eco/`` that ``make eco-sources`` applies to a copy
+in ``build/eco/src``. ``rtl/`` and ``tb/`` keep release 1.1's files, so
+``make`` still rebuilds release 1.1's routed layouts, and the change is a
+scripted stage on them (``eco.mk``).
+
+1.1 Testbench on the release RTL
+--------------------------------
+
+The patched testbench was run once on release 1.1's RTL, with a configuration
+that points at ``rtl/`` (bench check alone). All twelve runs failed at the
+reset values of the registers, as they must:
+
+::
+
+   FAIL  bench        0 of 12 items passed, 36 s
+           fail run/test=workload: BENCH FAIL reset value: register 000 reads
+           55545801, expected 55545802 (cycle 36), ...
+
+Two variants of the patched RTL showed the counter's own checks failing
+too. With only the ID changed, multipass ended ``BENCH FAIL
+CNT_EXTRA_PASSES: register 094 reads 00000000, expected 000001cb``. With
+0x094 left out of the core-domain range, reset_min ended ``BENCH FAIL
+CNT_EXTRA_PASSES read accepted during the core reset``. On the patched RTL
+the bench passes (15 of 15 items), with the model's counts per run: 0 in
+workload, 200 in utf16_ascii (the pass estimate's figure), 459 in
+multipass and 1,231 at most. Coverage is 96.86% of lines and 95.21% of
+branches, and 29 of 30 and 18 of 20 mutants are caught. The survivors are
+the known 18, 93 and 99 (numbered 98 in this draw). One new control
+mutant (``in_tready`` rising one cycle early behind a beat whose estimate
+is above 1) survived the first patch and is caught by a check added to
+utf16_ascii: ``in_tready`` must be low while passes are owed.
+
+2 Register compare
+==================
+
+Synthesis of the patched RTL with release 1.1's script and settings gave
+132,045 cells and 25,234 registers, against 131,927 and 25,201 for the
+release netlist. Synthesis optimises across module borders, so cones of
+unchanged RTL can come out in other gates. ``scripts/eco_compare.py``
+therefore compares the next state of every register, clock gate enable and
+output port of the two netlists on 2,048 random words, and proves the 673
+endpoints of the register file and the counters with an SMT solver, since
+a change at one address escapes random words. Of 26,454 endpoints, 84
+differ and 33 are new:
+
+==========================================  =====  ==============================
+Endpoints                                   Count  Cause
+==========================================  =====  ==============================
+``u_regs.cfg_rdata[31:0]``                  32     address 0x094, ID bits 0 and 1
+``u_regs.request_addr[11:0]``               12     core-domain range of requests
+``u_regs.request_data[31:0]``               32     the same
+``u_regs.request_strobe[3:0]``              4      the same
+``u_regs.state[1:0]``, ``cfg_arready``,     4      the same
+``cfg_awready``
+``u_counters.event_q[5]``,                  33     new registers
+``u_counters.extra_passes[31:0]``
+==========================================  =====  ==============================
+
+Random words alone found 38 of the 84, and the solver the other 46. The
+patch takes the cones of these endpoints from the new netlist, cut at
+every net that the release netlist already has (proved equal by the
+solver): 420 cells (56.48 um2), of which 33 are the new registers. In the
+release netlist 335 cells (40.91 um2) are then left without a load. The
+change therefore adds 15.57 um2 in synthesis terms. The read multiplexer
+and the request handshake are rebuilt because the cones of ``cfg_rdata``
+and of the request registers change as a whole.
+
+The router's own netlist update was tried on the base revision with the new
+netlist and rejected. It re-signalled 2,176 register inputs, turned all
+25,201 scan flip-flops into plain ones and removed the wires of 52,076
+nets.
+
+3 Layout change
+===============
+
+``flow/eco.tcl`` works on each revision's routed database of release
+1.1. Each release net that the patch uses is found in that revision's
+routed netlist (``scripts/eco_map.py``, by the same driver or by value, and
+proved). The new cells and nets take the new netlist's names behind an
+``eco1_`` prefix, and the registers keep theirs, so both revisions take the
+same cells under the same names. Each new cell goes to the mean place of
+the cells on its nets, every release cell is locked, and the legalizer puts
+the new cells into free sites. Each new register is a scan flip-flop
+(``SDFHx1``), takes the nearest ungated ``clk`` leaf with at most three new
+sinks a leaf, and goes into the chain right after the nearest scan
+flip-flop of a chain that can take it, so that the 16 chains stay within
+one flip-flop of each other (1,577 and 1,578). Cells left without a load
+are removed. The changed nets are routed again incrementally.
+
+``flow/eco_repair.tcl`` then repairs slews and setup on extracted wires,
+routes, and runs the routed repair (``tools/eco_repair.tcl``). The sign-off
+extracts the repaired layout, and ``flow/eco_hold.tcl`` reads those
+parasitics and puts a delay cell before every register input that holds by
+less than 3 ps at either corner. The final report and GDS are the flow's.
+
+The table gives the figures of the two revisions (``build/eco/REVISION``:
+``eco.txt``, ``repair.log``, ``hold.txt``).
+
+===================================  ====================  ====================
+Figure                               Base                  Narrow
+===================================  ====================  ====================
+Cells of the patch                   420, 33 registers     420, 33 registers
+Release nets used, on a copy         556, 65               556, 68
+Legalizer, farthest new cell         24.78 um              32.90 um
+Clock leaves of new registers        11                    11
+Release cells removed                360 (42.43 um2)       344 (41.15 um2)
+Nets routed again, first step        1,041                 1,042
+Repair cells                         129                   177
+Worst hold before the last step      +2.10 ps (FF)         -0.40 ps (FF)
+Delay cells on sign-off parasitics   4                     35
+Routed utilization                   44.88%                47.90%
+Scan chains                          1,577 and 1,578       1,577 and 1,578
+Detailed-routing DRC after each step 0                     0
+===================================  ====================  ====================
+
+The new cells lie in two groups (``runs/eco_narrow.png``, new cells red):
+in the channel between the fold macros of lanes 5 and 6, next to the
+register file, and along the east edge of lane 6's macro. The delay cells of
+the last step lie at the stream input's registers on the west edge.
+
+3.1 Earlier attempts
+--------------------
+
+Without the repair before routing, the narrow revision missed setup by
+204.9 ps on the sign-off's parasitics, from ``rst_core`` to
+``request_addr[6]`` (clk to cfg_clk, 941 ps). The new cones come from
+synthesis without the buffers that placement adds, and one new AND gate
+drove 51 loads through an inverter that drove 50. The routed repair judged
+the miss too far for new wires to pay and changed nothing. Repairing
+slews and setup on the extracted wires before the routed repair took the
+narrow revision to +29.3 ps on the sign-off's parasitics. The base
+revision, which had missed by 84.6 ps, was built again with the same
+scripts.
+
+A whole sign-off run of the first base layout was started beside the
+sign-off extraction of the narrow revision, and the machine ran out of
+memory: the kernel ended the sign-off's process during its DRC, so that
+run gave no verdict. Sign-off runs now run alone.
+
+The second layouts put every new register into the chain of its nearest
+flip-flop, and so all 33 into chain 6 (1,608 flip-flops, against 1,575 and
+1,576 for the others). The narrow revision of that layout passed the whole
+sign-off (``SIGNOFF PASS oncilla_utx-eco-narrow: 29 passed``, setup +29.7
+ps, hold +3.4 ps, 47.90%), but the shift check failed on the balance of
+the chains (``SCAN FAIL chain lengths 1575 to 1608``), which it holds to one
+flip-flop. The layout change now traces the chains and fills them to 1,577
+and 1,578, two or three new registers a chain, and both revisions were
+built again from the release layouts.
+
+4 Sign-off
+==========
+
+The narrow revision was signed off under the change's configuration
+(``signoff/oncilla_utx_eco.toml``), which includes the specification's
+limits unchanged, a [frozen] table with the release layout as its start,
+a hold target of +2 ps and bounds on the frozen check's figures. The run
+used 7 cores and ``--record``, on the layout and configuration of commit
+60c3274, and took 4,190 s:
+
+::
+
+   PASS  frozen       7 of 7 items passed, 726 s
+           note: placement: frozen.except allows 344 changes
+           note: clock_tree: frozen.except allows 33 changes
+   PASS  slack        36 of 36 items passed, 1844 s
+   PASS  goals        10 of 10 items passed, 0 s
+   SIGNOFF PASS oncilla_utx-eco-narrow: 29 passed; not applicable: antenna,
+     rebuilt, levels, faults, record
+
+The base revision's layout of the same commit has **not** had a whole
+sign-off run: the first base layout's run was ended by the kernel (section
+3.1), and there was no time for a second. The project's own checks pass on
+both (section 5). The excerpt of the narrow run is
+``runs/eco1_excerpt_narrow.txt``.
+
+The table compares the change with release 1.1 (sign-off figures, narrow
+revision). The frozen check's figures are given against the patch's own
+count: 420 cells copied and 335 cells left without a load in the
+register compare.
+
+=================================  ============  =============================
+Figure                             Release 1.1   Change
+=================================  ============  =============================
+Setup, worst (SS)                  +29.7 ps      +29.7 ps
+Hold, worst (FF)                   +0.13 ps      +3.4 ps (target +2 ps)
+Port skew, clk (SS)                22.2 ps       22.2 ps
+Clock slew at TT                   30.6 ps       36.0 ps of 60
+Utilization                        47.87%        47.90% (limit 48%)
+Cell area                          22,775.5 um2  22,805.4 um2
+IR drop, VDD and VSS               1.46, 1.53%   1.46, 1.53%
+Power on the workload (TT)         80.46 mW      80.56 mW
+Cells added                        --            632 (420 of the patch, 177
+                                                 repair, 35 delay cells)
+Cells removed                      --            344 (335 in the compare, and
+                                                 the buffers of their nets)
+Cells resized, moved               --            0, 0
+Nets routed again                  --            1,824
+DRC beyond the stock rules         0             0 (183 of 912 windows)
+Mutants caught                     47 of 50      47 of 50 (18, 93 and 99)
+Coverage, lines and branches       96.8, 95.2%   96.9, 95.2%
+=================================  ============  =============================
+
+The worst hold is now +3.4 ps at FF, from the decoder's ``pass[15]`` to
+``stage_pass[5][15]``, where release 1.1 had +0.13 ps on ``pass[8]``. The
+worst clock slew is at a new register (``u_counters.extra_passes[9]``),
+whose leaf took three new sinks. The ``rtl`` check left 722 of 78,638
+compare points to 20,000 random cycles. Power and IR drop are estimates,
+since the SRAMs' power comes from the specification.
+
+For the base revision the flow's figures stand in: routed setup +22.6 ps
+and hold +5.1 ps on the router's extraction, +30.1 ps setup and +2.10 ps
+hold on the sign-off's parasitics before the last step (which then padded
+the four ends under 3 ps), 44.88% utilization and 22,866.7 um2.
+
+5 Own checks, not run, and weaknesses
+======================================
+
+The project's scripts on the final changed layouts of commit 60c3274, run
+by hand with the commands of ``scripts/signoff_steps.sh``:
+
+::
+
+   SCAN 16 chains of 1577 to 1578 flops, 25234 of 25234 scan flops
+   SCAN PASS 16 chains shifted 3300 cycles                    (both)
+   XCHECK PASS no control output unknown in 200 cycles after reset (both)
+   UTILIZATION PASS 44.88% / 47.90% (allowed 0.0 to 48.0)
+   SLVT PASS 11.60% / 11.67% of instances (limit 28.0%)
+   FLOORPLAN PASS                                               (both)
+   PINS PASS 1229 west, east and south pins compared, 0 differ  (base
+     against narrow, and each against its release layout)
+
+- The base revision's final layout has no whole sign-off run, so the change
+  is not signed off, and ``make signoff RELEASE=1`` (release 1.2) was not
+  run. ``runs/signoff.csv`` holds the narrow revision's figures only.
+- The hand-off views of both changed layouts were written and checked
+  (``VIEWS PASS 20 items`` each), and the narrow revision's package
+  (``HANDOFF PASS 12 items``). The base revision's package needs its
+  sign-off run.
+- ``make signoff`` was not run from a clean checkout. The layouts were built
+  target by target in one build folder, by the same make rules.
+- The change copies whole cones, so it rebuilds the read multiplexer and the
+  request handshake (420 cells) where a hand-made patch of the read
+  multiplexer would have been smaller.
+- The testbench checks the counter exactly at the end of every run and
+  after the model's beats, but only bounds it after the bench's own records
+  and during traffic after a core reset. Counts reach 1,231, so the upper
+  bits and the wrap are not exercised. A write to 0x094 during a core reset
+  is not tested.
+- The narrow revision ends at 47.90% utilization, 0.10 point (about 85
+  um2) under 48%.

@@ -10,6 +10,22 @@ integration notes in [doc/integration.rst](doc/integration.rst).
 
 ![Routed base revision](runs/routed_base.png)
 
+**Engineering change 1 (release 1.2, not released).** The read-only
+register `CNT_EXTRA_PASSES` at 0x094 and the ID version byte 0x02
+(specification, section 8) are applied to both routed layouts of release
+1.1 by a scripted stage (`make eco`, [eco.mk](eco.mk)), with the RTL, model
+and testbench changes as patches in [eco/](eco/) and their own sign-off
+configuration, [signoff/oncilla_utx_eco.toml](signoff/oncilla_utx_eco.toml).
+The narrow revision's changed layout (commit 60c3274) gives `SIGNOFF PASS
+oncilla_utx-eco-narrow: 29 passed` under that configuration, with hold at
++3.4 ps against the change's target of +2 ps and 47.90% utilization, and
+its hand-off package is built and checked. **The change is not signed off:**
+the base revision's changed layout passes the project's own checks but has
+had no whole sign-off run (its first run was ended by the kernel for
+memory), and `make signoff` has not been run on a clean checkout. The record is [runs/eco1.rst](runs/eco1.rst), and the
+picture of the change's region is [runs/eco_narrow.png](runs/eco_narrow.png).
+`make signoff RELEASE=1` has not been run for release 1.2.
+
 **Release 1.1 (commit 56db56e), signed off.** Layout 17. Both revisions
 come from one netlist of the RTL frozen at commit d5fe5d0, synthesized by
 commit 0e6ab6e without the registers that are constant or equal to another
@@ -46,6 +62,28 @@ base revision's die of layout 14, 370.548 x 247.860 um, so later netlists
 move the starting utilization (42.82% at layout 17) and not the die.
 
 ## Targets and measured results
+
+Engineering change 1 is measured on the changed layouts of commit 60c3274:
+sign-off figures from the narrow revision's whole run, the project's own
+scripts on both, and the flow's figures where the base revision has no
+sign-off run ([runs/eco1.rst](runs/eco1.rst)).
+
+| Target of the change | Limit | Base | Narrow | Source |
+|---|---|---|---|---|
+| Sign-off, change's configuration | SIGNOFF PASS | not run on this layout | PASS, 29 checks passed | sign-off, 60c3274 |
+| Hold at SS, TT and FF, both modes | >= +2 ps | +2.10 ps before the last hold step on the sign-off's parasitics, 4 ends padded (router +5.1 ps) | +3.4 ps | sign-off; flow/eco_hold.tcl |
+| Setup at SS, 5% OCV | slack >= 0 | +30.1 ps on the sign-off's parasitics (router +22.6 ps) | +29.7 ps | sign-off; flow |
+| Routed utilization | <= 48% | 44.88% | 47.90% | scripts/utilization.py, sign-off |
+| Frozen: ports, pins, pin order, outline, placement, tree but new sinks | unchanged | pins 1,229 compared, 0 differ | frozen passes (7 of 7); 0 cells moved or resized | sign-off; scripts/pin_compare.py |
+| Cells added, removed, nets routed again | at most 700, 400, 2,500 (patch: 420 and 335) | 553, 360, not measured | 632, 344, 1,824 | sign-off goals; flow/eco.tcl |
+| Scan | 16 chains within one flip-flop, shift passes | 1,577 to 1,578, passes | 1,577 to 1,578, passes | tools/scan_shift.sh |
+| Reset | no control output unknown | passes | passes | tools/fourstate.sh |
+| SLVT share | <= 28% | 11.60% | 11.67% | scripts/slvt_share.py |
+| Equivalence to the patched RTL's netlist and to the patched RTL | proved | not run on this layout | equiv and rtl pass | sign-off |
+| Bench, coverage, mutants on the patched RTL | pass, 90%, survivors get tests | same RTL | bench 15 of 15; 96.9% lines, 95.2% branches; 47 of 50, survivors 18, 93, 99 | sign-off |
+| IR drop, power | <= 3% | not run | VDD 1.46%, VSS 1.53%; 80.56 mW (estimates) | sign-off |
+
+The table below is release 1.1's.
 
 Both revisions are measured on layout 17. The sign-off figures come from
 the whole sign-off runs of the `make signoff` of commit 3372635 on the
@@ -87,8 +125,9 @@ make test
 ```
 
 runs the reference model's unit tests; the sign-off command's lock, design,
-testbench, mutant and coverage checks; synthesis and the flow through
-placement with its checks; the equivalence check of the placed netlist
+testbench, mutant and coverage checks; the lock, design and testbench
+checks of engineering change 1 on the patched copy (`make eco-quick`);
+synthesis and the flow through placement with its checks; the equivalence check of the placed netlist
 against the RTL; the early sign-off run on the placed layout; and the
 floorplan, scan and SLVT checks. CI runs it from `.ci/run`.
 
@@ -96,18 +135,23 @@ floorplan, scan and SLVT checks. CI runs it from `.ci/run`.
 make signoff
 ```
 
-rebuilds both revisions from a clean checkout to GDS and writes and checks
-their hand-off views, compares the west, east and south pins of the two
-routed layouts, runs the whole sign-off on each revision in turn (each
-recording its figures into `runs/signoff.csv`), runs the scan shift,
-four-state, utilization, SLVT, floorplan and buffer scripts on each routed
-layout, and writes the hand-off package of each revision. It fails if any
+rebuilds both revisions of release 1.1 from a clean checkout to GDS,
+applies engineering change 1 to each (register compare, layout change,
+repair, sign-off extraction, hold step, final report and GDS), writes and
+checks the changed layouts' hand-off views, compares the west, east and
+south pins of the two changed layouts, runs the whole sign-off of the
+change on each revision in turn (each recording its figures into
+`runs/signoff.csv`), runs the scan shift, four-state, utilization, SLVT and
+floorplan scripts on each changed layout, and writes the hand-off package
+of each revision. Release 1.1's own sign-off is `make signoff` at its
+commit, 56db56e. It fails if any
 step fails and lists the failed steps. `make signoff RELEASE=1` runs the
 sign-off under its release bars instead, which fail on any open item, and
 records nothing: its record check compares the figures with the committed
 `runs/signoff.csv` of a recording run. It runs outside CI. On this machine
-the layouts take about six minutes each on 8 threads and each sign-off run
-about 60 to 65 minutes.
+the release layouts take about six minutes each on 8 threads, the change
+about 25 minutes a revision (20 of them the sign-off's extraction), and each
+sign-off run about 60 to 70 minutes.
 
 ```
 make handoff
@@ -131,7 +175,8 @@ fails on an inferred gate of more than 64 registers.
 
 The project needs the installed `signoff` command (sign-off), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys, Verilator, KLayout and
-Python 3.11. Synthesis, the router, the simulator and the equivalence
+Python 3.11. The register compare of the engineering change also needs the
+SMT solver `z3` (outside CI). Synthesis, the router, the simulator and the equivalence
 checker are described in [tools/README.rst](tools/README.rst), which also
 says which tool runs each step.
 
@@ -144,6 +189,7 @@ says which tool runs each step.
 | model/ | Python reference model, fold-table generator, case generator |
 | tests/ | model unit tests and generated testbench cases |
 | constraints/ | SDC of the func and shift modes |
+| eco/, eco.mk | engineering change 1: RTL, model and testbench patches, and the layout stage |
 | flow/, flow.mk | floorplan, macro, pin, power-grid, scan, placement, clock-tree and routing scripts |
 | tools/ | tool commands, synthesis script, equivalence jobs, simulation runners |
 | scripts/ | the project's own layout checks and the test and sign-off steps |
