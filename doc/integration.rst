@@ -318,7 +318,7 @@ checks that compare the revisions' pins.
 ==========================================  ==========================================  ===================
 Check                                       Result                                      Run
 ==========================================  ==========================================  ===================
-the pin compare on the placed              1,229 west, east and south pins compared,   layout 17
+the pin compare on the placed               1,229 west, east and south pins compared,   layout 17
 revisions, ``scripts/pin_compare.py`` on    none differs
 the routed ones
 views check, each revision's LEF            1,339 of 1,339 pins, size equal to the      layout 17,

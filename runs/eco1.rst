@@ -2,9 +2,9 @@
 .. eco1.rst  Engineering change 1: the extra-pass counter
 .. ==============================================================
 
-=====================================================
+========================================================
 Run record: engineering change 1, the extra-pass counter
-=====================================================
+========================================================
 
 1 Change
 ========
@@ -123,7 +123,7 @@ Worst hold before the last step      +2.10 ps (FF)         -0.40 ps (FF)
 Delay cells on sign-off parasitics   4                     35
 Routed utilization                   44.88%                47.90%
 Scan chains                          1,577 and 1,578       1,577 and 1,578
-Detailed-routing DRC after each step 0                     0
+Routing DRC after each step          0                     0
 ===================================  ====================  ====================
 
 The new cells lie in two groups (``runs/eco_narrow.png``, new cells red):
