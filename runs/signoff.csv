@@ -14,6 +14,21 @@ oncilla_utx-base,setup_slack_ns,0.030315
 oncilla_utx-base,synth_cells,131915
 oncilla_utx-base,timed_endpoints,107522
 oncilla_utx-base,wire_length_um,1.89115e+06
+oncilla_utx-eco-base,bench_first_byte_latency_cycles,13
+oncilla_utx-eco-base,bench_peak_gbytes_per_s,68.01
+oncilla_utx-eco-base,cell_area_um2,22866.7
+oncilla_utx-eco-base,core_area_um2,90512.9
+oncilla_utx-eco-base,die_area_um2,91844
+oncilla_utx-eco-base,excepted_endpoints,8
+oncilla_utx-eco-base,exceptions,9
+oncilla_utx-eco-base,hold_slack_ns,0.004344
+oncilla_utx-eco-base,max_delays_ns,10.4466
+oncilla_utx-eco-base,period_ns,0.941
+oncilla_utx-eco-base,power_mw,79.7038
+oncilla_utx-eco-base,setup_slack_ns,0.030312
+oncilla_utx-eco-base,synth_cells,132033
+oncilla_utx-eco-base,timed_endpoints,107654
+oncilla_utx-eco-base,wire_length_um,1.90824e+06
 oncilla_utx-eco-narrow,bench_first_byte_latency_cycles,13
 oncilla_utx-eco-narrow,bench_peak_gbytes_per_s,68.01
 oncilla_utx-eco-narrow,cell_area_um2,22805.4
