@@ -163,12 +163,13 @@ built again from the release layouts.
 4 Sign-off
 ==========
 
-The narrow revision was signed off under the change's configuration
+Both revisions were signed off under the change's configuration
 (``signoff/oncilla_utx_eco.toml``), which includes the specification's
 limits unchanged, a [frozen] table with the release layout as its start,
-a hold target of +2 ps and bounds on the frozen check's figures. The run
-used 7 cores and ``--record``, on the layout and configuration of commit
-60c3274, and took 4,190 s:
+a hold target of +2 ps and bounds on the frozen check's figures. Each run
+used 7 cores and ``--record``, on the layouts of commit 60c3274, and ran
+alone on the machine. The narrow run was made at commit 60c3274 and took
+4,190 s:
 
 ::
 
@@ -180,50 +181,64 @@ used 7 cores and ``--record``, on the layout and configuration of commit
    SIGNOFF PASS oncilla_utx-eco-narrow: 29 passed; not applicable: antenna,
      rebuilt, levels, faults, record
 
-The base revision's layout of the same commit has **not** had a whole
-sign-off run: the first base layout's run was ended by the kernel (section
-3.1), and there was no time for a second. The project's own checks pass on
-both (section 5). The excerpt of the narrow run is
-``runs/eco1_excerpt_narrow.txt``.
+The base run was made at commit 7498f29, whose sign-off configuration and
+layout scripts are those of commit 60c3274 (later commits change documents
+and the recipe of the views), and took about 4,100 s; its figures are in
+``runs/signoff.csv`` from commit 9c42e03:
 
-The table compares the change with release 1.1 (sign-off figures, narrow
-revision). The frozen check's figures are given against the patch's own
-count: 420 cells copied and 335 cells left without a load in the
-register compare.
+::
 
-=================================  ============  =============================
-Figure                             Release 1.1   Change
-=================================  ============  =============================
-Setup, worst (SS)                  +29.7 ps      +29.7 ps
-Hold, worst (FF)                   +0.13 ps      +3.4 ps (target +2 ps)
-Port skew, clk (SS)                22.2 ps       22.2 ps
-Clock slew at TT                   30.6 ps       36.0 ps of 60
-Utilization                        47.87%        47.90% (limit 48%)
-Cell area                          22,775.5 um2  22,805.4 um2
-IR drop, VDD and VSS               1.46, 1.53%   1.46, 1.53%
-Power on the workload (TT)         80.46 mW      80.56 mW
-Cells added                        --            632 (420 of the patch, 177
-                                                 repair, 35 delay cells)
-Cells removed                      --            344 (335 in the compare, and
-                                                 the buffers of their nets)
-Cells resized, moved               --            0, 0
-Nets routed again                  --            1,824
-DRC beyond the stock rules         0             0 (183 of 912 windows)
-Mutants caught                     47 of 50      47 of 50 (18, 93 and 99)
-Coverage, lines and branches       96.8, 95.2%   96.9, 95.2%
-=================================  ============  =============================
+   PASS  frozen       7 of 7 items passed, 731 s
+           note: placement: frozen.except allows 360 changes
+           note: clock_tree: frozen.except allows 33 changes
+   PASS  routing      6 of 6 items passed, 4100 s
+   PASS  goals        10 of 10 items passed, 0 s
+   SIGNOFF PASS oncilla_utx-eco-base: 29 passed; not applicable: antenna,
+     rebuilt, levels, faults, record
 
-The worst hold is now +3.4 ps at FF, from the decoder's ``pass[15]`` to
-``stage_pass[5][15]``, where release 1.1 had +0.13 ps on ``pass[8]``. The
-worst clock slew is at a new register (``u_counters.extra_passes[9]``),
-whose leaf took three new sinks. The ``rtl`` check left 722 of 78,638
-compare points to 20,000 random cycles. Power and IR drop are estimates,
-since the SRAMs' power comes from the specification.
+The project's own checks pass on both (section 5). The excerpts are
+``runs/eco1_excerpt_base.txt`` and ``runs/eco1_excerpt_narrow.txt``.
 
-For the base revision the flow's figures stand in: routed setup +22.6 ps
-and hold +5.1 ps on the router's extraction, +30.1 ps setup and +2.10 ps
-hold on the sign-off's parasitics before the last step (which then padded
-the four ends under 3 ps), 44.88% utilization and 22,866.7 um2.
+The table compares the change with release 1.1, from the sign-off runs of
+each (release 1.1: the recording runs of commit 3372635; the change: the
+runs above). The frozen check's figures are given against the patch's own
+count: 420 cells copied and 335 cells left without a load in the register
+compare.
+
+=================================  ============  ============  ============  ============
+Figure                             Base, 1.1     Base, change  Narrow, 1.1   Narrow,
+                                                                             change
+=================================  ============  ============  ============  ============
+Setup, worst (SS)                  +30.3 ps      +30.3 ps      +29.7 ps      +29.7 ps
+Hold, worst (FF; target +2 ps)     +2.6 ps       +4.3 ps       +0.13 ps      +3.4 ps
+Port skew, clk (SS)                34.1 ps       34.1 ps       22.2 ps       22.2 ps
+Clock slew at TT (limit 60 ps)     26.2 ps       28.4 ps       30.6 ps       36.0 ps
+Utilization (limit 48%)            44.86%        44.88%        47.87%        47.90%
+Cell area, um2                     22,842.4      22,866.7      22,775.5      22,805.4
+IR drop, VDD and VSS               1.73, 1.55%   1.73, 1.55%   1.46, 1.53%   1.46, 1.53%
+Power on the workload (TT)         79.62 mW      79.70 mW      80.46 mW      80.56 mW
+Cells added (bound 700)            --            553           --            632
+Of these: patch, repair, delay     --            420, 129, 4   --            420, 177, 35
+Cells removed (bound 400)          --            360           --            344
+Cells resized, moved               --            0, 0          --            0, 0
+Nets routed again (bound 2,500)    --            1,729         --            1,824
+DRC beyond the stock rules         0             0             0             0
+Mutants caught                     47 of 50      47 of 50      47 of 50      47 of 50
+Coverage, lines and branches       96.8, 95.2%   96.9, 95.2%   96.8, 95.2%   96.9, 95.2%
+=================================  ============  ============  ============  ============
+
+Cells removed are the 335 of the compare and the buffers of their nets.
+The DRC deck ran on 190 of 950 windows (base) and 183 of 912 (narrow). The
+mutants that survive the change's runs are 18, 93 and 98, which is the
+release draw's 99 (section 1.1). The worst hold of the narrow revision is
+now +3.4 ps at FF, from the decoder's ``pass[15]`` to ``stage_pass[5][15]``,
+where release 1.1 had +0.13 ps on ``pass[8]``; that of the base revision
+is +4.3 ps at FF, from ``u_front.u_decoder.units[1426]`` to a scan input
+in ``u_back.u_window``. The worst clock slew of both is at a new register
+(``u_counters.extra_passes``), whose leaf took new sinks. The ``rtl``
+check left 722 (narrow) and 719 (base) of 78,638 compare points to 20,000
+random cycles. Power and IR drop are estimates, since the SRAMs' power
+comes from the specification.
 
 5 Own checks, not run, and weaknesses
 ======================================
@@ -242,15 +257,15 @@ by hand with the commands of ``scripts/signoff_steps.sh``:
    PINS PASS 1229 west, east and south pins compared, 0 differ  (base
      against narrow, and each against its release layout)
 
-- The base revision's final layout has no whole sign-off run, so the change
-  is not signed off, and ``make signoff RELEASE=1`` (release 1.2) was not
-  run. ``runs/signoff.csv`` holds the narrow revision's figures only.
+- Both revisions pass the change's sign-off, and ``runs/signoff.csv``
+  holds both revisions' figures (commit 9c42e03). ``make signoff
+  RELEASE=1`` (release 1.2) has no run to its end yet (``runs/release.rst``).
 - The hand-off views of both changed layouts were written and checked
-  (``VIEWS PASS 20 items`` each), and the narrow revision's package
-  (``HANDOFF PASS 12 items``). The base revision's package needs its
-  sign-off run.
-- ``make signoff`` was not run from a clean checkout. The layouts were built
-  target by target in one build folder, by the same make rules.
+  (``VIEWS PASS 20 items`` each), and so was each revision's package
+  (``HANDOFF PASS 12 items`` each), from the runs of section 4.
+- ``make signoff`` has not been run to its end from a clean checkout. The
+  layouts of section 4 were built target by target in one build folder, by
+  the same make rules.
 - The change copies whole cones, so it rebuilds the read multiplexer and the
   request handshake (420 cells) where a hand-made patch of the read
   multiplexer would have been smaller.

@@ -86,4 +86,6 @@ change, and the area is the routed standard cells of
 ``scripts/utilization.py``. The change does no global routing of its own,
 so it has no overflow figure. Its narrow revision routed at +22.5 ps setup,
 +5.1 ps hold, 0 DRC and 22,805.4 um2. Both revisions were built twice
-before this one; eco1.rst gives why.
+before this one; eco1.rst gives why. Both revisions of run 18 pass the change's
+sign-off (setup +30.3 and +29.7 ps, hold +4.3 and +3.4 ps, base and
+narrow; eco1.rst section 4).
