@@ -126,10 +126,28 @@ Scan chains                          1,577 and 1,578       1,577 and 1,578
 Routing DRC after each step          0                     0
 ===================================  ====================  ====================
 
-The new cells lie in two groups (``runs/eco_narrow.png``, new cells red):
+The new cells lie in two groups (``runs/eco_narrow.png`` and
+``runs/eco_base.png``, new cells red):
 in the channel between the fold macros of lanes 5 and 6, next to the
 register file, and along the east edge of lane 6's macro. The delay cells of
 the last step lie at the stream input's registers on the west edge.
+
+Overflow, from the router's messages in ``build/eco/REVISION/eco.log``
+and ``repair.log``: the layout change routed its 1,041 (base) and 1,042
+(narrow) nets incrementally on the release's global routes. The first pass
+left an overflow of 13 and 52 tracks; rerouting them with the nets around
+them left 2 gcell edges over their adjusted capacity by 2 tracks (base) and
+13 edges by 13 tracks (narrow), all with free tracks. The repair before
+routing, on 1,044 and 1,121 nets, left no edge over (base; the router
+stored no congestion markers) and 15 edges by 18 tracks (narrow). The
+routed repair's incremental route reads every stored global route of the
+release layout, and counts 1,126 edges over by 1,270 tracks (base) and
+2,223 by 2,892 tracks (narrow), all with free tracks; it reroutes only the
+nets whose pins it changes (85 in base; 49 and then 3 in narrow, which took
+two rounds). Detailed routing ended with 0 violations
+after every step. The layout change places the new cells next to their
+fan-in and fan-out, in free sites, without reading the congestion map
+first; the figures above are the only measure of that region's room.
 
 3.1 Earlier attempts
 --------------------
