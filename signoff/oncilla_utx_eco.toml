@@ -6,6 +6,12 @@ include = ["signoff/oncilla_utx.limits.toml", "signoff/oncilla_utx_eco_$variant.
 design  = "eco/design.json"
 name    = "oncilla_utx-eco-$variant"
 
+# The sign-off's constraint audit (checks clocks, sdc, constrained and
+# exceptions) is one single-threaded timer run over every port and
+# register; on this design it did not end within its time-out of 60 minutes
+# (runs/release.rst, release 1.2). Every tool's time-out is doubled.
+patience = 2
+
 # stage = "repaired" reads the layout before its last hold step.
 [vars]
 variant = "base"
