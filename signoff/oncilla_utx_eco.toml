@@ -7,10 +7,12 @@ design  = "eco/design.json"
 name    = "oncilla_utx-eco-$variant"
 
 # The sign-off's constraint audit (checks clocks, sdc, constrained and
-# exceptions) is one single-threaded timer run over every port and
-# register; on this design it did not end within its time-out of 60 minutes
-# (runs/release.rst, release 1.2). Every tool's time-out is doubled.
-patience = 2
+# exceptions) is one single-threaded timer run that goes over every port
+# twice. In the release 1.2 runs on this machine it did not end within its
+# 60-minute time-out, and with the time-outs doubled it was on course to end
+# near 120 minutes (runs/release.rst). Every tool's time-out is four times
+# its default.
+patience = 4
 
 # stage = "repaired" reads the layout before its last hold step.
 [vars]
