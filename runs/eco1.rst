@@ -276,14 +276,20 @@ by hand with the commands of ``scripts/signoff_steps.sh``:
      against narrow, and each against its release layout)
 
 - Both revisions pass the change's sign-off, and ``runs/signoff.csv``
-  holds both revisions' figures (commit 9c42e03). ``make signoff
-  RELEASE=1`` (release 1.2) has no run to its end yet (``runs/release.rst``).
+  holds both revisions' figures (commit 9c42e03). Under the release bars
+  (``make signoff RELEASE=1``, ``runs/release.rst``) the narrow revision
+  passes; the base revision's run failed on the constraint audit's
+  60-minute time-out and has not been made again with the longer time-outs
+  of commit 2fd1ae2, so release 1.2 is not complete.
 - The hand-off views of both changed layouts were written and checked
   (``VIEWS PASS 20 items`` each), and so was each revision's package
   (``HANDOFF PASS 12 items`` each), from the runs of section 4.
-- ``make signoff`` has not been run to its end from a clean checkout. The
-  layouts of section 4 were built target by target in one build folder, by
-  the same make rules.
+- ``make signoff`` (the recording call) has not been run to its end from a
+  clean checkout; the layouts of section 4 were built target by target in
+  one build folder, by the same make rules. ``make signoff RELEASE=1`` on a
+  clean clone of commit d7fab8d rebuilt both changed layouts with the same
+  counts of added, removed, repair and delay cells, and each revision's
+  [frozen] table came out equal to the committed one.
 - The change copies whole cones, so it rebuilds the read multiplexer and the
   request handshake (420 cells) where a hand-made patch of the read
   multiplexer would have been smaller.

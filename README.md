@@ -26,8 +26,17 @@ folder, one at commit 60c3274 (narrow) and one at commit 7498f29 (base),
 and their figures are in `runs/signoff.csv` from commit 9c42e03. The record
 is [runs/eco1.rst](runs/eco1.rst), with pictures of the change's region,
 [runs/eco_base.png](runs/eco_base.png) and
-[runs/eco_narrow.png](runs/eco_narrow.png). `make signoff RELEASE=1` on a
-clean checkout (release 1.2) has no run to its end yet.
+[runs/eco_narrow.png](runs/eco_narrow.png). Release 1.2 is not complete
+([runs/release.rst](runs/release.rst)): `make signoff RELEASE=1` on a clean
+clone of commit d7fab8d rebuilt both changed layouts from the committed
+files with the recorded counts, and the narrow revision then printed
+`SIGNOFF PASS oncilla_utx-eco-narrow: 30 passed` under the release bars
+(record 17 of 17, with the configuration of commit 6820177). The base
+revision's release run failed: the sign-off's constraint audit did not end
+within its 60-minute time-out, so clocks, sdc, constrained, exceptions and
+record failed while every other check passed. The configuration now gives
+every tool four times its default time-out (commit 2fd1ae2), and the base
+revision's release run has not been made again.
 
 **Release 1.1 (commit 56db56e), signed off.** Layout 17. Both revisions
 come from one netlist of the RTL frozen at commit d5fe5d0, synthesized by
@@ -73,7 +82,7 @@ scripts on both ([runs/eco1.rst](runs/eco1.rst)).
 
 | Target of the change | Limit | Base | Narrow | Source |
 |---|---|---|---|---|
-| Sign-off, change's configuration | SIGNOFF PASS | PASS, 29 checks passed | PASS, 29 checks passed | sign-off, 7498f29 (base), 60c3274 (narrow) |
+| Sign-off, change's configuration | SIGNOFF PASS | PASS, 29 checks passed; the release run failed on the constraint audit's time-out and is not made again yet | PASS, 29 checks passed; 30 with the record check in the release run | sign-off, 7498f29 (base), 60c3274 (narrow); release runs, d7fab8d (base), 6820177 (narrow) |
 | Hold at SS, TT and FF, both modes | >= +2 ps | +4.3 ps | +3.4 ps | sign-off |
 | Setup at SS, 5% OCV | slack >= 0 | +30.3 ps | +29.7 ps | sign-off |
 | Routed utilization | <= 48% | 44.88% | 47.90% | sign-off goals; scripts/utilization.py |
@@ -135,7 +144,12 @@ testbench, mutant and coverage checks; the lock, design and testbench
 checks of engineering change 1 on the patched copy (`make eco-quick`);
 synthesis and the flow through placement with its checks; the equivalence check of the placed netlist
 against the RTL; the early sign-off run on the placed layout; and the
-floorplan, scan and SLVT checks. CI runs it from `.ci/run`.
+floorplan, scan and SLVT checks. CI runs it from `.ci/run`. A clean
+clone of commit d7fab8d ran `.ci/run` with an empty environment in 29
+minutes, beside the first steps of a release build on the same machine:
+the sign-off checks 644 s, the early sign-off run 659 s, synthesis and
+placement 257 s, the equivalence check 94 s, the change's checks 50 s and
+the rest under 30 s.
 
 ```
 make signoff
@@ -155,9 +169,11 @@ step fails and lists the failed steps. `make signoff RELEASE=1` runs the
 sign-off under its release bars instead, which fail on any open item, and
 records nothing: its record check compares the figures with the committed
 `runs/signoff.csv` of a recording run. It runs outside CI. On this machine
-the release layouts take about six minutes each on 8 threads, the change
-about 25 minutes a revision (20 of them the sign-off's extraction), and each
-sign-off run about 60 to 70 minutes.
+the release layouts took about 6 and later 8 to 11 minutes each on 8
+threads, the change 20 to 32 minutes a revision (most of it the sign-off's
+extraction), and each sign-off run 60 to 70 minutes at first and 95 to 111
+minutes in the release 1.2 runs, where the constraint audit alone ran
+about 80 minutes (runs/release.rst).
 
 ```
 make handoff
