@@ -611,6 +611,15 @@ def check_workload(result):
             raise RuntimeError(f"workload: beat {index} gives no byte of its own")
 
 
+def check_utf16_ascii(beats, result):
+    # The input estimate is exact here, one pass for every 32 kept bytes.
+    for index, (beat, beat_result) in enumerate(zip(beats, result.beats)):
+        estimate = max(1, -(-len(beat.data) // 32))
+        if beat_result.passes != estimate:
+            raise RuntimeError(f"utf16_ascii: beat {index} takes {beat_result.passes} passes, "
+                               f"estimate {estimate}")
+
+
 def table_sets_hit(result, table):
     sets = set()
     for beat in result.beats:
@@ -634,6 +643,8 @@ def generate(directory=CASE_DIR, quiet=False):
         result = write_run(directory, name, beats)
         if name == "workload":
             check_workload(result)
+        if name == "utf16_ascii":
+            check_utf16_ascii(beats, result)
         results[name] = result
         if not quiet:
             line = utx.format_pass_report(name, result)

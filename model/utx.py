@@ -85,6 +85,11 @@ class RunResult:
     records: list
     beats:   list
 
+    @property
+    def extra_passes(self):
+        # CNT_EXTRA_PASSES at the end of the run, wrapping as the counter does
+        return sum(beat.passes - 1 for beat in self.beats) & 0xFFFFFFFF
+
 
 # --------------------------------------------------------------
 # Unit split
@@ -463,6 +468,7 @@ def pass_report(result, window=None):
     return {
         "beats":     len(passes),
         "passes":    total,
+        "extra":     total - len(passes),
         "histogram": dict(sorted(histogram.items())),
         "mean":      total / len(passes) if passes else 0.0,
         "worst":     max(passes, default=0),
@@ -474,4 +480,5 @@ def format_pass_report(name, result, window=None):
     spread = " ".join(f"{passes}:{count}"
                       for passes, count in report["histogram"].items())
     return (f"{name:<13} beats {report['beats']:>5}  passes {report['passes']:>5}"
-            f"  mean {report['mean']:.3f}  worst {report['worst']}  [{spread}]")
+            f"  extra {report['extra']:>5}  mean {report['mean']:.3f}  worst {report['worst']}"
+            f"  [{spread}]")

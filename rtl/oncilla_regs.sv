@@ -40,7 +40,8 @@ module oncilla_regs import oncilla_pkg::*; (
   input        [31:0]  cnt_in_records,
   input        [31:0]  cnt_out_beats,
   input        [31:0]  cnt_out_records,
-  input        [31:0]  cnt_error_records
+  input        [31:0]  cnt_error_records,
+  input        [31:0]  cnt_extra_passes
 );
 
   // --------------------------------------------------------------
@@ -68,8 +69,9 @@ module oncilla_regs import oncilla_pkg::*; (
   localparam logic [11:0] ADDR_CNT_OUT_BEATS     = 12'h088;
   localparam logic [11:0] ADDR_CNT_OUT_RECORDS   = 12'h08C;
   localparam logic [11:0] ADDR_CNT_ERROR_RECORDS = 12'h090;
+  localparam logic [11:0] ADDR_CNT_EXTRA_PASSES  = 12'h094;
 
-  localparam logic [31:0] BLOCK_ID = 32'h5554_5801;
+  localparam logic [31:0] BLOCK_ID = 32'h5554_5802;
 
   localparam logic [1:0] CMD_WRITE = 2'd1;
   localparam logic [1:0] CMD_READ  = 2'd2;
@@ -102,7 +104,7 @@ module oncilla_regs import oncilla_pkg::*; (
   // requests wait while it is in reset.
   function automatic logic core_resource(input logic [11:0] addr);
     return (addr == ADDR_TABLE_CMD)
-         | ((addr >= ADDR_CNT_IN_BEATS) & (addr <= ADDR_CNT_ERROR_RECORDS) & (addr[1:0] == 2'b00));
+         | ((addr >= ADDR_CNT_IN_BEATS) & (addr <= ADDR_CNT_EXTRA_PASSES) & (addr[1:0] == 2'b00));
   endfunction
 
   assign write_core = core_resource(cfg_awaddr);
@@ -407,6 +409,7 @@ module oncilla_regs import oncilla_pkg::*; (
       ADDR_CNT_OUT_BEATS:     read_value = cnt_out_beats;
       ADDR_CNT_OUT_RECORDS:   read_value = cnt_out_records;
       ADDR_CNT_ERROR_RECORDS: read_value = cnt_error_records;
+      ADDR_CNT_EXTRA_PASSES:  read_value = cnt_extra_passes;
       default:                read_value = 32'd0;
     endcase
   end

@@ -210,6 +210,12 @@ module oncilla_utx import oncilla_pkg::*; (
   logic [31:0] cnt_out_beats;
   logic [31:0] cnt_out_records;
   logic [31:0] cnt_error_records;
+  logic [31:0] cnt_extra_passes;
+  logic        extra_pass;
+
+  // Extra passes are taken from the decoder's pass register, a cycle
+  // after stage 3 issues them, so that the pass decision gets no load.
+  assign extra_pass = pass_valid & ~pass.beat_first_pass;
 
   oncilla_counters u_counters (
     .clk           (clk),
@@ -219,11 +225,13 @@ module oncilla_utx import oncilla_pkg::*; (
     .out_beat      (sent_beat),
     .out_record    (sent_record),
     .error_record  (sent_error),
+    .extra_pass    (extra_pass),
     .in_beats      (cnt_in_beats),
     .in_records    (cnt_in_records),
     .out_beats     (cnt_out_beats),
     .out_records   (cnt_out_records),
-    .error_records (cnt_error_records)
+    .error_records (cnt_error_records),
+    .extra_passes  (cnt_extra_passes)
   );
 
   oncilla_regs u_regs (
@@ -260,7 +268,8 @@ module oncilla_utx import oncilla_pkg::*; (
     .cnt_in_records    (cnt_in_records),
     .cnt_out_beats     (cnt_out_beats),
     .cnt_out_records   (cnt_out_records),
-    .cnt_error_records (cnt_error_records)
+    .cnt_error_records (cnt_error_records),
+    .cnt_extra_passes  (cnt_extra_passes)
   );
 
 endmodule

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ==============================================================
-# signoff_steps.sh  Both changed revisions, sign-off and own checks
+# signoff_steps.sh  Both revisions to GDS, sign-off and own checks
 # ==============================================================
 
 set -u
@@ -40,28 +40,21 @@ signoff_run() {
     if [ "${release}" = 1 ]; then
         options=(--release)
     fi
-    signoff run signoff/oncilla_utx_eco.toml -D variant="${variant}" -j "${jobs}" "${options[@]}" \
-        --out "build/signoff/eco-full-${variant}" | tee "build/signoff-eco-${variant}.log"
+    signoff run signoff/oncilla_utx.toml -D variant="${variant}" -j "${jobs}" "${options[@]}" \
+        --out "build/signoff/full-${variant}" | tee "build/signoff-${variant}.log"
     local status=${PIPESTATUS[0]}
-    grep -q "^SIGNOFF PASS" "build/signoff-eco-${variant}.log" && return 0
+    grep -q "^SIGNOFF PASS" "build/signoff-${variant}.log" && return 0
     return $(( status == 0 ? 1 : status ))
 }
 
 mkdir -p build
 
-# release layouts, the start of the change
+# layouts and views
 for variant in ${revisions}; do
     step "layout-${variant}" make --no-print-directory VARIANT="${variant}" flow-final flow-route flow-final-picture
+    step "views-${variant}"  make --no-print-directory VARIANT="${variant}" flow-views
 done
-
-# the change on each, and its views
-step eco-sources make --no-print-directory eco-sources
-step eco-compare make --no-print-directory eco-compare
-for variant in ${revisions}; do
-    step "eco-${variant}"   make --no-print-directory VARIANT="${variant}" eco-final
-    step "views-${variant}" make --no-print-directory VARIANT="${variant}" eco-views
-done
-step pins python3 scripts/pin_compare.py build/eco/base/final.def build/eco/narrow/final.def
+step pins python3 scripts/pin_compare.py build/base/final.def build/narrow/final.def
 
 # sign-off, one whole run at a time
 for variant in ${revisions}; do
@@ -70,13 +63,13 @@ done
 
 # own checks
 for variant in ${revisions}; do
-    layout="build/eco/${variant}"
-    step "scan-${variant}"        bash tools/scan_shift.sh "${layout}/final.v" "${layout}/scan"
-    step "fourstate-${variant}"   bash tools/fourstate.sh "${layout}/final.v" "${layout}/xcheck"
-    step "utilization-${variant}" python3 scripts/utilization.py "${layout}/final.def" --max 48
-    step "slvt-${variant}"        python3 scripts/slvt_share.py "${layout}/final.def" --max 28
-    step "floorplan-${variant}"   python3 scripts/floorplan_check.py "${layout}/final.def" \
+    step "scan-${variant}"        make --no-print-directory VARIANT="${variant}" scan-check
+    step "fourstate-${variant}"   bash tools/fourstate.sh "build/${variant}/final.v" "build/${variant}/xcheck"
+    step "utilization-${variant}" python3 scripts/utilization.py "build/${variant}/final.def" --max 48
+    step "slvt-${variant}"        python3 scripts/slvt_share.py "build/${variant}/final.def" --max 28
+    step "floorplan-${variant}"   python3 scripts/floorplan_check.py "build/${variant}/final.def" \
                                       --config flow/config.mk --util-min 40 --util-max 48
+    step "buffers-${variant}"     make --no-print-directory VARIANT="${variant}" flow-buffers
 done
 step handoff make --no-print-directory handoff
 

@@ -27,7 +27,6 @@ step() {
 
 step model      make --no-print-directory model-test
 step signoff    make --no-print-directory quick
-step eco        make --no-print-directory eco-quick
 step placement  make --no-print-directory flow-check
 step equivalence make --no-print-directory flow-equivalence
 step early      make --no-print-directory early

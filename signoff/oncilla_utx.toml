@@ -6,6 +6,11 @@ include = "signoff/oncilla_utx.limits.toml"
 design  = "design.json"
 name    = "oncilla_utx-$variant"
 
+# The constraint audit (checks clocks, sdc, constrained and exceptions) is
+# one single-threaded timer run over every port, twice, and took about 80
+# minutes on this machine. Every tool's time-out is four times its default.
+patience = 4
+
 [vars]
 variant = "base"
 

@@ -494,6 +494,8 @@ class PassTest(unittest.TestCase):
         report = utx.pass_report(result)
         self.assertEqual(report["histogram"], {1: 1, 2: 1})
         self.assertEqual(report["passes"], 3)
+        self.assertEqual(report["extra"], 1)
+        self.assertEqual(result.extra_passes, 1)
         self.assertEqual(utx.pass_report(result, window=8)["worst"], 8)
 
 
@@ -556,6 +558,18 @@ class CaseFileTest(unittest.TestCase):
                         | (0xFFFFFFFF if beat.first is None else beat.first)
                         for beat in result.beats]
             self.assertEqual(words[:-1], expected)
+
+    def test_extra_passes(self):
+        # Peak-eligible text adds no extra pass, and UTF-16LE ASCII one for
+        # every 32 kept bytes after the first.
+        beats = cases.run_workload(random.Random(1))
+        self.assertEqual(utx.run(beats).extra_passes, 0)
+        beats = cases.run_utf16_ascii(random.Random(2))
+        result = utx.run(beats)
+        cases.check_utf16_ascii(beats, result)
+        halves = sum(max(1, -(-len(beat.data) // 32)) - 1 for beat in beats)
+        self.assertEqual(result.extra_passes, halves)
+        self.assertGreater(halves, 0)
 
     def test_workload(self):
         beats = cases.run_workload(random.Random(1))
