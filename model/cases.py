@@ -198,6 +198,20 @@ def eligible_record(rng, size, situations):
 # Runs
 # --------------------------------------------------------------
 
+def pad_last_beats(rng, beats, lead_bytes):
+    # Bytes beyond in_tkeep hold any value: random ones, and in some
+    # records three lead bytes in one lane that the block must not count.
+    for beat in beats:
+        if beat.last and len(beat.data) < BEAT_BYTES:
+            pad = bytearray(rng.randrange(256) for _ in range(BEAT_BYTES - len(beat.data)))
+            lane = (len(beat.data) + 7) // 8
+            if lead_bytes and rng.random() < 0.3 and lane < BEAT_BYTES // 8:
+                start = 8 * lane - len(beat.data)
+                pad[start:start + 3] = b"\xc3\xd0\xe4"
+            beat.pad = bytes(pad)
+    return beats
+
+
 def run_workload(rng):
     beats = []
     situations = ["letter_at_end", "carried_e"] * 3
@@ -210,6 +224,32 @@ def run_workload(rng):
         beats += record_beats(data, fold=True)
     if situations:
         raise RuntimeError("workload: not every situation was placed")
+
+    # two-beat records whose last beat keeps ten ASCII bytes
+    for _ in range(20):
+        data, _ = eligible_record(rng, BEAT_BYTES + 10, [])
+        beats += record_beats(data, fold=True)
+    return pad_last_beats(random.Random(101), beats, True)
+
+
+def rate_records(rng):
+    # Long records of two-pass beats, offered in every cycle: UTF-16LE
+    # ASCII, two folding two-byte letters in each lane, and encoded
+    # surrogates each followed by five ASCII bytes.
+    cyrillic = [chr(c) for c in range(0x410, 0x430)]
+    printable = [chr(c) for c in range(0x21, 0x7F)]
+    records = []
+    data = "".join(rng.choice(printable) for _ in range(200 * BEAT_BYTES)).encode("ascii")
+    records.append(record_beats(data, fold=False, utf16=True))
+    lanes = [lane_pattern(rng, cyrillic, [2]) for _ in range(200 * 8)]
+    records.append(record_beats(b"".join(lanes), fold=True, utf16=False))
+    groups = [b"\xed\xa0\x80" + ascii_fill(rng, 5) for _ in range(400 * 8)]
+    records.append(record_beats(b"".join(groups), fold=False, utf16=False))
+    beats = []
+    for record in records:
+        for beat in record:
+            beat.rate = True
+        beats += record
     return beats
 
 
@@ -221,7 +261,7 @@ def run_utf16_ascii(rng):
         data = text(rng, size, [("ascii", 1)])
         beats += record_beats(data, fold=fold, utf16=True)
         fold = not fold
-    return beats
+    return beats + rate_records(random.Random(102))
 
 
 def lane_pattern(rng, letters, counts):
@@ -540,12 +580,15 @@ RUNS = [
 
 def beat_word(beat):
     size = len(beat.data)
-    word = int.from_bytes(beat.data, "little")
+    if size + len(beat.pad) > BEAT_BYTES:
+        raise ValueError("beat and its unkept bytes exceed a beat")
+    word = int.from_bytes(beat.data + beat.pad, "little")
     word |= ((1 << size) - 1) << 512
     word |= int(beat.last) << 576
     word |= int(beat.fold) << 577
     word |= int(beat.utf16) << 578
     word |= beat.gap << 579
+    word |= int(beat.rate) << 587
     return word
 
 
@@ -612,8 +655,13 @@ def check_workload(result):
 
 
 def check_utf16_ascii(beats, result):
-    # The input estimate is exact here, one pass for every 32 kept bytes.
+    # The input estimate is exact here, one pass for every 32 kept bytes,
+    # and every beat of the rate records takes two passes.
     for index, (beat, beat_result) in enumerate(zip(beats, result.beats)):
+        if beat.rate:
+            if beat_result.passes != 2:
+                raise RuntimeError(f"utf16_ascii: rate beat {index} takes {beat_result.passes} passes")
+            continue
         estimate = max(1, -(-len(beat.data) // 32))
         if beat_result.passes != estimate:
             raise RuntimeError(f"utf16_ascii: beat {index} takes {beat_result.passes} passes, "

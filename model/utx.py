@@ -36,6 +36,10 @@ class Beat:
     fold:  bool = False
     utf16: bool = False
     gap:   int = 0
+    # Bytes beyond the kept ones carry no data; the model ignores them.
+    pad:   bytes = b""
+    # The bench measures the input rate of a record whose beats have this set.
+    rate:  bool = False
 
 
 @dataclass

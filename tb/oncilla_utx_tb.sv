@@ -635,6 +635,11 @@ module oncilla_utx_tb;
   longint      throttle_low_checks = 0;
   int          throttle_delta [256];
 
+  // input rate of the records that the case files mark
+  longint      rate_start   = 0;
+  int          rate_beats   = 0;
+  int          rate_records = 0;
+
   // the beat accepted last, for the checks on the beat behind it
   longint      ahead_accept_cycle = -2;
   int          ahead_index        = 0;
@@ -824,16 +829,19 @@ module oncilla_utx_tb;
   endfunction
 
   // A folded beat with three lead bytes in a lane, a continuation byte at
-  // byte 0 counting for lane 0, as the input port finds it.
+  // byte 0 counting for lane 0, as the input port finds it. Bytes beyond
+  // in_tkeep carry no data and do not count.
   function automatic bit long_beat(input int i);
-    int         leads;
-    logic [7:0] value;
+    int          leads;
+    logic [7:0]  value;
+    logic [63:0] keep;
     if (!record_mode[beat_record[i]][0]) return 1'b0;
+    keep = beat_mem[i][575:512];
     for (int lane = 0; lane < 8; lane++) begin
-      leads = (lane == 0 && beat_mem[i][7:6] == 2'b10) ? 1 : 0;
+      leads = (lane == 0 && keep[0] && beat_mem[i][7:6] == 2'b10) ? 1 : 0;
       for (int k = 0; k < 8; k++) begin
         value = beat_mem[i][8*(8*lane+k) +: 8];
-        if (value >= 8'hC2 && value <= 8'hF4) leads++;
+        if (keep[8*lane+k] && value >= 8'hC2 && value <= 8'hF4) leads++;
       end
       if (leads >= 3) return 1'b1;
     end
@@ -875,6 +883,18 @@ module oncilla_utx_tb;
       latency_accept[latency_tail] = cycle;
       latency_beat[latency_tail]   = index;
       latency_tail = (latency_tail + 1) % MAX_BEATS;
+    end
+    if (beat_mem[index][587]) begin
+      if (beat_starts[index]) rate_start = cycle;
+      if (beat_last(index)) begin
+        rate_beats = record_last_beat[record] - record_first_beat[record] + 1;
+        rate_records++;
+        $display("RATE     record %0d: %0d beats of two passes accepted in %0d cycles",
+                 record, rate_beats, cycle - rate_start + 1);
+        if (cycle - rate_start + 1 > 2 * rate_beats + 4)
+          fail($sformatf("record %0d: %0d beats of two passes took %0d cycles, more than two a beat",
+                         record, rate_beats, cycle - rate_start + 1));
+      end
     end
     seen_in_beats++;
     total_in_beats++;
@@ -2403,6 +2423,8 @@ module oncilla_utx_tb;
     if (test_name == "illformed")
       $display("CHECK    error offsets: the first ill-formed byte at each of the 64 beat positions, and in a second beat");
     if (test_name == "utf16_ascii") begin
+      if (rate_records != 3) fail($sformatf("utf16_ascii: %0d rate records seen, 3 expected", rate_records));
+      $display("CHECK    rate: %0d records of two-pass beats at two cycles a beat or less", rate_records);
       if (throttle_checks == 0 || throttle_low_checks == 0)
         fail("utf16_ascii: in_tready was never compared with the throttle counter");
       $display("CHECK    throttle: in_tready high in %0d cycles in which no extra pass was owed and low in %0d in which one was (one-pass UTF-16LE beats, fold on and off)",
