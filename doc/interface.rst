@@ -67,10 +67,10 @@ The stream ports and ``clk_phase`` are timed on ``clk``. The ``cfg_`` and
 
 A beat is accepted in a ``clk`` cycle in which ``in_tvalid`` and
 ``in_tready`` are both high. ``in_tready`` is registered, and a two-entry
-skid buffer takes the beats that arrive in the cycle after it falls.
+skid buffer takes the beats that arrive while a stage ahead is held.
 ``in_tready`` is low while the core domain is in reset and in the first cycle
 after, while the elastic buffer or the record FIFO lacks room (specification,
-section 5) and during the extra passes of a beat (specification, section
+section 5) and while more than 3 passes are owed (specification, section
 4.5). Beats follow the rules of the specification, section 2.1.
 
 2.2 Output

@@ -448,31 +448,59 @@ takes at most 6 passes.
 ------------------
 
 The number of passes of a beat is estimated at stage 1. The estimate is
-never below the real count. It is exact for peak-eligible beats (one pass)
-and for UTF-16LE beats of ASCII (one pass for each 32 bytes), and for other
-beats it is ``max(L, 1)`` plus the number of 16-byte quarters (UTF-8) or
-32-byte halves (UTF-16LE) after the first that hold kept bytes.
+never below the real count. It is 1 for a well-formed UTF-8 beat with
+folding off, or with folding on, at most one lookup unit in each lane and no
+U+023A or U+023E. For other beats it is the least of three counts, each
+``max(L, 1)`` plus a bound on the closed segments (section 4.4):
+
+- ``floor(n / 16)`` in UTF-8 and ``floor(max(n + c - 1, 0) / 32)`` in
+  UTF-16LE, for ``n`` kept bytes and ``c`` = 1 when a unit is carried in
+  (0 otherwise), since a closed segment spans at least 16 or 32 slots;
+- ``floor(s / 32)`` plus ``floor((t - 4) / 64)`` where ``t`` is 68 or more,
+  for the beat's sums ``s`` of the swings of its units other than the last
+  and ``t`` of their bound lengths, since the units of a closed segment hold
+  swings of 32 or bound lengths of 64 at least;
+- for a beat with ``max(L, 1)`` = 1, one more when the bound lengths of the
+  units in slots 0 to 32 and in slots 33 to 64 each add up to 67 at most,
+  and the swings counted at slots 1 to 32 and at slots 34 to 64 each add up
+  to 31 at most, with each unit's swing counted at the slot of the unit
+  after it.
+
+``L`` counts here the lead bytes of a lane that are followed by a
+continuation byte and kept to their length, with the carried unit in lane 0,
+so it is never below the lookup units. The estimate is exact for
+peak-eligible beats, for UTF-16LE beats of ASCII and for the beats of the
+rate records (section 6). A beat is proven at stage 1 to take one pass when
+its estimate is 1 by the first rule or by the first count.
 
 A counter holds the extra passes owed by the beats accepted so far. It grows
 by the estimate less one in the cycle after a beat reaches stage 1, from a
 registered copy of the estimate, falls by one for each extra pass that
 stage 3 issues, and gives back what the estimate exceeded the real count at
-the beat's last pass. ``in_tready`` is low while the counter is not zero,
-and in the cycle before the counter grows it reads the copy as though the
-counter had grown already. The beat reaches stage 3 two cycles after stage 1
-at the earliest, so its extra passes are counted before the first of them is
-paid. A beat accepted in the cycle before ``in_tready`` falls
-therefore waits behind the extra passes of the beat ahead of it, and no other
-beat waits.
+the beat's last pass. After each cycle the throttle counts the passes still
+owed: the counter, the copy that is not yet added, the first pass of each
+beat in stages 1 and 2, and one more when stage 3 would wait a cycle for
+the beat in stage 1. A beat that reached stage 1 in that cycle counts at its
+most, because its estimate comes a cycle later: 1 pass when proven to take
+one, 8 when flagged at the port and 5 otherwise. ``in_tready`` is high in
+the next cycle when at most 3 passes are owed, the skid buffer is empty and
+the room checks of section 5 pass.
+
+A beat accepted in the next cycle reaches stage 3 four cycles after the
+count at the earliest. The beat accepted in between takes at most 5 passes
+unless it is flagged, so the later one waits at most ``max(2, D) + 5 - 3``
+cycles at stage 3, 5 for a count ``D`` of 3. Two-pass beats are accepted
+two in every four cycles, 32 input bytes per cycle. Beats that arrive while
+a stage ahead is held wait in the two-entry skid buffer.
 
 A beat that can take more than 5 passes is found at the port in the cycle
 in which it is accepted, a cycle before its estimate exists. It is a beat
-of a record with folding on in which some lane holds three or more lead
-bytes (``C2`` to ``F4``), a continuation byte at byte 0 counting as one for
-lane 0. Bytes beyond ``in_tkeep`` are counted as well, which can only flag
-more beats. ``in_tready`` is low in the cycle after such a beat is accepted,
-so no beat is accepted right behind it and the throttle holds the next one
-until its passes are paid. Peak-eligible text and UTF-16LE text of ASCII
+of a record with folding on in which some lane holds three or more kept
+lead bytes (``C2`` to ``F4``), a kept continuation byte at byte 0 counting
+as one for lane 0. Bytes beyond ``in_tkeep`` carry no data and are not
+counted. ``in_tready`` is low in the cycle after such a beat is accepted,
+so no beat is accepted right behind it, and the throttle counts the beat at
+8 passes until its estimate is added. Peak-eligible text and UTF-16LE text of ASCII
 have no such lane.
 
 Every lookup unit starts with a lead byte of its lane, except a carried
@@ -504,10 +532,8 @@ full beat written from staging is on the output port one cycle after that
 when the elastic buffer is empty. A first byte that does not complete its
 output beat waits for the next beat's pass, so the latency of a beat that
 does not wait is at most 13 cycles (the worst latency of the workload run).
-A beat that waits does so behind the ``P - 1`` extra passes of the beat ahead
-of it (section 4.5), so the latency is at most ``13 + P - 1``. That beat was
-accepted in the cycle before and was not flagged at the port, so ``P`` is 5
-at most and the latency of a beat that waits is at most 17 cycles.
+A beat waits at most 5 cycles at stage 3 (section 4.5), so the latency of a
+beat that waits is at most 18 cycles.
 
 Staging holds the bytes of the current output beat until it is full or the
 record ends. When its oldest byte was accepted 16 cycles ago, staging is
@@ -566,7 +592,13 @@ latency of every beat (section 4.6) and the peak rate.
 The peak rate is 64 bytes times the beats accepted, divided by the cycles
 from the first to the last accepted beat (both counted), times the period of
 the run. On peak-eligible text it must be at least 68.0 GB/s, so the run may
-have no bubble. Text is peak-eligible when every beat is well formed, each
+have no bubble, also where bytes beyond ``in_tkeep`` hold lead bytes. The
+rate records are long records of two-pass beats offered in every cycle
+(UTF-16LE ASCII, two folding two-byte letters in each lane, and encoded
+surrogates each followed by five ASCII bytes), and each must be accepted at
+two cycles a beat or less. Where the case files state a beat's estimate,
+the testbench also compares ``in_tready`` in every cycle with the rule of
+section 4.5. Text is peak-eligible when every beat is well formed, each
 8-byte group holds at most one character unit (a unit carried in counts for
 group 0), folding is on or off, output is UTF-8, and no group holds U+023A or
 U+023E.

@@ -17,6 +17,7 @@ BEAT_DIGITS   = 150
 EXPECT_DIGITS = 140
 FIRST_DIGITS  = 16
 NO_BYTE       = 0xFFFFFFFF
+RATE_ESTIMATE = 2
 
 
 # --------------------------------------------------------------
@@ -235,7 +236,9 @@ def run_workload(rng):
 def rate_records(rng):
     # Long records of two-pass beats, offered in every cycle: UTF-16LE
     # ASCII, two folding two-byte letters in each lane, and encoded
-    # surrogates each followed by five ASCII bytes.
+    # surrogates each followed by five ASCII bytes. The input estimate of
+    # each beat is 2 (specification, section 4.5): by the kept bytes, by
+    # the beat's totals and by its halves in turn.
     cyrillic = [chr(c) for c in range(0x410, 0x430)]
     printable = [chr(c) for c in range(0x21, 0x7F)]
     records = []
@@ -249,6 +252,7 @@ def rate_records(rng):
     for record in records:
         for beat in record:
             beat.rate = True
+            beat.estimate = RATE_ESTIMATE
         beats += record
     return beats
 
@@ -261,6 +265,12 @@ def run_utf16_ascii(rng):
         data = text(rng, size, [("ascii", 1)])
         beats += record_beats(data, fold=fold, utf16=True)
         fold = not fold
+
+    # UTF-16LE ASCII is estimated exactly, one pass for every 32 kept
+    # bytes, and proven to take one pass at stage 1 up to 32 bytes
+    for beat in beats:
+        beat.estimate = max(1, -(-len(beat.data) // 32))
+        beat.proven = len(beat.data) <= 32
     return beats + rate_records(random.Random(102))
 
 
@@ -359,6 +369,45 @@ def illformed_records(rng):
     return records
 
 
+def lone_estimate(data):
+    # The input estimate (specification, section 4.5) of a UTF-8 beat with
+    # folding off, no unit carried in, and only ASCII and lone ill-formed
+    # bytes: each byte is a unit of one slot, of bound 1 or 3 and swing 0
+    # or 2, and slot p + 1 holds the swing of byte p - 1.
+    size = len(data)
+    bad = [byte >= 0x80 for byte in data]
+    if not any(bad):
+        return 1
+    bound = [3 if b else 1 for b in bad]
+    swing = [2 if b else 0 for b in bad]
+    held = [0] + [swing[p - 1] for p in range(1, size)]
+    by_length = 1 + size // 16
+    bound_all = sum(bound)
+    closed = sum(held) // 32 + ((bound_all - 4) // 64 if bound_all >= 68 else 0)
+    by_totals = 1 + closed
+    low_fit = sum(bound[:32]) <= 67 and sum(held[:32]) <= 31
+    high_fit = sum(bound[32:]) <= 67 and sum(held[33:]) <= 31
+    by_halves = 2 if low_fit and high_fit else 31
+    return min(by_length, by_totals, by_halves)
+
+
+def lone_records(rng):
+    # ASCII with lone continuation bytes and FF at several densities, one
+    # to three beats, whose estimates the case states for the throttle model
+    beats = []
+    for _ in range(40):
+        size = rng.randint(1, 3 * BEAT_BYTES)
+        density = rng.choice([0.05, 0.15, 0.3, 0.6, 1.0])
+        data = bytes(rng.choice([0x80, 0x9F, 0xBF, 0xFF]) if rng.random() < density
+                     else rng.choice(b"abcdefgh ") for _ in range(size))
+        record = record_beats(data, False, False)
+        for beat in record:
+            beat.estimate = lone_estimate(beat.data)
+            beat.proven = all(byte < 0x80 for byte in beat.data) or len(beat.data) < 16
+        beats += record
+    return beats
+
+
 def run_illformed(rng):
     beats = []
     for utf16 in (False, True):
@@ -370,7 +419,7 @@ def run_illformed(rng):
         beats += record_beats(data, True, utf16, sizes=[64, 0])
         data = ascii_fill(rng, 62) + b"\xf0\x9f"
         beats += record_beats(data, False, utf16, sizes=[64, 0])
-    return beats
+    return beats + lone_records(random.Random(104))
 
 
 def run_backpressure(rng):
@@ -608,10 +657,14 @@ def expect_words(record):
     return words
 
 
-def first_word(beat_result):
-    # pass count in bits 59:56, record in 55:32, offset of the first byte
+def first_word(beat, beat_result):
+    # where the case states them, one pass proven at stage 1 in bit 63 and
+    # the input estimate in 62:60; pass count in 59:56, record in 55:32,
+    # offset of the first byte
     offset = NO_BYTE if beat_result.first is None else beat_result.first
-    return (beat_result.passes << 56) | (beat_result.record << 32) | offset
+    if beat.estimate > 7:
+        raise ValueError("stated estimate above 7")
+    return (int(beat.proven) << 63) | (beat.estimate << 60) | (beat_result.passes << 56) | (beat_result.record << 32) | offset
 
 
 def write_lines(path, lines):
@@ -634,7 +687,8 @@ def write_run(directory, name, beats):
     lines.append(f"{1 << 559:0{EXPECT_DIGITS}x}")
     write_lines(os.path.join(directory, f"{name}.expect.hex"), lines)
 
-    lines = [f"{first_word(beat):0{FIRST_DIGITS}x}" for beat in result.beats]
+    lines = [f"{first_word(beat, beat_result):0{FIRST_DIGITS}x}"
+             for beat, beat_result in zip(beats, result.beats)]
     lines.append("f" * FIRST_DIGITS)
     write_lines(os.path.join(directory, f"{name}.first.hex"), lines)
     return result
@@ -668,6 +722,13 @@ def check_utf16_ascii(beats, result):
                                f"estimate {estimate}")
 
 
+def check_estimates(name, beats, result):
+    for index, (beat, beat_result) in enumerate(zip(beats, result.beats)):
+        if beat.estimate and beat.estimate < beat_result.passes:
+            raise RuntimeError(f"{name}: beat {index} estimated at {beat.estimate}, "
+                               f"takes {beat_result.passes} passes")
+
+
 def table_sets_hit(result, table):
     sets = set()
     for beat in result.beats:
@@ -693,6 +754,7 @@ def generate(directory=CASE_DIR, quiet=False):
             check_workload(result)
         if name == "utf16_ascii":
             check_utf16_ascii(beats, result)
+        check_estimates(name, beats, result)
         results[name] = result
         if not quiet:
             line = utx.format_pass_report(name, result)

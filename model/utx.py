@@ -38,8 +38,11 @@ class Beat:
     gap:   int = 0
     # Bytes beyond the kept ones carry no data; the model ignores them.
     pad:   bytes = b""
-    # The bench measures the input rate of a record whose beats have this set.
+    # The bench measures the input rate of a record whose beats have this
+    # set, and follows the input throttle over beats with a stated estimate.
     rate:  bool = False
+    estimate: int = 0
+    proven: bool = False
 
 
 @dataclass

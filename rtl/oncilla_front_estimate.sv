@@ -14,6 +14,9 @@ module oncilla_front_estimate
   input  logic [63:0][1:0] start_kind,
   input  logic [1:0]       head_kind,
   input  logic             head_open,
+  input  logic [LANES-1:0][5:0] lane_bound,
+  input  logic [LANES-1:0][4:0] lane_swing,
+  input  logic [1:0]       half_swing,
   output logic             one,
   output logic [3:0]       estimate
 );
@@ -21,10 +24,13 @@ module oncilla_front_estimate
   localparam int LANE_BYTES = BEAT_BYTES / LANES;
 
   // The estimate is 1 for a beat proven to fit one pass, and otherwise
-  // max(L, 1) plus the most segments that the byte and window limits can
-  // close. Such a segment spans at least 16 slots in UTF-8 and 32 in
-  // UTF-16LE, so n kept bytes and a carried unit allow (n + c - 1) / 16 or
-  // (n + c - 1) / 32 of them.
+  // max(L, 1) plus the fewest segments that the byte and window limits can
+  // close by either of two counts. Such a segment spans at least 16 slots
+  // in UTF-8 and 32 in UTF-16LE, so n kept bytes and a carried unit allow
+  // (n + c - 1) / 16 or (n + c - 1) / 32 of them. It also holds swings of
+  // 32 or bound lengths of 64 of its own, so the beat's totals allow
+  // swings / 32 plus (bounds - 4) / 64. A beat without rank stops whose
+  // halves each fit one segment takes two passes at most.
 
   logic [63:0]           lead;
   logic [63:0]           follow;
@@ -40,6 +46,19 @@ module oncilla_front_estimate
   logic [2:0]            cuts;
   logic                  lanes_single;
   logic                  single;
+  logic [7:0]            bound_low;
+  logic [7:0]            bound_high;
+  logic [8:0]            bound_all;
+  logic [6:0]            swing_low;
+  logic [6:0]            swing_high;
+  logic [7:0]            swing_all;
+  logic [2:0]            byte_closed;
+  logic [3:0]            closed;
+  logic                  halves_fit;
+  logic [4:0]            by_length;
+  logic [4:0]            by_totals;
+  logic [4:0]            by_halves;
+  logic [4:0]            fewest;
 
   // character units by their lead and first continuation byte
   always_comb begin
@@ -109,10 +128,41 @@ module oncilla_front_estimate
     end
   end
 
+  // beat totals and halves
+  always_comb begin
+    bound_low = '0;
+    bound_high = '0;
+    swing_low = '0;
+    swing_high = '0;
+    for (int lane = 0; lane < LANES / 2; lane++) begin
+      bound_low = bound_low + 8'(lane_bound[lane]);
+      bound_high = bound_high + 8'(lane_bound[lane + LANES / 2]);
+      swing_low = swing_low + 7'(lane_swing[lane]);
+      swing_high = swing_high + 7'(lane_swing[lane + LANES / 2]);
+    end
+    bound_all = 9'(bound_low) + 9'(bound_high);
+    swing_all = 8'(swing_low) + 8'(swing_high);
+    byte_closed = bound_all >= 9'd68 ? 3'((bound_all - 9'd4) >> 6) : 3'd0;
+    closed = 4'(swing_all[7:5]) + 4'(byte_closed);
+  end
+
+  // The swing that slot 33 holds belongs to the lower half's last unit.
+  assign halves_fit = bound_low <= 8'd67 && swing_low <= 7'd31
+                   && bound_high <= 8'd67 && swing_high - 7'(half_swing) <= 7'd31;
+
+  always_comb begin
+    by_length = 5'(lookups) + 5'(cuts);
+    by_totals = 5'(lookups) + 5'(closed);
+    by_halves = lookups == 3'd1 && halves_fit ? 5'd2 : 5'd31;
+    fewest = by_length;
+    if (by_totals < fewest) fewest = by_totals;
+    if (by_halves < fewest) fewest = by_halves;
+  end
+
   // Well-formed UTF-8 with at most one lookup unit a lane and no
   // lengthening fold fits one segment (67 bytes, spread of 26 at most).
   assign single = !utf16 && !bad_any && (!fold || (lanes_single && !growth_any));
-  assign estimate = single ? 4'd1 : {1'b0, lookups} + {1'b0, cuts};
+  assign estimate = single ? 4'd1 : fewest[3:0];
   assign one = single || ((!fold || !chars_above[2]) && cuts == 3'd0);
 
 endmodule

@@ -43,7 +43,7 @@ module oncilla_stream_in
 );
 
   // one buffered beat as it arrives
-  localparam int ENTRY = 512 + 64 + 1 + 1 + 1 + 1 + 8;
+  localparam int ENTRY = 512 + 64 + 1 + 1 + 1 + 1 + 1 + 8;
   localparam int EXTENT_BYTES = 128;
   localparam int LANE_BYTES = BEAT_BYTES / LANES;
 
@@ -79,6 +79,7 @@ module oncilla_stream_in
   logic [1:0]        head_in;
   logic              head_open;
   logic              estimate_one;
+  logic              beat_long;
   logic [4:0]        owed;
   logic [4:0]        owed_added;
   logic [4:0]        owed_next;
@@ -97,6 +98,13 @@ module oncilla_stream_in
   logic [5:0]        records_left;
   logic [9:0]        room_left;
   logic              ready_held;
+  logic [3:0]        late_extra;
+  logic [2:0]        new_extra;
+  logic [5:0]        owed_ahead;
+  logic              idle_final;
+  logic              idle_other;
+  logic              ahead_final;
+  logic              ahead_other;
   logic              ready_taken;
   logic              ready_idle;
   logic              ready_next;
@@ -111,7 +119,7 @@ module oncilla_stream_in
   assign entry_first = !record_open;
   assign entry_fold = entry_first ? mode_fold : record_fold;
   assign entry_utf16 = entry_first ? mode_utf16 : record_utf16;
-  assign port_entry = {cycle_stamp, entry_utf16, entry_fold, entry_first, in_tlast, in_tkeep, in_tdata};
+  assign port_entry = {port_long, cycle_stamp, entry_utf16, entry_fold, entry_first, in_tlast, in_tkeep, in_tdata};
   assign record_open_next = accept ? !in_tlast : record_open;
 
   always_ff @(posedge clk) begin
@@ -164,14 +172,6 @@ module oncilla_stream_in
   assign skid_pop = skid_count != 2'd0 && input_free;
   assign skid_push = accept && (skid_count != 2'd0 || !input_free);
 
-  // in_tready rises only when no accepted beat owes a pass, and then every
-  // stage moves on, so the buffer never takes a beat.
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      skid_unused: assert (!skid_push);
-    end
-  end
-
   // Entries are written whenever in_tready is high, into the free entry
   // that the write pointer names, so neither the port's valid nor the
   // pipeline's take reaches their enables.
@@ -205,7 +205,7 @@ module oncilla_stream_in
 
   always_ff @(posedge clk) begin
     if (input_free) begin
-      {beat_stamp, beat_utf16, beat_fold, beat_first, beat_last, input_keep, beat_data} <= load_entry;
+      {beat_long, beat_stamp, beat_utf16, beat_fold, beat_first, beat_last, input_keep, beat_data} <= load_entry;
     end
   end
 
@@ -301,6 +301,9 @@ module oncilla_stream_in
     .start_kind   (start_kind),
     .head_kind    (head_kind),
     .head_open    (head_open),
+    .lane_bound   (beat_lane_bound),
+    .lane_swing   (beat_lane_swing),
+    .half_swing   (beat_swing[33]),
     .one          (estimate_one),
     .estimate     (beat_estimate)
   );
@@ -309,9 +312,10 @@ module oncilla_stream_in
   // Long beats at the port
   // ------------------------------------------------------------
 
-  // in_tready falls at once behind a folded beat with three lead bytes in a
-  // lane (a continuation byte at byte 0 counts for lane 0). Such a beat can
-  // take up to 8 passes, and its estimate reaches the throttle a cycle late.
+  // in_tready falls at once behind a folded beat with three kept lead bytes
+  // in a lane (a kept continuation byte at byte 0 counts for lane 0). Such a
+  // beat can take up to 8 passes, and its estimate reaches the throttle a
+  // cycle late.
   // The count is a tree of thermometer codes that stop at three, because
   // in_tdata arrives late in the cycle and adders were too deep.
   function automatic logic [2:0] count_join(input logic [2:0] a, input logic [2:0] b);
@@ -328,9 +332,9 @@ module oncilla_stream_in
       for (int k = 0; k < LANE_BYTES; k++) begin
         logic [7:0] value;
         value = in_tdata[8*(LANE_BYTES*lane+k) +: 8];
-        lead[k] = value >= 8'hC2 && value <= 8'hF4;
+        lead[k] = in_tkeep[LANE_BYTES*lane+k] && value >= 8'hC2 && value <= 8'hF4;
       end
-      lead[8] = lane == 0 && in_tdata[7:6] == 2'b10;
+      lead[8] = lane == 0 && in_tkeep[0] && in_tdata[7:6] == 2'b10;
 
       for (int k = 0; k < 4; k++) begin
         pair[k] = count_join({2'b00, lead[2*k]}, {2'b00, lead[2*k+1]});
@@ -387,13 +391,29 @@ module oncilla_stream_in
   assign reserve_next = accept ? reserve_taken : reserve_kept;
   assign busy_next = accept ? (records_taken != 6'd0) : (records_left != 6'd0);
 
+  // Passes that stage 3 still owes after this cycle, from the estimates.
+  // A beat that entered stage 1 this cycle counts at its most, 8 passes
+  // when the port flagged it and 5 otherwise, unless it is proven to take
+  // one: its estimate is not ready in time. A cycle in which stage 3 would
+  // wait for the beat in stage 1 counts too. A beat accepted in the next
+  // cycle then waits at most 5 cycles behind them and the beat accepted in
+  // this one, which takes 5 passes at most or drops in_tready.
+  assign late_extra = estimate_late_new ? estimate_late - 4'd1 : 4'd0;
+  assign new_extra = !input_new ? 3'd0 : beat_long ? 3'd7 : estimate_one ? 3'd0 : 3'd4;
+  assign owed_ahead = {1'b0, owed} + {2'b00, late_extra} + {3'b000, new_extra}
+                    + {5'd0, beat_valid} + {5'd0, ahead_valid[0]};
+  assign idle_final = beat_valid && !ahead_valid[0];
+  assign idle_other = beat_valid && !ahead_valid[0] && !ahead_valid[1];
+
+  // stage 3's last pass of a beat arrives late, so both outcomes are built
+  assign ahead_final = owed_ahead + {5'd0, idle_final} <= {2'b00, paid_last} + 6'd3;
+  assign ahead_other = owed_ahead + {5'd0, idle_other} <= {5'd0, paid_other} + 6'd3;
+
   // The port's valid arrives late, so the room checks are made for both
   // outcomes and it picks one. The skid count is taken before this
   // cycle's push, which is why the buffer has two entries.
   assign ready_held = skid_count == 2'd0
-                   && (pass_final ? owed == {1'b0, paid_last} : owed == {4'd0, paid_other})
-                   && (!input_new || estimate_one)
-                   && (!estimate_late_new || estimate_late == 4'd1)
+                   && (pass_final ? ahead_final : ahead_other)
                    && !gap_request;
 
   assign records_left = records - {5'd0, record_done};

@@ -224,6 +224,7 @@ module oncilla_utx_tb;
   bit          beat_starts   [MAX_BEATS];
   logic [31:0] first_offset  [MAX_BEATS];
   int          beat_estimate [MAX_BEATS];
+  bit          beat_one      [MAX_BEATS];
   int          beat_passes   [MAX_BEATS];
   int          model_passes  [MAX_BEATS];
   int          record_first_beat [MAX_RECORDS];
@@ -293,6 +294,7 @@ module oncilla_utx_tb;
       if ((beat_mem[i][575:512] & (beat_mem[i][575:512] + 64'd1)) != 64'd0)
         fail($sformatf("beats line %0d has a tkeep that is not contiguous", i));
       beat_estimate[i] = 0;
+      beat_one[i] = 1'b0;
       beat_passes[i] = 0;
       model_passes[i] = 0;
       beat_starts[i] = !open;
@@ -354,11 +356,18 @@ module oncilla_utx_tb;
         fail($sformatf("first file ends early at line %0d", i));
         return;
       end
-      if (int'(first_mem[i][55:32]) != beat_record[i] || first_mem[i][63:60] != 4'd0)
+      if (int'(first_mem[i][55:32]) != beat_record[i])
         fail($sformatf("first file gives record %0d for beat %0d, beats file %0d",
                        first_mem[i][55:32], i, beat_record[i]));
       first_offset[i] = first_mem[i][31:0];
       model_passes[i] = int'(first_mem[i][59:56]);
+
+      // a stated input estimate lets the throttle model follow the beat
+      if (first_mem[i][62:60] != 3'd0) begin
+        beat_estimate[i] = int'(first_mem[i][62:60]);
+        beat_passes[i] = model_passes[i];
+        beat_one[i] = first_mem[i][63];
+      end
       if (first_offset[i] != 32'hFFFF_FFFF && first_offset[i] >= record_length[beat_record[i]])
         fail($sformatf("first file gives offset %0d for beat %0d beyond its record", first_offset[i], i));
     end
@@ -471,6 +480,8 @@ module oncilla_utx_tb;
       beat_starts[index] = (b == 0);
       first_offset[index] = built_first[b];
       beat_estimate[index] = estimate;
+      // stage 1 proves one pass for a UTF-16LE beat of at most 32 kept bytes
+      beat_one[index] = (estimate == 1) && (!mode[1] || built_size <= 32);
       beat_passes[index] = passes;
       model_passes[index] = passes;
     end
@@ -546,14 +557,15 @@ module oncilla_utx_tb;
       estimate = 1;
       passes = 1;
     end else if (test_name == "utf16_ascii") begin
-      // 33 units in one segment (66 bytes of bound, swings adding up to 31), estimated at two
+      // 33 units in one segment (66 bytes of bound, swings adding up to 31):
+      // estimated at one from the beat's totals, but not proven at stage 1
       k = number - 48;
       built_size = 34;
       for (int b = 0; b < 34; b++) built_text[b] = filler(b + k);
       built_text[k] = 8'hC3;
       built_text[k + 1] = 8'hA9;
       mode = 2'b10;
-      estimate = 2;
+      estimate = 1;
       passes = 1;
     end else begin
       // one-beat records whose partial output beats have bit 4 of the count clear, then set
@@ -627,13 +639,22 @@ module oncilla_utx_tb;
   longint      core_release_cycle = -1;
 
   // input throttle counter, followed for the bench's own beats
+  localparam int THROTTLE_BEATS = 16;
+
   bit          throttle_on        = 1'b0;
   bit          throttle_ready     = 1'b0;
   longint      throttle_counter   = 0;
-  longint      throttle_next_pass = 0;
   longint      throttle_checks    = 0;
   longint      throttle_low_checks = 0;
-  int          throttle_delta [256];
+  int          throttle_count     = 0;
+  longint      throttle_accept [THROTTLE_BEATS];
+  longint      throttle_stage1 [THROTTLE_BEATS];
+  longint      throttle_stage2 [THROTTLE_BEATS];
+  longint      throttle_first  [THROTTLE_BEATS];
+  longint      throttle_end    [THROTTLE_BEATS];
+  int          throttle_cost   [THROTTLE_BEATS];
+  int          throttle_est    [THROTTLE_BEATS];
+  int          throttle_passes [THROTTLE_BEATS];
 
   // input rate of the records that the case files mark
   longint      rate_start   = 0;
@@ -905,27 +926,81 @@ module oncilla_utx_tb;
     last_accept_cycle = cycle;
   endtask
 
-  // The counter grows by the estimate less one when a beat reaches stage 1,
-  // falls by one at each extra pass and gives back the excess at the last pass.
-  // A beat that does not wait issues its first pass in cycle 3.
+  // Each beat moves from the port to stage 1, 2 and 3 as soon as the stage
+  // ahead frees, and stays in stage 3 for its passes. The passes owed after
+  // a cycle count each beat in stage 1 or later at its estimate less the
+  // passes issued, until its last pass; a beat that reached stage 1 in that
+  // cycle counts 1 when proven to take one pass, 8 when flagged at the port
+  // and 5 otherwise; and a cycle in which stage 3 would wait for a beat in
+  // stage 1 counts one more. in_tready is high in the next cycle when no
+  // beat is in the skid buffer, at most 3 passes are owed, and no flagged
+  // beat was accepted in this one.
   task automatic throttle_step(input bit accepted, input int index);
-    longint first;
-    if (accepted && beat_passes[index] > 0) begin
-      throttle_delta[int'((cycle + 1) % 256)] += beat_estimate[index] - 1;
-      first = (cycle + 3 > throttle_next_pass) ? cycle + 3 : throttle_next_pass;
-      for (int k = 1; k < beat_passes[index]; k++) throttle_delta[int'((first + k) % 256)] -= 1;
-      throttle_delta[int'((first + beat_passes[index] - 1) % 256)] -= beat_estimate[index] - beat_passes[index];
-      throttle_next_pass = first + beat_passes[index];
+    longint owed;
+    bit     waiting;
+    bit     skid;
+    bit     issue;
+    bit     flagged;
+    int     at;
+    owed = 0;
+    waiting = 1'b0;
+    skid = 1'b0;
+    issue = 1'b0;
+    for (int k = 0; k < throttle_count; k++) begin
+      if (throttle_stage1[k] > cycle) skid = 1'b1;
+      else if (throttle_stage1[k] == cycle) owed += throttle_cost[k];
+      else if (throttle_end[k] - 1 > cycle) begin
+        at = cycle - throttle_first[k] + 1;
+        if (at < 0) at = 0;
+        if (at > throttle_passes[k]) at = throttle_passes[k];
+        owed += throttle_est[k] - at;
+      end
+      if (throttle_stage1[k] <= cycle && cycle < throttle_stage2[k]) waiting = 1'b1;
+      if (throttle_first[k] <= cycle + 1 && cycle + 1 < throttle_end[k]) issue = 1'b1;
     end
-    throttle_counter += throttle_delta[int'(cycle % 256)];
-    throttle_delta[int'(cycle % 256)] = 0;
-    throttle_ready = (throttle_counter == 0);
+    if (waiting && !issue) owed++;
+    flagged = accepted && long_beat(index);
+    throttle_counter = owed;
+    throttle_ready = !skid && owed <= 3 && !flagged;
+
+    // this cycle's beat joins the model after the decision
+    if (accepted && beat_passes[index] > 0) begin
+      if (throttle_count == THROTTLE_BEATS) begin
+        for (int k = 1; k < THROTTLE_BEATS; k++) begin
+          throttle_accept[k - 1] = throttle_accept[k];
+          throttle_stage1[k - 1] = throttle_stage1[k];
+          throttle_stage2[k - 1] = throttle_stage2[k];
+          throttle_first[k - 1]  = throttle_first[k];
+          throttle_end[k - 1]    = throttle_end[k];
+          throttle_cost[k - 1]   = throttle_cost[k];
+          throttle_est[k - 1]    = throttle_est[k];
+          throttle_passes[k - 1] = throttle_passes[k];
+        end
+        throttle_count--;
+      end
+      at = throttle_count;
+      throttle_accept[at] = cycle;
+      throttle_stage1[at] = cycle + 1;
+      throttle_stage2[at] = cycle + 2;
+      throttle_first[at]  = cycle + 3;
+      if (at > 0) begin
+        if (throttle_stage2[at - 1] > throttle_stage1[at]) throttle_stage1[at] = throttle_stage2[at - 1];
+        throttle_stage2[at] = throttle_stage1[at] + 1;
+        if (throttle_first[at - 1] > throttle_stage2[at]) throttle_stage2[at] = throttle_first[at - 1];
+        throttle_first[at] = throttle_stage2[at] + 1;
+        if (throttle_end[at - 1] > throttle_first[at]) throttle_first[at] = throttle_end[at - 1];
+      end
+      throttle_end[at]    = throttle_first[at] + beat_passes[index];
+      throttle_est[at]    = beat_estimate[index];
+      throttle_passes[at] = beat_passes[index];
+      throttle_cost[at]   = beat_one[index] ? 1 : (long_beat(index) ? 8 : 5);
+      throttle_count++;
+    end
   endtask
 
   task automatic start_throttle_model();
-    for (int k = 0; k < 256; k++) throttle_delta[k] = 0;
+    throttle_count = 0;
     throttle_counter = 0;
-    throttle_next_pass = 0;
     throttle_ready = 1'b1;
     throttle_on = 1'b1;
   endtask
@@ -973,11 +1048,11 @@ module oncilla_utx_tb;
           fail("output beat changed while out_tready was low");
       end
 
-      // in_tready while the counter is zero
+      // in_tready against the throttle model
       if (throttle_on && in_tvalid === 1'b1 && beat_passes[offer_index] > 0 && throttle_ready) begin
         throttle_checks++;
         if (in_tready !== 1'b1)
-          fail($sformatf("in_tready low for input beat %0d (record %0d) with no extra pass owed",
+          fail($sformatf("in_tready low for input beat %0d (record %0d) with at most 3 passes owed",
                          offer_index, beat_record[offer_index]));
       end
 
@@ -986,7 +1061,7 @@ module oncilla_utx_tb;
       if (throttle_on && !throttle_ready) begin
         throttle_low_checks++;
         if (in_tready !== 1'b0)
-          fail($sformatf("in_tready high with %0d extra passes owed", throttle_counter));
+          fail($sformatf("in_tready high with %0d passes owed or a beat in the skid buffer", throttle_counter));
       end
 
       if (out_tvalid === 1'b1 && out_tready === 1'b1) begin
@@ -1985,6 +2060,13 @@ module oncilla_utx_tb;
 
   task automatic record_hook(input int record);
     int quarter;
+    // The throttle model follows runs of records whose estimates the case
+    // files state, each from an empty pipeline.
+    if (beat_passes[record_first_beat[record]] > 0 && !throttle_on) begin
+      wait_drain("throttle model");
+      start_throttle_model();
+    end
+    if (beat_passes[record_first_beat[record]] == 0 && throttle_on) throttle_on = 1'b0;
     if (record == built_first_record) begin
       wait_drain("bench records");
       check_model_extra_passes(record);
@@ -2425,9 +2507,11 @@ module oncilla_utx_tb;
     if (test_name == "utf16_ascii") begin
       if (rate_records != 3) fail($sformatf("utf16_ascii: %0d rate records seen, 3 expected", rate_records));
       $display("CHECK    rate: %0d records of two-pass beats at two cycles a beat or less", rate_records);
+    end
+    if (test_name == "utf16_ascii" || test_name == "illformed") begin
       if (throttle_checks == 0 || throttle_low_checks == 0)
-        fail("utf16_ascii: in_tready was never compared with the throttle counter");
-      $display("CHECK    throttle: in_tready high in %0d cycles in which no extra pass was owed and low in %0d in which one was (one-pass UTF-16LE beats, fold on and off)",
+        fail($sformatf("%s: in_tready was never compared with the throttle model", test_name));
+      $display("CHECK    throttle: in_tready high in %0d cycles in which at most 3 passes were owed and low in %0d in which more were or the skid buffer held a beat",
                throttle_checks, throttle_low_checks);
     end
     if (test_name == "backpressure") begin
