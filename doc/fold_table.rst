@@ -231,9 +231,8 @@ The hardware does not guarantee the following:
 - that the lanes agree when sets are written one lane at a time. A code point
   then folds by the image of the lane that its byte position selects, so a
   live load must use ``ALL_LANES``;
-- full input rate. Each command that waits for its gap holds ``in_tready``
-  low for some cycles (four at peak-eligible text, in *Run record: fold
-  image load*).
+- full input rate. Each ``ALL_LANES`` write that waits for its gap holds
+  ``in_tready`` low for some cycles (six at peak-eligible text).
 
 Where no record may see a mix of images, stop the input, wait for
 ``STATUS.BUSY`` to read 0, and load as in section 6.1. Clearing ``FOLD_EN``

@@ -105,14 +105,17 @@ Transfers are timed on ``cfg_clk``. The block serves one request at a time.
 - Two requests to one register are served in the order in which they are
   accepted.
 - ``cfg_wstrb`` selects the bytes written in read-write registers. A command
-  register acts only when ``cfg_wstrb[0]`` is high.
+  register acts only when ``cfg_wstrb[0]`` is high. A write to
+  ``IRQ_STATUS`` clears bits only when ``cfg_wstrb[0]`` is high.
 - Every response is OKAY. A write to an unmapped or read-only address changes
   nothing, and a read of an unmapped or write-only address returns zero.
-- A request for a core-domain resource (``TABLE_CMD`` or a counter) is not
-  accepted while the core domain is in reset. Its ready signal stays low
-  until the core domain leaves reset.
+- Reads and writes of ``TABLE_CMD`` and of the counters are not accepted
+  while the core domain is in reset. Their ready signals stay low until the
+  core domain leaves reset.
 - No request is accepted while the configuration domain is in reset, and a
-  response that was pending is dropped.
+  response that was pending is dropped. A request that the block saw before
+  the configuration reset acts may still take effect, even when the master
+  withdrew it as ``cfg_rst_n`` fell.
 
 4 Registers
 ===========
@@ -120,7 +123,9 @@ Transfers are timed on ``cfg_clk``. The block serves one request at a time.
 4.1 Map
 -------
 
-Addresses are byte addresses of 32-bit registers. The table lists the map.
+Addresses are byte addresses of 32-bit registers. An address whose bits 1:0
+are not zero is unmapped. Bits that no field names read 0 and ignore writes.
+The table lists the map.
 
 =======  =================  ======  ==========  ==============================================
 Offset   Name               Access  Reset       Function
@@ -191,7 +196,8 @@ Software stages a 128-bit set in ``TABLE_DATA0`` to ``TABLE_DATA3`` and its
 address in ``TABLE_ADDR``, then writes ``TABLE_CMD``. The command takes a
 copy of the staged set and address when it is written, so the staging
 registers may be rewritten at once. ``TABLE_BUSY`` is high from the command
-until it completes. A command written while ``TABLE_BUSY`` is high is
+until it completes. ``TABLE_RESULT`` reads 0 from the command's issue until
+it completes. A command written while ``TABLE_BUSY`` is high is
 ignored and leaves ``TABLE_RESULT`` as the previous command set it, so a
 loader must wait for ``TABLE_BUSY`` to fall before the next command. The
 values 0 and 3 of ``TABLE_CMD`` are ignored in the same way.

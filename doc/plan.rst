@@ -46,7 +46,8 @@ beat. Output bytes are packed from byte 0 and ``out_tkeep`` is contiguous.
 An output beat carries 64 bytes except in two cases:
 
 - the last beat of a record (``out_tlast`` high) carries the rest, from 0 to
-  64 bytes. An empty output stream gives one beat with ``out_tkeep`` zero;
+  64 bytes. It is empty only when the record's last input beat has no unit
+  of its own. An empty output stream gives one beat with ``out_tkeep`` zero;
 - a flush beat (``out_tlast`` low) carries from 1 to 63 bytes. It is sent
   when the oldest byte in staging would otherwise miss the latency limit of
   section 4.6.
@@ -494,9 +495,10 @@ lanes do no lookup, so the gap delays no accepted beat.
 -----------
 
 The latency of a beat is the number of cycles from the cycle in which it is
-accepted to the cycle in which its first output byte is transferred. It must
-be at most 18 cycles in every run in which ``out_tready`` stays high. A pause
-of the input is not back-pressure.
+accepted to the cycle in which its first output byte is transferred. A beat
+without an output byte of its own counts to the transfer of its record's last
+output beat. It must be at most 18 cycles in every run in which
+``out_tready`` stays high. A pause of the input is not back-pressure.
 
 A beat that does not wait issues its first pass in cycle 3, which places its
 first unit (section 4.3). The pass reaches staging seven cycles later, and a
