@@ -310,7 +310,7 @@ a fold whose result lies in ``D800..DFFF``      refused by the lookup
 
 Every testbench run that folds loads the generator's image through the
 sequence of section 6.1, step for step, and fails at a ``TABLE_RESULT`` other
-than ``0x1``. The ``tables`` run checks the load. Its records end with every
+than ``0x1``. The ``tables`` run checks the load. Its records hold every
 code point of every block in the image, 2,132 code points, once in UTF-8 and
 once in UTF-16LE with folding on. The testbench compares the output byte for
 byte with the model, which builds its table from the generator and not from
@@ -319,6 +319,15 @@ and lane pairs back, and checks ``TABLE_CMD`` while ``TABLE_BUSY``, staging
 rewritten while a command waits, and the ``TABLE_DONE`` interrupt. The model's
 unit test ``test_image_file`` compares the committed image with the
 generator's output.
+
+The ``tables`` run then loads an image of its own with the input stopped.
+It differs from the generator's image in sets 142 and 143, which fold U+023A
+to U+0061 and U+023E to U+0074, one byte against a bound length of three.
+The two sets are written to all lanes and read back from lanes 0 and 7, and
+the run's last 28 records (74 beats) hold these letters several to a lane,
+carried across beats and next to other folded letters, in both encodings
+and with folding on and off. The model folds these records with the same
+image, which the case generator writes beside the run's other case files.
 
 With one bit of the image flipped (set 2, way 2, DELTA bit 0, so that U+212A
 folds to ``j``), the ``tables`` run fails in the simulator and in Verilator,

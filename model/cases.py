@@ -57,6 +57,9 @@ ILLFORMED_BYTES = [
 
 SEPARATORS = [" ", " ", " ", " ", ", ", ". ", "\n", "-", ": "]
 
+# folds of a loaded image that shorten a unit by two below its bound
+SHORT_FOLDS = {0x023A: 0x0061, 0x023E: 0x0074}
+
 
 def pick(rng, weighted):
     total = sum(weight for _, weight in weighted)
@@ -407,7 +410,57 @@ def run_tables(rng):
         for start in range(0, len(codes), 96):
             line = " ".join(chr(code) for code in codes[start:start + 96])
             beats += record_beats(line.encode("utf-8"), True, utf16)
+
+    # then an image in which U+023A and U+023E fold to one byte
+    first = len(beats)
+    for data, fold, utf16, sizes in short_fold_records(rng):
+        beats += record_beats(data, fold, utf16, sizes)
+    beats[first].table = utx.FoldTable(short_fold_image())
     return beats
+
+
+def short_fold_image():
+    entries = foldgen.fold_entries()
+    entries.update(SHORT_FOLDS)
+    return foldgen.build_image(entries)
+
+
+def short_fold_records(rng):
+    # Each of these letters has a bound length of 3 in UTF-8 and comes out
+    # as one byte, two below its bound.
+    short = "\u023a\u023e"
+    others = ["\u00c9", "\u0416", "\u03a3", "\u212a", "\u1e9e", "\u4e2d",
+              "\U00010400", "K", "a", " "]
+    records = [
+        (utf8("\u023e\u023ex"), True, False, None),
+        (utf8("\u023a" * 32, "\u023e" * 32), True, False, None),
+        (utf8("\u023a\u023e" * 64), True, False, None),
+    ]
+
+    # carried into the next beat, alone and ahead of more
+    for tail in ("\u023a", "\u023e"):
+        records.append((ascii_fill(rng, 63) + utf8(tail) + ascii_fill(rng, 40), True, False, None))
+        records.append((ascii_fill(rng, 63) + utf8(tail, short * 16), True, False, None))
+        records.append((utf8("\u00c9") * 31 + b"a" + utf8(tail, "\u212a" * 5, tail * 8), True, False, None))
+
+    # several in a lane, between other folded letters
+    for _ in range(6):
+        data = b"".join(lane_pattern(rng, short + "\u00c9\u0416\u03a3", [rng.choice([1, 2, 3, 4])
+                                                                       for _ in range(8)])
+                        for _ in range(2))
+        records.append((data, True, False, None))
+    for _ in range(6):
+        text_parts = [rng.choice(short) if rng.random() < 0.6 else rng.choice(others)
+                      for _ in range(rng.randint(60, 160))]
+        records.append((utf8(*text_parts), True, False, None))
+    records.append((utf8("\u023a", b"\xff", "\u023e", b"\xc3", "\u023a", b"\xe2\x82", "\u023e" * 30),
+                    True, False, None))
+
+    # both encodings and folding off
+    for fold, utf16 in ((True, True), (False, False), (False, True)):
+        records.append((utf8("\u023a" * 32, "\u023e" * 32), fold, utf16, None))
+        records.append((ascii_fill(rng, 63) + utf8("\u023e", short * 20), fold, utf16, None))
+    return records
 
 
 def image_codes(image):
@@ -546,6 +599,7 @@ def beat_word(beat):
     word |= int(beat.fold) << 577
     word |= int(beat.utf16) << 578
     word |= beat.gap << 579
+    word |= int(beat.table is not None) << 587
     return word
 
 
@@ -581,6 +635,14 @@ def write_run(directory, name, beats):
         if not 0 <= beat.gap <= 255:
             raise ValueError(f"{name}: gap {beat.gap} out of range")
     result = utx.run(beats)
+
+    # The bench loads one image of its own in a run, at the marked record.
+    tables = {id(beat.table): beat.table for beat in beats if beat.table is not None}
+    if len(tables) > 1:
+        raise ValueError(f"{name}: more than one fold table loaded in the run")
+    for table in tables.values():
+        lines = [f"{value:032x}" for value in table.image]
+        write_lines(os.path.join(directory, f"{name}.image.hex"), lines)
 
     lines = [f"{beat_word(beat):0{BEAT_DIGITS}x}" for beat in beats]
     lines.append(f"{1 << 599:0{BEAT_DIGITS}x}")

@@ -36,6 +36,7 @@ class Beat:
     fold:  bool = False
     utf16: bool = False
     gap:   int = 0
+    table: object = None
 
 
 @dataclass
@@ -408,6 +409,8 @@ def _run_record(beats, record, table, window):
 
 
 def run(beats, table=None, window=WINDOW):
+    # A fold table given with the first beat of a record is loaded before
+    # that record and serves the rest of the run.
     table = table or default_table()
     records = []
     beat_results = []
@@ -415,6 +418,10 @@ def run(beats, table=None, window=WINDOW):
     for beat in beats:
         if len(beat.data) > BEAT_BYTES:
             raise ValueError("beat longer than 64 bytes")
+        if beat.table is not None:
+            if pending:
+                raise ValueError("fold table loaded inside a record")
+            table = beat.table
         pending.append(beat)
         if beat.last:
             record = _run_record(pending, len(records), table, window)

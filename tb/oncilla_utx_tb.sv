@@ -216,6 +216,7 @@ module oncilla_utx_tb;
   logic [559:0] chunk_mem [MAX_CHUNKS];
   logic [63:0]  first_mem [MAX_BEATS + 1];
   logic [127:0] table_mem [TABLE_SETS];
+  logic [127:0] image_mem [TABLE_SETS];
 
   int          beat_count   = 0;
   int          chunk_count  = 0;
@@ -234,6 +235,7 @@ module oncilla_utx_tb;
   logic [32:0] record_tuser      [MAX_RECORDS];
   logic [1:0]  record_state      [MAX_RECORDS];
   bit          any_fold = 1'b0;
+  int          image_loads = 0;
 
   function automatic bit beat_last(input int i);
     return beat_mem[i][576];
@@ -241,6 +243,11 @@ module oncilla_utx_tb;
 
   function automatic int beat_gap(input int i);
     return int'(beat_mem[i][586:579]);
+  endfunction
+
+  // the run's own fold image is loaded before this beat's record
+  function automatic bit beat_load(input int i);
+    return beat_mem[i][587];
   endfunction
 
   task automatic require_file(input string path);
@@ -315,6 +322,24 @@ module oncilla_utx_tb;
       end
     end
     if (open) fail("the last input record has no tlast");
+
+    // the run's own fold image
+    image_loads = 0;
+    for (int i = 0; i < beat_count; i++) begin
+      if (beat_load(i)) begin
+        if (!beat_starts[i]) fail($sformatf("beats line %0d loads an image inside a record", i));
+        image_loads++;
+      end
+    end
+    if (image_loads > 1) fail($sformatf("beats file loads an image %0d times, the bench holds one", image_loads));
+    if (image_loads > 0) begin
+      require_file({base, ".image.hex"});
+      if (failed) return;
+      for (int s = 0; s < TABLE_SETS; s++) image_mem[s] = '1;
+      $readmemh({base, ".image.hex"}, image_mem);
+      for (int s = 0; s < TABLE_SETS; s++)
+        if ($isunknown(image_mem[s]) || image_mem[s] == '1) fail($sformatf("run's image line %0d is missing", s));
+    end
 
     // expected output chunks
     chunk_count = -1;
@@ -1489,6 +1514,7 @@ module oncilla_utx_tb;
   int tables_gates = 0;
   bit tables_job_done = 1'b0;
   int gate_record = -1;
+  bit records_held = 1'b0;
 
   // A table command waits only while every lane looks up in every cycle, which needs
   // one-pass beats with one character unit in each 8-byte group.
@@ -1537,6 +1563,7 @@ module oncilla_utx_tb;
     need = 0;
     code = '0;
     for (int i = 0; i < beat_count; i++) begin
+      if (beat_load(i)) break;
       if (beat_starts[i]) need = 0;
       if (!record_mode[beat_record[i]][0]) continue;
       for (int p = 0; p < 64; p++) begin
@@ -1651,6 +1678,7 @@ module oncilla_utx_tb;
       record = beat_record[i];
       if (beat_starts[i]) begin
         record_hook(record);
+        if (beat_load(i)) load_run_image(record);
         wait_configuration_idle(record_mode[record]);
         set_mode(record_mode[record]);
         if (test_name == "tables") begin
@@ -1672,6 +1700,28 @@ module oncilla_utx_tb;
       i = next;
     end
     driver_done = 1'b1;
+  endtask
+
+  // The sets in which the run's image differs are written to all lanes with
+  // the input stopped, after the table sequence of the tables run has ended,
+  // and read back from two lanes.
+  task automatic load_run_image(input int record);
+    int changed;
+    records_held = 1'b1;
+    while (test_name == "tables" && !tables_job_done && !failed) wait_clock(1);
+    records_held = 1'b0;
+    wait_drain("run's image load");
+    changed = 0;
+    for (int s = 0; s < TABLE_SETS; s++) begin
+      if (image_mem[s] != table_mem[s]) begin
+        table_write(s, image_mem[s], 1'b1, 0);
+        table_mem[s] = image_mem[s];
+        check_table_set(s, 0, "after the run's image was loaded");
+        check_table_set(s, 7, "after the run's image was loaded");
+        changed++;
+      end
+    end
+    $display("TABLE    run's image: %0d sets written to all lanes before record %0d", changed, record);
   endtask
 
   // ============================================================
@@ -2155,14 +2205,14 @@ module oncilla_utx_tb;
     // TABLE_CMD while TABLE_BUSY is ignored
     conclusive = 0;
     tries = 0;
-    while (conclusive == 0 && tries < 40 && !driver_done && hot_count > 0) begin
+    while (conclusive == 0 && tries < 40 && !driver_done && !records_held && hot_count > 0) begin
       // let records pass until one that keeps every lane busy waits at the gate
-      while (!driver_done && longest_full_run > 0 &&
+      while (!driver_done && !records_held && longest_full_run > 0 &&
              !(gate_record >= 0 && record_full_run[gate_record] * 4 >= longest_full_run * 3)) begin
         if (gate_record >= 0 && tables_gates == 0) open_gate(1);
         wait_clock(1);
       end
-      if (driver_done) break;
+      if (driver_done || records_held) break;
       record = gate_record;
       set = hot_sets[tries % hot_count];
       if (table_mem[set] == rdata_belief) begin
