@@ -362,9 +362,10 @@ ill-formed           3                                          2
 U+023A and U+023E are the only code points whose simple folding lengthens
 their UTF-8 form. A fold never moves a code point between the BMP and the
 supplementary planes (section 2.3 and the fold-table format), so the UTF-16
-lengths are exact. A fold can shorten a unit of length ``l`` to no less than
-one byte, so its shrink allowance is ``l - 1`` for a lookup unit in UTF-8 and
-0 otherwise.
+lengths are exact. A loaded image can fold a lookup unit to any code point
+that its bound length allows, one byte included, so the shrink allowance of a
+lookup unit in UTF-8 is ``b - 1``: ``l - 1`` for a unit of length ``l``, and 2
+for U+023A and U+023E. It is 0 for every other unit.
 
 Within a segment let ``s(u)`` be the slot of unit ``u`` less the slot of the
 segment's first unit, and ``o(u)`` the sum of the bound lengths of the units
@@ -391,8 +392,9 @@ two-byte letters with folding on. ``W`` is set in section 7.
 
 With ``W = 32``: 64 ASCII bytes in UTF-16LE give two passes of 32 units;
 64 bytes of two-byte letters with folding on take four passes of 1, 1, 1
-and 29 units; a beat of 64 ill-formed bytes takes four passes of 16 units,
-or five when a unit is carried into it.
+and 29 units, and 64 bytes of U+023A six passes of 1, 1, 1, 11, 11 and 7
+units, since each of them swings 3; a beat of 64 ill-formed bytes takes four
+passes of 16 units, or five when a unit is carried into it.
 
 The pass count of a beat is bounded by how its passes end. A pass ends at a
 unit whose rank is above the pass number (a rank stop), at the byte or
@@ -438,11 +440,17 @@ The 8-pass beat places the carried letter and the letters at bytes 1, 3 and
 5 one pass each, then the letter at byte 7 with 16 ill-formed bytes, two
 passes of 16 and one of 7. Without the carried letter (letters at bytes 0,
 2, 4 and 6) it takes 7 passes. Ill-formed bytes are what close a UTF-8
-segment within 16 slots. In a well-formed UTF-8 beat only the carried unit
-swings more than its span, by 3 at most, so a closed segment spans at least
-29 slots. With four rank stops the carried letter is placed alone and one
-segment can close, and with three or fewer two can, so a well-formed beat
-takes at most 6 passes.
+segment within 16 slots. In a well-formed UTF-8 beat only U+023A and U+023E
+with folding on (3 over 2 slots) and the carried unit (5 over 2 slots at
+most) swing more than their span. Swings of 32 then take at least 20 slots
+(the carried unit and nine such letters), so a closed segment spans at least
+20 slots. With three rank stops or fewer that gives at most
+``3 + floor(61 / 20) + 1 = 7`` passes. With four, the first four passes
+take slots 0 to 7 and two segments can close in the 57 slots left, so a
+well-formed beat takes at most 7 passes. A two-byte letter carried into
+lane 0 followed by 31 U+023A and one ASCII byte takes 7 (1, 1, 1, 1, 11, 11
+and 7 units), and the search, kept to well-formed beats, found none above
+it.
 
 4.5 Input throttle
 ------------------

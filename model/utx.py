@@ -244,8 +244,9 @@ def bound_length(unit, fold, utf16):
 
 
 def shrink_allowance(unit, fold, utf16):
+    # A loaded image may fold any lookup unit to one byte in UTF-8.
     if fold and unit.kind == CHAR and not utf16:
-        return unit.length - 1
+        return bound_length(unit, fold, utf16) - 1
     return 0
 
 

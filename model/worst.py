@@ -36,6 +36,11 @@ CARRIES = [
     (b"\xc3", b"a"),
 ]
 
+# the same without ill-formed bytes
+WELL_FORMED_PIECES  = [piece for piece in PIECES if "\ufffd" not in piece.decode("utf-8", "replace")]
+WELL_FORMED_CARRIES = [(tail, head) for tail, head in CARRIES
+                       if "\ufffd" not in (tail + head).decode("utf-8", "replace")]
+
 
 # --------------------------------------------------------------
 # One beat behind a beat of the same record
@@ -94,6 +99,12 @@ def worst_beat(fold, utf16, letters=4, carried=True):
     return tail, data
 
 
+def well_formed_beat():
+    # A letter carried into lane 0, then U+023A from byte 1 on, each of
+    # which swings 3 over its 2 slots.
+    return b"\xc3", b"\x89" + "Ⱥ".encode("utf-8") * 31 + b"a"
+
+
 def bound(fold, utf16, lookups):
     # passes that rank stops can end, closed segments and the last one
     stops = max(lookups - 1, 0) if fold else 0
@@ -116,7 +127,8 @@ def assemble(pieces, head):
     return bytes(data)
 
 
-def search(fold, utf16, rounds=40, steps=400, seed=1, allowed=None, starts=()):
+def search(fold, utf16, rounds=40, steps=400, seed=1, allowed=None, starts=(),
+           pieces_from=PIECES, carries_from=CARRIES):
     # Hill climb on the planner's pass count from random beats and from
     # the given starts, keeping only beats that allowed() accepts.
     rng = random.Random(seed)
@@ -130,22 +142,22 @@ def search(fold, utf16, rounds=40, steps=400, seed=1, allowed=None, starts=()):
         return beat_passes(tail, data, fold, utf16), tail, data
 
     seeds = [(carry, pieces) for carry, pieces in starts]
-    seeds += [(rng.choice(CARRIES), [rng.choice(PIECES) for _ in range(BEAT_BYTES)])
+    seeds += [(rng.choice(carries_from), [rng.choice(pieces_from) for _ in range(BEAT_BYTES)])
               for _ in range(rounds)]
     for carry, pieces in seeds:
         passes, tail, data = score(carry, pieces)
         for _ in range(steps):
-            new_carry = rng.choice(CARRIES) if rng.random() < 0.1 else carry
+            new_carry = rng.choice(carries_from) if rng.random() < 0.1 else carry
             new_pieces = list(pieces)
             for _ in range(rng.randint(1, 3)):
                 if not new_pieces:
-                    new_pieces.append(rng.choice(PIECES))
+                    new_pieces.append(rng.choice(pieces_from))
                 position = rng.randrange(len(new_pieces))
                 change = rng.random()
                 if change < 0.6:
-                    new_pieces[position] = rng.choice(PIECES)
+                    new_pieces[position] = rng.choice(pieces_from)
                 elif change < 0.8:
-                    new_pieces.insert(position, rng.choice(PIECES))
+                    new_pieces.insert(position, rng.choice(pieces_from))
                 else:
                     del new_pieces[position]
             new_passes, new_tail, new_data = score(new_carry, new_pieces)
@@ -161,6 +173,11 @@ def constructed_starts(fold):
     letters = range(5) if fold else range(1)
     return [(carry, ["É".encode("utf-8")] * count + [b"\xff"] * BEAT_BYTES)
             for carry in (CARRIES[0], CARRIES[1], CARRIES[5]) for count in letters]
+
+
+def well_formed_starts():
+    return [(carry, ["É".encode("utf-8")] * count + ["Ⱥ".encode("utf-8")] * BEAT_BYTES)
+            for carry in (CARRIES[0], CARRIES[1]) for count in range(5)]
 
 
 # --------------------------------------------------------------
@@ -187,6 +204,12 @@ def report(rounds):
                 starts=constructed_starts(fold))
             print(f"{name:<26} fold {int(fold)} utf16 {int(utf16)}  unflagged worst {found}"
                   f"  ({tail.hex()}|{data.hex()})")
+
+    for fold, utf16 in MODES:
+        found, tail, data = search(fold, utf16, rounds, starts=well_formed_starts(),
+                                   pieces_from=WELL_FORMED_PIECES, carries_from=WELL_FORMED_CARRIES)
+        print(f"{'well-formed':<26} fold {int(fold)} utf16 {int(utf16)}  worst {found}"
+              f"  ({tail.hex()}|{data.hex()})")
 
 
 if __name__ == "__main__":

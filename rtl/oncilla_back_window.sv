@@ -91,19 +91,6 @@ module oncilla_back_window
     return result;
   endfunction
 
-  function automatic logic [2:0] utf8_length(input logic [20:0] code);
-    if (code[20:16] != '0) begin
-      return 3'd4;
-    end
-    if (code[15:11] != '0) begin
-      return 3'd3;
-    end
-    if (code[10:7] != '0) begin
-      return 3'd2;
-    end
-    return 3'd1;
-  endfunction
-
   // --------------------------------------------------------------
   // Stage 4: leaves and two levels
   // --------------------------------------------------------------
@@ -123,9 +110,9 @@ module oncilla_back_window
                  & (units[slot].kind != KIND_NONE)
                  & (7'(slot) >= pass.segment_first)
                  & (7'(slot) <= pass.segment_last);
-      // a lookup unit may shrink to one byte in UTF-8, two for U+023A and U+023E
+      // a lookup unit may shrink to one byte in UTF-8, U+023A and U+023E too
       if (units[slot].lookup && !pass.record.utf16) begin
-        minimum = (units[slot].bound > utf8_length(units[slot].code)) ? 3'd2 : 3'd1;
+        minimum = 3'd1;
       end else begin
         minimum = units[slot].bound;
       end

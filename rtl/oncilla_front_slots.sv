@@ -60,16 +60,18 @@ module oncilla_front_slots
     end
   end
 
-  // Own swing, |bound - span| plus the shrink allowance. In UTF-8 the bound
-  // exceeds the span only for ill-formed units, U+023A and U+023E with
-  // folding on, and the carried unit.
+  // Own swing, |bound - span| plus the shrink allowance, bound - 1 for a
+  // lookup unit in UTF-8. In UTF-8 the bound exceeds the span only for
+  // ill-formed units, U+023A and U+023E with folding on, and the carried
+  // unit. A two-byte U+023A or U+023E swings 1 by its bound and 2 by its
+  // allowance, and its length field is 1, so setting bit 1 gives the 3.
   always_comb begin
     for (int u = 0; u < SLOTS; u++) begin
       own[u] = 3'd0;
       if (!utf16) begin
         case (kind[u])
           KIND_CHAR: begin
-            own[u] = fold ? {1'b0, length[u]} + {2'd0, growth[u]} : 3'd0;
+            own[u] = fold ? {1'b0, length[u] | {growth[u], 1'b0}} : 3'd0;
             if (u == 0) begin
               own[u] = own[u] + {1'b0, head_out} - 3'd1;
             end

@@ -382,12 +382,12 @@ class PassTest(unittest.TestCase):
         self.assertEqual(beat.passes, 1)
 
     def test_long_folds_bound(self):
-        # Each letter swings 2 (one for its bound, one for its shrink), twice
-        # its real spread, so the last segments hold 16 and 13 units.
+        # Each letter swings 3, one for its bound and two for its shrink to
+        # one byte, so the last segments hold 11, 11 and 7 units.
         data = "Ⱥ".encode("utf-8") * 32
         beat = self.passes(data, fold=True)[0]
-        self.assertEqual([unit.bound for unit in beat.units[:2]], [3, 3])
-        self.assertEqual([len(segment) for segment in beat.segments], [1, 1, 1, 16, 13])
+        self.assertEqual([(unit.bound, unit.shrink) for unit in beat.units[:2]], [(3, 2), (3, 2)])
+        self.assertEqual([len(segment) for segment in beat.segments], [1, 1, 1, 11, 11, 7])
 
     def test_carried_swing(self):
         # A four-byte letter carried with three bytes swings 2 by its slot
@@ -491,6 +491,21 @@ class PassTest(unittest.TestCase):
                          [5, 5, 5, 6, 7, 8])
         tail, data = worst.worst_beat(True, False, carried=False)
         self.assertEqual(worst.beat_passes(tail, data, True, False), 7)
+
+    def test_well_formed_worst(self):
+        # Well-formed beats take 7 passes at most, U+023A and U+023E being
+        # the only units that swing more than their span.
+        tail, data = worst.well_formed_beat()
+        beat = worst.beat_result(tail, data, True, False)
+        self.assertEqual([len(segment) for segment in beat.segments], [1, 1, 1, 1, 11, 11, 7])
+        for fold, utf16, most in ((True, False, 7), (True, True, 6), (False, False, 1), (False, True, 3)):
+            found, tail, data = worst.search(fold, utf16, rounds=4, steps=150,
+                                             starts=worst.well_formed_starts(),
+                                             pieces_from=worst.WELL_FORMED_PIECES,
+                                             carries_from=worst.WELL_FORMED_CARRIES)
+            self.assertLessEqual(found, most)
+            beat = worst.beat_result(tail, data, fold, utf16)
+            self.assertFalse(any(unit.kind == BAD for unit in beat.units))
 
     def test_port_flag(self):
         # A beat that the port does not flag takes at most 5 passes, and a
