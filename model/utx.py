@@ -36,6 +36,7 @@ class Beat:
     fold:  bool = False
     utf16: bool = False
     gap:   int = 0
+    table: object = None
     # Bytes beyond the kept ones carry no data; the model ignores them.
     pad:   bytes = b""
     # The bench measures the input rate of a record whose beats have this
@@ -250,8 +251,9 @@ def bound_length(unit, fold, utf16):
 
 
 def shrink_allowance(unit, fold, utf16):
+    # A loaded image may fold any lookup unit to one byte in UTF-8.
     if fold and unit.kind == CHAR and not utf16:
-        return unit.length - 1
+        return bound_length(unit, fold, utf16) - 1
     return 0
 
 
@@ -415,6 +417,8 @@ def _run_record(beats, record, table, window):
 
 
 def run(beats, table=None, window=WINDOW):
+    # A fold table given with the first beat of a record is loaded before
+    # that record and serves the rest of the run.
     table = table or default_table()
     records = []
     beat_results = []
@@ -422,6 +426,10 @@ def run(beats, table=None, window=WINDOW):
     for beat in beats:
         if len(beat.data) > BEAT_BYTES:
             raise ValueError("beat longer than 64 bytes")
+        if beat.table is not None:
+            if pending:
+                raise ValueError("fold table loaded inside a record")
+            table = beat.table
         pending.append(beat)
         if beat.last:
             record = _run_record(pending, len(records), table, window)

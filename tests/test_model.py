@@ -315,6 +315,26 @@ class PassTest(unittest.TestCase):
         result = utx.run(record_beats(data, fold, utf16, sizes), window=window)
         return result.beats
 
+    def check_window(self, beat, what=""):
+        # The real shift of every unit must stay inside the window of its
+        # segment, whatever the folds turn out to be.
+        placed = [unit for segment in beat.segments for unit in segment]
+        self.assertEqual(placed, beat.units)
+        for segment in beat.segments:
+            self.assertLessEqual(sum(unit.bound for unit in segment), utx.PASS_BYTES)
+            bound = real = drift = 0
+            shifts = []
+            for unit in segment:
+                slot = unit.slot - segment[0].slot
+                shift = slot - real
+                self.assertLessEqual(slot - bound, shift, what)
+                self.assertLessEqual(shift, slot - bound + drift, what)
+                shifts.append(shift)
+                bound += unit.bound
+                real += len(unit.output)
+                drift += unit.shrink
+            self.assertLessEqual(max(shifts) - min(shifts), utx.WINDOW - 1, what)
+
     def test_utf16_ascii(self):
         beat = self.passes(b"a" * 64, utf16=True)[0]
         self.assertEqual(beat.passes, 2)
@@ -362,12 +382,12 @@ class PassTest(unittest.TestCase):
         self.assertEqual(beat.passes, 1)
 
     def test_long_folds_bound(self):
-        # Each letter swings 2 (one for its bound, one for its shrink), twice
-        # its real spread, so the last segments hold 16 and 13 units.
+        # Each letter swings 3, one for its bound and two for its shrink to
+        # one byte, so the last segments hold 11, 11 and 7 units.
         data = "Ⱥ".encode("utf-8") * 32
         beat = self.passes(data, fold=True)[0]
-        self.assertEqual([unit.bound for unit in beat.units[:2]], [3, 3])
-        self.assertEqual([len(segment) for segment in beat.segments], [1, 1, 1, 16, 13])
+        self.assertEqual([(unit.bound, unit.shrink) for unit in beat.units[:2]], [(3, 2), (3, 2)])
+        self.assertEqual([len(segment) for segment in beat.segments], [1, 1, 1, 11, 11, 7])
 
     def test_carried_swing(self):
         # A four-byte letter carried with three bytes swings 2 by its slot
@@ -428,8 +448,6 @@ class PassTest(unittest.TestCase):
                     self.assertLessEqual(swing, utx.WINDOW - 1)
 
     def test_segments_limits(self):
-        # The real shift of every unit must stay inside the window of its
-        # segment, whatever the folds turn out to be.
         rng = random.Random(106)
         for _ in range(400):
             if rng.random() < 0.5:
@@ -439,22 +457,25 @@ class PassTest(unittest.TestCase):
             fold = rng.random() < 0.5
             utf16 = rng.random() < 0.5
             for beat in self.passes(data, fold, utf16):
-                placed = [unit for segment in beat.segments for unit in segment]
-                self.assertEqual(placed, beat.units)
-                for segment in beat.segments:
-                    self.assertLessEqual(sum(unit.bound for unit in segment), utx.PASS_BYTES)
-                    bound = real = drift = 0
-                    shifts = []
-                    for unit in segment:
-                        slot = unit.slot - segment[0].slot
-                        shift = slot - real
-                        self.assertLessEqual(slot - bound, shift)
-                        self.assertLessEqual(shift, slot - bound + drift)
-                        shifts.append(shift)
-                        bound += unit.bound
-                        real += len(unit.output)
-                        drift += unit.shrink
-                    self.assertLessEqual(max(shifts) - min(shifts), utx.WINDOW - 1)
+                self.check_window(beat, data.hex())
+
+    def test_short_folds_window(self):
+        # A loaded image may fold U+023A and U+023E to one byte, two below
+        # their bound length of 3.
+        image = [0] * utx.SETS
+        image[0x8F] = 0x8004FE23
+        result = utx.run(record_beats(bytes.fromhex("c8bec8be78"), fold=True), utx.FoldTable(image))
+        self.assertEqual(result.records[0].output, b"aax")
+        self.check_window(result.beats[0])
+
+        beats = []
+        for data, fold, utf16, sizes in cases.short_fold_records(random.Random(114)):
+            beats += record_beats(data, fold, utf16, sizes)
+        beats[0].table = utx.FoldTable(cases.short_fold_image())
+        result = utx.run(beats)
+        self.assertEqual(result.records[1].output, b"a" * 32 + b"t" * 32)
+        for index, beat in enumerate(result.beats):
+            self.check_window(beat, f"beat {index}")
 
     def test_worst_beats(self):
         # The constructed beats reach the bound of every mode and a short
@@ -470,6 +491,21 @@ class PassTest(unittest.TestCase):
                          [5, 5, 5, 6, 7, 8])
         tail, data = worst.worst_beat(True, False, carried=False)
         self.assertEqual(worst.beat_passes(tail, data, True, False), 7)
+
+    def test_well_formed_worst(self):
+        # Well-formed beats take 7 passes at most, U+023A and U+023E being
+        # the only units that swing more than their span.
+        tail, data = worst.well_formed_beat()
+        beat = worst.beat_result(tail, data, True, False)
+        self.assertEqual([len(segment) for segment in beat.segments], [1, 1, 1, 1, 11, 11, 7])
+        for fold, utf16, most in ((True, False, 7), (True, True, 6), (False, False, 1), (False, True, 3)):
+            found, tail, data = worst.search(fold, utf16, rounds=4, steps=150,
+                                             starts=worst.well_formed_starts(),
+                                             pieces_from=worst.WELL_FORMED_PIECES,
+                                             carries_from=worst.WELL_FORMED_CARRIES)
+            self.assertLessEqual(found, most)
+            beat = worst.beat_result(tail, data, fold, utf16)
+            self.assertFalse(any(unit.kind == BAD for unit in beat.units))
 
     def test_port_flag(self):
         # A beat that the port does not flag takes at most 5 passes, and a
@@ -515,7 +551,9 @@ class CaseFileTest(unittest.TestCase):
         with tempfile.TemporaryDirectory() as directory:
             cases.generate(directory, quiet=True)
             names = sorted(os.listdir(directory))
-            self.assertEqual(len(names), 3 * len(RUN_NAMES) + 1)
+            self.assertEqual([name for name in names if name.endswith(".image.hex")],
+                             ["tables.image.hex"])
+            self.assertEqual(len(names), 3 * len(RUN_NAMES) + 2)
             match, mismatch, errors = filecmp.cmpfiles(directory, CASE_DIR, names, shallow=False)
             self.assertEqual((mismatch, errors), ([], []))
 
@@ -524,15 +562,19 @@ class CaseFileTest(unittest.TestCase):
             header, words = read_words(os.path.join(CASE_DIR, f"{name}.beats.hex"))
             self.assertTrue(header.startswith("// generated by model/cases.py"))
             self.assertEqual(words[-1], 1 << 599)
+            path = os.path.join(CASE_DIR, f"{name}.image.hex")
+            table = utx.FoldTable.from_hex(path) if os.path.exists(path) else None
+            self.assertEqual(table is not None, any(word >> 588 & 1 for word in words[:-1]))
             beats = []
             for word in words[:-1]:
                 keep = (word >> 512) & ((1 << 64) - 1)
                 size = keep.bit_length()
                 self.assertEqual(keep, (1 << size) - 1)
-                self.assertEqual(word >> 588, 0)
+                self.assertEqual(word >> 589, 0)
                 data = (word & ((1 << 512) - 1)).to_bytes(64, "little")[:size]
                 beats.append(Beat(data, bool(word >> 576 & 1), bool(word >> 577 & 1),
-                                  bool(word >> 578 & 1), (word >> 579) & 0xFF))
+                                  bool(word >> 578 & 1), (word >> 579) & 0xFF,
+                                  table if word >> 588 & 1 else None))
             result = utx.run(beats)
 
             _, words = read_words(os.path.join(CASE_DIR, f"{name}.expect.hex"))
