@@ -459,28 +459,27 @@ it.
 The number of passes of a beat is estimated at stage 1. The estimate is
 never below the real count. It is 1 for a well-formed UTF-8 beat with
 folding off, or with folding on, at most one lookup unit in each lane and no
-U+023A or U+023E. For other beats it is the least of three counts, each
-``max(L, 1)`` plus a bound on the closed segments (section 4.4):
+U+023A or U+023E. Other beats are split into halves, the units in slots 0 to
+32 and in slots 33 to 64, with each unit's swing counted at the slot of the
+unit after it. The estimate of another beat is
 
-- ``floor(n / 16)`` in UTF-8 and ``floor(max(n + c - 1, 0) / 32)`` in
-  UTF-16LE, for ``n`` kept bytes and ``c`` = 1 when a unit is carried in
-  (0 otherwise), since a closed segment spans at least 16 or 32 slots;
-- ``floor(s / 32)`` plus ``floor((t - 4) / 64)`` where ``t`` is 68 or more,
-  for the beat's sums ``s`` of the swings of its units other than the last
-  and ``t`` of their bound lengths, since the units of a closed segment hold
-  swings of 32 or bound lengths of 64 at least;
-- for a beat with ``max(L, 1)`` = 1, one more when the bound lengths of the
-  units in slots 0 to 32 and in slots 33 to 64 each add up to 67 at most,
-  and the swings counted at slots 1 to 32 and at slots 34 to 64 each add up
-  to 31 at most, with each unit's swing counted at the slot of the unit
-  after it.
+- ``max(L, 1)`` when the lower and upper halves hold bound lengths of at
+  most 33 and 34 and swings of at most 15 and 16, since the whole beat then
+  fits one segment and only rank stops end a pass;
+- otherwise 2 for a beat with ``max(L, 1)`` = 1 whose halves each fit a
+  segment (bound lengths of 67 at most, and swings of 31 at most counted at
+  slots 1 to 32 and at slots 34 to 64), unless the next count is 1;
+- otherwise ``max(L, 1)`` plus ``floor(n / 16)`` in UTF-8 and
+  ``floor(max(n + c - 1, 0) / 32)`` in UTF-16LE, for ``n`` kept bytes and
+  ``c`` = 1 when a unit is carried in (0 otherwise), since a closed segment
+  spans at least 16 or 32 slots (section 4.4).
 
 ``L`` counts here the lead bytes of a lane that are followed by a
 continuation byte and kept to their length, with the carried unit in lane 0,
 so it is never below the lookup units. The estimate is exact for
 peak-eligible beats, for UTF-16LE beats of ASCII and for the beats of the
 rate records (section 6). A beat is proven at stage 1 to take one pass when
-its estimate is 1 by the first rule or by the first count.
+its estimate is 1 by the first rule or by the last count.
 
 A counter holds the extra passes owed by the beats accepted so far. It grows
 by the estimate less one in the cycle after a beat reaches stage 1, from a

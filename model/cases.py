@@ -376,22 +376,22 @@ def lone_estimate(data):
     # The input estimate (specification, section 4.5) of a UTF-8 beat with
     # folding off, no unit carried in, and only ASCII and lone ill-formed
     # bytes: each byte is a unit of one slot, of bound 1 or 3 and swing 0
-    # or 2, and slot p + 1 holds the swing of byte p - 1.
+    # or 2, and the slot of byte p holds the swing of byte p - 1.
     size = len(data)
     bad = [byte >= 0x80 for byte in data]
     if not any(bad):
         return 1
     bound = [3 if b else 1 for b in bad]
-    swing = [2 if b else 0 for b in bad]
-    held = [0] + [swing[p - 1] for p in range(1, size)]
+    held = [0] + [2 if bad[p - 1] else 0 for p in range(1, size)]
     by_length = 1 + size // 16
-    bound_all = sum(bound)
-    closed = sum(held) // 32 + ((bound_all - 4) // 64 if bound_all >= 68 else 0)
-    by_totals = 1 + closed
-    low_fit = sum(bound[:32]) <= 67 and sum(held[:32]) <= 31
-    high_fit = sum(bound[32:]) <= 67 and sum(held[33:]) <= 31
-    by_halves = 2 if low_fit and high_fit else 31
-    return min(by_length, by_totals, by_halves)
+    low_bound, high_bound = sum(bound[:32]), sum(bound[32:])
+    low_swing, high_swing = sum(held[:32]), sum(held[32:])
+    if low_bound <= 33 and high_bound <= 34 and low_swing <= 15 and high_swing <= 16:
+        return 1
+    halves = low_bound <= 67 and low_swing <= 31 and high_bound <= 67 and sum(held[33:]) <= 31
+    if halves and by_length > 1:
+        return 2
+    return by_length
 
 
 def lone_records(rng):

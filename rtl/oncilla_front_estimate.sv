@@ -24,13 +24,13 @@ module oncilla_front_estimate
   localparam int LANE_BYTES = BEAT_BYTES / LANES;
 
   // The estimate is 1 for a beat proven to fit one pass, and otherwise
-  // max(L, 1) plus the fewest segments that the byte and window limits can
-  // close by either of two counts. Such a segment spans at least 16 slots
-  // in UTF-8 and 32 in UTF-16LE, so n kept bytes and a carried unit allow
-  // (n + c - 1) / 16 or (n + c - 1) / 32 of them. It also holds swings of
-  // 32 or bound lengths of 64 of its own, so the beat's totals allow
-  // swings / 32 plus (bounds - 4) / 64. A beat without rank stops whose
-  // halves each fit one segment takes two passes at most.
+  // max(L, 1) plus the most segments that the byte and window limits can
+  // close. Such a segment spans at least 16 slots in UTF-8 and 32 in
+  // UTF-16LE, so n kept bytes and a carried unit allow (n + c - 1) / 16 or
+  // (n + c - 1) / 32 of them. A beat whose halves together fit one segment
+  // closes none, and a beat without rank stops whose halves each fit one
+  // takes two passes at most. The halves are sums of four lane totals, so
+  // the estimate stays within the cycle.
 
   logic [63:0]           lead;
   logic [63:0]           follow;
@@ -48,17 +48,10 @@ module oncilla_front_estimate
   logic                  single;
   logic [7:0]            bound_low;
   logic [7:0]            bound_high;
-  logic [8:0]            bound_all;
   logic [6:0]            swing_low;
   logic [6:0]            swing_high;
-  logic [7:0]            swing_all;
-  logic [2:0]            byte_closed;
-  logic [3:0]            closed;
   logic                  halves_fit;
-  logic [4:0]            by_length;
-  logic [4:0]            by_totals;
-  logic [4:0]            by_halves;
-  logic [4:0]            fewest;
+  logic                  whole_fit;
 
   // character units by their lead and first continuation byte
   always_comb begin
@@ -128,41 +121,34 @@ module oncilla_front_estimate
     end
   end
 
-  // beat totals and halves
-  always_comb begin
-    bound_low = '0;
-    bound_high = '0;
-    swing_low = '0;
-    swing_high = '0;
-    for (int lane = 0; lane < LANES / 2; lane++) begin
-      bound_low = bound_low + 8'(lane_bound[lane]);
-      bound_high = bound_high + 8'(lane_bound[lane + LANES / 2]);
-      swing_low = swing_low + 7'(lane_swing[lane]);
-      swing_high = swing_high + 7'(lane_swing[lane + LANES / 2]);
-    end
-    bound_all = 9'(bound_low) + 9'(bound_high);
-    swing_all = 8'(swing_low) + 8'(swing_high);
-    byte_closed = bound_all >= 9'd68 ? 3'((bound_all - 9'd4) >> 6) : 3'd0;
-    closed = 4'(swing_all[7:5]) + 4'(byte_closed);
-  end
+  // halves of the beat, slots 0 to 32 and 33 to 64
+  assign bound_low  = (8'(lane_bound[0]) + 8'(lane_bound[1])) + (8'(lane_bound[2]) + 8'(lane_bound[3]));
+  assign bound_high = (8'(lane_bound[4]) + 8'(lane_bound[5])) + (8'(lane_bound[6]) + 8'(lane_bound[7]));
+  assign swing_low  = (7'(lane_swing[0]) + 7'(lane_swing[1])) + (7'(lane_swing[2]) + 7'(lane_swing[3]));
+  assign swing_high = (7'(lane_swing[4]) + 7'(lane_swing[5])) + (7'(lane_swing[6]) + 7'(lane_swing[7]));
 
   // The swing that slot 33 holds belongs to the lower half's last unit.
   assign halves_fit = bound_low <= 8'd67 && swing_low <= 7'd31
-                   && bound_high <= 8'd67 && swing_high - 7'(half_swing) <= 7'd31;
-
-  always_comb begin
-    by_length = 5'(lookups) + 5'(cuts);
-    by_totals = 5'(lookups) + 5'(closed);
-    by_halves = lookups == 3'd1 && halves_fit ? 5'd2 : 5'd31;
-    fewest = by_length;
-    if (by_totals < fewest) fewest = by_totals;
-    if (by_halves < fewest) fewest = by_halves;
-  end
+                   && bound_high <= 8'd67 && swing_high <= 7'd31 + 7'(half_swing);
+  assign whole_fit  = bound_low <= 8'd33 && swing_low <= 7'd15
+                   && bound_high <= 8'd34 && swing_high <= 7'd16;
 
   // Well-formed UTF-8 with at most one lookup unit a lane and no
   // lengthening fold fits one segment (67 bytes, spread of 26 at most).
   assign single = !utf16 && !bad_any && (!fold || (lanes_single && !growth_any));
-  assign estimate = single ? 4'd1 : fewest[3:0];
+
+  always_comb begin
+    if (single) begin
+      estimate = 4'd1;
+    end else if (whole_fit) begin
+      estimate = {1'b0, lookups};
+    end else if (lookups == 3'd1 && halves_fit && cuts != 3'd0) begin
+      estimate = 4'd2;
+    end else begin
+      estimate = {1'b0, lookups} + {1'b0, cuts};
+    end
+  end
+
   assign one = single || ((!fold || !chars_above[2]) && cuts == 3'd0);
 
 endmodule

@@ -505,8 +505,7 @@ module oncilla_utx_tb;
       beat_starts[index] = (b == 0);
       first_offset[index] = built_first[b];
       beat_estimate[index] = estimate;
-      // stage 1 proves one pass for a UTF-16LE beat of at most 32 kept bytes
-      beat_one[index] = (estimate == 1) && (!mode[1] || built_size <= 32);
+      beat_one[index] = (estimate == 1);
       beat_passes[index] = passes;
       model_passes[index] = passes;
     end
@@ -582,15 +581,14 @@ module oncilla_utx_tb;
       estimate = 1;
       passes = 1;
     end else if (test_name == "utf16_ascii") begin
-      // 33 units in one segment (66 bytes of bound, swings adding up to 31):
-      // estimated at one from the beat's totals, but not proven at stage 1
+      // 33 units in one segment (66 bytes of bound, swings adding up to 31), estimated at two
       k = number - 48;
       built_size = 34;
       for (int b = 0; b < 34; b++) built_text[b] = filler(b + k);
       built_text[k] = 8'hC3;
       built_text[k + 1] = 8'hA9;
       mode = 2'b10;
-      estimate = 1;
+      estimate = 2;
       passes = 1;
     end else begin
       // one-beat records whose partial output beats have bit 4 of the count clear, then set
