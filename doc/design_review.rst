@@ -117,12 +117,16 @@ C3      Shift with every functional enable at 0 or  none      ``scan_en`` is the
                                                                                                               state; make flow-gates fails
                                                                                                               on a gate without
                                                                                                               ``scan_en``
-C4      The capture edge after shift: the fall of   moderate  open: the specification defines no capture      own run on the routed narrow
-        ``scan_en`` must reach every gate and                 mode, and neither mode times ``scan_en``. A     revision (latest fall at an
-        register first, and the scan-enable tree              capture at the functional period with           SE pin, placement
-        of ``BUFx4`` takes 1,648 ps at SS, where              ``scan_en`` falling one cycle earlier would     parasitics); sign-off
-        the tree of ``BUFx12f`` took 833 ps                   fail                                            electrical for the tree's
-                                                                                                              slews
+C4      The capture edge after shift: the fall of   moderate  open: the specification defines no capture      open item ``scan_en_capture``
+        ``scan_en`` must reach every gate and                 mode, and neither mode times ``scan_en``. A     of the sign-off's pending
+        register first, and the scan-enable tree              capture at the functional period with           list, with the 1,648 ps of
+        of ``BUFx4`` takes 1,648 ps at SS, where              ``scan_en`` falling one cycle earlier would     layout 16 (routed narrow
+        the tree of ``BUFx12f`` took 833 ps                   fail                                            revision, placement
+                                                                                                              parasitics), until the
+                                                                                                              sign-off times ``scan_en``
+                                                                                                              on each delivered revision;
+                                                                                                              sign-off electrical for the
+                                                                                                              tree's slews
 C5      Chains that pass from one gate's registers  moderate  none: every gate is open in shift mode, and     sign-off hold in the shift
         to another's, clocked through the                     the shift mode's hold is repaired and signed    mode; make scan-check
         functional tree in shift mode                         off like the functional one
