@@ -35,8 +35,7 @@ set_clock_uncertainty -hold  $uncertainty_hold  [all_clocks]
 # Mode
 # --------------------------------------------------------------
 
-# functional mode holds both test pins low
-set_case_analysis 0 [get_ports scan_en]
+# functional mode holds test_mode low and times scan_en on the south edge
 set_case_analysis 0 [get_ports test_mode]
 
 # --------------------------------------------------------------
@@ -98,11 +97,21 @@ set_output_delay {*}$fabric_clock -min 0.0    [get_ports {cfg_* sts_*} -filter "
 # Clock phase, resets and test, south edge
 # --------------------------------------------------------------
 
-set south_in  [get_ports {clk_phase rst_n scan_in*}]
+set south_in  [get_ports {clk_phase rst_n scan_in* scan_en}]
 set_input_delay  {*}$stream_clock -max [expr {0.4 * $period}] $south_in
 set_input_delay  {*}$stream_clock -min 0.0 $south_in
 set_output_delay {*}$stream_clock -max [expr {0.4 * $period}] [get_ports scan_out*]
 set_output_delay {*}$stream_clock -min 0.0 [get_ports scan_out*]
+
+# scan_en reaches only the SE pins of the scan flops and clock gates. The
+# chip lets capture_cycles clk cycles pass after scan_en changes before the
+# next clk edge, with clk held still in between, and the scan testbench
+# asserts that rule on its own capture. Setup is checked that many cycles
+# on and hold at the launch edge, both counted in clk cycles (-start), also
+# for the cfg_clk registers, whose gate test_mode holds open in capture.
+set capture_cycles 3
+set_multicycle_path -setup -start $capture_cycles -from [get_ports scan_en]
+set_multicycle_path -hold -start [expr {$capture_cycles - 1}] -from [get_ports scan_en]
 
 # rst_n and cfg_rst_n are asynchronous at the pins and reach only
 # their two-stage synchronizers; bound them and drop the hold check.

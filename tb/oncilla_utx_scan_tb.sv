@@ -1,5 +1,5 @@
 // ==============================================================
-// oncilla_utx_scan_tb.sv  Scan shift through every chain of a netlist
+// oncilla_utx_scan_tb.sv  Scan shift and capture through every chain
 // ==============================================================
 
 `timescale 1ns/1ps
@@ -12,6 +12,7 @@ module oncilla_utx_scan_tb;
   localparam int  WINDOW = 128;
 
   logic          clk = 1'b0;
+  logic          scan_en = 1'b1;
   logic [15:0]   scan_in = '0;
   logic [15:0]   scan_out;
   logic          in_tready;
@@ -32,13 +33,14 @@ module oncilla_utx_scan_tb;
   logic          sts_irq;
 
   // Shift selects SI at every scan flop, so the resets and the functional
-  // inputs do not reach any register. The resets are held inactive anyway.
+  // inputs reach the registers only at the capture edge. The resets are
+  // held inactive.
   oncilla_utx dut (
     .clk         (clk),
     .clk_phase   (1'b0),
     .rst_n       (1'b1),
     .cfg_rst_n   (1'b1),
-    .scan_en     (1'b1),
+    .scan_en     (scan_en),
     .test_mode   (1'b1),
     .scan_in     (scan_in),
     .scan_out    (scan_out),
@@ -75,6 +77,39 @@ module oncilla_utx_scan_tb;
   );
 
   always #(PERIOD / 2.0) clk = ~clk;
+
+  // --------------------------------------------------------------
+  // Capture rule
+  // --------------------------------------------------------------
+  // The functional constraints time scan_en to the clk edge capture_cycles
+  // periods after its change, so no clk edge may come sooner. The rule and
+  // the period come from those constraints (+capture_cycles,
+  // +clock_period_ps).
+  int      capture_cycles;
+  real     clock_period_ps;
+  realtime scan_en_changed = 0.0;
+  realtime capture_wait;
+
+  initial begin
+    if (!$value$plusargs("capture_cycles=%d", capture_cycles)
+        || !$value$plusargs("clock_period_ps=%f", clock_period_ps)
+        || capture_cycles < 1 || clock_period_ps <= 0.0) begin
+      $display("SCAN FAIL no capture rule (+capture_cycles=N +clock_period_ps=PS)");
+      $fatal(1, "capture rule");
+    end
+    capture_wait = capture_cycles * clock_period_ps / 1000.0;
+  end
+
+  always @(scan_en)
+    scan_en_changed = $realtime;
+
+  always @(posedge clk)
+    capture_rule : assert ($realtime - scan_en_changed >= capture_wait)
+    else begin
+      $error("clk edge %.3f ns after scan_en changed", $realtime - scan_en_changed);
+      fail($sformatf("clk edge at %.3f ns came %.3f ns after scan_en changed, %0d cycles of %.1f ps needed",
+                     $realtime, $realtime - scan_en_changed, capture_cycles, clock_period_ps));
+    end
 
   // --------------------------------------------------------------
   // Chain file
@@ -181,6 +216,7 @@ module oncilla_utx_scan_tb;
   logic [15:0] pattern  [];
   logic [15:0] observed [];
   logic [15:0] flush_out [SETTLE];
+  logic [15:0] unloaded  [];
   logic [15:0] seen;
   logic        polarity [CHAINS];
   int          cycles;
@@ -195,6 +231,10 @@ module oncilla_utx_scan_tb;
     bit    flush_ok;
     string found;
     string reasons;
+    int    changed;
+    int    unknown;
+    int    source;
+    logic  shifted;
 
     read_chains();
 
@@ -211,8 +251,8 @@ module oncilla_utx_scan_tb;
     // watchdog
     fork
       begin
-        #(PERIOD * (2 * longest + SETTLE + WINDOW + 100));
-        $display("SCAN FAIL watchdog after %0d cycles", 2 * longest + SETTLE + WINDOW + 100);
+        #(PERIOD * (3 * longest + 2 * SETTLE + WINDOW + 100));
+        $display("SCAN FAIL watchdog after %0d cycles", 3 * longest + 2 * SETTLE + WINDOW + 100);
         $fatal(1, "watchdog");
       end
     join_none
@@ -235,6 +275,18 @@ module oncilla_utx_scan_tb;
       shift(pattern[cycle], seen);
       observed[cycle] = seen;
     end
+
+    // scan_en falls at a falling edge, the next rising edge captures, and
+    // scan_en rises at the falling edge after it. The captured bits are
+    // then shifted out behind zeros.
+    scan_en = 1'b0;
+    @(posedge clk);
+    @(negedge clk);
+    scan_en     = 1'b1;
+    unloaded    = new[longest + SETTLE + 1];
+    unloaded[0] = scan_out;
+    for (int cycle = 1; cycle < unloaded.size(); cycle++)
+      shift(16'h0000, unloaded[cycle]);
 
     // per chain: flush value, then the pattern after exactly its length
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -293,6 +345,36 @@ module oncilla_utx_scan_tb;
     $display("SCAN %0d chains of %0d to %0d flops, %0d of %0d scan flops", CHAINS, shortest,
              longest, total, scan_flops);
 
+    // per chain: the unload differs from what one more shift would give,
+    // and the zeros behind it arrive at the chain's polarity
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      changed  = 0;
+      unknown  = 0;
+      flush_ok = 1'b1;
+      foreach (unloaded[cycle]) begin
+        if (cycle >= length[chain]) begin
+          flush_ok &= unloaded[cycle][chain] === polarity[chain];
+          continue;
+        end
+        // had the capture edge shifted, scan_in's last pattern bit would
+        // have entered once more
+        source  = cycles + 1 + cycle - length[chain];
+        shifted = source < cycles ? pattern[source][chain] : pattern[cycles - 1][chain];
+        changed += unloaded[cycle][chain] !== (shifted ^ polarity[chain]);
+        unknown += $isunknown(unloaded[cycle][chain]);
+      end
+      $display("SCAN capture chain %2d: %0d of %0d bits unlike a shift, %0d unknown, flush %s",
+               chain, changed, length[chain], unknown, flush_ok ? "ok" : "FAIL");
+      if (changed == 0) begin
+        $error("capture chain %0d", chain);
+        fail($sformatf("chain %0d unchanged by the capture edge", chain));
+      end
+      if (!flush_ok) begin
+        $error("capture chain %0d", chain);
+        fail($sformatf("chain %0d does not flush after the capture", chain));
+      end
+    end
+
     if (failures.size() != 0) begin
       reasons = failures[0];
       for (int index = 1; index < failures.size(); index++)
@@ -300,7 +382,8 @@ module oncilla_utx_scan_tb;
       $display("SCAN FAIL %s", reasons);
       $fatal(1, "scan shift check failed");
     end
-    $display("SCAN PASS %0d chains shifted %0d cycles", CHAINS, longest + SETTLE + cycles);
+    $display("SCAN PASS %0d chains shifted %0d cycles and captured once", CHAINS,
+             longest + SETTLE + cycles + unloaded.size() - 1);
     $finish;
   end
 
