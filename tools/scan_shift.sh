@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ==============================================================
-# scan_shift.sh  Scan shift through every chain of a netlist
+# scan_shift.sh  Scan shift and capture through every chain
 # ==============================================================
 # usage: tools/scan_shift.sh NETLIST.v [OUT_DIR]
 
@@ -22,7 +22,8 @@ command -v timeout >/dev/null || fail "cannot run: timeout not found"
 python="${PYTHON:-python3}"
 command -v "${python}" >/dev/null || fail "cannot run: ${python} not found"
 for source in "${root}/tb/oncilla_utx_scan_tb.sv" "${root}"/tb/macros/fakeram_256x128.sv \
-              "${root}"/tb/macros/fakeram7_64x256.sv "${root}/scripts/scan_chains.py"; do
+              "${root}"/tb/macros/fakeram7_64x256.sv "${root}/scripts/scan_chains.py" \
+              "${root}/constraints/oncilla_utx_func.sdc"; do
     [ -f "${source}" ] || fail "cannot run: ${source} missing"
 done
 design="$(realpath "${design}")"
@@ -39,6 +40,16 @@ for model in "${cells}"/asap7sc7p5t_*_RVT_TT_*.v "${cells}/empty.v"; do
             || fail "cannot run: cannot copy ${model}"
     done
 done
+
+# --------------------------------------------------------------
+# Capture rule from the functional constraints
+# --------------------------------------------------------------
+constraints="${root}/constraints/oncilla_utx_func.sdc"
+capture_cycles="$(sed -n 's/^set capture_cycles *\([0-9][0-9]*\) *$/\1/p' "${constraints}")"
+clock_period="$(sed -n 's/^set period *\([0-9.][0-9.]*\) *$/\1/p' "${constraints}")"
+[ -n "${capture_cycles}" ] && [ -n "${clock_period}" ] \
+    || fail "cannot run: no capture_cycles or period in ${constraints}"
+echo "SCAN capture rule: ${capture_cycles} cycles of ${clock_period} ps after scan_en changes"
 
 # --------------------------------------------------------------
 # Chains from the netlist
@@ -65,7 +76,8 @@ cd "${out}" || fail "cannot run: cannot enter ${out}"
 start=${SECONDS}
 sim_status=0
 timeout "${SCAN_TIME_LIMIT:-1800}" poppy sim -f "${out}/files.f" --top oncilla_utx_scan_tb -nospecify --timescale 1ns/1ps \
-    --threads "${threads}" "+chains=${out}/chains.txt" > "${out}/run.log" 2>&1 || sim_status=$?
+    --threads "${threads}" "+chains=${out}/chains.txt" "+capture_cycles=${capture_cycles}" \
+    "+clock_period_ps=${clock_period}" > "${out}/run.log" 2>&1 || sim_status=$?
 echo "SCAN simulation took $((SECONDS - start)) s (exit ${sim_status})"
 grep -E "^SCAN " "${out}/run.log"
 
