@@ -117,14 +117,15 @@ C3      Shift with every functional enable at 0 or  none      ``scan_en`` is the
                                                                                                               state; make flow-gates fails
                                                                                                               on a gate without
                                                                                                               ``scan_en``
-C4      The capture edge after shift: the fall of   moderate  open: the specification defines no capture      open item ``scan_en_capture``
-        ``scan_en`` must reach every gate and                 mode, and neither mode times ``scan_en``. A     of the sign-off's pending
-        register first, and the scan-enable tree              capture at the functional period with           list, with the 1,648 ps of
-        of ``BUFx4`` takes 1,648 ps at SS, where              ``scan_en`` falling one cycle earlier would     layout 16 (routed narrow
-        the tree of ``BUFx12f`` took 833 ps                   fail                                            revision, placement
-                                                                                                              parasitics), until the
-                                                                                                              sign-off times ``scan_en``
-                                                                                                              on each delivered revision;
+C4      The capture edge after shift: the fall of   moderate  open: the functional mode times ``scan_en``     the sign-off's timing of the
+        ``scan_en`` must reach every gate and                 to every SE pin with three ``clk`` cycles for   functional mode; the scan
+        register first, and the scan-enable tree              setup and hold at the launch edge, and the      check's assertion of the
+        of ``BUFx4`` takes 1,648 ps at SS, where              chip keeps ``clk`` still for three cycles       capture rule; open item
+        the tree of ``BUFx12f`` took 833 ps                   after ``scan_en`` changes (integration notes,   ``scan_en_capture`` of the
+                                                              section 3.2). Two cycles miss by 219.5 ps in    sign-off's pending list
+                                                              the narrow revision after the clock tree        until the sign-off times
+                                                                                                              ``scan_en`` on each
+                                                                                                              delivered revision;
                                                                                                               sign-off electrical for the
                                                                                                               tree's slews
 C5      Chains that pass from one gate's registers  moderate  none: every gate is open in shift mode, and     sign-off hold in the shift

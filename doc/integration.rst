@@ -201,6 +201,8 @@ output stream (``out_tvalid``,  clk           420 ps           about 420 ps from
 ``clk_phase``, ``rst_n``,       clk           40% (376.4 ps)   about 490 ps
 ``scan_in``
 ``scan_out``                    clk           40% (376.4 ps)   about 460 ps
+``scan_en``                     clk           40% (376.4 ps)   about 2,200 ps to every SE pin,
+                                                               over three cycles
 ==============================  ============  ===============  ===============================
 
 The resets are asynchronous at the pins and reach only their synchronizers,
@@ -215,17 +217,55 @@ Ports                       Mode    Constraint
 ``cfg_rst_n``               func    1,505.6 ps (1.6 periods) to its synchronizer
 other inputs, every output  shift   40% of 10 ns (4,000 ps), about 5.6 ns inside
 ``rst_n``, ``cfg_rst_n``    shift   8,000 ps to their synchronizers
-``scan_en``, ``test_mode``  both    held by case analysis, no timing check
+``scan_en``                 func    three ``clk`` cycles (2,823 ps) for setup to
+                                    every SE pin, hold at the launch edge
+``scan_en``                 shift   held high by case analysis
+``test_mode``               both    held by case analysis, no timing check
 ==========================  ======  =============================================
 
-``scan_en`` and ``test_mode`` are never timed, so the chip must settle them
-before the first clock of a shift or of functional operation. At layout 17
-``scan_en`` drives 21,961 sinks (base) and 22,486 (narrow) through a tree 18
-and 25 nets deep (flow clock report after routing). At layout 16 its latest
-fall at a scan-enable pin came 1,648 ps after the port at SS in the narrow
-revision (flow estimate); that was not measured again at layout 17. The
-chip must allow two cycles of ``clk`` after ``scan_en`` falls before a
-capture edge.
+``test_mode`` is never timed, so the chip must settle it before the first
+clock of a shift or of functional operation.
+
+``scan_en`` is timed in the functional mode from its port to the SE pin of
+every scan flip-flop and of every clock gate but the ``cfg_clk`` gate,
+25,815 pins in all. Setup is checked three ``clk`` cycles after the launch
+edge and hold at the launch edge itself, for the ``cfg_clk`` registers too,
+since ``test_mode`` holds their gate open in a capture. The chip may
+therefore change ``scan_en`` from a ``clk`` edge on, at most 376.4 ps after
+it (counted, as for every port, from the mean clock arrival at the
+registers), and must then keep ``clk`` still until three cycles of 941 ps
+(2,823 ps) after that edge. This holds for the fall of ``scan_en`` before a
+capture edge and for its rise before the first shift edge after the
+capture.
+
+The table gives the latest arrival of ``scan_en`` at an SE pin at SS,
+counted from the port with the 5% late derate, and the slacks of its check.
+These are the flow's figures with placement parasitics, from the placed
+layouts of commit 8261a3e and the clock tree built on them. They stand
+until the sign-off has timed ``scan_en`` on the delivered layouts, of which
+neither release 1.1 (layout 17) nor release 1.2 has been measured.
+
+=====================================  ================  ================  =====================
+Figure                                 Base              Narrow            Run
+=====================================  ================  ================  =====================
+latest arrival, tree as placed         995.2 ps          1,101.2 ps        placement, 8261a3e
+latest arrival, after the clock tree   1,280.8 ps        1,531.7 ps        clock tree, 8261a3e
+depth of the tree                      18 nets           19 nets           clock tree, 8261a3e
+setup slack, three cycles              +1,000.0 ps       +721.5 ps         clock tree, 8261a3e
+setup slack, were it two cycles        +59.0 ps          -219.5 ps         clock tree, 8261a3e
+hold slack, SS and FF                  +83.4, +57.1 ps   +134.1, +72.1 ps  clock tree, 8261a3e
+latest fall, routed layout             --                1,648 ps          layout 16, own run
+delivered layouts, releases 1.1, 1.2   not measured      not measured      sign-off, open
+=====================================  ================  ================  =====================
+
+The worst ends of the check are clock gates, whose clock arrives ahead of
+their registers'. Three cycles are the rule because the narrow revision
+misses two by 219.5 ps after the clock tree. With the 1,648 ps of layout 16
+in place of its 1,531.7 ps, three cycles still leave about 500 ps, about a
+third of the tree's delay, against the 11% by which the sign-off's
+extraction has read this tree's slews slower than the flow's. At layout 17 ``scan_en`` drove 21,961 sinks
+(base) and 22,486 (narrow) through a tree 18 and 25 nets deep (flow clock
+report after routing).
 
 3.3 Clocks
 ----------
@@ -411,10 +451,23 @@ all         25,201       --               layout 17, both
 ==========  ===========  ===============  =================
 
 The check shifts zeros and then a pseudo-random pattern through all 16
-chains at once, 3,296 cycles in all, and passes on both routed netlists.
-It runs the cells without delays, so hold in the shift is covered by the
-sign-off's timing of the shift mode alone. Capture (``scan_en`` low with
-``test_mode`` high) has no constraints and has not been simulated.
+chains at once, 3,296 cycles in all, and passed on both routed netlists of
+layout 17. It then captures once, with ``scan_en`` low and ``test_mode`` high.
+``scan_en`` falls at a falling edge of the 10 ns shift clock, the next
+rising edge captures, and ``scan_en`` rises at the falling edge after it.
+The captured bits are shifted out behind zeros, and every chain must differ
+from a plain shift and then flush to its polarity. The captured values are
+not compared with a model. The bench asserts the capture rule of section
+3.2 on its own sequence, with the cycle count and period read from the
+functional constraints, and fails on a ``clk`` edge less than three cycles
+of 941 ps after a change of ``scan_en``. The capture has run on the placed
+netlists of commit 8261a3e only, where it passed in both revisions, and
+failed as it should with the fall of ``scan_en`` moved to 1 ns before the
+capture edge.
+
+The cells run without delays, so hold in the shift is covered by the
+sign-off's timing of the shift mode alone, and the timing of the capture by
+the functional mode's check of ``scan_en`` (section 3.2).
 
 8 Hand-off package
 ==================
@@ -455,9 +508,11 @@ figures. The views are timed against the functional constraints less two
 things that the chip supplies itself: the driving cell of the ports, which
 a timing model would count into every arc, and the block's 5%
 on-chip-variation derates. The SRAMs' derate for their typical-only views
-stays inside the views. The test pins ``scan_en`` and ``test_mode`` have no
-check against ``clk`` in the views, since the functional mode holds them at
-0. ``scripts/views_check.py`` checks the views against the routed DEF each
+stays inside the views. ``test_mode`` has no check against ``clk`` in the
+views, since the functional mode holds it at 0. The views of release 1.2
+were written while that mode also held ``scan_en``, so they have no check
+on ``scan_en`` either, and no views have been written since it is timed.
+``scripts/views_check.py`` checks the views against the routed DEF each
 time they are written, and ``scripts/handoff_check.py`` checks the package
 (files, manifest sums, and the pins of the LEF, the DEF and the pin table).
 
