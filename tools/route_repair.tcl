@@ -12,10 +12,10 @@ set_propagated_clock [all_clocks]
 # (ps) in place of the libraries' 320 ps.
 set_max_transition $::env(FLOW_ROUTED_SLEW) [current_design]
 
-# The functional constraints hold scan_en at 0, and a constant net gets no
-# slew, so the scan-enable tree is set free here for its slew repair. The
-# port has no input delay in either mode's functional budget, so no path
-# is timed from it.
+# The functional constraints time scan_en with three cycles, so the
+# scan-enable tree gets its slew repair. Releasing a case analysis that the
+# constraints no longer set changes nothing, and keeps this script right
+# for constraints that hold scan_en.
 unset_case_analysis [get_ports scan_en]
 
 # Area recovery: the first round gives back for area the setup slack above
