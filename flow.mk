@@ -101,10 +101,10 @@ flow-outline: $(FLOW_OUT)/outline.mk
 # --------------------------------------------------------------
 ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
-# Ports left without a buffer of their own: the clock, and the test inputs
-# that both modes' constraints hold by case analysis. Every other port
-# gets one after scan stitching, and the final layout is checked for it.
-FLOW_UNBUFFERED_PORTS = clk scan_en test_mode
+# Ports left without a buffer of their own: the clock, and test_mode, which
+# both modes' constraints hold by case analysis. Every other port gets one
+# after scan stitching, and the final layout is checked for it.
+FLOW_UNBUFFERED_PORTS = clk test_mode
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk FLOW_VARIANT=$(FLOW_REVISION) \
@@ -353,9 +353,9 @@ flow-final-picture: $(FLOW_OUT)/final.png
 # the port driver, which a timing model would count into every arc, and
 # the block's 5% on-chip-variation derates, which the chip applies itself;
 # the SRAMs' derate for their typical-only views stays. The recipe fails if
-# the filter does not remove exactly those three lines from each mode. The
-# test pins have no check against clk in the views, since the functional
-# mode holds them. A last session reads the shift mode only to write its
+# the filter does not remove exactly those three lines from each mode.
+# test_mode has no check against clk in the views, since the functional
+# mode holds it; scan_en's check of three cycles may be left out of them. A last session reads the shift mode only to write its
 # constraints back.
 VIEWS_DIR   = $(FLOW_FINAL)/views
 VIEWS_DROP  = ^set_driving_cell |^set_timing_derate -(early|late) +[0-9.]+$$

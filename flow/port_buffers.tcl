@@ -9,7 +9,7 @@
 # the pin and the logic.
 #
 # FLOW_UNBUFFERED_PORTS lists the ports left as they are: the clock, and
-# the test inputs that the functional and shift constraints hold by case
+# test_mode, which the functional and shift constraints hold by case
 # analysis.
 
 # A cell that passes the port's value on, and nothing else.
