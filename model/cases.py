@@ -333,6 +333,72 @@ def run_illformed(rng):
     return beats
 
 
+# Output stalls with the input at one beat per cycle. The bench repeats
+# each of these records into a stream and holds out_tready low once, for
+# the cycles given in the record's first beat.
+BACKLOG_BEATS   = 50
+BACKLOG_LETTERS = "ÀÉÖÜÑÞЖЯΩΣДБ"
+BACKLOG_STALLS  = [(False, 100), (True, 20), (True, 30), (True, 40), (True, 60), (True, 100)]
+
+
+def lowercase(rng, size):
+    return bytes(rng.choice(b"abcdefghijklmnopqrstuvwxyz") for _ in range(size))
+
+
+def backlog_text(rng):
+    # A folding two-byte letter in about a third of the 8-byte groups, and
+    # one carried into the last beat, so that the record ends with two
+    # output beats in one cycle.
+    size = BACKLOG_BEATS * BEAT_BYTES
+    carried = size - BEAT_BYTES - 1
+    data = bytearray(lowercase(rng, size))
+    taken = set()
+    free = 0
+
+    def place(start):
+        nonlocal free
+        end = start + 1
+        group = end // 8 if start // BEAT_BYTES != end // BEAT_BYTES else start // 8
+        if start < free or group in taken:
+            return
+        data[start:end + 1] = rng.choice(BACKLOG_LETTERS).encode("utf-8")
+        taken.add(group)
+        free = end + 1
+
+    for group in range(size // 8):
+        start = 8 * group + rng.randrange(8)
+        if start not in (carried - 1, size - 1) and rng.random() < 0.35:
+            place(start)
+        if group == carried // 8:
+            place(carried)
+    return bytes(data)
+
+
+def backlog_records(rng):
+    beats = []
+    for fold, stall in BACKLOG_STALLS:
+        data = backlog_text(rng) if fold else lowercase(rng, BACKLOG_BEATS * BEAT_BYTES)
+        record = record_beats(data, fold=fold)
+        record[0].stall = stall
+        beats += record
+    return beats
+
+
+def check_backlog(beats, result):
+    starts = [index for index, beat in enumerate(beats) if beat.stall]
+    if [beats[index].stall for index in starts] != [stall for _, stall in BACKLOG_STALLS]:
+        raise RuntimeError("backpressure: the stall records are missing")
+    for start in starts:
+        record = result.records[result.beats[start].record]
+        if len(record.beats) != BACKLOG_BEATS or len(record.output) != BACKLOG_BEATS * BEAT_BYTES:
+            raise RuntimeError(f"backpressure: stall record at beat {start} is not {BACKLOG_BEATS} full beats")
+        for index, beat in enumerate(record.beats):
+            if not utx.peak_eligible(beat) or beat.passes != 1:
+                raise RuntimeError(f"backpressure: beat {start + index} is not peak-eligible")
+        if record.fold and record.beats[-1].units[0].slot != 0:
+            raise RuntimeError(f"backpressure: stall record at beat {start} carries no letter into its last beat")
+
+
 def run_backpressure(rng):
     beats = []
 
@@ -355,7 +421,7 @@ def run_backpressure(rng):
         else:
             data, fold, utf16 = text(rng, rng.randint(65, 300)), True, rng.random() < 0.5
         beats += record_beats(data, fold, utf16)
-    return beats
+    return beats + backlog_records(random.Random(51))
 
 
 def run_pauses(rng):
@@ -546,6 +612,7 @@ def beat_word(beat):
     word |= int(beat.fold) << 577
     word |= int(beat.utf16) << 578
     word |= beat.gap << 579
+    word |= beat.stall << 587
     return word
 
 
@@ -580,6 +647,8 @@ def write_run(directory, name, beats):
     for beat in beats:
         if not 0 <= beat.gap <= 255:
             raise ValueError(f"{name}: gap {beat.gap} out of range")
+        if not 0 <= beat.stall <= 255:
+            raise ValueError(f"{name}: stall {beat.stall} out of range")
     result = utx.run(beats)
 
     lines = [f"{beat_word(beat):0{BEAT_DIGITS}x}" for beat in beats]
@@ -645,6 +714,8 @@ def generate(directory=CASE_DIR, quiet=False):
             check_workload(result)
         if name == "utf16_ascii":
             check_utf16_ascii(beats, result)
+        if name == "backpressure":
+            check_backlog(beats, result)
         results[name] = result
         if not quiet:
             line = utx.format_pass_report(name, result)

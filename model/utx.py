@@ -36,6 +36,7 @@ class Beat:
     fold:  bool = False
     utf16: bool = False
     gap:   int = 0
+    stall: int = 0
 
 
 @dataclass

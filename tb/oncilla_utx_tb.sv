@@ -22,6 +22,12 @@ module oncilla_utx_tb;
   localparam int AXI_WAIT_LIMIT   = 4000;
   localparam int TABLE_POLL_LIMIT = 500;
 
+  localparam int BACKLOG_STREAMS = 8;
+  localparam int BACKLOG_BEATS   = 3000;
+  localparam int BACKLOG_WARM    = 64;
+  localparam int BACKLOG_SETTLE  = 500;
+  localparam int BACKLOG_WINDOW  = 2000;
+
   localparam logic [11:0] ADDR_ID           = 12'h000;
   localparam logic [11:0] ADDR_CTRL         = 12'h004;
   localparam logic [11:0] ADDR_STATUS       = 12'h008;
@@ -241,6 +247,10 @@ module oncilla_utx_tb;
 
   function automatic int beat_gap(input int i);
     return int'(beat_mem[i][586:579]);
+  endfunction
+
+  function automatic int beat_stall(input int i);
+    return int'(beat_mem[i][594:587]);
   endfunction
 
   task automatic require_file(input string path);
@@ -566,6 +576,79 @@ module oncilla_utx_tb;
       for (int b = 0; b < built_size; b++) built_text[b] = filler(b + k);
       if (built_size < count) built_text[(k / 3) % built_size] = 8'hFF;
     end
+  endtask
+
+  // ============================================================
+  // Stall streams
+  // ============================================================
+
+  int    backlog_count  = 0;
+  int    backlog_first  [BACKLOG_STREAMS];
+  int    backlog_beats  [BACKLOG_STREAMS];
+  int    backlog_stall  [BACKLOG_STREAMS];
+  int    backlog_next   = 0;
+  int    backlog_now    = 0;
+  int    backlog_done   = 0;
+  int    backlog_misses = 0;
+  string backlog_miss   = "";
+
+  // A record whose first beat gives a stall is repeated into a stream of
+  // BACKLOG_BEATS beats at least, appended after the model's records.
+  task automatic copy_record(input int source);
+    int beats;
+    int chunks;
+    int index;
+    beats = record_last_beat[source] - record_first_beat[source] + 1;
+    chunks = (record_length[source] == 0) ? 1 : (record_length[source] + 63) / 64;
+    if (beat_count + beats >= MAX_BEATS || chunk_count + chunks + 1 >= MAX_CHUNKS || record_count >= MAX_RECORDS) begin
+      fail("stall streams overflow the bench's arrays");
+      return;
+    end
+    for (int b = 0; b < beats; b++) begin
+      index = beat_count + b;
+      beat_mem[index] = beat_mem[record_first_beat[source] + b];
+      beat_mem[index][594:587] = '0;
+      beat_record[index] = record_count;
+      beat_starts[index] = (b == 0);
+      first_offset[index] = first_offset[record_first_beat[source] + b];
+      beat_estimate[index] = beat_estimate[record_first_beat[source] + b];
+      beat_passes[index] = beat_passes[record_first_beat[source] + b];
+      model_passes[index] = model_passes[record_first_beat[source] + b];
+    end
+    for (int c = 0; c < chunks; c++) chunk_mem[chunk_count + c] = chunk_mem[record_chunk[source] + c];
+    chunk_mem[chunk_count + chunks] = '0;
+    record_first_beat[record_count] = beat_count;
+    record_last_beat[record_count]  = beat_count + beats - 1;
+    record_mode[record_count]       = record_mode[source];
+    record_chunk[record_count]      = chunk_count;
+    record_length[record_count]     = record_length[source];
+    record_tuser[record_count]      = record_tuser[source];
+    record_state[record_count]      = RECORD_WAITING;
+    beat_count += beats;
+    chunk_count += chunks;
+    record_count++;
+  endtask
+
+  task automatic build_backlog_streams();
+    int records;
+    int start;
+    records = record_count;
+    for (int r = 0; r < records && !failed; r++) begin
+      if (beat_stall(record_first_beat[r]) == 0) continue;
+      if (backlog_count >= BACKLOG_STREAMS) begin
+        fail("more stall records than the bench holds");
+        return;
+      end
+      start = beat_count;
+      backlog_first[backlog_count] = record_count;
+      backlog_stall[backlog_count] = beat_stall(record_first_beat[r]);
+      while (beat_count - start < BACKLOG_BEATS && !failed) copy_record(r);
+      backlog_beats[backlog_count] = beat_count - start;
+      backlog_count++;
+    end
+    if (backlog_count > 0)
+      $display("CASES    %0d stall streams of %0d beats or more follow, %0d beats and %0d records in all",
+               backlog_count, BACKLOG_BEATS, beat_count, record_count);
   endtask
 
   task automatic build_records();
@@ -1035,6 +1118,7 @@ module oncilla_utx_tb;
   logic        ready_previous  = 1'b1;
   logic        ready_before    = 1'b1;
   int          ready_force     = 0;
+  int          ready_hold      = 0;
 
   // Kinds: 0 random, 1 single-cycle lows, 2 single-cycle highs, 3 long stall.
   function automatic logic next_ready();
@@ -1076,7 +1160,10 @@ module oncilla_utx_tb;
     end
     ready_before = ready_previous;
     ready_previous = ready;
-    case (ready_force)
+    if (ready_hold > 0) begin
+      out_tready = 1'b0;
+      ready_hold--;
+    end else case (ready_force)
       1: out_tready = 1'b0;
       2: out_tready = 1'b1;
       default: out_tready = ready;
@@ -1965,6 +2052,15 @@ module oncilla_utx_tb;
 
   task automatic record_hook(input int record);
     int quarter;
+    if (backlog_next < backlog_count && record == backlog_first[backlog_next]) begin
+      wait_drain("stall stream");
+      ready_force = 2;
+      backlog_now = backlog_next;
+      backlog_next++;
+      fork
+        backlog_job();
+      join_none
+    end
     if (record == built_first_record) begin
       wait_drain("bench records");
       check_model_extra_passes(record);
@@ -2033,6 +2129,60 @@ module oncilla_utx_tb;
       wait_clock(24);
     end
     ready_force = 0;
+    jobs--;
+  endtask
+
+  // ============================================================
+  // Input rate after one output stall
+  // ============================================================
+
+  // Each stream starts from a drained block with out_tready high and the
+  // input offered in every cycle. After BACKLOG_WARM cycles out_tready is
+  // low once for the stream's stall, and from BACKLOG_SETTLE cycles after
+  // it rose the input must take a beat in each of BACKLOG_WINDOW cycles.
+  task automatic backlog_job();
+    int     stream;
+    longint start_in;
+    longint start_out;
+    longint window_in;
+    longint window_out;
+    longint accepted;
+    longint sent;
+    longint in_flight;
+    string  line;
+
+    jobs++;
+    stream = backlog_now;
+    start_in = total_in_beats;
+    start_out = beats_checked;
+    while (total_in_beats == start_in && !failed) wait_clock(1);
+    wait_clock(BACKLOG_WARM);
+    ready_hold = backlog_stall[stream];
+
+    // the first edge that samples out_tready high after the stall
+    do @(posedge clk); while (out_tready !== 1'b0 && !failed);
+    do @(posedge clk); while (out_tready !== 1'b1 && !failed);
+    repeat (BACKLOG_SETTLE - 1) @(posedge clk);
+    #(drive_ns);
+    window_in = total_in_beats;
+    window_out = beats_checked;
+    repeat (BACKLOG_WINDOW) @(posedge clk);
+    #(drive_ns);
+    accepted = total_in_beats - window_in;
+    sent = beats_checked - window_out;
+    in_flight = (total_in_beats - start_in) - (beats_checked - start_out);
+
+    if (total_in_beats - start_in >= backlog_beats[stream])
+      fail($sformatf("stall stream %0d ran out of input beats before its window closed", stream));
+    line = $sformatf("CTRL 0x%0h, out_tready low for %0d cycles: %0d beats in and %0d out in the %0d cycles from %0d cycles after it rose, %0d beats in flight at the end",
+                     record_mode[backlog_first[stream]], backlog_stall[stream], accepted, sent,
+                     BACKLOG_WINDOW, BACKLOG_SETTLE, in_flight);
+    $display("BACKLOG  %s", line);
+    if (accepted != BACKLOG_WINDOW) begin
+      if (backlog_misses == 0) backlog_miss = line;
+      backlog_misses++;
+    end
+    backlog_done++;
     jobs--;
   endtask
 
@@ -2408,6 +2558,16 @@ module oncilla_utx_tb;
       $display("CHECK    throttle: in_tready high in %0d cycles in which no extra pass was owed and low in %0d in which one was (one-pass UTF-16LE beats, fold on and off)",
                throttle_checks, throttle_low_checks);
     end
+    if (backlog_count > 0) begin
+      if (backlog_done != backlog_count)
+        fail($sformatf("backlog: %0d of %0d stall streams measured", backlog_done, backlog_count));
+      else if (backlog_misses > 0)
+        fail($sformatf("backlog: %0d of %0d stall streams below one beat per cycle, first %s",
+                       backlog_misses, backlog_count, backlog_miss));
+      else
+        $display("CHECK    backlog: after each of %0d output stalls the input took a beat in each of %0d cycles",
+                 backlog_count, BACKLOG_WINDOW);
+    end
     if (test_name == "backpressure") begin
       if (stall_episodes < 8) fail($sformatf("backpressure: only %0d stalls over the bench's records", stall_episodes));
       $display("CHECK    stalls: %0d stalls over %0d one-beat records with partial beats, up to %0d records in flight",
@@ -2498,6 +2658,7 @@ module oncilla_utx_tb;
 
     load_cases();
     if (failed) return;
+    build_backlog_streams();
     build_records();
     if (built_records > 0)
       $display("CASES    %0d records built by the bench follow, %0d beats and %0d records in all",

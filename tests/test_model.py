@@ -529,10 +529,11 @@ class CaseFileTest(unittest.TestCase):
                 keep = (word >> 512) & ((1 << 64) - 1)
                 size = keep.bit_length()
                 self.assertEqual(keep, (1 << size) - 1)
-                self.assertEqual(word >> 587, 0)
+                self.assertEqual(word >> 595, 0)
                 data = (word & ((1 << 512) - 1)).to_bytes(64, "little")[:size]
                 beats.append(Beat(data, bool(word >> 576 & 1), bool(word >> 577 & 1),
-                                  bool(word >> 578 & 1), (word >> 579) & 0xFF))
+                                  bool(word >> 578 & 1), (word >> 579) & 0xFF,
+                                  (word >> 587) & 0xFF))
             result = utx.run(beats)
 
             _, words = read_words(os.path.join(CASE_DIR, f"{name}.expect.hex"))
@@ -570,6 +571,22 @@ class CaseFileTest(unittest.TestCase):
         halves = sum(max(1, -(-len(beat.data) // 32)) - 1 for beat in beats)
         self.assertEqual(result.extra_passes, halves)
         self.assertGreater(halves, 0)
+
+    def test_backlog_records(self):
+        # Stall records: lowercase ASCII with folding off, then folded
+        # records whose last beat starts with a carried letter.
+        beats = cases.run_backpressure(random.Random(5))
+        result = utx.run(beats)
+        cases.check_backlog(beats, result)
+        starts = [index for index, beat in enumerate(beats) if beat.stall]
+        ascii_record = b"".join(beat.data for beat in beats[starts[0]:starts[0] + cases.BACKLOG_BEATS])
+        self.assertTrue(ascii_record.isalpha() and ascii_record.islower())
+        self.assertFalse(beats[starts[0]].fold)
+        for start in starts[1:]:
+            record = beats[start:start + cases.BACKLOG_BEATS]
+            self.assertTrue(record[0].fold and record[-1].last)
+            self.assertGreaterEqual(record[-1].data[0], 0x80)
+            self.assertTrue(all(beat.stall == 0 for beat in record[1:]))
 
     def test_workload(self):
         beats = cases.run_workload(random.Random(1))
