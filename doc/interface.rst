@@ -226,7 +226,10 @@ two AXI4-Lite requests to one register         served in acceptance order
 AXI4-Lite write and read valid together        write first, the read returns the written value
 TABLE_CMD while TABLE_BUSY                     ignored
 TABLE_DATA written while a command waits       the command keeps its copy
-buffer read and write on one macro pair        write first, the read waits one cycle
+buffer read and write on one macro pair        read first and the write a cycle later from its
+                                               write register, or write first and the read a
+                                               cycle later when staging writes that pair in the
+                                               next cycle
 CTRL written in mid-record                     applies from the next record
 core reset in mid-transfer                     records in flight discarded, counters cleared,
                                                CTRL and tables kept

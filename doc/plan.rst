@@ -544,9 +544,12 @@ cycle after an access with ``ce_in`` high. The project's own models write
 plainly and give unknown read data after a cycle with ``ce_in`` low.
 
 The elastic buffer holds 128 beats. Beat ``n`` goes to pair ``n mod 2``.
-When a read and a write meet on one pair in a cycle, the write goes first and
-the read waits a cycle. Each beat's byte count and last flag, and a 32-entry
-record FIFO (error flag and first-error offset), are kept in registers.
+When a read and a write meet on one pair in a cycle, the read goes first and
+the write is made in the next cycle from the pair's write register. When
+staging writes that pair again in the next cycle, the write goes first
+instead and the read waits a cycle. Each beat's byte count and last flag,
+and a 32-entry record FIFO (error flag and first-error offset), are kept in
+registers.
 
 Nothing after stage 3 waits for the elastic buffer, so the input reserves
 room before it accepts a beat. ``in_tready`` is low unless the free entries

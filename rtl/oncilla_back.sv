@@ -21,6 +21,7 @@ module oncilla_back
   output logic [1:0][6:0]        wr_count,
   output logic [1:0]             wr_last,
   output logic [32:0]            wr_user,
+  output logic [1:0]             next_writes,
   output logic                   beat_retired
 );
 
@@ -288,7 +289,8 @@ module oncilla_back
     .wr_data      (wr_data),
     .wr_count     (wr_count),
     .wr_last      (wr_last),
-    .wr_user      (wr_user)
+    .wr_user      (wr_user),
+    .next_writes  (next_writes)
   );
 
   always_ff @(posedge clk) begin

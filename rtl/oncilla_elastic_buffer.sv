@@ -12,6 +12,7 @@ module oncilla_elastic_buffer import oncilla_pkg::*; (
   input        [1:0][6:0]   wr_count,
   input        [1:0]        wr_last,
   input        [32:0]       wr_user,
+  input        [1:0]        next_writes,
 
   // output side
   input        [1:0]        out_room,
@@ -127,6 +128,9 @@ module oncilla_elastic_buffer import oncilla_pkg::*; (
   logic [1:0]       forward_full;
   logic [1:0][5:0]  forward_entry;
   logic             forward;
+  logic             read_ready;
+  logic             next_pair;
+  logic             next_hit;
   logic             read_issue;
   logic             buffer_land;
   logic [1:0]       in_flight;
@@ -163,12 +167,17 @@ module oncilla_elastic_buffer import oncilla_pkg::*; (
                  & ~data_valid
                  & (out_room != 2'd0);
 
-  // Reads go only where the output side can take every beat in
-  // flight, and wait a cycle when a write takes their pair.
-  assign read_issue = waiting
+  // Reads go only where the output side can take every beat in flight.
+  // A write that meets the read on its pair waits a cycle in its write
+  // register. The read waits instead when staging writes that pair in
+  // the next cycle, which would overwrite the register.
+  assign read_ready = waiting
                     & ~forward
-                    & ~pair_write[read_pair]
                     & ({1'b0, in_flight} < {1'b0, out_room});
+
+  assign next_pair  = write_entry[0] ^ write_count[0];
+  assign next_hit   = next_writes[1] | (next_writes[0] & (next_pair == read_pair));
+  assign read_issue = read_ready & ~(pair_write[read_pair] & next_hit);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -222,17 +231,31 @@ module oncilla_elastic_buffer import oncilla_pkg::*; (
   logic [1:0][5:0]   macro_address;
   logic [1:0][511:0] macro_wdata;
   logic [1:0][511:0] macro_rdata;
+  logic [1:0]        pair_read;
+  logic [1:0]        defer;
+  logic [1:0]        pending;
 
-  // Macro inputs come straight from these registers, and a write wins
-  // its pair over a read.
+  // A read and a write on one pair defer the write. Its data and entry
+  // wait in macro_wdata and forward_entry, and it takes the pair in the
+  // next cycle, in which the read goes to the other pair.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      pair_read[p] = read_issue & (read_pair == 1'(p));
+      defer[p]     = pair_read[p] & pair_write[p];
+    end
+  end
+
+  // Macro inputs come straight from these registers.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       if (rst) begin
         macro_enable[p] <= 1'b0;
         macro_write[p]  <= 1'b0;
+        pending[p]      <= 1'b0;
       end else begin
-        macro_enable[p] <= pair_write[p] | (read_issue & (read_pair == 1'(p)));
-        macro_write[p]  <= pair_write[p];
+        macro_enable[p] <= pending[p] | pair_write[p] | pair_read[p];
+        macro_write[p]  <= pending[p] | (pair_write[p] & ~pair_read[p]);
+        pending[p]      <= defer[p];
       end
     end
   end
@@ -240,10 +263,14 @@ module oncilla_elastic_buffer import oncilla_pkg::*; (
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       if (pair_write[p]) begin
-        macro_address[p] <= pair_entry[p][6:1];
-        macro_wdata[p]   <= pair_data[p];
-      end else if (read_issue && read_pair == 1'(p)) begin
+        macro_wdata[p] <= pair_data[p];
+      end
+      if (pending[p]) begin
+        macro_address[p] <= forward_entry[p];
+      end else if (pair_read[p]) begin
         macro_address[p] <= read_entry[6:1];
+      end else if (pair_write[p]) begin
+        macro_address[p] <= pair_entry[p][6:1];
       end
     end
   end
@@ -354,6 +381,19 @@ module oncilla_elastic_buffer import oncilla_pkg::*; (
       assert (!(record_pop && records == 6'd0));
       assert (!(wr_valid == 2'b11 && wr_last == 2'b11));
       assert (!(bypass && wr_valid[0] && records != 6'd0));
+    end
+  end
+
+  // A pending write holds its pair for one more cycle, so no write or
+  // read may take that pair. Its entry still counts as waiting, which
+  // keeps the bypass off.
+  always_ff @(posedge clk) begin
+    if (!rst && settled) begin
+      for (int p = 0; p < 2; p++) begin
+        assert (!(pending[p] && pair_write[p]));
+        assert (!(pending[p] && pair_read[p]));
+      end
+      assert (pending == 2'b00 || waiting);
     end
   end
 

@@ -23,7 +23,8 @@ module oncilla_staging
   output logic [1:0][511:0]           wr_data,
   output logic [1:0][6:0]             wr_count,
   output logic [1:0]                  wr_last,
-  output logic [32:0]                 wr_user
+  output logic [32:0]                 wr_user,
+  output logic [1:0]                  next_writes
 );
 
   // Flush age. wr_valid comes one cycle after this decision, and a beat 0
@@ -181,6 +182,9 @@ module oncilla_staging
       end
     end
   end
+
+  // the next wr_valid, for the elastic buffer's read choice
+  assign next_writes = {write1, write0};
 
   // --------------------------------------------------------------
   // Registers

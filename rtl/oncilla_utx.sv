@@ -100,6 +100,7 @@ module oncilla_utx import oncilla_pkg::*; (
   logic [1:0][6:0]        wr_count;
   logic [1:0]             wr_last;
   logic [32:0]            wr_user;
+  logic [1:0]             next_writes;
 
   oncilla_front u_front (
     .clk             (clk),
@@ -141,6 +142,7 @@ module oncilla_utx import oncilla_pkg::*; (
     .wr_count     (wr_count),
     .wr_last      (wr_last),
     .wr_user      (wr_user),
+    .next_writes  (next_writes),
     .beat_retired (beat_retired)
   );
 
@@ -168,6 +170,7 @@ module oncilla_utx import oncilla_pkg::*; (
     .wr_count    (wr_count),
     .wr_last     (wr_last),
     .wr_user     (wr_user),
+    .next_writes (next_writes),
     .out_room    (out_room),
     .land_valid  (land_valid),
     .land_data   (land_data),
