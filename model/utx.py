@@ -44,6 +44,8 @@ class Beat:
     rate:  bool = False
     estimate: int = 0
     proven: bool = False
+    # The bench holds out_tready low this many cycles before a stall stream.
+    stall: int = 0
 
 
 @dataclass
