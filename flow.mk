@@ -22,7 +22,7 @@ ORFS_RESULTS  := $(FLOW_BUILD)/orfs/results/asap7/$(FLOW_TOP)/$(FLOW_REVISION)
 ORFS_LOGS     := $(FLOW_BUILD)/orfs/logs/asap7/$(FLOW_TOP)/$(FLOW_REVISION)
 
 .PHONY: flow-synth flow-outline flow-gp flow-check flow-place flow-def flow-picture \
-        flow-cts flow-grt flow-route flow-final flow-final-picture flow-views \
+        flow-cts flow-grt flow-route flow-final flow-final-picture flow-views flow-scan-enable \
         flow-equivalence flow-ci flow-all flow-clean flow-buffers flow-net-buffers flow-stage-summary flow-gates
 
 # --------------------------------------------------------------
@@ -294,6 +294,26 @@ $(FLOW_REPORTS)/buffers.txt: $(FLOW_FINAL)/final.gds $(FLOW_ROOT)/flow/buffer_re
 	@mv $@.new $@
 
 flow-buffers: $(FLOW_REPORTS)/buffers.txt
+
+# scan_en at every test-enable pin at SS, on the sign-off's parasitics of
+# the routed layout (integration notes, capture rule). The report fails on
+# a check from scan_en that misses or is not found.
+FLOW_SIGNOFF_RUN ?= $(BUILD)/signoff/full-$(FLOW_REVISION)
+FLOW_SIGNOFF_SPEF = $(firstword $(wildcard $(FLOW_SIGNOFF_RUN)/parasitics/*SS*.spef $(FLOW_SIGNOFF_RUN)/parasitics/*slow*.spef))
+
+$(FLOW_REPORTS)/scan_enable.txt: $(FLOW_FINAL)/final.gds $(FLOW_ROOT)/flow/scan_enable_report.tcl FORCE
+	@mkdir -p $(FLOW_REPORTS)
+	@if [ -z "$(FLOW_SIGNOFF_SPEF)" ]; then \
+	  echo "FAIL: no SS parasitics in $(FLOW_SIGNOFF_RUN); run the revision's whole sign-off first"; exit 1; fi
+	@rm -f $@
+	@env FLOW_DB=$(FLOW_FINAL)/final.odb FLOW_SDC=$(FLOW_SDC) FLOW_SPEF=$(FLOW_SIGNOFF_SPEF) \
+	  FLOW_REPORT=$@.new FLOW_SLOW_LIBS='$(SYNTH_LIBS)' \
+	  $(call run_layout_script,$(FLOW_ROOT)/flow/scan_enable_report.tcl,$(FLOW_OUT)/scan_enable.log) > /dev/null
+	@sed -n '1,6p' $@.new
+	@grep -q '^SCAN ENABLE PASS' $@.new || { echo "FAIL: see $@.new"; exit 1; }
+	@mv $@.new $@
+
+flow-scan-enable: $(FLOW_REPORTS)/scan_enable.txt
 
 # Timing buffers by the net that they serve, on the global routes
 # (FLOW_STAGE=5_1_grt) or on the routed layout (6_final).
