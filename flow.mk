@@ -22,7 +22,7 @@ ORFS_RESULTS  := $(FLOW_BUILD)/orfs/results/asap7/$(FLOW_TOP)/$(FLOW_REVISION)
 ORFS_LOGS     := $(FLOW_BUILD)/orfs/logs/asap7/$(FLOW_TOP)/$(FLOW_REVISION)
 
 .PHONY: flow-synth flow-outline flow-gp flow-check flow-place flow-def flow-picture \
-        flow-cts flow-grt flow-route flow-final flow-final-picture flow-views flow-scan-enable \
+        flow-cts flow-grt flow-route flow-routed flow-final flow-final-picture flow-views flow-scan-enable \
         flow-equivalence flow-ci flow-all flow-clean flow-buffers flow-net-buffers flow-stage-summary flow-gates
 
 # --------------------------------------------------------------
@@ -269,14 +269,97 @@ $(FLOW_REPORTS)/route_clocks.txt: $(ORFS_RESULTS)/5_route.odb $(FLOW_ROOT)/flow/
 	@if grep -q '^FAIL' $@.new; then exit 1; fi
 	@mv $@.new $@
 
-# The sign-off reads the routed layout as DEF and GDS by revision.
-$(FLOW_FINAL)/final.gds: $(ORFS_RESULTS)/6_final.gds $(FLOW_ROOT)/flow/write_final.tcl $(FLOW_ROOT)/flow/port_buffers.tcl
+# --------------------------------------------------------------
+# Hold on the sign-off's parasitics
+# --------------------------------------------------------------
+# The router's extraction and the sign-off's read the worst hold a few ps
+# apart (3 ps in the narrow revision of layout 17, 3.5 ps on an input port
+# of layout 18's base revision at FF). The routed layout is therefore
+# written as the stage "routed", the sign-off extracts it, and every end
+# that holds by less than HOLD_TARGET (ps) at SS or FF on those parasitics
+# gets a delay cell where its setup slack is over HOLD_SETUP_SPARE (ps).
+# The cells are placed in free sites, only their nets are routed again,
+# and the final report and GDS are made afresh. The sign-off then reads the
+# held layout as the stage "final".
+HOLD_TARGET      ?= 3
+HOLD_SETUP_SPARE ?= 40
+HOLD_VARIANT      = $(FLOW_REVISION)_held
+HOLD_RESULTS      = $(FLOW_BUILD)/orfs/results/asap7/$(FLOW_TOP)/$(HOLD_VARIANT)
+HOLD_OUT          = $(FLOW_OUT)/hold
+HOLD_EXTRACT      = $(FLOW_ROOT)/build/signoff/extract-$(FLOW_REVISION)
+HOLD_FILL         = $(foreach vt,L SL,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
+HOLD_SETTINGS     = ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M4-M7 ECO_LAYER_ADJUSTMENT=0.25 \
+                    ECO_FILL_CELLS='$(HOLD_FILL)' ECO_CELL_PREFIX=hold_signoff
+
+$(FLOW_STAMPS)/routed_$(FLOW_REVISION): $(ORFS_RESULTS)/6_final.gds FORCE
+	$(call stamp,$@,$(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.gds $(FLOW_ROOT)/flow/write_final.tcl \
+	  $(FLOW_ROOT)/flow/port_buffers.tcl,$(FLOW_UNBUFFERED_PORTS))
+
+$(FLOW_FINAL)/routed.gds: $(FLOW_STAMPS)/routed_$(FLOW_REVISION)
 	@mkdir -p $(dir $@)
-	@env FLOW_DB=$(ORFS_RESULTS)/6_final.odb FLOW_DEF=$(FLOW_FINAL)/final.def FLOW_VERILOG=$(FLOW_FINAL)/final.v \
+	@env FLOW_DB=$(ORFS_RESULTS)/6_final.odb FLOW_DEF=$(FLOW_FINAL)/routed.def FLOW_VERILOG=$(FLOW_FINAL)/routed.v \
+	  FLOW_UNBUFFERED_PORTS='$(FLOW_UNBUFFERED_PORTS)' \
+	  $(call run_layout_script,$(FLOW_ROOT)/flow/write_final.tcl,$(FLOW_OUT)/write_routed.log) > /dev/null
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+$(FLOW_STAMPS)/extract_$(FLOW_REVISION): $(FLOW_FINAL)/routed.gds FORCE
+	$(call stamp,$@,$(FLOW_FINAL)/routed.def $(FLOW_FINAL)/routed.gds $(FLOW_ROOT)/signoff/oncilla_utx.toml,)
+
+$(HOLD_EXTRACT)/parasitics/FF.spef: $(FLOW_STAMPS)/extract_$(FLOW_REVISION)
+	@mkdir -p $(HOLD_OUT)
+	@echo "sign-off extraction of the routed $(FLOW_REVISION) revision, in $(HOLD_EXTRACT)"
+	@$(SIGNOFF) run $(FLOW_ROOT)/signoff/oncilla_utx.toml -D variant=$(FLOW_REVISION) -D stage=routed \
+	  -j $(FLOW_THREADS) --only parasitics --out $(HOLD_EXTRACT) > $(HOLD_OUT)/extract.log 2>&1 || true
+	@grep -E '^(PASS|FAIL) ' $(HOLD_OUT)/extract.log || true
+	@test -s $(HOLD_EXTRACT)/parasitics/SS.spef -a -s $@ || { tail -20 $(HOLD_OUT)/extract.log; exit 1; }
+
+$(FLOW_STAMPS)/hold_$(FLOW_REVISION): $(HOLD_EXTRACT)/parasitics/FF.spef FORCE
+	$(call stamp,$@,$(ORFS_RESULTS)/6_final.odb $(HOLD_EXTRACT)/parasitics/SS.spef $(HOLD_EXTRACT)/parasitics/FF.spef \
+	  $(FLOW_ROOT)/flow/eco_hold.tcl,$(HOLD_TARGET) $(HOLD_SETUP_SPARE) $(HOLD_SETTINGS))
+
+$(HOLD_OUT)/held.odb: $(FLOW_STAMPS)/hold_$(FLOW_REVISION)
+	@mkdir -p $(HOLD_OUT)
+	@echo "hold on sign-off parasitics, revision $(FLOW_REVISION), log in $(HOLD_OUT)/hold.log"
+	@rm -f $@
+	@env FLOW_SLOW_LIBS='$(SYNTH_LIBS)' FLOW_FAST_LIBS='$(FAST_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ECO_DB=$(ORFS_RESULTS)/6_final.odb ECO_SDC=$(ORFS_RESULTS)/6_1_fill.sdc ECO_OUT_DB=$@ \
+	  ECO_SPEF_SLOW=$(HOLD_EXTRACT)/parasitics/SS.spef ECO_SPEF_FAST=$(HOLD_EXTRACT)/parasitics/FF.spef \
+	  ECO_HOLD_TARGET=$(HOLD_TARGET) ECO_SETUP_SPARE=$(HOLD_SETUP_SPARE) ECO_DELAY_CELL=HB1xp67_ASAP7_75t_L \
+	  ECO_REPORT=$(HOLD_OUT)/hold.txt ECO_DRC_REPORT=$(HOLD_OUT)/hold_drc.rpt $(HOLD_SETTINGS) \
+	  $(call run_layout_script,$(FLOW_ROOT)/flow/eco_hold.tcl,$(HOLD_OUT)/hold.log) > /dev/null || { tail -20 $(HOLD_OUT)/hold.log; exit 1; }
+	@grep -v '^  ' $(HOLD_OUT)/hold.txt
+
+ORFS_HOLD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk FLOW_VARIANT=$(HOLD_VARIANT) \
+  FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_BUILD)/synth.v \
+  FLOW_SDC=$(FLOW_BUILD)/synth.sdc FLOW_OUTLINE=$(FLOW_OUT)/outline.mk \
+  FLOW_UNBUFFERED_PORTS='$(FLOW_UNBUFFERED_PORTS)' \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(ORFS_DONT_USE)'
+
+$(HOLD_RESULTS)/6_final.gds: $(HOLD_OUT)/held.odb
+	@rm -rf $(HOLD_RESULTS) $(FLOW_BUILD)/orfs/logs/asap7/$(FLOW_TOP)/$(HOLD_VARIANT) \
+	  $(FLOW_BUILD)/orfs/objects/asap7/$(FLOW_TOP)/$(HOLD_VARIANT) $(FLOW_BUILD)/orfs/reports/asap7/$(FLOW_TOP)/$(HOLD_VARIANT)
+	@mkdir -p $(HOLD_RESULTS)
+	@cp $< $(HOLD_RESULTS)/6_1_fill.odb
+	@cp $(ORFS_RESULTS)/6_1_fill.sdc $(HOLD_RESULTS)/6_1_fill.sdc
+	@cp $(ORFS_RESULTS)/5_route.sdc $(HOLD_RESULTS)/5_route.sdc
+	@echo "final report and GDS of the held layout, log in $(HOLD_OUT)/final.log"
+	@$(ORFS_HOLD) do-6_final.sdc do-6_report do-gds > $(HOLD_OUT)/final.log 2>&1 || { tail -30 $(HOLD_OUT)/final.log; exit 1; }
+
+$(FLOW_STAMPS)/final_$(FLOW_REVISION): $(HOLD_RESULTS)/6_final.gds FORCE
+	$(call stamp,$@,$(HOLD_RESULTS)/6_final.odb $(HOLD_RESULTS)/6_final.gds $(FLOW_ROOT)/flow/write_final.tcl \
+	  $(FLOW_ROOT)/flow/port_buffers.tcl,$(FLOW_UNBUFFERED_PORTS))
+
+# The sign-off reads the held layout as DEF and GDS by revision.
+$(FLOW_FINAL)/final.gds: $(FLOW_STAMPS)/final_$(FLOW_REVISION)
+	@mkdir -p $(dir $@)
+	@env FLOW_DB=$(HOLD_RESULTS)/6_final.odb FLOW_DEF=$(FLOW_FINAL)/final.def FLOW_VERILOG=$(FLOW_FINAL)/final.v \
 	  FLOW_UNBUFFERED_PORTS='$(FLOW_UNBUFFERED_PORTS)' \
 	  $(call run_layout_script,$(FLOW_ROOT)/flow/write_final.tcl,$(FLOW_OUT)/write_final.log) > /dev/null
-	cp $(ORFS_RESULTS)/6_final.odb $(FLOW_FINAL)/final.odb
-	cp $< $@
+	cp $(HOLD_RESULTS)/6_final.odb $(FLOW_FINAL)/final.odb
+	cp $(HOLD_RESULTS)/6_final.gds $@
+
+flow-routed: $(FLOW_FINAL)/routed.gds
 
 $(FLOW_OUT)/final.png: $(FLOW_FINAL)/final.gds $(FLOW_ROOT)/flow/picture_routed.tcl
 	@echo "picture $@"
@@ -319,12 +402,13 @@ flow-scan-enable: $(FLOW_REPORTS)/scan_enable.txt
 # (FLOW_STAGE=5_1_grt) or on the routed layout (6_final).
 FLOW_STAGE ?= 6_final
 FLOW_STAGE_DEPENDS = $(if $(filter 6_final,$(FLOW_STAGE)),$(FLOW_FINAL)/final.gds,$(ORFS_RESULTS)/$(FLOW_STAGE).odb)
+FLOW_STAGE_DB      = $(if $(filter 6_final,$(FLOW_STAGE)),$(HOLD_RESULTS),$(ORFS_RESULTS))/$(FLOW_STAGE).odb
 FLOW_STAGE_SDC     = $(ORFS_RESULTS)/$(if $(filter 6_final,$(FLOW_STAGE)),6_1_fill,$(FLOW_STAGE)).sdc
 
 $(FLOW_REPORTS)/net_buffers_$(FLOW_STAGE).txt: $(FLOW_STAGE_DEPENDS) $(FLOW_ROOT)/flow/net_buffers.tcl
 	@mkdir -p $(FLOW_REPORTS)
 	@rm -f $@
-	@env FLOW_DB=$(ORFS_RESULTS)/$(FLOW_STAGE).odb FLOW_SDC=$(FLOW_STAGE_SDC) FLOW_REPORT=$@.new \
+	@env FLOW_DB=$(FLOW_STAGE_DB) FLOW_SDC=$(FLOW_STAGE_SDC) FLOW_REPORT=$@.new \
 	  FLOW_LIBS='$(SYNTH_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call run_layout_script,$(FLOW_ROOT)/flow/net_buffers.tcl,$(FLOW_OUT)/net_buffers_$(FLOW_STAGE).log) > /dev/null
 	@sed -n '1,40p' $@.new
@@ -336,7 +420,7 @@ flow-net-buffers: $(FLOW_REPORTS)/net_buffers_$(FLOW_STAGE).txt
 $(FLOW_REPORTS)/stage_$(FLOW_STAGE).txt: $(FLOW_STAGE_DEPENDS) $(FLOW_ROOT)/flow/stage_summary.tcl
 	@mkdir -p $(FLOW_REPORTS)
 	@rm -f $@
-	@env FLOW_DB=$(ORFS_RESULTS)/$(FLOW_STAGE).odb FLOW_REPORT=$@.new \
+	@env FLOW_DB=$(FLOW_STAGE_DB) FLOW_REPORT=$@.new \
 	  $(call run_layout_script,$(FLOW_ROOT)/flow/stage_summary.tcl,$(FLOW_OUT)/stage_$(FLOW_STAGE).log) > /dev/null
 	@cat $@.new
 	@mv $@.new $@
@@ -352,7 +436,7 @@ FLOW_GATE_REGISTERS ?= 64
 $(FLOW_REPORTS)/gates_$(FLOW_STAGE).txt: $(FLOW_STAGE_DEPENDS) $(FLOW_ROOT)/flow/gate_report.tcl
 	@mkdir -p $(FLOW_REPORTS)
 	@rm -f $@
-	@env FLOW_DB=$(ORFS_RESULTS)/$(FLOW_STAGE).odb FLOW_SDC=$(FLOW_STAGE_SDC) FLOW_REPORT=$@.new \
+	@env FLOW_DB=$(FLOW_STAGE_DB) FLOW_SDC=$(FLOW_STAGE_SDC) FLOW_REPORT=$@.new \
 	  FLOW_LIBS='$(SYNTH_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) FLOW_GATE_REGISTERS=$(FLOW_GATE_REGISTERS) \
 	  $(call run_layout_script,$(FLOW_ROOT)/flow/gate_report.tcl,$(FLOW_OUT)/gates_$(FLOW_STAGE).log) > /dev/null
 	@cat $@.new
@@ -408,7 +492,7 @@ define views_filter
 endef
 
 $(FLOW_STAMPS)/views_$(FLOW_REVISION): $(FLOW_FINAL)/final.gds FORCE
-	$(call stamp,$@,$(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.spef $(FLOW_SDC) $(VIEWS_SHIFT_SDC) \
+	$(call stamp,$@,$(HOLD_RESULTS)/6_final.odb $(HOLD_RESULTS)/6_final.spef $(FLOW_SDC) $(VIEWS_SHIFT_SDC) \
 	  $(FLOW_ROOT)/flow/write_views.tcl $(FLOW_ROOT)/scripts/views_check.py,$(VIEWS_DROP) $(notdir $(VIEWS)))
 
 # $(call make_views,results,final layout folder,logs,views): also for the
@@ -433,7 +517,7 @@ define make_views
 endef
 
 $(VIEWS_DIR)/views.txt: $(FLOW_STAMPS)/views_$(FLOW_REVISION)
-	$(call make_views,$(ORFS_RESULTS),$(FLOW_FINAL),$(FLOW_OUT),$(VIEWS_DIR))
+	$(call make_views,$(HOLD_RESULTS),$(FLOW_FINAL),$(FLOW_OUT),$(VIEWS_DIR))
 
 flow-views: $(VIEWS_DIR)/views.txt
 

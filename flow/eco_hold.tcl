@@ -1,5 +1,5 @@
 # ==============================================================
-# eco_hold.tcl  Hold of a changed layout on sign-off parasitics
+# eco_hold.tcl  Hold of a routed layout on sign-off parasitics
 # ==============================================================
 
 define_corners slow fast
@@ -38,6 +38,7 @@ slacks before
 # either corner gets one delay cell right before it, if its setup slack
 # can pay for it.
 set target $::env(ECO_HOLD_TARGET)
+set prefix [expr {[info exists ::env(ECO_CELL_PREFIX)] ? $::env(ECO_CELL_PREFIX) : "eco1_hold"}]
 set delay_cell $::env(ECO_DELAY_CELL)
 set ends [dict create]
 foreach corner {slow fast} {
@@ -75,8 +76,8 @@ dict for {name entry} $ends {
   incr count
   insert_buffer -buffer_cell $delay_cell -net [get_full_name $net] -load_pins [list $name] \
     -location [list [expr {[$box xMin] / $scale}] [expr {[$box yMin] / $scale}]] \
-    -buffer_name eco1_hold_$count -net_name eco1_hold_net_$count
-  puts $report [format "  %-60s hold %6.2f ps (%s), setup %6.2f ps: eco1_hold_%d" $name $slack $corner $setup $count]
+    -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+  puts $report [format "  %-60s hold %6.2f ps (%s), setup %6.2f ps: %s_%d" $name $slack $corner $setup $prefix $count]
 }
 
 # --------------------------------------------------------------

@@ -11,13 +11,16 @@ name    = "oncilla_utx-$variant"
 # minutes on this machine. Every tool's time-out is four times its default.
 patience = 4
 
+# stage = "routed" reads the layout before its hold step on the
+# sign-off's own parasitics.
 [vars]
 variant = "base"
+stage   = "final"
 
 [files]
 synth = "build/flow/synth.v"
-def   = "build/$variant/final.def"
-gds   = "build/$variant/final.gds"
+def   = "build/$variant/$stage.def"
+gds   = "build/$variant/$stage.gds"
 
 # --------------------------------------------------------------
 # Modes
