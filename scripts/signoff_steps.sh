@@ -69,6 +69,7 @@ for variant in ${revisions}; do
     step "slvt-${variant}"        python3 scripts/slvt_share.py "build/${variant}/final.def" --max 28
     step "floorplan-${variant}"   python3 scripts/floorplan_check.py "build/${variant}/final.def" \
                                       --config flow/config.mk --util-min 40 --util-max 48
+    step "scanen-${variant}"      make --no-print-directory VARIANT="${variant}" flow-scan-enable
     step "buffers-${variant}"     make --no-print-directory VARIANT="${variant}" flow-buffers
 done
 step handoff make --no-print-directory handoff
