@@ -36,6 +36,7 @@ Run   Commit    Stage reached    WNS (ps)  TNS (ps)      Hold    Overflow  DRC  
 16    dc62d3e   GDS              +22.7     0.0           +3.2    745       0      22,330.0      layout16.rst
 17    3372635   GDS              +22.9     0.0           +3.2    518       0      21,997.4      layout17.rst
 18    60c3274   change, GDS      +22.6     0.0           +5.1    --        0      22,866.7      eco1.rst
+19    48c438a   GDS              +22.8     0.0           +3.1    595       0      22,503.0      layout18.rst
 ====  ========  ===============  ========  ============  ======  ========  =====  ============  ======================
 
 Run 1 was made on the working tree before the first RTL commit, with the
@@ -89,3 +90,11 @@ so it has no overflow figure. Its narrow revision routed at +22.5 ps setup,
 before this one; eco1.rst gives why. Both revisions of run 18 pass the change's
 sign-off (setup +30.3 and +29.7 ps, hold +4.3 and +3.4 ps, base and
 narrow; eco1.rst section 4).
+
+Run 19 (layout 18) is the first layout of the repaired RTL, with engineering
+change 1's counter in the sources (repairs.rst). Its figures are the flow's
+own extraction after the routed repair, and the area is the routed standard
+cells of ``scripts/utilization.py``. Its narrow revision routed at +21.8 ps
+setup, +3.2 ps hold and 47.68% utilization. The base revision's sign-off
+missed hold by 0.5 ps at FF on one input-port path, which the flow's last
+stage on the sign-off's parasitics now mends (layout18.rst).

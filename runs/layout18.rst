@@ -1,0 +1,143 @@
+.. ==============================================================
+.. layout18.rst  Layout 18, both revisions from the repaired RTL
+.. ==============================================================
+
+==============================================
+Run record: layout 18, both revisions repaired
+==============================================
+
+1 Builds
+========
+
+Layout 18 is the first layout from the RTL after release 1.2: the
+extra-pass counter of engineering change 1 in the sources, and the repairs
+of ``runs/repairs.rst``. Both revisions were built from one netlist of the
+RTL of commit 48c438a, with the flow settings of layout 17, and signed off
+by ``make signoff`` at commit c568902, which adds a run record to it. A trial of the same flow on the RTL of commit
+6ef4f17, without the output-backlog repair and with ``scan_en`` still held
+in the functional constraints, had ended the narrow revision at 48.07%;
+the netlist of commit 48c438a came out 256 um2 smaller at synthesis
+(36,034.1 against 36,290.7 um2, 128,517 cells), and the narrow revision at
+47.68%.
+
+================================  =====================  =====================
+Figure (flow)                     Base                   Narrow
+================================  =====================  =====================
+start utilization                 42.56%                 45.49%
+routed utilization                44.48%                 47.68%
+routed setup, hold (flow)         +22.8 ps, +3.1 ps      +21.8 ps, +3.2 ps
+global-route overflow             595 tracks             --
+SLVT share                        11.94%                 13.38%
+west, east and south pins         1,229 compared         0 differ from the base
+``scan_en`` tree                  25,820 sinks, 24 nets  25,820 sinks, 21 nets
+================================  =====================  =====================
+
+The base and narrow layouts took 9 and 6 minutes on 8 threads. Views and the pin compare
+passed.
+
+2 Sign-off of the base revision
+===============================
+
+The base revision's whole sign-off ran first and did not end: after
+2,602 s the machine ran out of memory, and the kernel ended the sign-off
+command while its constraint audit was still running. A sign-off
+extraction started by hand beside it, for the hold step below, had taken
+the last 10 GB. The checks that had ended were:
+
+::
+
+   PASS  lock, size, design, structure, bench, placement, coverage, grid,
+         crossings, equiv, lvs, macros, power, electrical, parasitics,
+         corners, gatesim, ir
+   FAIL  slack        35 of 36 items passed, 1445 s
+         fail hold/func/FF: -0.000495 ns (at least 0), in_tkeep[2] to
+         u_front.u_stream_in.skid_entry[1][514]$_DFFE_PP_/D; 1 of 78989
+         endpoints miss, by 0.000495 ns in all
+
+rtl, routing, drc, clocks, sdc, constrained, exceptions, goals and record
+did not report. Setup at SS is +31.7 ps in the functional mode; hold is
++9.5 ps at SS, +5.5 ps at TT and -0.5 ps at FF in the functional mode, and
++0.4 ps at FF in the shift mode, on the same port path.
+
+The flow repairs hold to 3 ps on its own extraction, which read this path
+about 3.5 ps more optimistically than the sign-off. Engineering change 1
+met the same spread with a last step on the sign-off's parasitics, so that
+step is now a stage of the flow: the routed layout is written as the stage
+``routed``, the sign-off extracts it, every end that holds by less than
+3 ps at SS or FF on those parasitics gets a delay cell where its setup
+slack allows, and the final report and GDS are made again (``flow.mk``,
+hold on the sign-off's parasitics).
+
+The step was run on the base revision's routed layout with the SS and FF
+parasitics of the interrupted sign-off, which had extracted that same
+layout, in a build of its own. It put delay cells on ten ends, from
+0.56 ps to 2.87 ps at FF on those parasitics, six of them bits of the skid
+buffer's ``in_tkeep`` field, and rerouted 19 nets. The sign-off's
+extraction and timing of the held layout (``--only parasitics,slack``)
+then passed:
+
+::
+
+   PASS  parasitics   3 of 3 items passed, 1469 s
+   PASS  slack        36 of 36 items passed, 1472 s
+   figures: period_ns=0.941 setup_slack_ns=0.031687 hold_slack_ns=0.002427
+
+The layouts of layout 18 were built before the stage existed, so neither
+revision as built has it, and both must be built and signed off again.
+
+3 Sign-off of the narrow revision
+=================================
+
+The narrow revision's whole sign-off, which the same ``make signoff`` ran
+after the base revision's had ended, passed in 3,803 s:
+
+::
+
+   SIGNOFF PASS oncilla_utx-narrow: 28 passed; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+
+Its figures (``runs/signoff_excerpt_narrow.txt``): setup +22.9 ps at SS,
+hold +2.8 ps at FF (+3.7 ps at SS), port skew 36.9 ps at SS against
+47.05 ps, worst slew 266 ps against 320 ps, static IR drop 1.46% (VDD) and
+1.27% (VSS), 79.86 mW on the workload at TT (both estimates, SRAM power
+from the specification), 128,120 cells, DRC 0 beyond the stock rules on
+the 183 of 912 windows that the deck ran (118,228 stock markers), LVS and
+routing pass. Coverage is 96.90% of lines and 95.60% of branches. The
+mutant draw caught 29 of 30 and 17 of 20 control mutants: survivor 18 is
+the known one on the swing sum, and 92 (the fold-code condition of
+``oncilla_back``), 108 (``table_drop`` in ``oncilla_regs``) and 110 (the
+table arbiter's grant) are new in this draw and still need better tests.
+Because the sign-off recorded its figures into ``runs/signoff.csv`` with
+the base revision's run missing, and both layouts are built again with the
+hold stage, that file was left as committed.
+
+The project's own checks passed on both revisions: scan shift through 16
+chains of 1,577 to 1,578 flip-flops with the capture under the rule,
+four-state reset, utilization, SLVT share and floorplan. The hand-off
+package of the narrow revision was written and checked (``HANDOFF PASS 12
+items``); the base revision's has no sign-off report.
+
+4 Capture rule of scan_en
+=========================
+
+``make flow-scan-enable`` on each revision's sign-off SS parasitics:
+
+==========================================  ============  ============
+Figure at SS                                Base          Narrow
+==========================================  ============  ============
+latest scan flip-flop pin after the port    1,687.9 ps    1,459.4 ps
+latest clock gate after the port            1,517.5 ps    1,458.1 ps
+setup slack, three cycles                   +622.2 ps     +775.0 ps
+setup slack, two cycles                     -318.8 ps     -166.0 ps
+hold slack at the launch edge               +72.2 ps      +59.1 ps
+==========================================  ============  ============
+
+The report fails with two cycles in both revisions (425 and 41 ends), as
+it must.
+
+5 Not run
+=========
+
+The base revision's rtl, routing, drc, clocks, sdc, constrained,
+exceptions, goals and record checks on layout 18, its hand-off package,
+the whole sign-off of either held layout, and a release run.
