@@ -239,33 +239,22 @@ capture edge and for its rise before the first shift edge after the
 capture.
 
 The table gives the latest arrival of ``scan_en`` at an SE pin at SS,
-counted from the port with the 5% late derate, and the slacks of its check.
-These are the flow's figures with placement parasitics, from the placed
-layouts of commit 8261a3e and the clock tree built on them. They stand
-until the sign-off has timed ``scan_en`` on the delivered layouts, of which
-neither release 1.1 (layout 17) nor release 1.2 has been measured.
+counted from the port with the 5% late derate, and the slacks of its check,
+on the sign-off's parasitics of layout 18 (``make flow-scan-enable``).
 
-=====================================  ================  ================  =====================
-Figure                                 Base              Narrow            Run
-=====================================  ================  ================  =====================
-latest arrival, tree as placed         995.2 ps          1,101.2 ps        placement, 8261a3e
-latest arrival, after the clock tree   1,280.8 ps        1,531.7 ps        clock tree, 8261a3e
-depth of the tree                      18 nets           19 nets           clock tree, 8261a3e
-setup slack, three cycles              +1,000.0 ps       +721.5 ps         clock tree, 8261a3e
-setup slack, were it two cycles        +59.0 ps          -219.5 ps         clock tree, 8261a3e
-hold slack, SS and FF                  +83.4, +57.1 ps   +134.1, +72.1 ps  clock tree, 8261a3e
-latest fall, routed layout             --                1,648 ps          layout 16, own run
-delivered layouts, releases 1.1, 1.2   not measured      not measured      sign-off, open
-=====================================  ================  ================  =====================
+=====================================  ================  ================
+Figure at SS                           Base              Narrow
+=====================================  ================  ================
+latest scan flip-flop pin              1,687.9 ps        1,459.4 ps
+latest clock gate                      1,517.5 ps        1,458.1 ps
+setup slack, three cycles              +622.2 ps         +775.0 ps
+setup slack, were it two cycles        -318.8 ps         -166.0 ps
+hold slack at the launch edge          +72.2 ps          +59.1 ps
+=====================================  ================  ================
 
-The worst ends of the check are clock gates, whose clock arrives ahead of
-their registers'. Three cycles are the rule because the narrow revision
-misses two by 219.5 ps after the clock tree. With the 1,648 ps of layout 16
-in place of its 1,531.7 ps, three cycles still leave about 500 ps, about a
-third of the tree's delay, against the 11% by which the sign-off's
-extraction has read this tree's slews slower than the flow's. At layout 17 ``scan_en`` drove 21,961 sinks
-(base) and 22,486 (narrow) through a tree 18 and 25 nets deep (flow clock
-report after routing).
+Two cycles miss in both revisions, so the rule is three. The tree has
+25,820 sinks and is 24 nets deep in the base revision and 21 in the narrow
+one (flow clock report after routing).
 
 3.3 Clocks
 ----------
@@ -509,9 +498,10 @@ things that the chip supplies itself: the driving cell of the ports, which
 a timing model would count into every arc, and the block's 5%
 on-chip-variation derates. The SRAMs' derate for their typical-only views
 stays inside the views. ``test_mode`` has no check against ``clk`` in the
-views, since the functional mode holds it at 0. The views of release 1.2
-were written while that mode also held ``scan_en``, so they have no check
-on ``scan_en`` either, and no views have been written since it is timed.
+views, since the functional mode holds it at 0. The views carry ``scan_en`` as
+a setup and hold constraint against ``clk`` (about 1,410 ps and 140 ps at
+SS in the base revision of layout 18); a timing model holds no multicycle
+path, so the chip applies the three cycles of section 3.2 to it.
 ``scripts/views_check.py`` checks the views against the routed DEF each
 time they are written, and ``scripts/handoff_check.py`` checks the package
 (files, manifest sums, and the pins of the LEF, the DEF and the pin table).
