@@ -122,8 +122,8 @@ C4      The capture edge after shift: the fall of   moderate  open: the function
         register first, and the scan-enable tree              setup and hold at the launch edge, and the      check's assertion of the
         of ``BUFx4`` takes 1,648 ps at SS, where              chip keeps ``clk`` still for three cycles       capture rule; open item
         the tree of ``BUFx12f`` took 833 ps                   after ``scan_en`` changes (integration notes,   ``scan_en_capture`` of the
-                                                              section 3.2). Two cycles miss by 219.5 ps in    sign-off's pending list
-                                                              the narrow revision after the clock tree        until the sign-off times
+                                                              section 3.2). Two cycles miss by 318.8 ps in    sign-off's pending list
+                                                              the base revision of layout 18 at sign-off      until the sign-off times
                                                                                                               ``scan_en`` on each
                                                                                                               delivered revision;
                                                                                                               sign-off electrical for the
