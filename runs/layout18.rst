@@ -82,8 +82,30 @@ then passed:
    PASS  slack        36 of 36 items passed, 1472 s
    figures: period_ns=0.941 setup_slack_ns=0.031687 hold_slack_ns=0.002427
 
-The layouts of layout 18 were built before the stage existed, so neither
-revision as built has it, and both must be built and signed off again.
+The whole sign-off of the held base revision then ran alone, in the same
+build of its own, without recording (``runs/signoff_excerpt_base.txt``):
+
+::
+
+   SIGNOFF FAIL oncilla_utx-base (not signed off): 28 passed; failed: record
+   FAIL  record       11 of 17 items passed
+         fail excepted_endpoints: 51648, recorded as 8 (within 0.02)
+         fail synth_cells: 1.285e+05, recorded as 1.3192e+05 (within 2.64e+03)
+
+Every check but the record passed: setup +31.7 ps at SS, hold +2.4 ps at
+FF (+11.5 ps at SS), port skew 32.4 ps, worst slew 265 ps of 320, static IR
+drop 1.52% (VDD) and 1.40% (VSS), 79.13 mW at TT (estimates), DRC 0 beyond
+the stock rules on 190 of 950 windows (119,118 stock markers), LVS,
+routing, the constraint audit, equivalence and gate simulation. The record
+check compares the figures with the committed ``runs/signoff.csv``, which
+still holds release 1.1's, since the run did not record; its six misses
+are the new netlist, the new exceptions of ``scan_en`` and a shorter
+wiring, not a fault of the layout. The run took 60 minutes.
+
+The narrow layout of section 3 was built before the stage existed, and the
+held base layout was built in a build of its own, so the recording
+``make signoff`` from a clean checkout, with the stage in both revisions,
+is still to run.
 
 3 Sign-off of the narrow revision
 =================================
@@ -138,6 +160,6 @@ it must.
 5 Not run
 =========
 
-The base revision's rtl, routing, drc, clocks, sdc, constrained,
-exceptions, goals and record checks on layout 18, its hand-off package,
-the whole sign-off of either held layout, and a release run.
+The base revision's hand-off package, the narrow revision with the hold
+stage, a recording ``make signoff`` from a clean checkout with the stage,
+and a release run.
