@@ -101,10 +101,10 @@ testbench, mutant and coverage checks; synthesis and the flow through
 placement with its checks; the equivalence check of the placed netlist
 against the RTL; the early sign-off run on the placed layout; and the
 floorplan, scan and SLVT checks. CI runs it from `.ci/run`. A clean clone
-of commit c568902 ran `.ci/run` with an empty environment in 22 minutes,
-beside a sign-off run on the same machine: the sign-off checks 603 s,
-synthesis and placement 245 s, the equivalence check 71 s, the early
-sign-off run and the rest in the remaining time.
+of commit ac36e58 ran `.ci/run` with an empty environment in 22 minutes on
+an otherwise idle machine: the sign-off checks 567 s, synthesis and
+placement 224 s, the equivalence check 61 s, the early sign-off run 420 s
+and the rest under 20 s.
 
 ```
 make signoff
