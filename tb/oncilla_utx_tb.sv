@@ -2340,15 +2340,26 @@ module oncilla_utx_tb;
   // Table command cut by a core reset in every cycle of its transfer
   // ============================================================
 
+  // A negative offset drops rst_n before the write's handshake. At -1 it falls
+  // in the first cycle of cfg_wready, so the command is issued just as the
+  // reset reaches the core and waits ungranted until the reset ends it. At -2
+  // it falls a cycle earlier and the reset meets the handshake itself.
   task automatic reset_after_accept(input longint accepts_before, input int offset, input int length);
-    while (axi_w_accepts == accepts_before) begin
-      @(posedge clk);
-      #(drive_ns / 2.0);
-    end
-    if (offset == 0) #(drive_ns / 2.0);
-    else begin
-      repeat (offset) @(posedge clk);
-      #(drive_ns);
+    if (offset < 0) begin
+      do begin
+        @(posedge clk);
+        #(drive_ns / 2.0);
+      end while ((offset == -1) ? (cfg_wready !== 1'b1) : (cfg_awvalid !== 1'b1));
+    end else begin
+      while (axi_w_accepts == accepts_before) begin
+        @(posedge clk);
+        #(drive_ns / 2.0);
+      end
+      if (offset == 0) #(drive_ns / 2.0);
+      else begin
+        repeat (offset) @(posedge clk);
+        #(drive_ns);
+      end
     end
     rst_n = 1'b0;
     repeat (length) @(posedge clk);
@@ -2377,8 +2388,8 @@ module oncilla_utx_tb;
     completed = 0;
     wrong = 0;
     pattern = "";
-    for (int offset = 0; offset <= 20; offset++) begin
-      lane = offset % 8;
+    for (int offset = -2; offset <= 20; offset++) begin
+      lane = (offset + 8) % 8;
       changed = table_mem[set] ^ {4{32'h0005_A5A5}};
       axi_lock();
       table_activity++;
@@ -2426,11 +2437,12 @@ module oncilla_utx_tb;
       table_activity--;
       axi_unlock();
     end
-    $display("SWEEP    outcome per offset 0 to 20 (D done, C cancelled, X cancelled but written, L done but not written): %s",
+    $display("SWEEP    outcome per offset -2 to 20 (D done, C cancelled, X cancelled but written, L done but not written): %s",
              pattern);
     if (wrong > 0) fail($sformatf("%0d table commands cut by a core reset broke the cancel rule", wrong));
+    if (cancelled == 0) fail("no table command of the reset sweep was cancelled");
     for (int l = 0; l < 8; l++) check_table_set(set, l, "after the reset sweep");
-    $display("CHECK    table command with a core reset at offsets 0 to 20 cycles: %0d done, %0d cancelled, nothing hangs",
+    $display("CHECK    table command with a core reset at offsets -2 to 20 cycles: %0d done, %0d cancelled, nothing hangs",
              completed, cancelled);
   endtask
 
