@@ -279,6 +279,64 @@ proved equivalent, and 29 of 30 and 18 of 20 caught. The coverage check on the
 same commit passed with 1,414 of 1,460 lines (96.8%) and 575 of 604
 branches (95.2%).
 
+2.2 Layout 18
+-------------
+
+The repairs after release 1.2 changed the text of many expressions, and
+the mutation check of layout 18's narrow sign-off (``make signoff`` at
+commit c568902) drew a new set. It caught 29 of 30 and 17 of 20 control
+mutants, and named these survivors:
+
+.. code-block:: text
+
+   survivor 18 (all): rtl/oncilla_front_prefix.sv:45:
+     u_front.u_decoder.u_swing_sum.sum[85] inverted (Yosys's $add, pin Y, bit 5 of 8)
+   survivor 92 (control): rtl/oncilla_back.sv:179: 'stage_valid[6] && (hit ||
+     stage_pass[6].beat_first_pass)' stuck at 1 as the condition of 'if (...) begin',
+     in the logic of u_back.fold_code
+   survivor 108 (control): rtl/oncilla_regs.sv:273: 'table_valid & ~table_done &
+     rst_core' stuck at 0, in the logic of u_regs.table_drop
+   survivor 110 (control): rtl/oncilla_table_arbiter.sv:45: 'state == TABLE_IDLE'
+     stuck at 1, in the logic of u_back.u_table.grant
+
+**18** is the same cell as before.
+
+**92** is the fold-code enable of slot 8, called 93 above, one line lower.
+The argument for it was read again against the repaired shrink allowance:
+for slots 0 to 8 the bound sum is at most 63 against a room of at least
+68, and the swing sum at most 27 against 32, so every slot of lane 0 that
+is not held fits, and a lookup unit in slot 8 is still placed by the pass
+that looks it up. A monitor in a copy of the bench compared the mutant's
+fold code with the design's at every placement over the 12 runs: slot 8
+had 1,115 hits, 22,350 placements and no difference, and slots 9 to 63
+had 47 to 590 differences each. The hand mutation at slot 8 passed all 12
+runs, and the same mutation at slot 16 failed 8 of them
+(``test=backpressure: BENCH FAIL record 29 byte 92 (beat byte 28): expected
+73, seen 43 (cycle 14821)``). No test was added.
+
+**108** survived because the reset sweep of a table write in the
+``reset_min`` run dropped ``rst_n`` only after the write's handshake, when
+an idle lane had already granted the access, so every step ended DONE.
+Commit 690d629 starts the sweep two cycles earlier. At offset -1 the
+command is issued as the reset reaches the core and waits ungranted until
+the register block drops it, and at -2 the reset meets the handshake. The
+sweep now fails when no step is cancelled. With the mutation applied by
+hand the run failed with ``test=reset_min: BENCH FAIL TABLE_RESULT 00000000
+without DONE after a core reset at offset -1 (cycle 14912)``. The clean
+bench passed 12 of 12.
+
+**110** lets the arbiter grant again in its ACCESS, CAPTURE and DONE
+states while ``table_valid`` is high. The extra grants fall in cycles
+where the command's lanes look nothing up, and the command's set, data
+and lanes cannot change while ``table_valid`` is high, so the SRAM
+contents, ``TABLE_RDATA``, the timing of ``table_done`` and
+``gap_request`` stay as in the design. Only the number of SRAM accesses
+changes, against the rule that a command takes one cycle in which its
+lanes do no lookup (specification, section 4.5). No test at the ports can tell it apart,
+and the bench does not look inside the design, so 110 stays a survivor.
+A count of the fold macros' enabled cycles through their simulation model
+caught it in a trial, and was not kept.
+
 3 Open
 ======
 
