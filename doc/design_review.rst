@@ -117,17 +117,14 @@ C3      Shift with every functional enable at 0 or  none      ``scan_en`` is the
                                                                                                               state; make flow-gates fails
                                                                                                               on a gate without
                                                                                                               ``scan_en``
-C4      The capture edge after shift: the fall of   moderate  open: the functional mode times ``scan_en``     the sign-off's timing of the
-        ``scan_en`` must reach every gate and                 to every SE pin with three ``clk`` cycles for   functional mode; the scan
-        register first, and the scan-enable tree              setup and hold at the launch edge, and the      check's assertion of the
-        of ``BUFx4`` takes 1,648 ps at SS, where              chip keeps ``clk`` still for three cycles       capture rule; open item
-        the tree of ``BUFx12f`` took 833 ps                   after ``scan_en`` changes (integration notes,   ``scan_en_capture`` of the
-                                                              section 3.2). Two cycles miss by 318.8 ps in    sign-off's pending list
-                                                              the base revision of layout 18 at sign-off      until the sign-off times
-                                                                                                              ``scan_en`` on each
-                                                                                                              delivered revision;
-                                                                                                              sign-off electrical for the
-                                                                                                              tree's slews
+C4      The capture edge after shift: the fall of   moderate  the functional mode times ``scan_en`` to every  the sign-off's timing of the
+        ``scan_en`` must reach every gate and                 SE pin with three ``clk`` cycles for setup and  functional mode, passed by
+        register first, and the scan-enable tree              hold at the launch edge, and the chip keeps     both revisions of layout 18;
+        of ``BUFx4`` takes 1,648 ps at SS, where              ``clk`` still for three cycles after            the scan check's assertion
+        the tree of ``BUFx12f`` took 833 ps                   ``scan_en`` changes (integration notes,         of the capture rule; make
+                                                              section 3.2). Two cycles miss by 318.8 ps in    flow-scan-enable; sign-off
+                                                              the base revision of layout 18 at sign-off      electrical for the tree's
+                                                                                                              slews
 C5      Chains that pass from one gate's registers  moderate  none: every gate is open in shift mode, and     sign-off hold in the shift
         to another's, clocked through the                     the shift mode's hold is repaired and signed    mode; make scan-check
         functional tree in shift mode                         off like the functional one

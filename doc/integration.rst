@@ -13,37 +13,39 @@ The chip carries four copies of ``oncilla_utx``, one per scan pipeline,
 between the page decompressor (west) and the predicate engine (east). Each
 copy is one flat hard macro with its own power grid, clock tree and scan
 chains. The block is laid out in two revisions from one netlist, that of
-the RTL of commit d5fe5d0. The base revision uses the whole outline.
+the RTL of commit 48c438a. The base revision uses the whole outline.
 The narrow revision gives up a full-width strip along the north edge and
 keeps every west, east and south pin where the base revision has it, so the
 chip can take either revision without moving its stream, clock, reset or
 scan wiring.
 
-The figures in these notes come from layout 17, from a netlist of the RTL
-of commit d5fe5d0 (changed after the freeze for the latency of the beat
-behind an 8-pass beat) with clock gates of up to 64 registers and without
-the registers that are constant or equal to another from reset on. Both
-revisions were built by ``make signoff`` from a clean checkout of commit
-34f5bb0 and signed off by its second call on the same build at commit
-3372635, which changes only the sign-off steps script. A row that still
-names layout 14, 15 or 16 was not measured again. Every table row names its
-run, so a later layout replaces rows rather than text. The runs behind the
-figures are listed below.
+The figures in these notes come from layout 18, from a netlist of the RTL
+of commit 48c438a, which holds the extra-pass counter and the repairs made
+after release 1.2. Both revisions were built and signed off by one ``make
+signoff`` from a clean checkout of commit b5ce18e, whose last layout stage
+mends hold on the sign-off's own extraction. A row that still names layout
+14, 15, 16 or 17 was not measured again. Every table row names its run, so
+a later layout replaces rows rather than text. The runs behind the figures
+are listed below.
 
 ===================  ========  ==================================================
 Run                  Commit    Result
 ===================  ========  ==================================================
-synthesis            0e6ab6e   131,927 cells (131,915 standard cells and twelve
-                               macros), 25,201 registers, RTL of d5fe5d0
-layout 17, base      34f5bb0   routed to GDS, hand-off views checked (20 of 20)
-layout 17, narrow    34f5bb0   routed to GDS, hand-off views checked (20 of 20)
-sign-off, base       3372635   ``SIGNOFF PASS oncilla_utx-base: 28 passed``
-sign-off, narrow     3372635   ``SIGNOFF PASS oncilla_utx-narrow: 28 passed``
+synthesis            b5ce18e   128,517 cells (128,505 standard cells and twelve
+                               macros), 25,239 registers, RTL of 48c438a
+layout 18, base      b5ce18e   routed to GDS, 10 hold delay cells on the
+                               sign-off's parasitics, hand-off views checked
+                               (20 of 20)
+layout 18, narrow    b5ce18e   routed to GDS, 2 hold delay cells on the
+                               sign-off's parasitics, hand-off views checked
+                               (20 of 20)
+sign-off, base       b5ce18e   ``SIGNOFF PASS oncilla_utx-base: 28 passed``
+sign-off, narrow     b5ce18e   ``SIGNOFF PASS oncilla_utx-narrow: 28 passed``
 ===================  ========  ==================================================
 
-The runs are recorded in *Run record: layout 17, both revisions signed
-off, and release 1.1*. The narrow revision ends at 47.87% utilization
-against 48% (section 2.3).
+The runs are recorded in *Run record: layout 18, both revisions
+repaired*. The narrow revision ends at 47.68% utilization against 48%
+(section 2.3).
 
 2 Outline
 =========
@@ -118,21 +120,20 @@ The table gives the outline and utilization of each revision.
 =====================================  ==================  ==================  ===================
 Figure                                 Base                Narrow              Run
 =====================================  ==================  ==================  ===================
-die (um)                               370.548 x 247.860   370.548 x 231.930   layout 17
+die (um)                               370.548 x 247.860   370.548 x 231.930   layout 18
 die area (um\ :sup:`2`)                91,844              85,941              sign-off, both
-core (um)                              368.388 x 245.700   368.388 x 229.770   layout 17
+core (um)                              368.388 x 245.700   368.388 x 229.770   layout 18
 core area (um\ :sup:`2`)               90,513              84,645              sign-off, both
-utilization at the floorplan           42.82%              45.77%              layout 17
-utilization routed                     44.86%              47.87%              layout 17
-routed standard cells (um\ :sup:`2`)   22,842.4            22,775.5            layout 17
-growth over the scan-inserted netlist  8.6%                8.3%                layout 17
+utilization at the floorplan           42.56%              45.49%              layout 18
+utilization routed                     44.48%              47.68%              layout 18
+routed standard cells (um\ :sup:`2`)   22,503.5            22,616.2            layout 18
+growth over the scan-inserted netlist  8.2%                8.7%                layout 18
 =====================================  ==================  ==================  ===================
 
-The scan-inserted netlist has 21,030.3 um\ :sup:`2` of standard cells
-(19,193.1 after synthesis and 1,837.2 of scan flip-flop growth), and 48%
-allows the narrow revision 8.8% over it. The narrow revision ends 0.13
-points under its 48% (*Run record: constant registers and spare slack*).
-At layout 16 it ended at 48.39%.
+The scan-inserted netlist has 20,796.8 um\ :sup:`2` of standard cells
+(18,956.9 after synthesis and 1,839.9 of scan flip-flop growth, outline
+report of layout 18), and 48% allows the narrow revision 10.1% over it.
+The narrow revision ends 0.32 points under its 48%.
 
 3 Timing budgets
 ================
@@ -153,21 +154,20 @@ The table gives the worst slacks of the routed revisions.
 =================================  ==========  ==========  ===================
 Figure                             Base        Narrow      Run
 =================================  ==========  ==========  ===================
-setup slack, SS, both modes        +30.3 ps    +29.7 ps    sign-off, layout 17
-hold slack, SS, TT and FF          +2.6 ps     +0.1 ps     sign-off, layout 17
-port skew at SS (limit 47.1 ps)    34.1 ps     22.2 ps     sign-off, layout 17
-worst slew at SS (limit 320 ps)    264 ps      263 ps      sign-off, layout 17
+setup slack, SS, both modes        +31.7 ps    +22.9 ps    sign-off, layout 18
+hold slack, SS, TT and FF          +2.4 ps     +3.5 ps     sign-off, layout 18
+port skew at SS (limit 47.1 ps)    32.4 ps     36.9 ps     sign-off, layout 18
+worst slew at SS (limit 320 ps)    265 ps      266 ps      sign-off, layout 18
 =================================  ==========  ==========  ===================
 
 The base revision's worst setup path runs from the validator's
-``out_swing`` to the decoder's ``base_bound``, and the narrow revision's
-from the prefix sums' ``group_step_s8`` to the crossbar's ``shifted_s9``.
-The worst hold paths are a scan input in the elastic buffer's
-``entry_count`` (base) and the decoder's ``pass`` into the back end's
-``stage_pass`` (narrow). The narrow revision meets hold by 0.13 ps, so a
-chip that times the block flat, with its own clock tree and parasitics
-around it, has no hold margin inside the block to spend; that flat
-timing has not been run.
+``out_swing_base`` to the decoder's ``base_bound``, and the narrow
+revision's from ``in_tdata`` to the ``in_tready`` register. The worst hold
+paths are ``in_tdata`` into the skid buffer at FF (base) and the back
+end's ``unit_code_s6`` into ``fold_code`` at FF (narrow). Both revisions
+meet hold by less than 4 ps, so a chip that times the block flat, with
+its own clock tree and parasitics around it, has little hold margin
+inside the block to spend; that flat timing has not been run.
 
 3.2 Ports
 ---------
@@ -240,16 +240,17 @@ capture.
 
 The table gives the latest arrival of ``scan_en`` at an SE pin at SS,
 counted from the port with the 5% late derate, and the slacks of its check,
-on the sign-off's parasitics of layout 18 (``make flow-scan-enable``).
+on the sign-off's parasitics of layout 18 as signed off (``make
+flow-scan-enable``).
 
 =====================================  ================  ================
 Figure at SS                           Base              Narrow
 =====================================  ================  ================
 latest scan flip-flop pin              1,687.9 ps        1,459.4 ps
 latest clock gate                      1,517.5 ps        1,458.1 ps
-setup slack, three cycles              +622.2 ps         +775.0 ps
-setup slack, were it two cycles        -318.8 ps         -166.0 ps
-hold slack at the launch edge          +72.2 ps          +59.1 ps
+setup slack, three cycles              +622.2 ps         +777.1 ps
+setup slack, were it two cycles        -318.8 ps         -163.9 ps
+hold slack at the launch edge          +72.2 ps          +61.1 ps
 =====================================  ================  ================
 
 Two cycles miss in both revisions, so the rule is three. The tree has
@@ -304,15 +305,15 @@ report after routing).
 =========  ======  ===========================  ===========================  ===========
 Clock      Corner  Base, mean (min to max)      Narrow, mean (min to max)    Run
 =========  ======  ===========================  ===========================  ===========
-clk        SS      285.2 ps (204.5 to 343.9)    340.8 ps (242.8 to 408.8)    layout 17
-clk        FF      173.0 ps (129.7 to 205.4)    205.4 ps (149.7 to 247.4)    layout 17
-cfg_clk    SS      276.8 ps (247.4 to 315.9)    331.1 ps (296.6 to 360.3)    layout 17
-cfg_clk    FF      167.8 ps (151.0 to 192.8)    200.2 ps (179.9 to 218.0)    layout 17
+clk        SS      289.6 ps (195.3 to 346.9)    297.3 ps (205.7 to 357.1)    layout 18
+clk        FF      176.7 ps (126.0 to 215.9)    180.1 ps (127.9 to 211.7)    layout 18
+cfg_clk    SS      283.7 ps (253.8 to 315.4)    291.8 ps (260.8 to 325.2)    layout 18
+cfg_clk    FF      171.5 ps (154.2 to 189.4)    175.1 ps (157.3 to 196.2)    layout 18
 =========  ======  ===========================  ===========================  ===========
 
-The mean insertion delay of ``clk`` differs by 56 ps at SS between the
-revisions, so a chip that may take either revision should plan its clock
-for both.
+The mean insertion delay of ``clk`` differs by 8 ps at SS between the
+revisions, and the latest sinks by 10 ps, so a chip that may take either
+revision should plan its clock for both.
 
 4 Pins
 ======
@@ -320,7 +321,7 @@ for both.
 Signal pins use M4 to M7. West and east pins alternate between M4 and M6,
 north and south pins between M5 and M7, and M8 and M9 carry power only. The
 table gives each edge's pins, read from the LEF views of layout 14. The
-pin shapes of layout 17's routed DEFs are the same in both revisions.
+pin shapes of layout 18's routed DEFs are the same in both revisions.
 
 =====  =====  =============================================  ======  =====================================
 Edge   Pins   Ports                                          Layers  Span (um)
@@ -347,10 +348,10 @@ checks that compare the revisions' pins.
 ==========================================  ==========================================  ===================
 Check                                       Result                                      Run
 ==========================================  ==========================================  ===================
-the pin compare on the placed               1,229 west, east and south pins compared,   layout 17
+the pin compare on the placed               1,229 west, east and south pins compared,   layout 18
 revisions, ``scripts/pin_compare.py`` on    none differs
 the routed ones
-views check, each revision's LEF            1,339 of 1,339 pins, size equal to the      layout 17,
+views check, each revision's LEF            1,339 of 1,339 pins, size equal to the      layout 18,
                                             routed die                                  ``make flow-views``
 north pins, read from the two LEF views     108 pins, x and layer equal, y 15.930 um    layout 14, and the
                                             lower                                       routed DEFs of
@@ -380,15 +381,15 @@ the block uses at the workload's power and what is left to the chip.
 =========  ========  ========  ===============  ===============  =================
 Revision   VDD drop  VSS drop  Left, VDD        Left, VSS        Run
 =========  ========  ========  ===============  ===============  =================
-base       1.73%     1.55%     1.27%            1.45%            sign-off, 3372635
-narrow     1.46%     1.53%     1.54%            1.47%            sign-off, 3372635
+base       1.52%     1.40%     1.48%            1.60%            sign-off, b5ce18e
+narrow     1.46%     1.27%     1.54%            1.73%            sign-off, b5ce18e
 =========  ========  ========  ===============  ===============  =================
 
 A chip that may take either revision must hold its own drop to the
-smaller of the two remainders, 1.27% on VDD and 1.45% on VSS. The
-workload's power at TT is 79.62 mW (base) and 80.46 mW (narrow), sign-off
-of layout 17, of which 8.3 mW is the clock tree's in the base revision
-(80.02 and 80.96 mW at layout 16, 90.06 and 88.97 mW at layout 15). The drop analysis takes the
+smaller of the two remainders, 1.48% on VDD and 1.60% on VSS. The
+workload's power at TT is 79.13 mW (base) and 79.86 mW (narrow), sign-off
+of layout 18, of which 7.5 and 8.2 mW are the clock tree's. The drop
+analysis takes the
 SRAMs' power from the specification's figures, 2.0 mW for each fold macro
 and 1.6 mW for each buffer macro (section 9).
 
@@ -434,14 +435,14 @@ the routed netlists).
 ==========  ===========  ===============  =================
 Chains      Flip-flops   Data at the end  Run
 ==========  ===========  ===============  =================
-0           1,576        unchanged        layout 17, both
-1 to 15     1,575 each   inverted         layout 17, both
-all         25,201       --               layout 17, both
+0 to 6      1,578 each   unchanged        layout 18, both
+7 to 15     1,577 each   inverted         layout 18, both
+all         25,239       --               layout 18, both
 ==========  ===========  ===============  =================
 
 The check shifts zeros and then a pseudo-random pattern through all 16
-chains at once, 3,296 cycles in all, and passed on both routed netlists of
-layout 17. It then captures once, with ``scan_en`` low and ``test_mode`` high.
+chains at once, 4,894 cycles in all, and passed on both routed netlists of
+layout 18. It then captures once, with ``scan_en`` low and ``test_mode`` high.
 ``scan_en`` falls at a falling edge of the 10 ns shift clock, the next
 rising edge captures, and ``scan_en`` rises at the falling edge after it.
 The captured bits are shifted out behind zeros, and every chain must differ

@@ -664,6 +664,11 @@ copy another bit; the others lie in the prefix sums, the decoder and the
 validator. Which register went, and why, is in synthesis's register
 record (``build/flow/reports/synth_registers.tsv``).
 
+The netlist of layout 18 comes from the RTL of commit 48c438a, which holds
+the extra-pass counter of section 8 and the repairs of sections 4.4, 4.5
+and 5. Its synthesis (commit b5ce18e) gives 128,517 cells (128,505 standard
+cells and the twelve macros), 25,239 registers and 36,034.1 um2.
+
 The crossbar (section 4.4) is sized by the window ``W`` and the 67 output
 offsets of a pass. The slot array, shifted by the window base in stage 8,
 spans ``65 + W - 1`` = 96 positions of 27 bits (a valid bit, a
