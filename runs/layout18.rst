@@ -103,9 +103,8 @@ are the new netlist, the new exceptions of ``scan_en`` and a shorter
 wiring, not a fault of the layout. The run took 60 minutes.
 
 The narrow layout of section 3 was built before the stage existed, and the
-held base layout was built in a build of its own, so the recording
-``make signoff`` from a clean checkout, with the stage in both revisions,
-is still to run.
+held base layout was built in a build of its own. The recording ``make
+signoff`` of section 5 built both with the stage.
 
 3 Sign-off of the narrow revision
 =================================
@@ -128,7 +127,7 @@ routing pass. Coverage is 96.90% of lines and 95.60% of branches. The
 mutant draw caught 29 of 30 and 17 of 20 control mutants: survivor 18 is
 the known one on the swing sum, and 92 (the fold-code condition of
 ``oncilla_back``), 108 (``table_drop`` in ``oncilla_regs``) and 110 (the
-table arbiter's grant) are new in this draw and still need better tests.
+table arbiter's grant) are new in this draw (mutant record, section 2.2).
 Because the sign-off recorded its figures into ``runs/signoff.csv`` with
 the base revision's run missing, and both layouts are built again with the
 hold stage, that file was left as committed.
@@ -157,9 +156,66 @@ hold slack at the launch edge               +72.2 ps      +59.1 ps
 The report fails with two cycles in both revisions (425 and 41 ends), as
 it must.
 
-5 Not run
+5 Recording sign-off
+====================
+
+``make signoff`` then ran from a clean clone of commit b5ce18e with an
+empty build and environment. That commit adds to 48c438a only the
+bench's earlier reset steps for mutant 108 (commit 690d629) and run
+records. It built both revisions, each with the hold stage, in 24 (base)
+and 21 (narrow) minutes on 8 threads, 17 and 16 minutes of them being the
+sign-off's extraction of the routed layout. The routed layouts are byte
+for byte those of sections 1 to 3, and the held base layout is byte for
+byte that of section 2. The hold stage put delay cells on 10 ends of the
+base revision and on 2 of the narrow one (``input_keep[51]`` at 1.87 ps
+and ``fold_code[1328]`` at 2.78 ps, FF, on the sign-off's parasitics). Its
+sign-off steps then took 125 minutes, the two whole sign-offs one after
+the other:
+
+::
+
+   SIGNOFF PASS oncilla_utx-base: 28 passed; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS oncilla_utx-narrow: 28 passed; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+   22 passed, 0 failed
+
+The base run took 3,370 s and the narrow run 3,966 s. Both wrote their
+figures into ``runs/signoff.csv``, which commit b190392 holds with the
+excerpts (``runs/signoff_excerpt_base.txt``,
+``runs/signoff_excerpt_narrow.txt``) and the routed pictures.
+
+==================================  =====================  =====================
+Figure (sign-off unless marked)     Base                   Narrow
+==================================  =====================  =====================
+setup slack, SS                     +31.7 ps               +22.9 ps
+hold slack, FF (SS)                 +2.4 ps (+11.5 ps)     +3.5 ps (+3.7 ps)
+port skew, SS (limit 47.05 ps)      32.4 ps                36.9 ps
+worst slew, SS (limit 320 ps)       265 ps                 266 ps
+static IR drop, VDD and VSS         1.52%, 1.40%           1.46%, 1.27%
+power on the workload, TT           79.13 mW               79.86 mW
+DRC beyond the stock rules          0 (190 of 950          0 (183 of 912
+                                    windows)               windows)
+coverage, lines and branches        97.10%, 95.76%         97.10%, 95.76%
+mutants caught, all and control     29 of 30, 18 of 20     29 of 30, 18 of 20
+routed utilization (own script)     44.48%                 47.68%
+SLVT share (own script)             11.94%                 13.38%
+scan chains (own check)             16, 1,577 to 1,578     16, 1,577 to 1,578
+``scan_en`` setup, three cycles     +622.2 ps              +777.1 ps
+hand-off package                    12 of 12 items         12 of 12 items
+==================================  =====================  =====================
+
+Both sign-offs draw the same mutants. Survivors 18, 92 and 110 remain;
+108 is caught by the ``reset_min`` run (mutant record, section 2.2). The
+narrow revision's ``scan_en`` figures moved with its two delay cells: the
+latest pins are as in section 4, and three cycles pass by 777.1 ps (two
+would miss by 163.9 ps), with 61.1 ps of hold. The four-state reset check,
+the floorplan check and the pin compare (1,229 pins, none differs) passed
+on both.
+
+6 Not run
 =========
 
-The base revision's hand-off package, the narrow revision with the hold
-stage, a recording ``make signoff`` from a clean checkout with the stage,
-and a release run.
+The release run of these layouts is in the release record. Flat timing of
+the block inside a chip, with its own tree and parasitics around it, has
+not been run.

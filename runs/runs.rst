@@ -97,4 +97,8 @@ own extraction after the routed repair, and the area is the routed standard
 cells of ``scripts/utilization.py``. Its narrow revision routed at +21.8 ps
 setup, +3.2 ps hold and 47.68% utilization. The base revision's sign-off
 missed hold by 0.5 ps at FF on one input-port path, which the flow's last
-stage on the sign-off's parasitics now mends (layout18.rst).
+stage on the sign-off's parasitics now mends (layout18.rst). The recording
+``make signoff`` from a clean clone of commit b5ce18e rebuilt the same
+routed layouts, added 10 and 2 delay cells in that stage, and passed both
+whole sign-offs (setup +31.7 and +22.9 ps, hold +2.4 and +3.5 ps, base and
+narrow; layout18.rst section 5).
