@@ -10,25 +10,23 @@ integration notes in [doc/integration.rst](doc/integration.rst).
 
 ![Routed base revision](runs/routed_base.png)
 
-**Layout 18, the repaired RTL.** Both revisions are laid out from one
-netlist of the RTL of commit 48c438a, which holds engineering change 1's
-extra-pass counter in the sources and five repairs made after release 1.2
-([runs/repairs.rst](runs/repairs.rst)): two-pass beats run at two cycles a
-beat, the input returns to one beat per cycle after an output stall, folds
-of U+023A and U+023E to one byte stay in the crossbar window, bytes beyond
-`in_tkeep` no longer flag a beat, and the functional constraints time
-`scan_en` to every test-enable pin with three cycles. Layout 18 is not
-signed off as a release. Its narrow revision passed its whole sign-off
-(`SIGNOFF PASS oncilla_utx-narrow: 28 passed`). Its base revision's first
-run ended for lack of memory after the slack check had failed on one hold
-end by 0.5 ps at FF. The flow now ends every layout with a hold step on the
-sign-off's own extraction. The base revision with that step passed all 28
-checks of its whole sign-off in a build of its own, and failed only the
-record check, which compared it with release 1.1's recorded figures because
-the run did not record ([runs/layout18.rst](runs/layout18.rst)). The
-recording `make signoff` from a clean checkout, which builds both revisions
-with the hold step, has not run yet. Until it has, `scan_en_capture` stands
-in [signoff/pending](signoff/pending).
+**Layout 18, the repaired RTL, signed off.** Both revisions are laid out
+from one netlist of the RTL of commit 48c438a, which holds engineering
+change 1's extra-pass counter in the sources and five repairs made after
+release 1.2 ([runs/repairs.rst](runs/repairs.rst)): two-pass beats run at
+two cycles a beat, the input returns to one beat per cycle after an output
+stall, folds of U+023A and U+023E to one byte stay in the crossbar window,
+bytes beyond `in_tkeep` no longer flag a beat, and the functional
+constraints time `scan_en` to every test-enable pin with three cycles. The
+last layout stage mends hold on the sign-off's own extraction. `make
+signoff` from a clean clone of commit b5ce18e, with an empty build and
+environment, built both revisions and printed `SIGNOFF PASS
+oncilla_utx-base: 28 passed` and `SIGNOFF PASS oncilla_utx-narrow: 28
+passed`; every own check and the hand-off package of each revision passed
+(22 of 22 steps). Its figures are recorded in `runs/signoff.csv` at commit
+b190392 ([runs/layout18.rst](runs/layout18.rst), section 5). The release
+run of these layouts is not recorded yet. [signoff/pending](signoff/pending)
+is empty.
 
 **Release 1.2 (engineering change 1), not complete.** Release 1.2 applied
 the extra-pass counter and the ID version 0x02 to release 1.1's routed
@@ -55,19 +53,18 @@ die.
 
 ## Targets and measured results
 
-The table gives layout 18. The narrow revision's sign-off figures come from its whole
-sign-off in the `make signoff` at commit c568902, and the base revision's
-from the whole sign-off of its layout with the hold stage of commit
-f596a2a, run in a build of its own (runs/layout18.rst); bench figures from
-the sign-off's bench check on the RTL of commit 48c438a; the rest from the
-flow's reports and the project's own scripts on the same layouts.
+The table gives layout 18. Sign-off figures come from the two whole
+sign-offs of `make signoff` in a clean clone of commit b5ce18e, and own
+checks from the steps of the same run (runs/layout18.rst, section 5);
+bench figures come from the sign-off's bench check on the RTL of commit
+48c438a, the rest from the flow's reports of the same layouts.
 Release 1.1's and 1.2's figures are in their run records.
 
 | Target | Limit | Base | Narrow | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | 28 checks passed, record failed against release 1.1's figures (run not recorded); the run without the hold stage ended for lack of memory | PASS, 28 checks passed (3,803 s) | sign-off |
+| Sign-off | SIGNOFF PASS | PASS, 28 checks passed (3,370 s) | PASS, 28 checks passed (3,966 s) | sign-off |
 | Setup at SS, 5% OCV, both modes | 941 ps, slack >= 0 | +31.7 ps | +22.9 ps | sign-off |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +2.4 ps (FF); -0.5 ps before the hold stage | +2.8 ps (FF) | sign-off |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +2.4 ps (FF), after 10 delay cells of the hold stage | +3.5 ps (FF), after 2 delay cells | sign-off |
 | Port skew | 47.05 ps at SS (5% of the period) | 32.4 ps | 36.9 ps | sign-off |
 | Slew, capacitance, fanout | Liberty limits | electrical passes, 0 pins over; worst slew 265 ps of 320 at SS | electrical passes, 0 pins over; worst slew 266 ps of 320 at SS | sign-off |
 | Static IR drop | <= 3% per rail | VDD 1.52%, VSS 1.40% | VDD 1.46%, VSS 1.27% | sign-off (estimate: SRAM power from the specification) |
@@ -76,7 +73,7 @@ Release 1.1's and 1.2's figures are in their run records.
 | Two-pass beats | 32 input bytes a cycle (two cycles a beat) | 200, 200 and 400 beats in 398, 398 and 798 cycles | same RTL | bench, utf16_ascii run |
 | Rate after an output stall | one beat a cycle | 2,000 of 2,000 cycles after each of six stalls | same RTL | bench, backpressure run |
 | First output byte, no back-pressure | <= 18 cycles | 18 worst over the checked runs; 13 in the workload | same RTL | bench |
-| Capture after `scan_en` changes | three cycles (integration notes, section 3.2) | latest pin 1,687.9 ps after the port; +622.2 ps (two cycles: -318.8 ps) | latest pin 1,459.4 ps after the port; +775.0 ps (two cycles: -166.0 ps) | make flow-scan-enable on the sign-off's SS parasitics |
+| Capture after `scan_en` changes | three cycles (integration notes, section 3.2) | latest pin 1,687.9 ps after the port; +622.2 ps (two cycles: -318.8 ps) | latest pin 1,459.4 ps after the port; +777.1 ps (two cycles: -163.9 ps) | make flow-scan-enable on the sign-off's SS parasitics |
 | Outline | die at most 91,845 um2, about 1.5:1 | core 368.388 x 245.700 um (1.50:1) | core 368.388 x 229.770 um | flow/floorplan.tcl |
 | Start utilization | 44% (base) | 42.56% | 45.49% | layout 18, outline report |
 | Routed utilization | <= 48% | 44.48% | 47.68% | layout 18, scripts/utilization.py |
@@ -85,10 +82,10 @@ Release 1.1's and 1.2's figures are in their run records.
 | Cells | 132,000 (specification 7.1); the sign-off allows 1.5 x 104,000 | 128,120 (sign-off count) | same netlist | sign-off |
 | Scan | 16 balanced chains, shift simulated | 16 chains of 1,577 to 1,578 flip-flops, shift and capture pass | same chains, shift and capture pass | tools/scan_shift.sh |
 | Reset | no control output unknown after reset | passes | passes | tools/fourstate.sh |
-| Coverage | 90% line and branch | lines 96.90%, branches 95.60% | same RTL | sign-off |
-| Mutants | survivors get better tests | 29 of 30 and 17 of 20 control mutants caught; survivors 18 (known), 92, 108 and 110 still need better tests (runs/layout18.rst) | same RTL | sign-off |
+| Coverage | 90% line and branch | lines 97.10%, branches 95.76% | same RTL | sign-off |
+| Mutants | survivors get better tests | 29 of 30 and 18 of 20 control mutants caught; survivors 18 and 92 argued equivalent by hand, 110 changes only the number of fold SRAM accesses (runs/mutants.rst, section 2.2) | same RTL | sign-off |
 | DRC, LVS, routing | no error beyond a stock block's | pass (DRC 0 beyond the stock rules on 190 of 950 windows, 119,118 stock markers; LVS and routing pass) | pass (DRC 0 beyond the stock rules on 183 of 912 windows, 118,228 stock markers; LVS and routing pass) | sign-off |
-| Hand-off package | views, reports, pins, manifest | not written (no recorded sign-off of the held layout in the build) | written and checked, 12 of 12 items | make handoff |
+| Hand-off package | views, reports, pins, manifest | written and checked, 12 of 12 items | written and checked, 12 of 12 items | make handoff |
 
 ## Test command
 
@@ -141,6 +138,32 @@ flow-stage-summary` gives the area by kind and the utilization, `make
 flow-net-buffers` counts the timing buffers by the net that they serve,
 and `make flow-gates` reports every clock gate with the tree behind it and
 fails on an inferred gate of more than 64 registers.
+
+## Known weaknesses
+
+- Mutants 18 and 92 of the sign-off's draw survive. Both are argued
+  equivalent by hand and checked by a monitor and by the same mutation one
+  slot over, but the equivalence checker gave no answer for either, so no
+  formal proof exists. Mutant 110 changes only the number of fold SRAM
+  accesses of a table command, which no test at the ports can see.
+- The reset sweep's step at offset -1, which reaches the register block's
+  drop of an ungranted table command, rests on the exact cycle of the
+  write's handshake. Were that to move by a cycle the step could end DONE,
+  and the check that some step is cancelled would still pass through the
+  step at -2.
+- The bench checks extra-pass counts through each run's sum, not beat by
+  beat, and loads only two one-byte fold targets.
+- After an output stall, with the input offered in every cycle, 34 to 80
+  beats stay in the elastic buffer, so the first byte of a later record
+  waits that long.
+- The Liberty views carry `scan_en`'s setup without the three-cycle path,
+  so the chip must apply the capture rule of the integration notes
+  (section 3.2) itself.
+- The scan bench's captured values are not compared with a model.
+- Both revisions meet hold by less than 4 ps at FF, and the block has not
+  been timed flat inside a chip.
+- Release 1.0 was not rebuilt, and release 1.2's base revision has no
+  release run.
 
 ## Tools
 
