@@ -98,9 +98,9 @@ testbench, mutant and coverage checks; synthesis and the flow through
 placement with its checks; the equivalence check of the placed netlist
 against the RTL; the early sign-off run on the placed layout; and the
 floorplan, scan and SLVT checks. CI runs it from `.ci/run`. A clean clone
-of commit ac36e58 ran `.ci/run` with an empty environment in 22 minutes on
-an otherwise idle machine: the sign-off checks 567 s, synthesis and
-placement 224 s, the equivalence check 61 s, the early sign-off run 420 s
+of commit b5ce18e ran `.ci/run` with an empty environment in 22 minutes
+beside a whole sign-off run: the sign-off checks 587 s, synthesis and
+placement 207 s, the equivalence check 67 s, the early sign-off run 403 s
 and the rest under 20 s.
 
 ```
@@ -117,9 +117,13 @@ writes the hand-off package of each revision. It fails if any step fails
 and lists the failed steps. `make signoff RELEASE=1` runs the sign-off
 under its release bars instead, which fail on any open item, and records
 nothing: its record check compares the figures with the committed
-`runs/signoff.csv` of a recording run. It runs outside CI. On this machine
-the layouts of layout 18 took about 9 (base) and 6 (narrow) minutes on 8
-threads, and a whole sign-off run 63 minutes alone (narrow revision of layout 18) and 95 to 111 minutes beside other runs; the hold stage adds a sign-off extraction of about 20 minutes to each layout. Two sign-off runs at once, or one beside a second extraction, have run this 47 GB machine out of memory (runs/layout18.rst), so run one at a time.
+`runs/signoff.csv` of a recording run. It runs outside CI. On this machine,
+from a clean clone of commit b5ce18e, the layouts took 24 (base) and 21
+(narrow) minutes on 8 threads, 17 and 16 of them the sign-off's extraction
+for the hold stage, and the whole sign-offs 56 and 66 minutes, 2 hours 52
+minutes in all. A whole sign-off peaked at about 30 GB. Two sign-off runs
+at once, or one beside a second extraction, have run this 47 GB machine
+out of memory (runs/layout18.rst), so run one at a time.
 
 ```
 make handoff
