@@ -216,6 +216,6 @@ on both.
 6 Not run
 =========
 
-The release run of these layouts is in the release record. Flat timing of
+The release run of these layouts (release 1.3) is in the release record. Flat timing of
 the block inside a chip, with its own tree and parasitics around it, has
 not been run.

@@ -6,6 +6,32 @@
 Run record: releases of 1.x
 ============================
 
+Release 1.3
+===========
+
+Release 1.3 is commit b190392, layout 18, the repaired RTL with the
+extra-pass counter in the sources (``runs/layout18.rst``). ``make signoff
+RELEASE=1`` ran in the clean clone of the recording run of commit b5ce18e,
+with an empty environment, after the clone was brought to commit b190392,
+which adds only records (the recorded figures in ``runs/signoff.csv``
+among them) and empties the pending list. It found the layouts and views
+up to date. Later commits change records and documents only. The two
+verdict lines were:
+
+::
+
+   SIGNOFF PASS oncilla_utx-base: 29 passed; not applicable: frozen,
+     antenna, rebuilt, levels, faults
+   SIGNOFF PASS oncilla_utx-narrow: 29 passed; not applicable: frozen,
+     antenna, rebuilt, levels, faults
+
+Each run's ``record`` check compared its figures with ``runs/signoff.csv``
+and passed 18 of 18 items. The sign-off runs took 4,065 s (base) and
+3,960 s (narrow) with 7 cores, one after the other. The own checks passed
+on both revisions, and the hand-off package of each revision was written
+and checked (12 of 12 items each); it is not committed. ``make signoff
+RELEASE=1`` ended ``22 passed, 0 failed``, 2 hours 16 minutes in all.
+
 Release 1.2, not complete
 =========================
 

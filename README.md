@@ -24,8 +24,11 @@ environment, built both revisions and printed `SIGNOFF PASS
 oncilla_utx-base: 28 passed` and `SIGNOFF PASS oncilla_utx-narrow: 28
 passed`; every own check and the hand-off package of each revision passed
 (22 of 22 steps). Its figures are recorded in `runs/signoff.csv` at commit
-b190392 ([runs/layout18.rst](runs/layout18.rst), section 5). The release
-run of these layouts is not recorded yet. [signoff/pending](signoff/pending)
+b190392 ([runs/layout18.rst](runs/layout18.rst), section 5). **Release 1.3
+is commit b190392**: `make signoff RELEASE=1` on the same clone at that
+commit printed `SIGNOFF PASS` with 29 checks for both revisions, the
+record check included, and ended 22 of 22 steps
+([runs/release.rst](runs/release.rst)). [signoff/pending](signoff/pending)
 is empty.
 
 **Release 1.2 (engineering change 1), not complete.** Release 1.2 applied
