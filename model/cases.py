@@ -411,6 +411,85 @@ def lone_records(rng):
     return beats
 
 
+# Latency streams: records whose last pass writes two output beats in one
+# cycle, at the input rate that the throttle admits, with out_tready high.
+# The bench repeats the records of each stream to LATENCY_STREAM_BEATS beats
+# or more, in their order or in random order, and checks the latency of
+# every beat. In UTF-8 with CTRL 0x0: A is 64 ASCII letters (64 output
+# bytes), B is 63 letters and FF (66), C is 63 letters and C3, then A9, 62
+# letters and FF (130). In UTF-16LE with CTRL 0x2: U is eight groups of a
+# four-byte letter and two ASCII letters, and one more letter (49 bytes,
+# 66 output bytes in one pass), V is 32 ASCII letters and then U in a
+# second beat (130), and W is 32 ASCII letters (64).
+LATENCY_STREAM_BEATS = 3000
+
+
+def latency_records(rng):
+    def letters(size):
+        return lowercase(rng, size)
+
+    def four_byte():
+        return chr(rng.randrange(0x1F300, 0x1F650)).encode("utf-8")
+
+    def u_part():
+        return b"".join(four_byte() + letters(2) for _ in range(8)) + letters(1)
+
+    def a():
+        return record_beats(letters(64))
+
+    def b():
+        return record_beats(letters(63) + b"\xff")
+
+    def c():
+        return record_beats(letters(63) + b"\xc3\xa9" + letters(62) + b"\xff", sizes=[64, 64])
+
+    def u():
+        return record_beats(u_part(), utf16=True)
+
+    def v():
+        data = letters(32) + u_part()
+        return record_beats(data, utf16=True, sizes=[32, len(data) - 32])
+
+    def w():
+        return record_beats(letters(32), utf16=True)
+
+    streams = [
+        (1, [b(), b(), c(), a()]),
+        (2, [c(), b()]),
+        (1, [u(), u(), v(), w()]),
+        (2, [v(), u()]),
+    ]
+    beats = []
+    for order, records in streams:
+        for record in records:
+            for beat in record:
+                beat.stream = order
+            beats += record
+    return beats
+
+
+def check_latency_streams(beats, result):
+    # Every record of a stream but A and W ends with one pass that writes
+    # two output beats: its last beat's first byte lies in an output beat
+    # before the record's last one.
+    records = {}
+    for beat, beat_result in zip(beats, result.beats):
+        if beat.stream:
+            records.setdefault(beat_result.record, []).append(beat_result)
+    if len(records) != 12:
+        raise RuntimeError(f"illformed: {len(records)} latency stream records, expected 12")
+    two = 0
+    for number, record_beats_ in records.items():
+        output = len(result.records[number].output)
+        last = record_beats_[-1]
+        if any(beat_result.passes != 1 for beat_result in record_beats_):
+            raise RuntimeError(f"illformed: latency stream record {number} has a beat of more than one pass")
+        if output > BEAT_BYTES and last.first is not None and last.first // BEAT_BYTES < (output - 1) // BEAT_BYTES:
+            two += 1
+    if two != 10:
+        raise RuntimeError(f"illformed: {two} latency stream records end with two output beats, expected 10")
+
+
 def run_illformed(rng):
     beats = []
     for utf16 in (False, True):
@@ -422,7 +501,7 @@ def run_illformed(rng):
         beats += record_beats(data, True, utf16, sizes=[64, 0])
         data = ascii_fill(rng, 62) + b"\xf0\x9f"
         beats += record_beats(data, False, utf16, sizes=[64, 0])
-    return beats + lone_records(random.Random(104))
+    return beats + lone_records(random.Random(104)) + latency_records(random.Random(105))
 
 
 # Output stalls with the input at one beat per cycle. The bench repeats
@@ -759,6 +838,8 @@ def beat_word(beat):
     word |= int(beat.rate) << 587
     word |= int(beat.table is not None) << 588
     word |= beat.stall << 589
+    word |= int(beat.stream != 0) << 597
+    word |= int(beat.stream == 2) << 598
     return word
 
 
@@ -888,6 +969,8 @@ def generate(directory=CASE_DIR, quiet=False):
         check_estimates(name, beats, result)
         if name == "backpressure":
             check_backlog(beats, result)
+        if name == "illformed":
+            check_latency_streams(beats, result)
         results[name] = result
         if not quiet:
             line = utx.format_pass_report(name, result)

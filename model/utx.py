@@ -46,6 +46,9 @@ class Beat:
     proven: bool = False
     # The bench holds out_tready low this many cycles before a stall stream.
     stall: int = 0
+    # The bench repeats the records of a latency stream, 1 in their order
+    # and 2 in random order (cases.py, latency streams).
+    stream: int = 0
 
 
 @dataclass

@@ -28,6 +28,9 @@ module oncilla_utx_tb;
   localparam int BACKLOG_SETTLE  = 500;
   localparam int BACKLOG_WINDOW  = 2000;
 
+  localparam int LATENCY_STREAMS      = 4;
+  localparam int LATENCY_STREAM_BEATS = 3000;
+
   localparam logic [11:0] ADDR_ID           = 12'h000;
   localparam logic [11:0] ADDR_CTRL         = 12'h004;
   localparam logic [11:0] ADDR_STATUS       = 12'h008;
@@ -259,6 +262,16 @@ module oncilla_utx_tb;
 
   function automatic int beat_stall(input int i);
     return int'(beat_mem[i][596:589]);
+  endfunction
+
+  // the record is a template of a latency stream, repeated in random order
+  // when bit 598 is set and in its order otherwise
+  function automatic bit beat_stream(input int i);
+    return beat_mem[i][597];
+  endfunction
+
+  function automatic bit beat_stream_random(input int i);
+    return beat_mem[i][598];
   endfunction
 
   task automatic require_file(input string path);
@@ -636,7 +649,7 @@ module oncilla_utx_tb;
     beats = record_last_beat[source] - record_first_beat[source] + 1;
     chunks = (record_length[source] == 0) ? 1 : (record_length[source] + 63) / 64;
     if (beat_count + beats >= MAX_BEATS || chunk_count + chunks + 1 >= MAX_CHUNKS || record_count >= MAX_RECORDS) begin
-      fail("stall streams overflow the bench's arrays");
+      fail("repeated records overflow the bench's arrays");
       return;
     end
     for (int b = 0; b < beats; b++) begin
@@ -684,6 +697,65 @@ module oncilla_utx_tb;
     if (backlog_count > 0)
       $display("CASES    %0d stall streams of %0d beats or more follow, %0d beats and %0d records in all",
                backlog_count, BACKLOG_BEATS, beat_count, record_count);
+  endtask
+
+  // Each run of consecutive template records with the same order flag and
+  // CTRL is repeated into a stream of LATENCY_STREAM_BEATS beats or more,
+  // appended after the run's own records and stall streams.
+  int          stream_count = 0;
+  int          stream_first_record [LATENCY_STREAMS];
+  int          stream_end_record   [LATENCY_STREAMS];
+  int          stream_beats        [LATENCY_STREAMS];
+  bit          stream_random       [LATENCY_STREAMS];
+  logic [1:0]  stream_mode         [LATENCY_STREAMS];
+  int          stream_worst        [LATENCY_STREAMS];
+  longint      stream_samples      [LATENCY_STREAMS];
+
+  task automatic build_latency_streams();
+    int records;
+    int r;
+    int first;
+    int count;
+    int start;
+    int pick;
+    records = record_count;
+    r = 0;
+    while (r < records && !failed) begin
+      if (!beat_stream(record_first_beat[r])) begin
+        r++;
+        continue;
+      end
+      first = r;
+      while (r < records && beat_stream(record_first_beat[r])
+             && beat_stream_random(record_first_beat[r]) == beat_stream_random(record_first_beat[first])
+             && record_mode[r] == record_mode[first]) r++;
+      if (stream_count >= LATENCY_STREAMS) begin
+        fail("more latency streams than the bench holds");
+        return;
+      end
+      count = r - first;
+      start = beat_count;
+      pick = 0;
+      stream_first_record[stream_count] = record_count;
+      stream_random[stream_count] = beat_stream_random(record_first_beat[first]);
+      stream_mode[stream_count] = record_mode[first];
+      stream_worst[stream_count] = -1;
+      stream_samples[stream_count] = 0;
+      while (beat_count - start < LATENCY_STREAM_BEATS && !failed) begin
+        if (stream_random[stream_count]) begin
+          copy_record(first + random_range(0, count - 1));
+        end else begin
+          copy_record(first + pick);
+          pick = (pick + 1) % count;
+        end
+      end
+      stream_end_record[stream_count] = record_count;
+      stream_beats[stream_count] = beat_count - start;
+      stream_count++;
+    end
+    if (stream_count > 0)
+      $display("CASES    %0d latency streams of %0d beats or more follow, %0d beats and %0d records in all",
+               stream_count, LATENCY_STREAM_BEATS, beat_count, record_count);
   endtask
 
   task automatic build_records();
@@ -914,6 +986,12 @@ module oncilla_utx_tb;
       latency = int'(cycle - latency_accept[latency_head]);
       latency_samples++;
       if (latency > worst_latency) worst_latency = latency;
+      for (int s = 0; s < stream_count; s++) begin
+        if (record >= stream_first_record[s] && record < stream_end_record[s]) begin
+          stream_samples[s]++;
+          if (latency > stream_worst[s]) stream_worst[s] = latency;
+        end
+      end
       if (latency_checked && latency > LATENCY_LIMIT) begin
         $display("DETAIL   record %0d has FOLD_EN %0d UTF16 %0d, input beats %0d to %0d; beat %0d accepted at cycle %0d, its byte left in a %0d-byte beat at cycle %0d",
                  record, record_mode[record][0], record_mode[record][1], record_first_beat[record],
@@ -2762,6 +2840,14 @@ module oncilla_utx_tb;
     else
       $display("LATENCY  worst first-byte latency %0d cycles over %0d beats, not checked because out_tready is random",
                worst_latency, latency_samples);
+    for (int s = 0; s < stream_count; s++) begin
+      if (!latency_checked) fail($sformatf("latency stream %0d runs with a random out_tready", s));
+      else if (stream_samples[s] == 0) fail($sformatf("latency stream %0d gave no first byte", s));
+      else
+        $display("LATENCY  stream %0d: CTRL 0x%0h, %s order, %0d beats in %0d records, worst first-byte latency %0d cycles over %0d beats",
+                 s, stream_mode[s], stream_random[s] ? "random" : "fixed", stream_beats[s],
+                 stream_end_record[s] - stream_first_record[s], stream_worst[s], stream_samples[s]);
+    end
     $display("SUMMARY  %0d cycles, %0d AXI4-Lite transfers, %0d table commands, %0d CTRL writes, %0d core and %0d configuration resets",
              cycle, axi_transactions, table_commands, mode_writes, core_resets, cfg_resets);
 
@@ -2825,6 +2911,7 @@ module oncilla_utx_tb;
     load_cases();
     if (failed) return;
     build_backlog_streams();
+    build_latency_streams();
     build_records();
     if (built_records > 0)
       $display("CASES    %0d records built by the bench follow, %0d beats and %0d records in all",

@@ -570,7 +570,9 @@ class CaseFileTest(unittest.TestCase):
                 keep = (word >> 512) & ((1 << 64) - 1)
                 size = keep.bit_length()
                 self.assertEqual(keep, (1 << size) - 1)
-                self.assertEqual(word >> 597, 0)
+                self.assertEqual(word >> 599, 0)
+                if word >> 598 & 1:
+                    self.assertEqual(word >> 597 & 1, 1)
                 data = (word & ((1 << 512) - 1)).to_bytes(64, "little")[:size]
                 beats.append(Beat(data, bool(word >> 576 & 1), bool(word >> 577 & 1),
                                   bool(word >> 578 & 1), (word >> 579) & 0xFF,
