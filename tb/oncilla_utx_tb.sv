@@ -2841,11 +2841,13 @@ module oncilla_utx_tb;
       $display("LATENCY  worst first-byte latency %0d cycles over %0d beats, not checked because out_tready is random",
                worst_latency, latency_samples);
     for (int s = 0; s < stream_count; s++) begin
+      string order;
+      order = stream_random[s] ? "random" : "fixed";
       if (!latency_checked) fail($sformatf("latency stream %0d runs with a random out_tready", s));
       else if (stream_samples[s] == 0) fail($sformatf("latency stream %0d gave no first byte", s));
       else
         $display("LATENCY  stream %0d: CTRL 0x%0h, %s order, %0d beats in %0d records, worst first-byte latency %0d cycles over %0d beats",
-                 s, stream_mode[s], stream_random[s] ? "random" : "fixed", stream_beats[s],
+                 s, stream_mode[s], order, stream_beats[s],
                  stream_end_record[s] - stream_first_record[s], stream_worst[s], stream_samples[s]);
     end
     $display("SUMMARY  %0d cycles, %0d AXI4-Lite transfers, %0d table commands, %0d CTRL writes, %0d core and %0d configuration resets",
