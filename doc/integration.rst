@@ -579,4 +579,4 @@ databases of release 1.1, so for chip integration:
   patterns are made again.
 
 The change's own run record (*Run record: engineering change 1*) gives its
-figures. Section 7's table of chains holds for release 1.1 only.
+figures.

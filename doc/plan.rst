@@ -699,14 +699,11 @@ the integration notes (*Oncilla-UTX integration notes*, sections 2 and 3).
 8 Engineering change 1
 ======================
 
-Release 1.2 adds one counter to the signed-off design of release 1.1 as a
-functional engineering change (ECO). The RTL, testbench and scripts of
-release 1.1 stay as they are, so that the flow still rebuilds its routed
-databases. The change is a scripted stage on those databases, and its RTL,
-model and testbench changes are patches in ``eco/`` that the build applies
-to a copy. The change has its own sign-off configuration, with the
-specification's limits, a table of what it keeps frozen and its own
-targets.
+The extra-pass counter is part of the RTL from release 1.3, and both
+revisions are laid out with it. Release 1.2 applied it to release 1.1's
+layouts by a functional engineering change (ECO), a scripted stage on their
+routed databases with its own sign-off configuration, the specification's
+limits, a table of what it kept frozen and its own targets.
 
 8.1 Extra-pass counter
 ----------------------
@@ -744,11 +741,12 @@ cleared by the core reset, and the counter with them.
 
 The 33 new registers (``u_counters.event_q[5]`` and
 ``u_counters.extra_passes[31:0]``) are on ``clk`` without a clock gate, as
-the other counters are. In the routed layout each takes the nearest leaf of
-the ungated ``clk`` tree, with at most three new sinks a leaf, and the rest
-of the tree is kept. They are scan flip-flops like every other register.
-Each goes into a chain right after a nearby scan flip-flop, so that the 16
-chains stay within one flip-flop of each other (1,577 and 1,578).
+the other counters are, and are scan flip-flops like every other register.
+In release 1.2's changed layouts each took the nearest leaf of the ungated
+``clk`` tree, with at most three new sinks a leaf, and the rest of the tree
+was kept. Each went into a chain right after a nearby scan flip-flop, so
+that the 16 chains stayed within one flip-flop of each other (1,577 and
+1,578).
 
 8.4 Read path
 -------------
@@ -772,13 +770,11 @@ The counter itself needs 33 scan flip-flops (12.0 um2 as SDFHx1), a 32-bit
 incrementer of about 8.5 um2 (as each existing counter in the netlist of
 section 7.1), one more 32-bit input of the read multiplexer with its address
 decode (about 5 um2), and the hold and repair buffers that routing needs.
-The layout change copies the cones of every register whose next state
-changes, so it also rebuilds the read multiplexer and the request
-handshake of the register file, and removes the cells that these cones
-replace. The net growth is smaller than the cells added (run record of
-the change, section 2).
-
-The narrow revision of release 1.1 ends at 47.87% routed utilization of
-its 84,644.5 um2 core (the sign-off's figures: cells, taps and macros over
-the core). That leaves about 110 um2 under the 48% cap, and the change
-with its buffers must stay within it.
+Release 1.2's layout change on release 1.1's layouts copied the cones of
+every register whose next state changed, so it also rebuilt the read
+multiplexer and the request handshake of the register file, and removed the
+cells that these cones replaced. Its net growth was smaller than the cells
+added (run record of the change, section 2). The narrow revision of release
+1.1 ended at 47.87% routed utilization of its 84,644.5 um2 core (the
+sign-off's figures: cells, taps and macros over the core), which left about
+110 um2 under the 48% cap for the change and its buffers.
