@@ -70,8 +70,9 @@ A beat is accepted in a ``clk`` cycle in which ``in_tvalid`` and
 skid buffer takes the beats that arrive while a stage ahead is held.
 ``in_tready`` is low while the core domain is in reset and in the first cycle
 after, while the elastic buffer or the record FIFO lacks room (specification,
-section 5) and while more than 3 passes are owed (specification, section
-4.5). Beats follow the rules of the specification, section 2.1.
+section 5), while more than one beat waits in the elastic buffer
+(specification, section 4.6) and while more than 3 passes are owed
+(specification, section 4.5). Beats follow the rules of the specification, section 2.1.
 
 2.2 Output
 ----------
@@ -235,7 +236,8 @@ TABLE_DATA written while a command waits       the command keeps its copy
 buffer read and write on one macro pair        read first and the write a cycle later from its
                                                write register, or write first and the read a
                                                cycle later when staging writes that pair in the
-                                               next cycle
+                                               next cycle; a read of the beat after a forwarded
+                                               one follows the same rules on the other pair
 CTRL written in mid-record                     applies from the next record
 core reset in mid-transfer                     records in flight discarded, counters cleared,
                                                CTRL and tables kept

@@ -491,8 +491,9 @@ beat in stages 1 and 2, and one more when stage 3 would wait a cycle for
 the beat in stage 1. A beat that reached stage 1 in that cycle counts at its
 most, because its estimate comes a cycle later: 1 pass when proven to take
 one, 8 when flagged at the port and 5 otherwise. ``in_tready`` is high in
-the next cycle when at most 3 passes are owed, the skid buffer is empty and
-the room checks of section 5 pass.
+the next cycle when at most 3 passes are owed, the skid buffer is empty,
+the room checks of section 5 pass and the elastic buffer holds at most one
+beat (section 4.6).
 
 A beat accepted in the next cycle reaches stage 3 four cycles after the
 count at the earliest. The beat accepted in between takes at most 5 passes
@@ -542,7 +543,28 @@ when the elastic buffer is empty. A first byte that does not complete its
 output beat waits for the next beat's pass, so the latency of a beat that
 does not wait is at most 13 cycles (the worst latency of the workload run).
 A beat waits at most 5 cycles at stage 3 (section 4.5), so the latency of a
-beat that waits is at most 18 cycles.
+beat that waits is at most 18 cycles when the elastic buffer is empty.
+
+The elastic buffer adds to this while beats wait in it. A pass writes up to
+67 bytes and a record end can write two beats in one cycle, while the
+output port takes one beat a cycle. A waiting beat lands from its pair's
+write register (a forward) while it is one of the two newest, and otherwise
+by a read of its pair, two cycles later (section 5). While beats wait, each
+written beat takes one access of its pair and each read another, so with
+beats arriving at one a cycle the pairs have no spare access: a cycle that
+a read loses to a write is made up only when fewer beats arrive. The input
+is therefore held while more than one beat waits. When the buffer holds two
+beats or more after a cycle, ``in_tready`` is low two cycles later, and the
+backlog drains before the beats accepted after that arrive. Reads lose as
+few landing cycles as the single-port pairs allow: the read of the beat
+after a forwarded one goes out with the forward, and a read waits a cycle
+where its beat can then be forwarded.
+
+No argument here bounds, for every input, the landing cycles that reads
+lose to writes while the beats accepted before the input is held arrive.
+The bound of 18 cycles with the buffer in use rests on the testbench: the
+latency streams of section 6 give at most 17 cycles, and every run with
+``out_tready`` high stays within 18.
 
 Staging holds the bytes of the current output beat until it is full or the
 record ends. When its oldest byte was accepted 16 cycles ago, staging is
@@ -582,7 +604,13 @@ The elastic buffer holds 128 beats. Beat ``n`` goes to pair ``n mod 2``.
 When a read and a write meet on one pair in a cycle, the read goes first and
 the write is made in the next cycle from the pair's write register. When
 staging writes that pair again in the next cycle, the write goes first
-instead and the read waits a cycle. Each beat's byte count and last flag,
+instead and the read waits a cycle. A waiting beat that is still in its
+pair's write register goes to the output side from there (a forward) when
+no read is in flight, which keeps the order. In a cycle with a forward, the
+beat after it is read from the other pair at once, under the same rules,
+when it will not be in its write register in the next cycle; and a read
+waits a cycle when its beat can be forwarded in the next cycle, once the
+last read in flight has landed. Each beat's byte count and last flag,
 and a 32-entry record FIFO (error flag and first-error offset), are kept in
 registers.
 
@@ -590,7 +618,8 @@ Nothing after stage 3 waits for the elastic buffer, so the input reserves
 room before it accepts a beat. ``in_tready`` is low unless the free entries
 of the buffer cover the most output beats that every beat in flight can still
 write, with one more entry for the bytes in staging, and unless the record
-FIFO has a free entry for a new record.
+FIFO has a free entry for a new record. It is also low while more than one
+beat waits in the buffer (section 4.6).
 
 6 Verification
 ==============
@@ -608,7 +637,10 @@ have no bubble, also where bytes beyond ``in_tkeep`` hold lead bytes. The
 rate records are long records of two-pass beats offered in every cycle
 (UTF-16LE ASCII, two folding two-byte letters in each lane, and encoded
 surrogates each followed by five ASCII bytes), and each must be accepted at
-two cycles a beat or less. Where the case files state a beat's estimate,
+two cycles a beat or less. The latency streams are records whose last pass
+writes two output beats in one cycle, repeated to 3,000 beats or more with
+``out_tready`` high: in UTF-8 in their order and in random order, and in
+UTF-16LE likewise, at the input rate that the throttle admits. Where the case files state a beat's estimate,
 the testbench also compares ``in_tready`` in every cycle with the rule of
 section 4.5. Text is peak-eligible when every beat is well formed, each
 8-byte group holds at most one character unit (a unit carried in counts for

@@ -132,6 +132,15 @@ module oncilla_elastic_buffer import oncilla_pkg::*; (
   logic             next_pair;
   logic             next_hit;
   logic             read_issue;
+  logic             forward_next;
+  logic [1:0][5:0]  pair_index;
+  logic [1:0]       pair_match;
+  logic [1:0][6:0]  pair_count_out;
+  logic [1:0]       pair_last_out;
+  logic             ahead_next_hit;
+  logic             read_ahead;
+  logic             read_any;
+  logic             read_sel_pair;
   logic             buffer_land;
   logic [1:0]       in_flight;
 
@@ -146,6 +155,21 @@ module oncilla_elastic_buffer import oncilla_pkg::*; (
   logic             data_last;
 
   assign read_pair = read_entry[0];
+
+  // The oldest waiting beat and the one after it lie on different pairs,
+  // at one index of each: the even pair's is one more when the oldest beat
+  // is odd. Both pairs' sideband and write registers are looked up there.
+  assign pair_index[0] = read_entry[6:1] + 6'(read_entry[0]);
+  assign pair_index[1] = read_entry[6:1];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      pair_match[p]     = forward_full[p] & (forward_entry[p] == pair_index[p]);
+      pair_count_out[p] = entry_count[p][pair_index[p]];
+      pair_last_out[p]  = entry_last[p][pair_index[p]];
+    end
+  end
+
   assign waiting   = (used != 8'd0);
   assign in_flight = 2'(access_valid) + 2'(data_valid);
 
@@ -161,8 +185,7 @@ module oncilla_elastic_buffer import oncilla_pkg::*; (
   // A beat still in its pair's write register goes straight to the
   // output side, but only with no read in flight, to keep the order.
   assign forward = waiting
-                 & forward_full[read_pair]
-                 & (forward_entry[read_pair] == read_entry[6:1])
+                 & pair_match[read_pair]
                  & ~access_valid
                  & ~data_valid
                  & (out_room != 2'd0);
@@ -175,17 +198,39 @@ module oncilla_elastic_buffer import oncilla_pkg::*; (
                     & ~forward
                     & ({1'b0, in_flight} < {1'b0, out_room});
 
-  assign next_pair  = write_entry[0] ^ write_count[0];
-  assign next_hit   = next_writes[1] | (next_writes[0] & (next_pair == read_pair));
-  assign read_issue = read_ready & ~(pair_write[read_pair] & next_hit);
+  // A read also waits when its beat, still in its write register, can be
+  // forwarded in the next cycle, once the last read in flight has landed:
+  // it then lands a cycle before the read would.
+  assign next_pair    = write_entry[0] ^ write_count[0];
+  assign next_hit     = next_writes[1] | (next_writes[0] & (next_pair == read_pair));
+  assign forward_next = pair_match[read_pair]
+                      & ~pair_write[read_pair]
+                      & ~access_valid
+                      & data_valid;
+  assign read_issue   = read_ready & ~(pair_write[read_pair] & next_hit) & ~forward_next;
+
+  // In a cycle with a forward, the beat after it is read at once when it
+  // will not be in its write register in the next cycle, so that the
+  // change from forwards to reads costs one landing cycle, not two. The
+  // read takes the other pair, under the same rules as a read alone.
+  assign ahead_next_hit = next_writes[1] | (next_writes[0] & (next_pair != read_pair));
+  assign read_ahead     = forward
+                        & (used[7:1] != 7'd0)
+                        & ~(pair_match[~read_pair] & ~pair_write[~read_pair])
+                        & ~pending[~read_pair]
+                        & ~(pair_write[~read_pair] & ahead_next_hit)
+                        & (out_room[1] == 1'b1);
+
+  assign read_any       = read_issue | read_ahead;
+  assign read_sel_pair  = read_ahead ? ~read_pair : read_pair;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_entry <= '0;
       used       <= '0;
     end else begin
-      read_entry <= read_entry + 7'(forward | read_issue);
-      used       <= used + 8'(write_count) - 8'(forward | read_issue);
+      read_entry <= read_entry + 7'(forward) + 7'(read_any);
+      used       <= used + 8'(write_count) - 8'(forward) - 8'(read_any);
     end
   end
 
@@ -193,7 +238,7 @@ module oncilla_elastic_buffer import oncilla_pkg::*; (
     if (rst) begin
       buffer_free <= 8'(ENTRIES);
     end else begin
-      buffer_free <= 8'(ENTRIES) - (used + 8'(write_count) - 8'(forward | read_issue));
+      buffer_free <= 8'(ENTRIES) - (used + 8'(write_count) - 8'(forward) - 8'(read_any));
     end
   end
 
@@ -202,16 +247,16 @@ module oncilla_elastic_buffer import oncilla_pkg::*; (
       access_valid <= 1'b0;
       data_valid   <= 1'b0;
     end else begin
-      access_valid <= read_issue;
+      access_valid <= read_any;
       data_valid   <= access_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_issue) begin
-      access_pair  <= read_pair;
-      access_count <= entry_count[read_pair][read_entry[6:1]];
-      access_last  <= entry_last[read_pair][read_entry[6:1]];
+    if (read_any) begin
+      access_pair  <= read_sel_pair;
+      access_count <= pair_count_out[read_sel_pair];
+      access_last  <= pair_last_out[read_sel_pair];
     end
     if (access_valid) begin
       data_pair  <= access_pair;
@@ -240,7 +285,7 @@ module oncilla_elastic_buffer import oncilla_pkg::*; (
   // next cycle, in which the read goes to the other pair.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      pair_read[p] = read_issue & (read_pair == 1'(p));
+      pair_read[p] = read_any & (read_sel_pair == 1'(p));
       defer[p]     = pair_read[p] & pair_write[p];
     end
   end
@@ -268,7 +313,7 @@ module oncilla_elastic_buffer import oncilla_pkg::*; (
       if (pending[p]) begin
         macro_address[p] <= forward_entry[p];
       end else if (pair_read[p]) begin
-        macro_address[p] <= read_entry[6:1];
+        macro_address[p] <= pair_index[p];
       end else if (pair_write[p]) begin
         macro_address[p] <= pair_entry[p][6:1];
       end
@@ -343,8 +388,8 @@ module oncilla_elastic_buffer import oncilla_pkg::*; (
       land_user  = data_last ? record_user[record_head] : 33'd0;
     end else begin
       land_data  = macro_wdata[read_pair];
-      land_count = entry_count[read_pair][read_entry[6:1]];
-      land_last  = entry_last[read_pair][read_entry[6:1]];
+      land_count = pair_count_out[read_pair];
+      land_last  = pair_last_out[read_pair];
       land_user  = land_last ? record_user[record_head] : 33'd0;
     end
   end
@@ -394,6 +439,7 @@ module oncilla_elastic_buffer import oncilla_pkg::*; (
         assert (!(pending[p] && pair_read[p]));
       end
       assert (pending == 2'b00 || waiting);
+      assert (!(read_issue && read_ahead));
     end
   end
 

@@ -110,6 +110,7 @@ module oncilla_stream_in
   logic              ready_next;
   logic [LANES-1:0]  port_lane_full;
   logic              port_long;
+  logic              backlog_ok;
 
   // ------------------------------------------------------------
   // Acceptance and record state
@@ -425,7 +426,11 @@ module oncilla_stream_in
   assign ready_idle = (record_open || records_left < 6'(RECORD_SLOTS))
                    && !room_left[9] && room_left >= 10'd7;
 
-  assign ready_next = ready_held && (accept ? ready_taken : ready_idle) && !(accept && port_long);
+  // A backlog in the elastic buffer drains before more input is taken: with
+  // more than one beat buffered, in_tready is low in the next cycle.
+  assign backlog_ok = buffer_free >= 8'(BUFFER_BEATS - 1);
+
+  assign ready_next = ready_held && backlog_ok && (accept ? ready_taken : ready_idle) && !(accept && port_long);
 
   always_ff @(posedge clk) begin
     if (rst) begin
