@@ -164,3 +164,129 @@ passed lock, design, bench, coverage (lines 96.8%, branches 95.2%) and
 mutants (47 of 50, runs/mutants.rst), and ``make model-test`` passed its 39
 tests. The layout was not rebuilt past global placement, so placed and
 routed timing of the flag is not known.
+
+3 Record ends that write two beats
+==================================
+
+3.1 The fault
+-------------
+
+Records whose last pass writes two output beats in one cycle, offered in
+every cycle with ``out_tready`` high, left the first byte of a beat more
+than 18 cycles after it was accepted. Commit b1ac93d added four latency
+streams to the ``illformed`` run (specification, section 6): B, B, C, A in
+order and C, B in random order with ``CTRL`` 0x0 (A 64 ASCII letters, B 63
+letters and ``FF``, C 63 letters and ``C3``, then ``A9``, 62 letters and
+``FF``), and the same two orders of three UTF-16LE records with ``CTRL``
+0x2, each repeated by the bench to 3,000 beats or more. The sign-off's
+bench check on the RTL as it stood (``--only design,bench`` at commit
+b1ac93d) failed in the first stream:
+
+::
+
+   FAIL  bench        14 of 15 items passed, 85 s
+         fail run/test=illformed: BENCH FAIL latency 19 cycles for input
+         beat 218 (record 121, byte 0), limit 18 (cycle 14818)
+
+A copy of the bench with the limit lifted, on the same RTL, ran 3,000-beat
+streams of the two UTF-8 orders alone: the worst latency was 79 cycles in
+order and 105 in random order.
+
+3.2 Cause
+---------
+
+A trace of the elastic buffer in that copy showed where landing cycles went
+while beats waited. A waiting beat lands from its pair's write register (a
+forward) while it is one of the two newest, and otherwise by a read of its
+pair, which lands two cycles later. Two kinds of cycle were lost:
+
+- at each change from forwards to reads, two cycles, since the first read
+  was issued only when the last forward had gone;
+- each read that waited because staging wrote its pair in that cycle and
+  again in the next (two writes at a record end, then another write).
+
+While beats wait, each written beat takes one access of its single-port
+pair and each read another. With beats arriving at one a cycle the pairs
+have no spare access, so a lost cycle is made up only when fewer beats
+arrive. The throttle of the repairs after release 1.2 admits these records
+at the full output rate, so only the room check bounded the backlog.
+
+3.3 Trials
+----------
+
+Each trial ran in the copy of the bench, on the two 3,000-beat UTF-8
+streams (worst latency in order, in random order), and some on six of the
+twelve runs (workload, utf16_ascii, multipass, illformed, backpressure and
+mixed). "Held" means ``in_tready`` low while the buffer holds more than the
+given number of beats.
+
+=============================================  ==========  ==========  ==========================
+Change                                         In order    Random      Other runs
+=============================================  ==========  ==========  ==========================
+none                                           79          105         --
+held above 0 beats                             18          18          six runs: workload 1,845
+                                                                       cycles for 1,559 beats;
+                                                                       throttle check fails in
+                                                                       illformed and utf16_ascii;
+                                                                       5 of 6 stall streams below
+                                                                       one beat a cycle
+held above 1 beat                              19          18          six runs pass
+held above 2 beats                             19          22          six runs pass
+held above 4 beats                             22          24          not run
+read of the next beat with a forward, and a    79          105         not run
+read that waits for a forward, not held
+held above 1, read that waits for a forward    19          18          not run
+held above 1, read of the next beat with a     15          18          not run
+forward
+held above 1, both                             15          17          twelve runs pass
+=============================================  ==========  ==========  ==========================
+
+The repair (commit 5424dea) takes the last row. ``in_tready`` is low while
+the buffer held more than one beat in the cycle before; in a cycle with a
+forward the beat after it is read from the other pair at once when it will
+not be in its write register in the next cycle; and a read waits a cycle
+where its beat can be forwarded once the last read in flight has landed.
+Both pairs' sideband is looked up at one index each, which serves the
+forward, the read and the read of the next beat; a first version that
+looked up the next beat's entry on its own gave 36,368.7 um2 at synthesis
+against 36,339.4. The specification (sections 4.5, 4.6, 5 and 6) and the
+interface state the rule and the order.
+
+3.4 After the repair
+--------------------
+
+At commit 5424dea the twelve runs pass in the simulator. The latency
+streams give, worst first-byte latency over each stream:
+
+=========  ========  ========  ================  ===============
+Stream     ``CTRL``  Order     Beats, records    Worst (cycles)
+=========  ========  ========  ================  ===============
+0          0x0       fixed     3,000, 2,400      15
+1          0x0       random    3,000, 1,985      17
+2          0x2       fixed     3,000, 2,400      13
+3          0x2       random    3,001, 1,979      13
+=========  ========  ========  ================  ===============
+
+The UTF-16LE records (U: eight groups of a four-byte letter and two ASCII
+letters and one more letter, 66 output bytes in one pass) have an input
+estimate of 2, so the throttle admits them at two cycles a beat and those
+streams never build a backlog. The workload keeps 68.01 GB/s with no
+bubble, the rate records two cycles a beat, and after each of the six
+output stalls of the ``backpressure`` run the input takes a beat in each of
+the 2,000 cycles of the window, with 12 or 13 beats in flight at its end
+(34 to 80 before).
+
+The rule makes the input's room and record checks (specification, section
+5) redundant by this argument: with at most one beat waiting, the beats in
+flight (at most 15, from the skid buffer to stage 10) reserve at most 75 of
+the 127 free entries, and at most 23 records can be open (those 15, one in
+staging, one waiting, two reads in flight, three in the output queue and
+one in the output register), against 32 slots. A
+monitor in a copy of the RTL counted the cycles in which either check held
+``in_tready`` low while the throttle and the backlog rule let it rise: none
+over the twelve runs. Survivor 28 of the mutation check (runs/mutants.rst)
+follows from this.
+
+No argument bounds, for every input, the landing cycles that reads lose to
+writes while the beats accepted before the input is held arrive, so the
+18-cycle bound with the buffer in use rests on these runs.

@@ -24,6 +24,7 @@ Run        Tree                        Time     Caught      Survivors
 6          commit fb860c5              575 s    47 of 50    3 (18, 93, 99)
 7          commit d5fe5d0              522 s    47 of 50    3 (18, 93, 99)
 8          commit 49fbe5e              1014 s   47 of 50    3 (18, 93, 99)
+9          commit 5424dea              657 s    46 of 50    4 (18, 28, 92, 110)
 =========  ==========================  =======  ==========  =========================
 
 The check draws 30 mutants from all the logic and 20 from control logic. In
@@ -337,6 +338,42 @@ and the bench does not look inside the design, so 110 stays a survivor.
 A count of the fold macros' enabled cycles through their simulation model
 caught it in a trial, and was not kept.
 
+2.3 Latency repair
+------------------
+
+The repair of the latency at record ends (commit 5424dea; runs/latency.rst,
+section 3) changed the elastic buffer and the input throttle. The mutation
+check of ``make quick``'s sign-off run at that commit (657 s) caught 28 of
+30 and 18 of 20 control mutants, and named these survivors:
+
+.. code-block:: text
+
+   survivor 18 (all): rtl/oncilla_front_prefix.sv:45:
+     u_front.u_decoder.u_swing_sum.sum[85] inverted (Yosys's $add, pin Y, bit 5 of 8)
+   survivor 28 (all): rtl/oncilla_stream_in.sv:433: u_front.u_stream_in.ready_idle
+     stuck at 1 in 'accept ? ready_taken : ready_idle', in the logic of
+     u_front.u_stream_in.ready_next
+   survivor 92 (control): rtl/oncilla_back.sv:179: ...
+   survivor 110 (control): rtl/oncilla_table_arbiter.sv:45: 'state == TABLE_IDLE'
+     stuck at 1, in the logic of u_back.u_table.grant
+
+**18**, **92** and **110** are those of section 2.2.
+
+**28** removes the room and record checks from ``in_tready`` in the cycles
+after one without an accepted beat. Since the repair, ``in_tready`` is also
+low while the elastic buffer held more than one beat, and with at most one
+beat waiting these checks cannot bind: the beats in flight, at most 15 from
+the skid buffer to stage 10, reserve at most 75 of the 127 free entries
+against the 7 that the check asks to be left, and at most 23 records can be
+open against 32 slots (runs/latency.rst, section 3.4). A monitor in a copy
+of the RTL counted, over the twelve runs, the cycles in which either room
+check (idle and after a take) held ``in_tready`` low while the throttle and
+the backlog rule let it rise: none in any run, the two runs with a random
+``out_tready`` included. The mutant is argued equivalent by hand and
+checked by that monitor; no formal proof was run, and no test was added,
+since none can tell it apart at the ports if the argument holds. A mutant
+of the checks after a take would survive for the same reason.
+
 3 Open
 ======
 
@@ -357,3 +394,6 @@ monitor and the hand mutations. The checker gave no answer for either, so no
 formal proof of their equivalence exists. A longer budget, a proof with the
 registers of the next segment's swing base and of the fold codes given as
 hints, and the same mutation one slot over as a control were not run.
+
+Survivor 28 (section 2.3) is argued equivalent by hand and checked by a
+monitor over the twelve runs; no formal proof of it was run.
