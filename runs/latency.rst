@@ -287,6 +287,17 @@ monitor in a copy of the RTL counted the cycles in which either check held
 over the twelve runs. Survivor 28 of the mutation check (runs/mutants.rst)
 follows from this.
 
+A probe outside the tree drove the bench of commit 5424dea with other case
+folders in the ``multipass`` run (latency checked, ``out_tready`` high),
+each of about 3,000 beats: the two UTF-8 streams alone (15 and 17 cycles),
+random C and B (17), random mixes of UTF-16LE records like U and V with
+UTF-8 A and B (13), random mixes of A, B and C (a third of them in
+UTF-16LE), U, V and folded records with a letter carried into the last beat
+for four seeds (15, 15, 15 and 16), and
+the mixed run's record generator without gaps for four seeds (18 each,
+from multi-pass beats that wait at stage 3). Every one passed. The probe's
+generator was not kept.
+
 No argument bounds, for every input, the landing cycles that reads lose to
 writes while the beats accepted before the input is held arrive, so the
 18-cycle bound with the buffer in use rests on these runs.

@@ -37,6 +37,7 @@ Run   Commit    Stage reached    WNS (ps)  TNS (ps)      Hold    Overflow  DRC  
 17    3372635   GDS              +22.9     0.0           +3.2    518       0      21,997.4      layout17.rst
 18    60c3274   change, GDS      +22.6     0.0           +5.1    --        0      22,866.7      eco1.rst
 19    48c438a   GDS              +22.8     0.0           +3.1    595       0      22,503.0      layout18.rst
+20    5424dea   GDS              +23.8     0.0           +3.1    248       0      22,850.9      layout19.rst
 ====  ========  ===============  ========  ============  ======  ========  =====  ============  ======================
 
 Run 1 was made on the working tree before the first RTL commit, with the
@@ -102,3 +103,12 @@ stage on the sign-off's parasitics now mends (layout18.rst). The recording
 routed layouts, added 10 and 2 delay cells in that stage, and passed both
 whole sign-offs (setup +31.7 and +22.9 ps, hold +2.4 and +3.5 ps, base and
 narrow; layout18.rst section 5).
+
+Run 20 (layout 19) lays out the RTL of the latency repair (latency.rst,
+section 3), with the flow of layout 18; the figures are the flow's own
+extraction after the routed repair, and the area the routed standard cells
+of ``scripts/utilization.py``. The recording ``make signoff`` from a clean
+clone of commit 5424dea passed the narrow revision's whole sign-off and
+failed the base revision's on port skew at SS alone (52.2 ps against 47.05
+ps; layout19.rst). The port-skew step of commit 1d51845 reads 39.8 ps on
+the base revision; it has not been signed off.
