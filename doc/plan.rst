@@ -701,6 +701,15 @@ the extra-pass counter of section 8 and the repairs of sections 4.4, 4.5
 and 5. Its synthesis (commit b5ce18e) gives 128,517 cells (128,505 standard
 cells and the twelve macros), 25,239 registers and 36,034.1 um2.
 
+The netlist of layout 19 comes from the RTL of commit 5424dea, which adds
+the backlog rule of section 4.6 and the buffer's read order of section 5.
+Its synthesis gives 132,253 cells (132,241 standard cells and the twelve
+macros), 25,239 registers and 36,339.4 um2. By the flow's unit report the
+elastic buffer grew by 112.5 um2. In the same synthesis ``u_back`` and
+``u_stream_out``, whose RTL did not change, grew by 164.8 and 27.4 um2,
+``u_front`` (one comparison more) by 50.6 um2, and the top level fell by
+51.4 um2.
+
 The crossbar (section 4.4) is sized by the window ``W`` and the 67 output
 offsets of a pass. The slot array, shifted by the window base in stage 8,
 spans ``65 + W - 1`` = 96 positions of 27 bits (a valid bit, a
