@@ -136,8 +136,20 @@ the step swapped 50 cells in its second round. On that layout the flow's
 extraction gives +23.6 ps of setup at SS and +3.2 ps of hold at FF, as
 before the swap. Commit 1d51845 makes it part of the step. The narrow
 revision never reaches it, and its routed DEF at that commit is byte for
-byte the one signed off above. The base revision has not been laid out
-again and signed off with the step.
+byte the one signed off above.
+
+A clean clone of commit 22bbd83 routed the base revision with the step
+(byte for byte the trial's DEF, 44.87%, SLVT share 12.44%) and started
+``signoff run -D stage=routed --only parasitics,clocks`` on it. The
+extraction passed (943 s); the clocks check waits for the constraint audit
+and had not reported when the run was stopped. A probe outside the tree
+read the clock arrival of every register at SS from the flow's constraints
+and the sign-off's SS parasitics, without the sign-off's derates: on the
+layout that failed it read 55.8 ps worst, at ``wr_data[963]`` as the
+sign-off did (52.2 ps), with 200 registers over 47.05 ps; on the layout
+with the step, 37.9 ps at the same register and none over. That probe is
+not the sign-off's check, and the base revision has not been signed off
+with the step.
 
 4 Not run
 =========

@@ -25,7 +25,7 @@ against 47.05 (122 of 24,721 registers over, behind the clock gates of
 staging and the elastic buffer); every other check of the base revision
 passed. Every own check of both revisions and both hand-off packages
 passed: 21 of the 22 steps, the base revision's sign-off being the one
-that failed. Its figures are recorded in `runs/signoff.csv`, with the
+that failed. The run's figures are recorded in `runs/signoff.csv`, with the
 excerpts and the routed pictures, at commit 731f665. Commit
 1d51845 changes the flow's port-skew step for such registers (their clock
 gates and buffers take SLVT twins): on the base revision the flow's own
@@ -171,9 +171,10 @@ fails on an inferred gate of more than 64 registers.
   52.2 ps against 47.05 ps, for 122 registers behind the clock gates of
   staging and the elastic buffer. The flow's port-skew step of commit
   1d51845 puts those gates and their buffers in SLVT and reads 39.8 ps with
-  unchanged setup and hold on the flow's extraction, but the base revision
-  has not been laid out and signed off again with it, so no base revision
-  of the current RTL is signed off.
+  unchanged setup and hold on the flow's extraction, and a probe on the
+  sign-off's SS parasitics of that layout read 37.9 ps (runs/layout19.rst,
+  section 3), but the base revision has not been laid out and signed off
+  again with it, so no base revision of the current RTL is signed off.
 - Layout 18 (release 1.3), the last layout signed off in both revisions,
   has the latency fault at record ends that the RTL of commit 5424dea
   mends.
