@@ -156,3 +156,6 @@ with the step.
 
 No release run (``make signoff RELEASE=1``) was made of layout 19. Flat
 timing of the block inside a chip has not been run.
+
+Layout 20 (runs/layout20.rst) laid out both revisions again with the step
+and passed both whole sign-offs.

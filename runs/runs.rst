@@ -38,6 +38,7 @@ Run   Commit    Stage reached    WNS (ps)  TNS (ps)      Hold    Overflow  DRC  
 18    60c3274   change, GDS      +22.6     0.0           +5.1    --        0      22,866.7      eco1.rst
 19    48c438a   GDS              +22.8     0.0           +3.1    595       0      22,503.0      layout18.rst
 20    5424dea   GDS              +23.8     0.0           +3.1    248       0      22,850.9      layout19.rst
+21    0037795   GDS              +23.8     0.0           +3.1    248       0      22,850.9      layout20.rst
 ====  ========  ===============  ========  ============  ======  ========  =====  ============  ======================
 
 Run 1 was made on the working tree before the first RTL commit, with the
@@ -111,4 +112,12 @@ of ``scripts/utilization.py``. The recording ``make signoff`` from a clean
 clone of commit 5424dea passed the narrow revision's whole sign-off and
 failed the base revision's on port skew at SS alone (52.2 ps against 47.05
 ps; layout19.rst). The port-skew step of commit 1d51845 reads 39.8 ps on
-the base revision; it has not been signed off.
+the base revision, and run 21 signs it off.
+
+Run 21 (layout 20) lays out the same netlist with the port-skew step of
+commit 1d51845, which swaps a late register's clock gate and the buffers
+below it to SLVT where no buffer is left to size up; the swap changes no
+wire, so the flow's figures are run 20's. The recording ``make signoff``
+from a clean clone of commit 0037795 passed both whole sign-offs (setup
++28.6 and +30.8 ps, hold +1.79 and +0.47 ps, port skew at SS 35.8 and
+38.7 ps, base and narrow) and every own step, 22 of 22 (layout20.rst).

@@ -6,11 +6,11 @@ oncilla_utx-base,core_area_um2,90512.9
 oncilla_utx-base,die_area_um2,91844
 oncilla_utx-base,excepted_endpoints,51648
 oncilla_utx-base,exceptions,10
-oncilla_utx-base,hold_slack_ns,0.001749
+oncilla_utx-base,hold_slack_ns,0.001788
 oncilla_utx-base,max_delays_ns,10.4466
 oncilla_utx-base,multicycles,5
 oncilla_utx-base,period_ns,0.941
-oncilla_utx-base,power_mw,82.3716
+oncilla_utx-base,power_mw,82.3838
 oncilla_utx-base,setup_slack_ns,0.028633
 oncilla_utx-base,synth_cells,132241
 oncilla_utx-base,timed_endpoints,133496
