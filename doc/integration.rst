@@ -19,36 +19,33 @@ keeps every west, east and south pin where the base revision has it, so the
 chip can take either revision without moving its stream, clock, reset or
 scan wiring.
 
-The figures in these notes come from layout 19, from a netlist of the RTL
+The figures in these notes come from layout 20, from a netlist of the RTL
 of commit 5424dea, which holds the extra-pass counter, the repairs made
 after release 1.2 and the latency repair of the elastic buffer and the
 input throttle. Both revisions were built and run through the whole
-sign-off by one ``make signoff`` from a clean checkout of commit 5424dea,
-whose last layout stage mends hold on the sign-off's own extraction. The
-narrow revision is signed off. The base revision failed the sign-off's
-port skew at SS (52.2 ps against 47.05 ps, section 3.1) and passed every
-other check; the flow's port-skew step of commit 1d51845 mends it in the
-flow's measure, and the base revision has not been laid out again with it.
-A row that still names layout 14, 15, 16, 17 or 18 was not measured again.
+sign-off by one ``make signoff`` from a clean checkout of commit 0037795,
+whose last layout stage mends hold on the sign-off's own extraction, and
+both are signed off. Layout 20's narrow revision is byte for byte layout
+19's. A row that still names layout 14, 15, 16, 17, 18 or 19 was not
+measured again.
 Every table row names its run, so a later layout replaces rows rather than
 text. The runs behind the figures are listed below.
 
 ===================  ========  ==================================================
 Run                  Commit    Result
 ===================  ========  ==================================================
-synthesis            5424dea   132,253 cells (132,241 standard cells and twelve
+synthesis            0037795   132,253 cells (132,241 standard cells and twelve
                                macros), 25,239 registers
-layout 19, base      5424dea   routed to GDS, 1 hold delay cell on the
+layout 20, base      0037795   routed to GDS, 1 hold delay cell on the
                                sign-off's parasitics, hand-off views checked
-layout 19, narrow    5424dea   routed to GDS, 4 hold delay cells on the
+layout 20, narrow    0037795   routed to GDS, 4 hold delay cells on the
                                sign-off's parasitics, hand-off views checked
-sign-off, base       5424dea   ``SIGNOFF FAIL oncilla_utx-base (not signed
-                               off): 27 passed; failed: clocks``
-sign-off, narrow     5424dea   ``SIGNOFF PASS oncilla_utx-narrow: 28 passed``
+sign-off, base       0037795   ``SIGNOFF PASS oncilla_utx-base: 28 passed``
+sign-off, narrow     0037795   ``SIGNOFF PASS oncilla_utx-narrow: 28 passed``
 ===================  ========  ==================================================
 
-The runs are recorded in *Run record: layout 19, both revisions after the
-latency repair*. The narrow revision ends at 47.91% utilization against 48%
+The runs are recorded in *Run record: layout 20, both revisions with the
+SLVT port-skew step*. The narrow revision ends at 47.91% utilization against 48%
 (section 2.3).
 
 2 Outline
@@ -124,19 +121,19 @@ The table gives the outline and utilization of each revision.
 =====================================  ==================  ==================  ===================
 Figure                                 Base                Narrow              Run
 =====================================  ==================  ==================  ===================
-die (um)                               370.548 x 247.860   370.548 x 231.930   layout 19
+die (um)                               370.548 x 247.860   370.548 x 231.930   layout 20
 die area (um\ :sup:`2`)                91,844              85,941              sign-off, both
-core (um)                              368.388 x 245.700   368.388 x 229.770   layout 19
+core (um)                              368.388 x 245.700   368.388 x 229.770   layout 20
 core area (um\ :sup:`2`)               90,513              84,645              sign-off, both
-utilization at the floorplan           42.90%              45.85%              layout 19
-utilization routed                     44.87%              47.91%              layout 19
-routed standard cells (um\ :sup:`2`)   22,850.9            22,806.8            layout 19
-growth over the scan-inserted netlist  8.3%                8.1%                layout 19
+utilization at the floorplan           42.90%              45.85%              layout 20
+utilization routed                     44.87%              47.91%              layout 20
+routed standard cells (um\ :sup:`2`)   22,850.9            22,806.8            layout 20
+growth over the scan-inserted netlist  8.3%                8.1%                layout 20
 =====================================  ==================  ==================  ===================
 
 The scan-inserted netlist has 21,102.2 um\ :sup:`2` of standard cells
 (19,262.2 after synthesis and 1,839.9 of scan flip-flop growth, outline
-report of layout 19), and 48% allows the narrow revision 8.5% over it.
+report of layout 20), and 48% allows the narrow revision 8.5% over it.
 The narrow revision ends 0.09 points under its 48%.
 
 3 Timing budgets
@@ -158,11 +155,10 @@ The table gives the worst slacks of the routed revisions.
 =================================  ==========  ==========  ===================
 Figure                             Base        Narrow      Run
 =================================  ==========  ==========  ===================
-setup slack, SS, both modes        +28.6 ps    +30.8 ps    sign-off, layout 19
-hold slack, SS, TT and FF          +1.7 ps     +0.47 ps    sign-off, layout 19
-port skew at SS (limit 47.1 ps)    52.2 ps,    38.7 ps     sign-off, layout 19
-                                   fails
-worst slew at SS (limit 320 ps)    265 ps      263 ps      sign-off, layout 19
+setup slack, SS, both modes        +28.6 ps    +30.8 ps    sign-off, layout 20
+hold slack, SS, TT and FF          +1.79 ps    +0.47 ps    sign-off, layout 20
+port skew at SS (limit 47.1 ps)    35.8 ps     38.7 ps     sign-off, layout 20
+worst slew at SS (limit 320 ps)    265 ps      263 ps      sign-off, layout 20
 =================================  ==========  ==========  ===================
 
 Both revisions' worst setup paths run from the input register's
@@ -244,16 +240,16 @@ capture.
 
 The table gives the latest arrival of ``scan_en`` at an SE pin at SS,
 counted from the port with the 5% late derate, and the slacks of its check,
-on the sign-off's parasitics of layout 19 (``make flow-scan-enable``).
+on the sign-off's parasitics of layout 20 (``make flow-scan-enable``).
 
 =====================================  ================  ================
 Figure at SS                           Base              Narrow
 =====================================  ================  ================
 latest scan flip-flop pin              1,249.1 ps        1,563.5 ps
 latest clock gate                      1,242.1 ps        1,472.5 ps
-setup slack, three cycles              +1,058.4 ps       +757.7 ps
-setup slack, were it two cycles        +117.4 ps         -183.3 ps
-hold slack at the launch edge          +106.3 ps         +68.1 ps
+setup slack, three cycles              +1,060.2 ps       +757.7 ps
+setup slack, were it two cycles        +119.2 ps         -183.3 ps
+hold slack at the launch edge          +107.3 ps         +68.1 ps
 =====================================  ================  ================
 
 Two cycles miss in the narrow revision, so the rule is three for both. The
@@ -308,17 +304,15 @@ report after routing).
 =========  ======  ===========================  ===========================  ===========
 Clock      Corner  Base, mean (min to max)      Narrow, mean (min to max)    Run
 =========  ======  ===========================  ===========================  ===========
-clk        SS      315.7 ps (220.1 to 397.7)    298.6 ps (202.5 to 361.0)    layout 19
-clk        FF      193.7 ps (142.3 to 245.4)    181.1 ps (130.4 to 216.2)    layout 19
-cfg_clk    SS      313.4 ps (278.5 to 344.1)    296.9 ps (267.1 to 331.3)    layout 19
-cfg_clk    FF      193.0 ps (173.2 to 212.8)    179.9 ps (163.2 to 199.5)    layout 19
+clk        SS      315.3 ps (220.1 to 379.2)    298.6 ps (202.5 to 361.0)    layout 20
+clk        FF      193.6 ps (142.3 to 239.4)    181.1 ps (130.4 to 216.2)    layout 20
+cfg_clk    SS      313.4 ps (278.5 to 344.1)    296.9 ps (267.1 to 331.3)    layout 20
+cfg_clk    FF      193.0 ps (173.2 to 212.8)    179.9 ps (163.2 to 199.5)    layout 20
 =========  ======  ===========================  ===========================  ===========
 
-The mean insertion delay of ``clk`` differs by 17.1 ps at SS between the
-revisions, and the latest sinks by 36.7 ps, so a chip that may take either
-revision should plan its clock for both. The base revision's figures are
-those of the layout that failed port skew (section 3.1); the SLVT gates and
-buffers of the flow's port-skew step would move its latest sinks.
+The mean insertion delay of ``clk`` differs by 16.7 ps at SS between the
+revisions, and the latest sinks by 18.2 ps, so a chip that may take either
+revision should plan its clock for both.
 
 4 Pins
 ======
@@ -326,7 +320,7 @@ buffers of the flow's port-skew step would move its latest sinks.
 Signal pins use M4 to M7. West and east pins alternate between M4 and M6,
 north and south pins between M5 and M7, and M8 and M9 carry power only. The
 table gives each edge's pins, read from the LEF views of layout 14. The
-pin shapes of layout 19's routed DEFs are the same in both revisions.
+pin shapes of layout 20's routed DEFs are the same in both revisions.
 
 =====  =====  =============================================  ======  =====================================
 Edge   Pins   Ports                                          Layers  Span (um)
@@ -353,10 +347,10 @@ checks that compare the revisions' pins.
 ==========================================  ==========================================  ===================
 Check                                       Result                                      Run
 ==========================================  ==========================================  ===================
-the pin compare on the placed               1,229 west, east and south pins compared,   layout 19
+the pin compare on the placed               1,229 west, east and south pins compared,   layout 20
 revisions, ``scripts/pin_compare.py`` on    none differs
 the routed ones
-views check, each revision's LEF            1,339 of 1,339 pins, size equal to the      layout 19,
+views check, each revision's LEF            1,339 of 1,339 pins, size equal to the      layout 20,
                                             routed die                                  ``make flow-views``
 north pins, read from the two LEF views     108 pins, x and layer equal, y 15.930 um    layout 14, and the
                                             lower                                       routed DEFs of
@@ -386,14 +380,14 @@ the block uses at the workload's power and what is left to the chip.
 =========  ========  ========  ===============  ===============  =================
 Revision   VDD drop  VSS drop  Left, VDD        Left, VSS        Run
 =========  ========  ========  ===============  ===============  =================
-base       1.79%     1.46%     1.21%            1.54%            sign-off, 5424dea
-narrow     1.71%     1.74%     1.29%            1.26%            sign-off, 5424dea
+base       1.79%     1.46%     1.21%            1.54%            sign-off, 0037795
+narrow     1.71%     1.74%     1.29%            1.26%            sign-off, 0037795
 =========  ========  ========  ===============  ===============  =================
 
 A chip that may take either revision must hold its own drop to the
 smaller of the two remainders, 1.21% on VDD and 1.26% on VSS. The
-workload's power at TT is 82.37 mW (base) and 80.29 mW (narrow), sign-off
-of layout 19, of which 10.85 and 8.75 mW are the clock tree's. The drop
+workload's power at TT is 82.38 mW (base) and 80.29 mW (narrow), sign-off
+of layout 20, of which 10.86 and 8.75 mW are the clock tree's. The drop
 analysis takes the
 SRAMs' power from the specification's figures, 2.0 mW for each fold macro
 and 1.6 mW for each buffer macro (section 9).
@@ -440,14 +434,14 @@ the routed netlists).
 ==========  ===========  ===============  =================
 Chains      Flip-flops   Data at the end  Run
 ==========  ===========  ===============  =================
-0 to 6      1,578 each   unchanged        layout 19, both
-7 to 15     1,577 each   inverted         layout 19, both
-all         25,239       --               layout 19, both
+0 to 6      1,578 each   unchanged        layout 20, both
+7 to 15     1,577 each   inverted         layout 20, both
+all         25,239       --               layout 20, both
 ==========  ===========  ===============  =================
 
 The check shifts zeros and then a pseudo-random pattern through all 16
 chains at once, 4,894 cycles in all, and passed on both routed netlists of
-layout 19. It then captures once, with ``scan_en`` low and ``test_mode`` high.
+layout 20. It then captures once, with ``scan_en`` low and ``test_mode`` high.
 ``scan_en`` falls at a falling edge of the 10 ns shift clock, the next
 rising edge captures, and ``scan_en`` rises at the falling edge after it.
 The captured bits are shifted out behind zeros, and every chain must differ

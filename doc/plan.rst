@@ -708,7 +708,7 @@ macros), 25,239 registers and 36,339.4 um2. By the flow's unit report the
 elastic buffer grew by 112.5 um2. In the same synthesis ``u_back`` and
 ``u_stream_out``, whose RTL did not change, grew by 164.8 and 27.4 um2,
 ``u_front`` (one comparison more) by 50.6 um2, and the top level fell by
-51.4 um2.
+51.4 um2. Layout 20 lays out the same netlist.
 
 The crossbar (section 4.4) is sized by the window ``W`` and the 67 output
 offsets of a pass. The slot array, shifted by the window base in stage 8,

@@ -74,7 +74,9 @@ The base run took 4,323 s and the narrow run 4,631 s; the whole call took
 Both runs wrote their figures into ``runs/signoff.csv``, which is committed
 with the excerpts (``runs/signoff_excerpt_base.txt``,
 ``runs/signoff_excerpt_narrow.txt``) and the routed pictures of the held
-layouts.
+layouts. The hand-off manifests name commit 0037795 with a dirty tree,
+one file changed: that file is ``runs/signoff.csv``, which the recording
+sign-offs write before the hand-off step.
 
 ==================================  =====================  =====================
 Figure (sign-off unless marked)     Base                   Narrow

@@ -10,44 +10,25 @@ integration notes in [doc/integration.rst](doc/integration.rst).
 
 ![Routed base revision](runs/routed_base.png)
 
-**Layout 19, the latency repair: narrow revision signed off, base revision
-not.** The RTL of commit 5424dea holds the input back while the elastic
-buffer holds more than one beat, and lets the buffer read the beat after a
-forwarded one at once, so that records whose last pass writes two output
-beats no longer build a backlog ([runs/latency.rst](runs/latency.rst),
-section 3); the testbench's latency streams failed before it (19 cycles)
-and pass after it (worst 17). `make signoff` from a clean clone of commit
-5424dea, with an empty build and environment, built both revisions from
-one netlist of that RTL. It printed `SIGNOFF PASS oncilla_utx-narrow:
-28 passed` and `SIGNOFF FAIL oncilla_utx-base (not signed off): 27
-passed; failed: clocks`: the base revision's port skew at SS is 52.2 ps
-against 47.05 (122 of 24,721 registers over, behind the clock gates of
-staging and the elastic buffer); every other check of the base revision
-passed. Every own check of both revisions and both hand-off packages
-passed: 21 of the 22 steps, the base revision's sign-off being the one
-that failed. The run's figures are recorded in `runs/signoff.csv`, with the
-excerpts and the routed pictures, at commit 731f665. Commit
-1d51845 changes the flow's port-skew step for such registers (their clock
-gates and buffers take SLVT twins): on the base revision the flow's own
-measure then reads 39.8 ps, with unchanged setup and hold, and the narrow
-revision's routed DEF stays byte for byte as signed off. The base revision
-has not been laid out and signed off again with it
-([runs/layout19.rst](runs/layout19.rst)), so the base revision of the
-current RTL is not signed off.
+**Layout 20, both revisions signed off.** Both revisions are laid out from
+one netlist of the RTL of commit 5424dea with the flow of commit 0037795.
+`make signoff` from a clean clone of commit 0037795, with an empty build
+and environment, printed `SIGNOFF PASS oncilla_utx-base: 28 passed` and
+`SIGNOFF PASS oncilla_utx-narrow: 28 passed`, and every own check and both
+hand-off packages passed (22 of 22 steps;
+[runs/layout20.rst](runs/layout20.rst)). The run's figures are recorded in
+`runs/signoff.csv`, with the excerpts and the routed pictures, at commit
+46eec58. No release run (`make signoff RELEASE=1`) has been made of
+layout 20. [signoff/pending](signoff/pending) is empty.
 
-**Layout 18 and release 1.3 (commit b190392), signed off, with the latency
-fault.** Layout 18 laid out both revisions from one netlist of the RTL of
-commit 48c438a, which holds engineering change 1's extra-pass counter in
-the sources and five repairs made after release 1.2
-([runs/repairs.rst](runs/repairs.rst)). `make signoff` from a clean clone
-of commit b5ce18e printed `SIGNOFF PASS` with 28 checks for both revisions
-and passed every own check (22 of 22 steps;
-[runs/layout18.rst](runs/layout18.rst), section 5), and `make signoff
-RELEASE=1` at commit b190392 passed both with 29 checks, the record check
-included ([runs/release.rst](runs/release.rst)). Its RTL lets the first
-byte of a beat leave more than 18 cycles after the beat at record ends
-that write two output beats (19 cycles on the latency streams, and up to
-105 on 3,000-beat streams). [signoff/pending](signoff/pending) is empty.
+**Release 1.3 (commit b190392), signed off, with a latency fault.** Layout
+18, from the RTL of commit 48c438a: `make signoff RELEASE=1` passed both
+revisions with 29 checks ([runs/release.rst](runs/release.rst),
+[runs/layout18.rst](runs/layout18.rst)). Its RTL lets the first byte of a
+beat leave more than 18 cycles after the beat at record ends that write two
+output beats (19 cycles on the testbench's latency streams, and up to 105
+on 3,000-beat streams); the RTL of layout 20 holds every checked run to 18
+([runs/latency.rst](runs/latency.rst), section 3).
 
 **Release 1.2 (engineering change 1), not complete.** Release 1.2 applied
 the extra-pass counter and the ID version 0x02 to release 1.1's routed
@@ -74,39 +55,39 @@ die.
 
 ## Targets and measured results
 
-The table gives layout 19. Sign-off figures come from the two whole
-sign-offs of `make signoff` in a clean clone of commit 5424dea, and own
-checks from the steps of the same run (runs/layout19.rst); bench figures
-come from the sign-off's bench check on the RTL of commit 5424dea, the
-rest from the flow's reports of the same layouts. Layout 18's, release
-1.1's and release 1.2's figures are in their run records.
+The table gives layout 20. Sign-off figures come from the two whole
+sign-offs of `make signoff` in a clean clone of commit 0037795, and own
+checks from the steps of the same run (runs/layout20.rst); bench figures
+come from the sign-off's bench check in the same run, on the RTL of commit
+5424dea, the rest from the flow's reports of the same layouts. Layout
+18's, release 1.1's and release 1.2's figures are in their run records.
 
 | Target | Limit | Base | Narrow | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | FAIL: 27 checks passed, clocks failed on port skew (5,392 s) | PASS, 28 checks passed (4,209 s) | sign-off |
+| Sign-off | SIGNOFF PASS | PASS, 28 checks passed (4,323 s) | PASS, 28 checks passed (4,631 s) | sign-off |
 | Setup at SS, 5% OCV, both modes | 941 ps, slack >= 0 | +28.6 ps | +30.8 ps | sign-off |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +1.7 ps (FF, shift mode), after 1 delay cell of the hold stage | +0.47 ps (FF, shift mode), after 4 delay cells | sign-off |
-| Port skew | 47.05 ps at SS (5% of the period) | 52.2 ps at SS, fails (122 of 24,721 registers over); 39.9 ps at TT, 34.8 ps at FF | 38.7 ps at SS; 27.5 ps at TT, 21.6 ps at FF | sign-off |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +1.79 ps (FF, shift mode), after 1 delay cell of the hold stage | +0.47 ps (FF, shift mode), after 4 delay cells | sign-off |
+| Port skew | 47.05 ps at SS (5% of the period) | 35.8 ps at SS; 30.1 ps at TT, 29.3 ps at FF | 38.7 ps at SS; 27.5 ps at TT, 21.6 ps at FF | sign-off |
 | Slew, capacitance, fanout | Liberty limits | electrical passes, 0 pins over; worst slew 265 ps of 320 at SS | electrical passes, 0 pins over; worst slew 263 ps of 320 at SS | sign-off |
 | Static IR drop | <= 3% per rail | VDD 1.79%, VSS 1.46% | VDD 1.71%, VSS 1.74% | sign-off (estimate: SRAM power from the specification) |
-| Power on the workload | -- | 82.37 mW at TT | 80.29 mW at TT | sign-off (estimate) |
+| Power on the workload | -- | 82.38 mW at TT | 80.29 mW at TT | sign-off (estimate) |
 | Peak rate, peak-eligible text | >= 68.0 GB/s | 68.01 GB/s, also with bytes beyond `in_tkeep` | same RTL | bench |
 | Two-pass beats | 32 input bytes a cycle (two cycles a beat) | 200, 200 and 400 beats in 398, 398 and 798 cycles | same RTL | bench, utf16_ascii run |
 | Rate after an output stall | one beat a cycle | 2,000 of 2,000 cycles after each of six stalls, 12 or 13 beats in flight at the end | same RTL | bench, backpressure run |
 | First output byte, no back-pressure | <= 18 cycles | 18 worst over the checked runs; 15, 17, 13 and 13 on the four latency streams; 13 in the workload | same RTL | bench |
-| Capture after `scan_en` changes | three cycles (integration notes, section 3.2) | latest pin 1,249.1 ps after the port; +1,058.4 ps (two cycles: +117.4 ps) | latest pin 1,563.5 ps after the port; +757.7 ps (two cycles: -183.3 ps) | make flow-scan-enable on the sign-off's SS parasitics |
+| Capture after `scan_en` changes | three cycles (integration notes, section 3.2) | latest pin 1,249.1 ps after the port; +1,060.2 ps (two cycles: +119.2 ps) | latest pin 1,563.5 ps after the port; +757.7 ps (two cycles: -183.3 ps) | make flow-scan-enable on the sign-off's SS parasitics |
 | Outline | die at most 91,845 um2, about 1.5:1 | core 368.388 x 245.700 um (1.50:1) | core 368.388 x 229.770 um | flow/floorplan.tcl |
-| Start utilization | 44% (base) | 42.90% | 45.85% | layout 19, outline report |
-| Routed utilization | <= 48% | 44.87% | 47.91% | layout 19, scripts/utilization.py |
+| Start utilization | 44% (base) | 42.90% | 45.85% | layout 20, outline report |
+| Routed utilization | <= 48% | 44.87% | 47.91% | layout 20, scripts/utilization.py |
 | Narrow pins | west, east and south pins as the base's | 1,229 pins compared, none differs | the same compare | scripts/pin_compare.py |
-| SLVT share | <= 28% of instances | 12.40% | 13.25% | scripts/slvt_share.py |
+| SLVT share | <= 28% of instances | 12.44% | 13.25% | scripts/slvt_share.py |
 | Cells | 132,000 (specification 7.1); the sign-off allows 1.5 x 104,000 | 131,648 (sign-off count) | same netlist | sign-off |
 | Scan | 16 balanced chains, shift simulated | 16 chains of 1,577 to 1,578 flip-flops, shift and capture pass | same chains, shift and capture pass | tools/scan_shift.sh |
 | Reset | no control output unknown after reset | passes | passes | tools/fourstate.sh |
 | Coverage | 90% line and branch | lines 98.79%, branches 97.24% | same RTL | sign-off |
 | Mutants | survivors get better tests | 28 of 30 and 18 of 20 control mutants caught; survivors 18, 28 and 92 argued equivalent by hand, 110 changes only the number of fold SRAM accesses (runs/mutants.rst, sections 2.2 and 2.3) | same RTL | sign-off |
 | DRC, LVS, routing | no error beyond a stock block's | pass (DRC 0 beyond the stock rules on 190 of 950 windows, 124,287 stock markers; LVS and routing pass) | pass (DRC 0 beyond the stock rules on 183 of 912 windows, 118,286 stock markers; LVS and routing pass) | sign-off |
-| Hand-off package | views, reports, pins, manifest | written and checked, 12 of 12 items, of the layout that failed sign-off | written and checked, 12 of 12 items | make handoff |
+| Hand-off package | views, reports, pins, manifest | written and checked, 12 of 12 items | written and checked, 12 of 12 items | make handoff |
 
 ## Test command
 
@@ -119,10 +100,10 @@ testbench, mutant and coverage checks; synthesis and the flow through
 placement with its checks; the equivalence check of the placed netlist
 against the RTL; the early sign-off run on the placed layout; and the
 floorplan, scan and SLVT checks. CI runs it from `.ci/run`. A clean clone
-of commit 5424dea ran `.ci/run` with an empty environment in 24 minutes
-(1,429 s, 7 of 7 steps) beside the layouts of a `make signoff` run: the
-sign-off checks 631 s, synthesis and placement 178 s, the equivalence
-check 75 s, the early sign-off run 515 s and the rest under 25 s.
+of commit 0037795 ran `.ci/run` with an empty environment in 21 minutes
+(1,269 s, 7 of 7 steps) beside a layout of a `make signoff` run: the
+sign-off checks 607 s, synthesis and placement 167 s, the equivalence
+check 70 s, the early sign-off run 397 s and the rest under 20 s.
 
 ```
 make signoff
@@ -139,11 +120,11 @@ and lists the failed steps. `make signoff RELEASE=1` runs the sign-off
 under its release bars instead, which fail on any open item, and records
 nothing: its record check compares the figures with the committed
 `runs/signoff.csv` of a recording run. It runs outside CI. On this machine,
-from a clean clone of commit 5424dea, the layouts took 32 (base) and 29
+from a clean clone of commit 0037795, the layouts took 24 (base) and 25
 (narrow) minutes on 8 threads, most of them the sign-off's extraction for
-the hold stage, and the whole sign-offs 90 (base) and 70 (narrow)
-minutes, with a CI run and other simulations beside them for part of the
-time; 3 hours 47 minutes in all. A whole sign-off peaked at about 30 GB. Two sign-off runs
+the hold stage, and the whole sign-offs 72 (base) and 77 (narrow)
+minutes, with a CI run beside the narrow layout; 3 hours 23 minutes in
+all. A whole sign-off peaked at about 30 GB. Two sign-off runs
 at once, or one beside a second extraction, have run this 47 GB machine
 out of memory (runs/layout18.rst), so run one at a time.
 
@@ -167,17 +148,6 @@ fails on an inferred gate of more than 64 registers.
 
 ## Known weaknesses
 
-- The base revision of layout 19 fails the sign-off's port skew at SS:
-  52.2 ps against 47.05 ps, for 122 registers behind the clock gates of
-  staging and the elastic buffer. The flow's port-skew step of commit
-  1d51845 puts those gates and their buffers in SLVT and reads 39.8 ps with
-  unchanged setup and hold on the flow's extraction, and a probe on the
-  sign-off's SS parasitics of that layout read 37.9 ps (runs/layout19.rst,
-  section 3), but the base revision has not been laid out and signed off
-  again with it, so no base revision of the current RTL is signed off.
-- Layout 18 (release 1.3), the last layout signed off in both revisions,
-  has the latency fault at record ends that the RTL of commit 5424dea
-  mends.
 - Mutants 18 and 92 of the sign-off's draw survive. Both are argued
   equivalent by hand and checked by a monitor and by the same mutation one
   slot over, but the equivalence checker gave no answer for either, so no
@@ -208,9 +178,12 @@ fails on an inferred gate of more than 64 registers.
   so the chip must apply the capture rule of the integration notes
   (section 3.2) itself.
 - The scan bench's captured values are not compared with a model.
-- Both revisions of layout 19 meet hold by less than 2 ps at FF (the
-  narrow one by 0.47 ps), and the block has not been timed flat inside a
-  chip.
+- Both revisions of layout 20 meet hold by less than 2 ps at FF (the
+  narrow one by 0.47 ps, the base one by 1.79 ps), on `in_tdata` into the
+  skid buffer, and the block has not been timed flat inside a chip, where
+  hold inside the block may read a few picoseconds worse than alone.
+- Layout 20 has had no release run (`make signoff RELEASE=1`), so no
+  release holds the RTL of the latency repair.
 - Release 1.0 was not rebuilt, and release 1.2's base revision has no
   release run.
 
