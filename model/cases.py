@@ -490,6 +490,50 @@ def check_latency_streams(beats, result):
         raise RuntimeError(f"illformed: {two} latency stream records end with two output beats, expected 10")
 
 
+# Short latency streams from an idle block, with out_tready high: the first
+# is C, A, D, D, C, D, C, D, D, A in UTF-8 with CTRL 0x0 (A, B and C as in
+# the latency streams; D is 61 letters, FF and FE in a beat of 63 kept bytes,
+# 67 output bytes in one pass), and each of the others holds
+# IDLE_STREAM_RECORDS records drawn at random from A, B, C, D and T (64
+# ASCII letters in UTF-16LE, one beat of two passes). The first beat of each
+# stream waits IDLE_GAP cycles, so that it meets an empty pipeline.
+IDLE_STREAMS        = 40
+IDLE_STREAM_RECORDS = 24
+IDLE_GAP            = 40
+
+
+def idle_stream_records(rng):
+    def letters(size):
+        return lowercase(rng, size)
+
+    def a():
+        return record_beats(letters(64))
+
+    def b():
+        return record_beats(letters(63) + b"\xff")
+
+    def c():
+        return record_beats(letters(63) + b"\xc3\xa9" + letters(62) + b"\xff", sizes=[64, 64])
+
+    def d():
+        return record_beats(letters(61) + b"\xff\xfe")
+
+    def t():
+        return record_beats(letters(64), utf16=True)
+
+    streams = [[c, a, d, d, c, d, c, d, d, a]]
+    for _ in range(IDLE_STREAMS):
+        streams.append([rng.choice((a, b, c, d, t)) for _ in range(IDLE_STREAM_RECORDS)])
+    beats = []
+    for makers in streams:
+        for number, make in enumerate(makers):
+            record = make()
+            if number == 0:
+                record[0].gap = IDLE_GAP
+            beats += record
+    return beats
+
+
 def run_illformed(rng):
     beats = []
     for utf16 in (False, True):
@@ -501,7 +545,8 @@ def run_illformed(rng):
         beats += record_beats(data, True, utf16, sizes=[64, 0])
         data = ascii_fill(rng, 62) + b"\xf0\x9f"
         beats += record_beats(data, False, utf16, sizes=[64, 0])
-    return beats + lone_records(random.Random(104)) + latency_records(random.Random(105))
+    return (beats + lone_records(random.Random(104)) + idle_stream_records(random.Random(106))
+            + latency_records(random.Random(105)))
 
 
 # Output stalls with the input at one beat per cycle. The bench repeats
