@@ -269,11 +269,19 @@ def run_utf16_ascii(rng):
         beats += record_beats(data, fold=fold, utf16=True)
         fold = not fold
 
+    # UTF-16LE beats with a lane of eight ill-formed bytes, which the port
+    # flags only in UTF-8 (specification, section 4.5); ill-formed bytes
+    # take two bytes in UTF-16LE, as ASCII does
+    for lane in range(3):
+        data = bytearray(ascii_fill(rng, 2 * BEAT_BYTES))
+        data[8 * lane:8 * lane + 8] = b"\xff" * 8
+        beats += record_beats(bytes(data), fold=lane == 1, utf16=True)
+
     # UTF-16LE ASCII is estimated exactly, one pass for every 32 kept
-    # bytes, and proven to take one pass at stage 1 up to 32 bytes
+    # bytes; a UTF-16LE beat is never proven to take one pass at stage 1
     for beat in beats:
         beat.estimate = max(1, -(-len(beat.data) // 32))
-        beat.proven = len(beat.data) <= 32
+        beat.proven = False
     return beats + rate_records(random.Random(102))
 
 
@@ -904,14 +912,31 @@ def expect_words(record):
     return words
 
 
-def first_word(beat, beat_result):
-    # where the case states them, one pass proven at stage 1 in bit 63 and
-    # the input estimate in 62:60; pass count in 59:56, record in 55:32,
-    # offset of the first byte
+def stage3_hold(beat, beat_result, tail):
+    # The cycles that stage 3 spends on a beat at least (specification,
+    # section 4.6): 1 for a beat proven to take one pass, otherwise one for
+    # every 64 bytes of its bound length and of a unit that may stay open
+    # into the next beat, which only a lead byte among the record's last
+    # three bytes so far can start.
+    if beat.proven:
+        return 1
+    bound = sum(utx.bound_length(unit, beat.fold, beat.utf16) for unit in beat_result.units)
+    carry = not beat.last and any(byte >= 0xC0 for byte in tail[-3:])
+    return -(-(bound + (3 if carry else 0)) // BEAT_BYTES)
+
+
+def first_word(beat, beat_result, hold):
+    # where the case states them, one pass proven at stage 1 in bit 63, the
+    # input estimate in 62:60 and the stage 3 hold in 55:52; pass count in
+    # 59:56, record in 51:32, offset of the first byte
     offset = NO_BYTE if beat_result.first is None else beat_result.first
     if beat.estimate > 7:
         raise ValueError("stated estimate above 7")
-    return (int(beat.proven) << 63) | (beat.estimate << 60) | (beat_result.passes << 56) | (beat_result.record << 32) | offset
+    if beat_result.record >= 1 << 20:
+        raise ValueError("record number above 20 bits")
+    hold = hold if beat.estimate else 0
+    return ((int(beat.proven) << 63) | (beat.estimate << 60) | (beat_result.passes << 56) | (hold << 52)
+            | (beat_result.record << 32) | offset)
 
 
 def write_lines(path, lines):
@@ -944,8 +969,13 @@ def write_run(directory, name, beats):
     lines.append(f"{1 << 559:0{EXPECT_DIGITS}x}")
     write_lines(os.path.join(directory, f"{name}.expect.hex"), lines)
 
-    lines = [f"{first_word(beat, beat_result):0{FIRST_DIGITS}x}"
-             for beat, beat_result in zip(beats, result.beats)]
+    lines = []
+    tail = b""
+    for beat, beat_result in zip(beats, result.beats):
+        tail = (tail + beat.data)[-3:]
+        lines.append(f"{first_word(beat, beat_result, stage3_hold(beat, beat_result, tail)):0{FIRST_DIGITS}x}")
+        if beat.last:
+            tail = b""
     lines.append("f" * FIRST_DIGITS)
     write_lines(os.path.join(directory, f"{name}.first.hex"), lines)
     return result

@@ -19,6 +19,8 @@ module oncilla_decoder
   input  logic [LANES:0][7:0]          in_swing_base,
   input  logic [2:0]                   in_rank_top,
   input  logic [3:0]                   in_estimate,
+  input  logic                         in_one,
+  input  logic                         in_carry,
   output logic                         pass_final,
   output logic [3:0]                   paid_last,
   output logic                         paid_other,
@@ -41,8 +43,14 @@ module oncilla_decoder
   logic [COPIES-1:0][7:0]    base_swing;
   logic [6:0]                start;
   logic [3:0]                owed;
+  logic [2:0]                wait_left;
 
   logic                      active;
+  logic                      final_pass;
+  logic [9:0]                hold_bytes;
+  logic [3:0]                hold;
+  logic [3:0]                cycles;
+  logic [3:0]                wait_after;
   logic [3:0]                owed_now;
   logic [7:0]                next_bound;
   logic [7:0]                next_swing;
@@ -225,23 +233,37 @@ module oncilla_decoder
   end
 
   // The last pass places every unit left, tested on the sums of the beat.
-  assign pass_final = {1'b0, in_bound_base[LANES]} < {1'b0, base_bound[1]} + 9'(PASS_BYTES + 1)
+  assign final_pass = {1'b0, in_bound_base[LANES]} < {1'b0, base_bound[1]} + 9'(PASS_BYTES + 1)
                    && {1'b0, in_swing_base[LANES]} < {1'b0, base_swing[1]} + 9'(WINDOW)
                    && in_rank_top <= rank_copy;
 
-  assign rank_next = pass_final ? 3'd1 : rank == 3'd7 ? rank : rank + 3'd1;
+  assign rank_next = final_pass ? 3'd1 : rank == 3'd7 ? rank : rank + 3'd1;
 
   // A beat leaves with its last pass, so the next beat's first pass
-  // follows in the next cycle. Every stage before takes its own step from
-  // this signal, not from the stage after it, to keep the take short.
-  assign active = in_valid;
+  // follows in the next cycle, unless stage 3 still waits for the beat
+  // before (below). Every stage before takes its own step from pass_final,
+  // not from the stage after it, to keep the take short; the wait reaches
+  // it from a register.
+  assign active = in_valid && wait_left == 3'd0;
+  assign pass_final = final_pass && wait_left == 3'd0;
 
-  // Extra passes paid back to the input throttle: one for every extra
-  // pass, or the whole rest of the estimate with the last pass. Both are
-  // ready early, and the input side picks one by pass_final.
-  assign owed_now = fresh ? in_estimate - 4'd1 : owed;
-  assign paid_last = active ? owed_now : 4'd0;
-  assign paid_other = active && !fresh;
+  // A beat that is not proven to take one pass holds stage 3 for a cycle
+  // for every 64 bytes of its bound length, with three more when a unit
+  // may stay open into the next beat (section 4.6): when its last pass
+  // comes earlier, stage 3 issues no pass for the cycles left. rank counts
+  // the beat's passes up to its last one.
+  assign hold_bytes = {2'b00, in_bound_base[LANES]} + (in_carry ? 10'd3 : 10'd0) + 10'd63;
+  assign hold = in_one ? 4'd1 : hold_bytes[9:6];
+  assign cycles = hold > in_estimate ? hold : in_estimate;
+  assign wait_after = hold > {1'b0, rank} ? hold - {1'b0, rank} : 4'd0;
+
+  // Extra cycles paid back to the input throttle: one for every extra
+  // pass and every cycle of the wait, or the rest of the count less the
+  // wait with the last pass. All are ready early, and the input side picks
+  // by pass_final.
+  assign owed_now = fresh ? cycles - 4'd1 : owed;
+  assign paid_last = active ? owed_now - wait_after : 4'd0;
+  assign paid_other = (active && !fresh) || wait_left != 3'd0;
 
   // ------------------------------------------------------------
   // Pass state
@@ -259,7 +281,7 @@ module oncilla_decoder
       start <= 7'd0;
       owed <= 4'd0;
     end else if (active) begin
-      fresh <= pass_final;
+      fresh <= final_pass;
       rank <= rank_next;
       rank_copy <= rank_next;
       base_bound <= {COPIES{next_bound}};
@@ -270,11 +292,24 @@ module oncilla_decoder
   end
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      wait_left <= 3'd0;
+    end else if (wait_left != 3'd0) begin
+      wait_left <= wait_left - 3'd1;
+    end else if (active && final_pass) begin
+      wait_left <= wait_after[2:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst && active && !fresh) begin
       estimate_covers: assert (owed != 4'd0);
     end
     if (!rst && active) begin
-      last_pass_places_all: assert (pass_final == (next_start == 7'd0));
+      last_pass_places_all: assert (final_pass == (next_start == 7'd0));
+    end
+    if (!rst && active && final_pass) begin
+      wait_covered: assert (wait_after <= owed_now && wait_after < 4'd4);
     end
   end
 
@@ -290,7 +325,7 @@ module oncilla_decoder
     pass_next.segment_first = fresh ? {6'd0, in_form[0] == 3'b000} : start;
     pass_next.segment_last = last_slot;
     pass_next.beat_first_pass = fresh;
-    pass_next.beat_last_pass = pass_final;
+    pass_next.beat_last_pass = final_pass;
     pass_next.accept_stamp = in_stamp;
     pass_next.record = in_record;
   end

@@ -43,6 +43,8 @@ module oncilla_front
   logic [LANES-1:0][4:0]   beat_lane_swing;
   logic [1:0]              beat_head_out;
   logic [3:0]              beat_estimate;
+  logic                    beat_one;
+  logic                    beat_carry;
 
   // stage 2 to stage 3
   logic                    slot_valid;
@@ -57,6 +59,8 @@ module oncilla_front
   logic [LANES:0][7:0]     slot_swing_base;
   logic [2:0]              slot_rank_top;
   logic [3:0]              slot_estimate;
+  logic                    slot_one;
+  logic                    slot_carry;
 
   // stage 3 to the stages before
   logic [3:0]              paid_last;
@@ -99,7 +103,9 @@ module oncilla_front
     .beat_lane_bound   (beat_lane_bound),
     .beat_lane_swing   (beat_lane_swing),
     .beat_head_out     (beat_head_out),
-    .beat_estimate     (beat_estimate)
+    .beat_estimate     (beat_estimate),
+    .beat_one          (beat_one),
+    .beat_carry        (beat_carry)
   );
 
   // stage 2
@@ -121,6 +127,8 @@ module oncilla_front
     .in_lane_swing     (beat_lane_swing),
     .in_head_out       (beat_head_out),
     .in_estimate       (beat_estimate),
+    .in_one            (beat_one),
+    .in_carry          (beat_carry),
     .out_valid         (slot_valid),
     .next_final        (pass_final),
     .out_data          (slot_data),
@@ -133,7 +141,9 @@ module oncilla_front
     .out_bound_base    (slot_bound_base),
     .out_swing_base    (slot_swing_base),
     .out_rank_top      (slot_rank_top),
-    .out_estimate      (slot_estimate)
+    .out_estimate      (slot_estimate),
+    .out_one           (slot_one),
+    .out_carry         (slot_carry)
   );
 
   // stage 3
@@ -153,6 +163,8 @@ module oncilla_front
     .in_swing_base    (slot_swing_base),
     .in_rank_top      (slot_rank_top),
     .in_estimate      (slot_estimate),
+    .in_one           (slot_one),
+    .in_carry         (slot_carry),
     .paid_last        (paid_last),
     .paid_other       (paid_other),
     .pass_valid       (pass_valid),

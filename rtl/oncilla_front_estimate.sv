@@ -149,6 +149,8 @@ module oncilla_front_estimate
     end
   end
 
-  assign one = single || ((!fold || !chars_above[2]) && cuts == 3'd0);
+  // The last count proves one pass for a short UTF-8 beat only: a short
+  // UTF-16LE beat can write more bytes than it holds (section 4.6).
+  assign one = single || (!utf16 && (!fold || !chars_above[2]) && cuts == 3'd0);
 
 endmodule

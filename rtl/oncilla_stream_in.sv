@@ -39,7 +39,9 @@ module oncilla_stream_in
   output logic [LANES-1:0][5:0]  beat_lane_bound,
   output logic [LANES-1:0][4:0]  beat_lane_swing,
   output logic [1:0]             beat_head_out,
-  output logic [3:0]             beat_estimate
+  output logic [3:0]             beat_estimate,
+  output logic                   beat_one,
+  output logic                   beat_carry
 );
 
   // one buffered beat as it arrives
@@ -86,6 +88,13 @@ module oncilla_stream_in
   logic [4:0]        owed_paid;
   logic              estimate_late_new;
   logic [3:0]        estimate_late;
+  logic              one_late;
+  logic              carry_late;
+  logic [LANES-1:0][5:0] bound_late;
+  logic [8:0]        bound_total;
+  logic [9:0]        hold_bytes;
+  logic [3:0]        hold_late;
+  logic [3:0]        cycles_late;
   logic [5:0]        records;
   logic [5:0]        records_next;
   logic [5:0]        records_taken;
@@ -109,6 +118,9 @@ module oncilla_stream_in
   logic              ready_idle;
   logic              ready_next;
   logic [LANES-1:0]  port_lane_full;
+  logic [2:0]        port_lane_high;
+  logic              port_heavy;
+  logic              port_fold;
   logic              port_long;
   logic              backlog_ok;
 
@@ -310,13 +322,29 @@ module oncilla_stream_in
   );
 
   // ------------------------------------------------------------
+  // Stage 3 hold of a beat
+  // ------------------------------------------------------------
+
+  // A beat that is not proven to take one pass holds stage 3 for at least
+  // one cycle for each 64 bytes that its units can write: its bound length
+  // and up to three bytes of a unit left open into the next beat of the
+  // record (specification, section 4.6). Stage 3 finds it from the lane
+  // bases (oncilla_decoder); the throttle adds it up from registered
+  // copies a cycle after the beat enters stage 1. A unit can stay open at
+  // the end of a beat only when one of the record's last three bytes so
+  // far is a lead byte.
+  assign beat_one = estimate_one;
+  assign beat_carry = !beat_last && (tail_next[7:6] == 2'b11 || tail_next[15:14] == 2'b11
+                                     || tail_next[23:22] == 2'b11);
+
+  // ------------------------------------------------------------
   // Long beats at the port
   // ------------------------------------------------------------
 
   // in_tready falls at once behind a folded beat with three kept lead bytes
   // in a lane (a kept continuation byte at byte 0 counts for lane 0). Such a
   // beat can take up to 8 passes, and its estimate reaches the throttle a
-  // cycle late.
+  // cycle late. It falls too behind the heavy beats flagged below.
   // The count is a tree of thermometer codes that stop at three, because
   // in_tdata arrives late in the cycle and adders were too deep.
   function automatic logic [2:0] count_join(input logic [2:0] a, input logic [2:0] b);
@@ -346,16 +374,54 @@ module oncilla_stream_in
     end
   end
 
-  assign port_long = entry_fold && port_lane_full != '0;
+  // A UTF-8 beat is flagged too when one of lanes 0 to 2 holds eight kept
+  // bytes of 80 or above none of which starts a sequence with its next
+  // byte. Its bound length can exceed 192 bytes only when at most two of its
+  // bytes lie outside ill-formed units of one byte (bound 3; any other unit
+  // bounds at most 1.5 bytes for each of its bytes, and a carried unit 4
+  // more), and such two bytes touch two lanes at most. Well-formed text
+  // never leaves such a lane. Below 193 bytes of bound length a beat writes
+  // four output beats at most (specification, section 4.6).
+  always_comb begin
+    logic [3*LANE_BYTES:0][7:0] value;
+    logic [3*LANE_BYTES-1:0]    starts;
+    for (int p = 0; p <= 3 * LANE_BYTES; p++) begin
+      value[p] = in_tdata[8*p +: 8];
+    end
+    for (int p = 0; p < 3 * LANE_BYTES; p++) begin
+      case (value[p])
+        8'hE0:   starts[p] = value[p+1][7:5] == 3'b101;
+        8'hED:   starts[p] = value[p+1][7:5] == 3'b100;
+        8'hF0:   starts[p] = value[p+1][7:6] == 2'b10 && value[p+1][5:4] != 2'b00;
+        8'hF4:   starts[p] = value[p+1][7:4] == 4'h8;
+        default: starts[p] = value[p] >= 8'hC2 && value[p] <= 8'hF3 && value[p+1][7:6] == 2'b10;
+      endcase
+    end
+    for (int lane = 0; lane < 3; lane++) begin
+      port_lane_high[lane] = in_tkeep[LANE_BYTES*lane+LANE_BYTES-1];
+      for (int k = 0; k < LANE_BYTES; k++) begin
+        port_lane_high[lane] = port_lane_high[lane] && value[LANE_BYTES*lane+k][7]
+                            && !starts[LANE_BYTES*lane+k];
+      end
+      if (lane > 0) begin
+        port_lane_high[lane] = port_lane_high[lane] && !starts[LANE_BYTES*lane-1];
+      end
+    end
+    port_heavy = !entry_utf16 && port_lane_high[2:0] != 3'b000;
+  end
+
+  assign port_fold = entry_fold && port_lane_full != '0;
+  assign port_long = port_fold || port_heavy;
 
   // ------------------------------------------------------------
   // Throttle and room checks
   // ------------------------------------------------------------
 
-  // Extra passes owed by accepted beats. A beat adds its own in the cycle
-  // after it enters the input register, from a registered copy of its
-  // estimate, and stage 3 pays them back as it issues them. An estimate
-  // above the real count is paid off with the beat's last pass.
+  // Extra stage 3 cycles owed by accepted beats. A beat adds its own in the
+  // cycle after it enters the input register, from registered copies of
+  // its estimate and its hold (the larger), and stage 3 pays them back as
+  // it spends them, on passes and on the wait after the last pass. What the
+  // count exceeded the real cycles by is paid off with the beat's last pass.
   // The beat reaches stage 3 two cycles after it enters the input
   // register at the earliest, so its own passes are on the count before
   // the first of them is paid. Until its estimate is added the throttle
@@ -371,11 +437,33 @@ module oncilla_stream_in
 
   always_ff @(posedge clk) begin
     estimate_late <= beat_estimate;
+    one_late <= estimate_one;
+    carry_late <= beat_carry;
+    bound_late <= beat_lane_bound;
   end
 
-  assign owed_added = owed + (estimate_late_new ? {1'b0, estimate_late} - 5'd1 : 5'd0);
+  // The stage 3 cycles of a beat are its estimate, or its hold when that
+  // is larger.
+  always_comb begin
+    bound_total = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      bound_total = bound_total + 9'(bound_late[lane]);
+    end
+  end
+
+  assign hold_bytes = {1'b0, bound_total} + (carry_late ? 10'd3 : 10'd0) + 10'd63;
+  assign hold_late = one_late ? 4'd1 : hold_bytes[9:6];
+  assign cycles_late = hold_late > estimate_late ? hold_late : estimate_late;
+
+  always_ff @(posedge clk) begin
+    if (!rst && estimate_late_new) begin
+      hold_within: assert (hold_late <= 4'd4);
+    end
+  end
+
+  assign owed_added = owed + (estimate_late_new ? {1'b0, cycles_late} - 5'd1 : 5'd0);
   assign owed_paid = pass_final ? owed - {1'b0, paid_last} : owed - {4'd0, paid_other};
-  assign owed_next = owed_paid + (estimate_late_new ? {1'b0, estimate_late} - 5'd1 : 5'd0);
+  assign owed_next = owed_paid + (estimate_late_new ? {1'b0, cycles_late} - 5'd1 : 5'd0);
 
   always_ff @(posedge clk) begin
     if (!rst) begin
@@ -392,14 +480,14 @@ module oncilla_stream_in
   assign reserve_next = accept ? reserve_taken : reserve_kept;
   assign busy_next = accept ? (records_taken != 6'd0) : (records_left != 6'd0);
 
-  // Passes that stage 3 still owes after this cycle, from the estimates.
-  // A beat that entered stage 1 this cycle counts at its most, 8 passes
+  // Stage 3 cycles still owed after this cycle, from the estimates and
+  // holds. A beat that entered stage 1 this cycle counts at its most, 8
   // when the port flagged it and 5 otherwise, unless it is proven to take
   // one: its estimate is not ready in time. A cycle in which stage 3 would
   // wait for the beat in stage 1 counts too. A beat accepted in the next
   // cycle then waits at most 5 cycles behind them and the beat accepted in
-  // this one, which takes 5 passes at most or drops in_tready.
-  assign late_extra = estimate_late_new ? estimate_late - 4'd1 : 4'd0;
+  // this one, which holds stage 3 for 5 cycles at most or drops in_tready.
+  assign late_extra = estimate_late_new ? cycles_late - 4'd1 : 4'd0;
   assign new_extra = !input_new ? 3'd0 : beat_long ? 3'd7 : estimate_one ? 3'd0 : 3'd4;
   assign owed_ahead = {1'b0, owed} + {2'b00, late_extra} + {3'b000, new_extra}
                     + {5'd0, beat_valid} + {5'd0, ahead_valid[0]};
@@ -430,7 +518,10 @@ module oncilla_stream_in
   // more than one beat buffered, in_tready is low in the next cycle.
   assign backlog_ok = buffer_free >= 8'(BUFFER_BEATS - 1);
 
-  assign ready_next = ready_held && backlog_ok && (accept ? ready_taken : ready_idle) && !(accept && port_long);
+  // The port's flags arrive last, so each closes the branch of an accepted
+  // beat on its own.
+  assign ready_next = ready_held && backlog_ok
+                   && (accept ? ready_taken && !port_fold && !port_heavy : ready_idle);
 
   always_ff @(posedge clk) begin
     if (rst) begin

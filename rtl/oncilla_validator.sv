@@ -22,6 +22,8 @@ module oncilla_validator
   input  logic [LANES-1:0][4:0]        in_lane_swing,
   input  logic [1:0]                   in_head_out,
   input  logic [3:0]                   in_estimate,
+  input  logic                         in_one,
+  input  logic                         in_carry,
   output logic                         out_valid,
   input  logic                         next_final,
   output logic [511:0]                 out_data,
@@ -34,7 +36,9 @@ module oncilla_validator
   output logic [LANES:0][7:0]          out_bound_base,
   output logic [LANES:0][7:0]          out_swing_base,
   output logic [2:0]                   out_rank_top,
-  output logic [3:0]                   out_estimate
+  output logic [3:0]                   out_estimate,
+  output logic                         out_one,
+  output logic                         out_carry
 );
 
   localparam logic [32:0] COUNT_MAX  = '1;
@@ -62,6 +66,8 @@ module oncilla_validator
   logic [LANES-1:0][4:0] lane_swing;
   logic [1:0]            head_out;
   logic [3:0]            estimate;
+  logic                  beat_one;
+  logic                  beat_carry;
 
   // lane bases and ranks
   logic [3:0][LANES-1:0][7:0] bound_scan;
@@ -135,6 +141,8 @@ module oncilla_validator
       lane_swing <= in_lane_swing;
       head_out <= in_head_out;
       estimate <= in_estimate;
+      beat_one <= in_one;
+      beat_carry <= in_carry;
     end
   end
 
@@ -340,6 +348,8 @@ module oncilla_validator
       out_swing_base <= swing_base;
       out_rank_top <= rank_top;
       out_estimate <= estimate;
+      out_one <= beat_one;
+      out_carry <= beat_carry;
     end
   end
 

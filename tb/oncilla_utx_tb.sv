@@ -235,6 +235,7 @@ module oncilla_utx_tb;
   logic [31:0] first_offset  [MAX_BEATS];
   int          beat_estimate [MAX_BEATS];
   bit          beat_one      [MAX_BEATS];
+  int          beat_hold     [MAX_BEATS];
   int          beat_passes   [MAX_BEATS];
   int          model_passes  [MAX_BEATS];
   int          record_first_beat [MAX_RECORDS];
@@ -325,6 +326,7 @@ module oncilla_utx_tb;
         fail($sformatf("beats line %0d has a tkeep that is not contiguous", i));
       beat_estimate[i] = 0;
       beat_one[i] = 1'b0;
+      beat_hold[i] = 0;
       beat_passes[i] = 0;
       model_passes[i] = 0;
       beat_starts[i] = !open;
@@ -404,9 +406,9 @@ module oncilla_utx_tb;
         fail($sformatf("first file ends early at line %0d", i));
         return;
       end
-      if (int'(first_mem[i][55:32]) != beat_record[i])
+      if (int'(first_mem[i][51:32]) != beat_record[i])
         fail($sformatf("first file gives record %0d for beat %0d, beats file %0d",
-                       first_mem[i][55:32], i, beat_record[i]));
+                       first_mem[i][51:32], i, beat_record[i]));
       first_offset[i] = first_mem[i][31:0];
       model_passes[i] = int'(first_mem[i][59:56]);
 
@@ -415,6 +417,7 @@ module oncilla_utx_tb;
         beat_estimate[i] = int'(first_mem[i][62:60]);
         beat_passes[i] = model_passes[i];
         beat_one[i] = first_mem[i][63];
+        beat_hold[i] = int'(first_mem[i][55:52]);
       end
       if (first_offset[i] != 32'hFFFF_FFFF && first_offset[i] >= record_length[beat_record[i]])
         fail($sformatf("first file gives offset %0d for beat %0d beyond its record", first_offset[i], i));
@@ -528,7 +531,8 @@ module oncilla_utx_tb;
       beat_starts[index] = (b == 0);
       first_offset[index] = built_first[b];
       beat_estimate[index] = estimate;
-      beat_one[index] = (estimate == 1);
+      beat_one[index] = (estimate == 1) && !mode[1];
+      beat_hold[index] = beat_one[index] ? 1 : (out_size + 63) / 64;
       beat_passes[index] = passes;
       model_passes[index] = passes;
     end
@@ -660,6 +664,8 @@ module oncilla_utx_tb;
       beat_starts[index] = (b == 0);
       first_offset[index] = first_offset[record_first_beat[source] + b];
       beat_estimate[index] = beat_estimate[record_first_beat[source] + b];
+      beat_one[index] = beat_one[record_first_beat[source] + b];
+      beat_hold[index] = beat_hold[record_first_beat[source] + b];
       beat_passes[index] = beat_passes[record_first_beat[source] + b];
       model_passes[index] = model_passes[record_first_beat[source] + b];
     end
@@ -1034,14 +1040,37 @@ module oncilla_utx_tb;
   endfunction
 
   // A folded beat with three lead bytes in a lane, a continuation byte at
-  // byte 0 counting for lane 0, as the input port finds it. Bytes beyond
-  // in_tkeep carry no data and do not count.
+  // byte 0 counting for lane 0, as the input port finds it, or a UTF-8
+  // beat in which one of lanes 0 to 2 holds eight kept bytes of 80 or above
+  // none of which starts a sequence with its next byte (specification,
+  // section 4.5). Bytes beyond in_tkeep carry no data and do not count.
+  function automatic bit second_byte(input logic [7:0] lead, input logic [7:0] next);
+    case (lead)
+      8'hE0:   return next >= 8'hA0 && next <= 8'hBF;
+      8'hED:   return next >= 8'h80 && next <= 8'h9F;
+      8'hF0:   return next >= 8'h90 && next <= 8'hBF;
+      8'hF4:   return next >= 8'h80 && next <= 8'h8F;
+      default: return lead >= 8'hC2 && lead <= 8'hF3 && next >= 8'h80 && next <= 8'hBF;
+    endcase
+  endfunction
+
   function automatic bit long_beat(input int i);
     int          leads;
+    bit          clean;
     logic [7:0]  value;
     logic [63:0] keep;
-    if (!record_mode[beat_record[i]][0]) return 1'b0;
     keep = beat_mem[i][575:512];
+    if (!record_mode[beat_record[i]][1]) begin
+      for (int lane = 0; lane < 3; lane++) begin
+        clean = keep[8*lane+7];
+        for (int p = (lane == 0 ? 0 : 8 * lane - 1); p < 8 * lane + 8; p++) begin
+          if (p >= 8 * lane && !beat_mem[i][8*p+7]) clean = 1'b0;
+          if (second_byte(beat_mem[i][8*p +: 8], beat_mem[i][8*(p+1) +: 8])) clean = 1'b0;
+        end
+        if (clean) return 1'b1;
+      end
+    end
+    if (!record_mode[beat_record[i]][0]) return 1'b0;
     for (int lane = 0; lane < 8; lane++) begin
       leads = (lane == 0 && keep[0] && beat_mem[i][7:6] == 2'b10) ? 1 : 0;
       for (int k = 0; k < 8; k++) begin
@@ -1111,14 +1140,15 @@ module oncilla_utx_tb;
   endtask
 
   // Each beat moves from the port to stage 1, 2 and 3 as soon as the stage
-  // ahead frees, and stays in stage 3 for its passes. The passes owed after
-  // a cycle count each beat in stage 1 or later at its estimate less the
-  // passes issued, until its last pass; a beat that reached stage 1 in that
-  // cycle counts 1 when proven to take one pass, 8 when flagged at the port
-  // and 5 otherwise; and a cycle in which stage 3 would wait for a beat in
-  // stage 1 counts one more. in_tready is high in the next cycle when no
-  // beat is in the skid buffer, at most 3 passes are owed, and no flagged
-  // beat was accepted in this one.
+  // ahead frees, and stays in stage 3 for its passes, and after its last
+  // pass until it has held stage 3 for its hold. The cycles owed after a
+  // cycle count each beat in stage 1 or later at the larger of its estimate
+  // and its hold less the cycles spent, until its last one; a beat that
+  // reached stage 1 in that cycle counts 8 when flagged at the port, 1 when
+  // proven to take one pass and 5 otherwise; and a cycle in which stage 3
+  // would wait for a beat in stage 1 counts one more. in_tready is high in
+  // the next cycle when no beat is in the skid buffer, at most 3 cycles are
+  // owed, and no flagged beat was accepted in this one.
   task automatic throttle_step(input bit accepted, input int index);
     longint owed;
     bit     waiting;
@@ -1174,10 +1204,10 @@ module oncilla_utx_tb;
         throttle_first[at] = throttle_stage2[at] + 1;
         if (throttle_end[at - 1] > throttle_first[at]) throttle_first[at] = throttle_end[at - 1];
       end
-      throttle_end[at]    = throttle_first[at] + beat_passes[index];
-      throttle_est[at]    = beat_estimate[index];
-      throttle_passes[at] = beat_passes[index];
-      throttle_cost[at]   = beat_one[index] ? 1 : (long_beat(index) ? 8 : 5);
+      throttle_passes[at] = (beat_hold[index] > beat_passes[index]) ? beat_hold[index] : beat_passes[index];
+      throttle_end[at]    = throttle_first[at] + throttle_passes[at];
+      throttle_est[at]    = (beat_hold[index] > beat_estimate[index]) ? beat_hold[index] : beat_estimate[index];
+      throttle_cost[at]   = long_beat(index) ? 8 : (beat_one[index] ? 1 : 5);
       throttle_count++;
     end
   endtask
@@ -1236,7 +1266,7 @@ module oncilla_utx_tb;
       if (throttle_on && in_tvalid === 1'b1 && beat_passes[offer_index] > 0 && throttle_ready) begin
         throttle_checks++;
         if (in_tready !== 1'b1)
-          fail($sformatf("in_tready low for input beat %0d (record %0d) with at most 3 passes owed",
+          fail($sformatf("in_tready low for input beat %0d (record %0d) with at most 3 stage 3 cycles owed",
                          offer_index, beat_record[offer_index]));
       end
 
@@ -1245,7 +1275,7 @@ module oncilla_utx_tb;
       if (throttle_on && !throttle_ready) begin
         throttle_low_checks++;
         if (in_tready !== 1'b0)
-          fail($sformatf("in_tready high with %0d passes owed or a beat in the skid buffer", throttle_counter));
+          fail($sformatf("in_tready high with %0d stage 3 cycles owed or a beat in the skid buffer", throttle_counter));
       end
 
       if (out_tvalid === 1'b1 && out_tready === 1'b1) begin
@@ -2799,7 +2829,7 @@ module oncilla_utx_tb;
     if (test_name == "utf16_ascii" || test_name == "illformed") begin
       if (throttle_checks == 0 || throttle_low_checks == 0)
         fail($sformatf("%s: in_tready was never compared with the throttle model", test_name));
-      $display("CHECK    throttle: in_tready high in %0d cycles in which at most 3 passes were owed and low in %0d in which more were or the skid buffer held a beat",
+      $display("CHECK    throttle: in_tready high in %0d cycles in which at most 3 stage 3 cycles were owed and low in %0d in which more were or the skid buffer held a beat",
                throttle_checks, throttle_low_checks);
     end
     if (backlog_count > 0) begin

@@ -602,10 +602,12 @@ class CaseFileTest(unittest.TestCase):
             expected = [(beat.passes << 56) | (beat.record << 32)
                         | (0xFFFFFFFF if beat.first is None else beat.first)
                         for beat in result.beats]
-            self.assertEqual([word & ((1 << 60) - 1) for word in words[:-1]], expected)
+            self.assertEqual([word & ((1 << 60) - 1) & ~(0xF << 52) for word in words[:-1]], expected)
             for word, beat in zip(words[:-1], result.beats):
                 estimate = (word >> 60) & 0x7
+                hold = (word >> 52) & 0xF
                 self.assertTrue(estimate == 0 or estimate >= beat.passes)
+                self.assertTrue(hold <= 4 and (estimate != 0 or hold == 0))
 
     def test_extra_passes(self):
         # Peak-eligible text adds no extra pass, and UTF-16LE ASCII one for
