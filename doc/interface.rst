@@ -71,8 +71,9 @@ skid buffer takes the beats that arrive while a stage ahead is held.
 ``in_tready`` is low while the core domain is in reset and in the first cycle
 after, while the elastic buffer or the record FIFO lacks room (specification,
 section 5), while more than one beat waits in the elastic buffer
-(specification, section 4.6) and while more than 3 passes are owed
-(specification, section 4.5). Beats follow the rules of the specification, section 2.1.
+(specification, section 5), while more than 3 stage 3 cycles are owed, and
+in the cycle after a beat that the port flags (specification, section 4.5).
+Beats follow the rules of the specification, section 2.1.
 
 2.2 Output
 ----------
@@ -233,11 +234,14 @@ two AXI4-Lite requests to one register         served in acceptance order
 AXI4-Lite write and read valid together        write first, the read returns the written value
 TABLE_CMD while TABLE_BUSY                     ignored
 TABLE_DATA written while a command waits       the command keeps its copy
-buffer read and write on one macro pair        read first and the write a cycle later from its
-                                               write register, or write first and the read a
-                                               cycle later when staging writes that pair in the
-                                               next cycle; a read of the beat after a forwarded
-                                               one follows the same rules on the other pair
+buffer read and write on one macro pair        only after ``out_tready`` was low: read first and
+                                               the write a cycle later from its write register,
+                                               or write first and the read a cycle later when
+                                               staging writes that pair in the next cycle; a
+                                               read of the beat after a forwarded one follows
+                                               the same rules on the other pair. With
+                                               ``out_tready`` high every waiting beat lands from
+                                               its write register (specification, section 4.6)
 CTRL written in mid-record                     applies from the next record
 core reset in mid-transfer                     records in flight discarded, counters cleared,
                                                CTRL and tables kept

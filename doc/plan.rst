@@ -479,44 +479,69 @@ continuation byte and kept to their length, with the carried unit in lane 0,
 so it is never below the lookup units. The estimate is exact for
 peak-eligible beats, for UTF-16LE beats of ASCII and for the beats of the
 rate records (section 6). A beat is proven at stage 1 to take one pass when
-its estimate is 1 by the first rule or by the last count.
+its estimate is 1 by the first rule, or by the last count in UTF-8.
 
-A counter holds the extra passes owed by the beats accepted so far. It grows
-by the estimate less one in the cycle after a beat reaches stage 1, from a
-registered copy of the estimate, falls by one for each extra pass that
-stage 3 issues, and gives back what the estimate exceeded the real count at
-the beat's last pass. After each cycle the throttle counts the passes still
-owed: the counter, the copy that is not yet added, the first pass of each
-beat in stages 1 and 2, and one more when stage 3 would wait a cycle for
-the beat in stage 1. A beat that reached stage 1 in that cycle counts at its
-most, because its estimate comes a cycle later: 1 pass when proven to take
-one, 8 when flagged at the port and 5 otherwise. ``in_tready`` is high in
-the next cycle when at most 3 passes are owed, the skid buffer is empty,
-the room checks of section 5 pass and the elastic buffer holds at most one
-beat (section 4.6).
+A beat that is not proven to take one pass also has a hold: one stage 3
+cycle for every 64 bytes, rounded up, of its bound length (the sum of the
+bound lengths of its units, section 4.4) and of three bytes more when a unit
+may stay open into the next beat of the record, which only a lead byte
+among the record's last three bytes so far allows. A proven beat's hold is
+1. When a beat's last pass comes before it has held stage 3 for its hold,
+stage 3 issues no pass in the cycles left. The hold is at most 4, since a
+beat's bound length is at most three bytes for each kept byte and four for a
+carried unit (196). The stage 3 cycles of a beat are its passes and the
+cycles left of its hold, at most the larger of its estimate and its hold.
+
+A counter holds the extra stage 3 cycles owed by the beats accepted so far.
+It grows by the larger of the estimate and the hold, less one, in the cycle
+after a beat reaches stage 1, from registered copies of the estimate and of
+the hold's terms, falls by one for each cycle that stage 3 spends on a beat
+after its first, and gives back what it was counted above its real cycles
+at the beat's last pass. After each cycle the throttle counts the stage 3
+cycles still owed: the counter, the copy that is not yet added, the first
+cycle of each beat in stages 1 and 2, and one more when stage 3 would wait a
+cycle for the beat in stage 1. A beat that reached stage 1 in that cycle
+counts at its most, because its estimate comes a cycle later: 8 when
+flagged at the port, otherwise 1 when proven to take one pass and 5 when
+not.
+``in_tready`` is high in the next cycle when at most 3 cycles are owed, the
+skid buffer is empty, the room checks of section 5 pass and the elastic
+buffer holds at most one beat (section 5).
 
 A beat accepted in the next cycle reaches stage 3 four cycles after the
-count at the earliest. The beat accepted in between takes at most 5 passes
-unless it is flagged, so the later one waits at most ``max(2, D) + 5 - 3``
-cycles at stage 3, 5 for a count ``D`` of 3. Two-pass beats are accepted
-two in every four cycles, 32 input bytes per cycle. Beats that arrive while
-a stage ahead is held wait in the two-entry skid buffer.
+count at the earliest. The beat accepted in between holds stage 3 for at
+most 5 cycles unless it is flagged, so the later one waits at most
+``max(2, D) + 5 - 3`` cycles at stage 3, 5 for a count ``D`` of 3. Two-pass
+beats are accepted two in every four cycles, 32 input bytes per cycle; the
+hold of such a beat of the rate records (section 6) is at most 2. Beats
+that arrive while a stage ahead is held wait in the two-entry skid buffer.
 
 A beat that can take more than 5 passes is found at the port in the cycle
 in which it is accepted, a cycle before its estimate exists. It is a beat
 of a record with folding on in which some lane holds three or more kept
 lead bytes (``C2`` to ``F4``), a kept continuation byte at byte 0 counting
-as one for lane 0. Bytes beyond ``in_tkeep`` carry no data and are not
-counted. ``in_tready`` is low in the cycle after such a beat is accepted,
-so no beat is accepted right behind it, and the throttle counts the beat at
-8 passes until its estimate is added. Peak-eligible text and UTF-16LE text of ASCII
-have no such lane.
+as one for lane 0. The port flags in the same way a beat with UTF-8 output
+in which one of lanes 0 to 2 holds eight kept bytes of ``80`` or above, none
+of which starts a sequence with the byte after it (a lead byte followed by a
+valid second byte, section 2.2). A beat whose bound length exceeds 192
+bytes, the only kind that can write five output beats in its passes
+(section 4.6), has such a lane: an ill-formed unit of one byte bounds 3
+bytes, any other unit at most 1.5 for each of its bytes and a carried unit
+4 more, so at least 62 of its bytes are such units, and the two others touch
+two lanes at most. Well-formed text has no such lane, since a lane of eight
+bytes of ``80`` or above holds the start of a sequence, or its first byte
+ends one that starts in the lane before. Bytes beyond ``in_tkeep`` carry no
+data and are not counted. ``in_tready`` is low in the cycle after a flagged
+beat is accepted, so no beat is accepted right behind it, and the throttle
+counts the beat at 8 until its estimate is added. Peak-eligible text and
+UTF-16LE text of ASCII are never flagged.
 
 Every lookup unit starts with a lead byte of its lane, except a carried
 unit, whose first byte in the beat is a continuation byte at byte 0. A beat
 that is not flagged therefore has ``L`` of 2 at most and one rank stop at
 most, and takes at most ``1 + floor(63 / 16) + 1 = 5`` passes (section 4.4)
-in either encoding, with folding on or off. The search over the model's
+in either encoding, with folding on or off, and holds stage 3 for at most 5
+cycles. The search over the model's
 planner, kept to beats that are not flagged, found 5 passes in UTF-8 and 3
 in UTF-16LE. The same search found a 6-pass beat at once when the carried
 unit was not counted, or when four lead bytes were needed.
@@ -545,26 +570,84 @@ does not wait is at most 13 cycles (the worst latency of the workload run).
 A beat waits at most 5 cycles at stage 3 (section 4.5), so the latency of a
 beat that waits is at most 18 cycles when the elastic buffer is empty.
 
-The elastic buffer adds to this while beats wait in it. A pass writes up to
-67 bytes and a record end can write two beats in one cycle, while the
-output port takes one beat a cycle. A waiting beat lands from its pair's
-write register (a forward) while it is one of the two newest, and otherwise
-by a read of its pair, two cycles later (section 5). While beats wait, each
-written beat takes one access of its pair and each read another, so with
-beats arriving at one a cycle the pairs have no spare access: a cycle that
-a read loses to a write is made up only when fewer beats arrive. The input
-is therefore held while more than one beat waits. When the buffer holds two
-beats or more after a cycle, ``in_tready`` is low two cycles later, and the
-backlog drains before the beats accepted after that arrive. Reads lose as
-few landing cycles as the single-port pairs allow: the read of the beat
-after a forwarded one goes out with the forward, and a read waits a cycle
-where its beat can then be forwarded.
+The elastic buffer adds to this only while beats wait in it. Count cycles
+at staging, whose passes come from stage 3 seven cycles earlier without a
+stall: each cycle at staging is a pass, a cycle of a hold (section 4.5) or
+an empty cycle. In cycle ``t`` staging writes ``W(t)`` output beats, at most
+two; a record end that leaves a third writes it in the next cycle, and it is
+counted here in the cycle of its record end. With ``out_tready`` high the
+output port takes a beat in every cycle, so when a beat lands in every cycle
+in which one waits, the backlog after cycle ``t`` is
+``Q(t) = max(0, Q(t - 1) + W(t) - 1)``, and an output beat written in cycle
+``t`` leaves ``Q(t - 1)`` cycles later than it would with the buffer empty.
 
-No argument here bounds, for every input, the landing cycles that reads
-lose to writes while the beats accepted before the input is held arrive.
-The bound of 18 cycles with the buffer in use rests on the testbench: the
-latency streams of section 6 give at most 17 cycles, and every run with
-``out_tready`` high stays within 18.
+*Writes.* Over any run of consecutive cycles, staging writes at most two
+beats more than the run has cycles, so ``Q`` is at most 2. Within a record,
+add up the bytes written so far and the bytes of a unit that is still open
+into the next beat. A beat proven by the first rule adds at most its kept
+bytes, at most 64: its units write no more bytes than they hold, so what it
+writes of a unit carried in was counted with the beat before. A beat proven
+by the last count adds at most 3 × 15 + 4 + 3 = 52. Any other beat adds at
+most its bound length and three open bytes, at most 64 times its hold. So
+after each of its beats a record has written at most 64 bytes for each
+stage 3 cycle that it has spent, and its output beats, written as these
+bytes fill them and the rest at the record end, are no more than those
+cycles. A run that starts inside a record finds at most 63 bytes in staging
+and three open bytes counted before it, and a pass writes at most 67
+bytes, so that record writes at most two beats more than its cycles in the
+run (``floor((63 + 3 + 67 p) / 64) + 1`` for ``p`` passes, up to 20);
+the records that start in the run write no more than their cycles. A flush
+beat (section 2.1) is the one write that this count does not cover. It is
+written 16 cycles after its oldest byte's beat was accepted, when that
+beat's first pass reached staging ``10 + w`` cycles after acceptance and
+nothing has been written since; by the bound below the backlog has then run
+out, and the flush leaves staging empty, so the count starts afresh.
+
+*Landing.* Beat ``n`` stays in its pair's write register until beat
+``n + 2`` is written there, and the register still shows it in that cycle.
+While at most two beats wait after each cycle, the oldest waiting beat has
+at most one beat written after it, so it is in its write register in the
+cycle in which it lands: it lands from there (a forward) in every cycle,
+and no beat is read from a macro. With ``out_tready`` high the elastic
+buffer therefore lands a beat in every cycle in which one waits, as the
+recursion above assumes, by induction over the cycles from reset.
+
+*Latency.* Let beat ``X`` issue its first pass ``w`` cycles after it reaches
+stage 3, and let ``Q`` be the backlog when that pass reaches staging. If the
+output beat that carries ``X``'s first byte is written there, it leaves
+``12 + w + Q`` cycles after ``X`` was accepted. If it is written by a later
+pass or as a flush beat, nothing is written in the cycles between and the
+backlog falls by one in each, so it leaves at the later of 18 cycles (the
+bound with the buffer empty) and ``12 + w + Q``. It remains to show
+``w + Q <= 6``. When ``X`` does not wait, ``Q <= 2`` gives 14 cycles.
+Otherwise ``X`` waits behind ``Y``, the beat accepted in the cycle before it,
+which holds stage 3 for ``c`` cycles (5 at most) after waiting at most
+``max(2, D) - 2`` itself, so that ``w`` is at most ``max(2, D) - 3 + c``.
+After ``Y``'s cycles the backlog is the larger of ``Q_Y + W_Y - c``, with
+``Q_Y`` the backlog before ``Y``'s first pass (at most 2) and ``W_Y`` the
+beats that ``Y``'s passes write, and of ``W_i - (c - i + 1)`` over ``Y``'s
+passes ``i``, with ``W_i`` the beats written from pass ``i`` on. Hence
+
+``w + Q <= max(2, D) - 3 + max(Q_Y + W_Y, max(i - 1 + W_i))``.
+
+With at most 63 bytes staged before them, ``b`` bytes of passes write at
+most ``floor((63 + b) / 64) + 1`` beats. ``Y`` is not flagged at the port,
+so its bound length is at most 192 (section 4.5): ``W_Y <= 4`` and
+``Q_Y + W_Y <= 6``, and ``i - 1 + W_i`` is at most 6 for ``i`` up to 3.
+A beat that is not flagged has at most one rank stop (``L <= 2``), so
+before its fourth pass it has closed two segments of at least 16 slots and
+placed at least one more unit: its fourth and fifth passes span at most 32
+slots and 96 bytes (``3 + 2 + 1``), and its fifth pass at most 16 slots and
+48 bytes (``4 + 1 + 1``). So ``w + Q <= max(2, D) - 3 + 6``, 6 for ``D`` of
+3, and every first byte leaves within 18 cycles while ``out_tready`` stays
+high. A beat flagged at the port has no beat right behind it, and the beat
+after it finds it counted at 8 and waits for it as for any other.
+
+After ``out_tready`` was low the backlog can exceed two beats and reads of
+the macros can lose landing cycles (section 5); the limit does not apply
+there, and ``in_tready`` stays low while more than one beat waits in the
+elastic buffer, so that the input returns to one beat a cycle once the
+backlog has drained.
 
 Staging holds the bytes of the current output beat until it is full or the
 record ends. When its oldest byte was accepted 16 cycles ago, staging is
@@ -612,14 +695,18 @@ when it will not be in its write register in the next cycle; and a read
 waits a cycle when its beat can be forwarded in the next cycle, once the
 last read in flight has landed. Each beat's byte count and last flag,
 and a 32-entry record FIFO (error flag and first-error offset), are kept in
-registers.
+registers. While ``out_tready`` stays high at most two beats wait, each in
+its pair's write register, so every waiting beat lands by a forward and no
+read and write meet (section 4.6); reads serve the backlog that an output
+stall leaves.
 
 Nothing after stage 3 waits for the elastic buffer, so the input reserves
 room before it accepts a beat. ``in_tready`` is low unless the free entries
 of the buffer cover the most output beats that every beat in flight can still
 write, with one more entry for the bytes in staging, and unless the record
 FIFO has a free entry for a new record. It is also low while more than one
-beat waits in the buffer (section 4.6).
+beat waits in the buffer, so that a backlog left by an output stall drains
+before more input is taken (section 4.6).
 
 6 Verification
 ==============
@@ -640,9 +727,13 @@ surrogates each followed by five ASCII bytes), and each must be accepted at
 two cycles a beat or less. The latency streams are records whose last pass
 writes two output beats in one cycle, repeated to 3,000 beats or more with
 ``out_tready`` high: in UTF-8 in their order and in random order, and in
-UTF-16LE likewise, at the input rate that the throttle admits. Where the case files state a beat's estimate,
-the testbench also compares ``in_tready`` in every cycle with the rule of
-section 4.5. Text is peak-eligible when every beat is well formed, each
+UTF-16LE likewise, at the input rate that the throttle admits. Short
+latency streams start from an idle block: records whose last pass writes
+two output beats mixed with one-beat records and one-beat UTF-16LE records
+of two passes, 24 to a stream in random order, and one stream of ten such
+records in a fixed order.
+Where the case files state a beat's estimate and hold, the testbench also
+compares ``in_tready`` in every cycle with the rule of section 4.5. Text is peak-eligible when every beat is well formed, each
 8-byte group holds at most one character unit (a unit carried in counts for
 group 0), folding is on or off, output is UTF-8, and no group holds U+023A or
 U+023E.
