@@ -301,3 +301,97 @@ generator was not kept.
 No argument bounds, for every input, the landing cycles that reads lose to
 writes while the beats accepted before the input is held arrive, so the
 18-cycle bound with the buffer in use rests on these runs.
+
+4 Backlog behind record ends, from an idle block
+================================================
+
+4.1 The fault
+-------------
+
+Section 3 held the input while more than one beat waited in the elastic
+buffer, but the beats already in the pipeline when the rule let go still
+met a buffer that landed less than a beat a cycle. Commit ba99854 added 41
+short streams to the ``illformed`` run, each starting from an idle block
+with ``out_tready`` high (specification, section 6): the order C, A, D, D,
+C, D, C, D, D, A in UTF-8 with ``CTRL`` 0x0 (D is 61 letters, ``FF`` and
+``FE`` in a beat of 63 kept bytes, 67 output bytes in one pass), then 40
+streams of 24 records drawn at random from A, B, C, D and a one-beat
+UTF-16LE record of 64 letters (two passes). The sign-off's bench check on
+the RTL of layout 20 (``--only design,bench`` in a clean clone of commit
+ba99854) failed in the first stream:
+
+::
+
+   FAIL  bench        14 of 15 items passed, 35 s
+         fail run/test=illformed: BENCH FAIL latency 19 cycles for input
+         beat 203 (record 109, byte 0), limit 18 (cycle 14821)
+
+Beat 203 is the D accepted in cycle 15 of that stream. A copy of the bench
+with the limit lifted gave 19 cycles on that stream alone and 20 cycles on
+300 random streams of 24 such records (A, C and D).
+
+4.2 Cause
+---------
+
+The trace of section 3.2 applies: with two or more beats waiting, a beat
+written two after a waiting one replaces it in its pair's write register,
+and the waiting beat is then read from its macro, two cycles later and
+behind writes. The backlog grows because the pipeline admits, at one beat
+a cycle from the input, passes that write more than one output beat a
+cycle: a D is one pass of 67 bytes that writes two beats, and the
+throttle, which counts passes only, lets two Ds in every four cycles. In
+a copy of the RTL with an ideal buffer (a register array that lands the
+oldest waiting beat in every cycle) the same streams took 14 cycles (the
+fixed order), 17 (the 300 random streams) and 18 on random mixes of heavy
+beats, so the lost landing cycles were the larger part of the fault, and
+the writes themselves could still leave three beats waiting.
+
+4.3 Repair
+----------
+
+Commit e046540 makes each beat that is not proven to
+take one pass hold stage 3 for at least one cycle for every 64 bytes of its
+bound length and of a unit left open into the next beat (its hold), and
+counts these cycles in the throttle as passes were counted; it flags at the
+port a UTF-8 beat in which one of lanes 0 to 2 holds eight kept bytes of
+``80`` or above with no sequence starting among them, the only beats whose
+bound length can exceed 192 bytes; and it no longer proves a UTF-16LE beat
+to take one pass by the last count. The specification, section 4.6, derives
+from these that at most two beats wait with ``out_tready`` high, that every
+waiting beat then lands from its write register, and that every first byte
+leaves within 18 cycles.
+
+A monitor in a copy of the RTL counted reads of the macros and the beats
+waiting after each cycle: over the twelve runs and the probe folders below,
+no read and at most two beats waiting in every run with ``out_tready`` high;
+with a random ``out_tready``, 651 reads and up to 14 waiting in the
+``backpressure`` run and 14 reads and up to 5 in ``mixed``.
+
+4.4 After the repair
+--------------------
+
+``make quick`` on the RTL of commit e046540 (with its case files but the
+three UTF-16LE records of the ``utf16_ascii`` run) passed lock, design,
+bench (15 of 15 items), coverage and mutants; the sign-off's draw left
+survivors 18 and 92 (section 2 of runs/mutants.rst) and 96, which flags
+UTF-16LE beats too and which those three records now catch. Worst
+first-byte latency by run, in cycles: workload 13,
+utf16_ascii 14, multipass 18, illformed 15 (the four 3,000-beat streams
+14, 15, 13 and 13, against 15, 17, 13 and 13 before), pauses 18, tables
+18, mode_change 18, resets 18, reset_min 18 and phase 18. The workload
+keeps 68.01 GB/s with no bubble, the rate records two cycles a beat (200,
+200 and 400 beats in 398, 398 and 798 cycles), and after each of the six
+output stalls the input takes a beat in each of the 2,000 cycles of the
+window. Where the case files state them, ``in_tready`` matches the rule of
+section 4.5 with holds in every cycle.
+
+A probe outside the tree drove a copy of the bench with the limit lifted
+in the ``multipass`` run (``out_tready`` high) with other case folders:
+the fixed order alone (14 cycles), 300 random streams of 24 A, C and D
+records from an idle block (15), random mixes of A, B, C, D, UTF-16LE and
+folded records (17), of records ending in ill-formed bytes (18), of a
+prefix that leaves 55 to 64 bytes staged with a beat of two passes or more
+behind it (18), of beats with carried four-byte letters, scattered or
+clustered ill-formed bytes and folded letters (17 and 18), and of beats of
+64 ill-formed bytes behind records that end with three output beats (16).
+Every one stayed within 18 cycles. The probe's generators were not kept.
