@@ -22,6 +22,7 @@ module oncilla_back
   output logic [1:0]             wr_last,
   output logic [32:0]            wr_user,
   output logic [1:0]             next_writes,
+  input  logic                   output_idle,
   output logic                   beat_retired
 );
 
@@ -282,7 +283,9 @@ module oncilla_back
     .pass_total   (pass_total_s10),
     .pass_bytes   (pass_bytes),
     .record_end   (stage_pass[10].beat_last_pass & stage_pass[10].record.last),
+    .first_pass   (stage_pass[10].beat_first_pass),
     .accept_stamp (stage_pass[10].accept_stamp),
+    .output_idle  (output_idle),
     .record_user  ({stage_pass[10].record.error, stage_pass[10].record.error_offset}),
     .cycle_stamp  (cycle_stamp),
     .wr_valid     (wr_valid),

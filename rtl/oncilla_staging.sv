@@ -14,7 +14,9 @@ module oncilla_staging
   input  logic [6:0]                  pass_total,
   input  logic [PASS_BYTES-1:0][7:0]  pass_bytes,
   input  logic                        record_end,
+  input  logic                        first_pass,
   input  logic [7:0]                  accept_stamp,
+  input  logic                        output_idle,
   input  logic [32:0]                 record_user,
   input  logic [7:0]                  cycle_stamp,
 
@@ -29,9 +31,15 @@ module oncilla_staging
 
   // Flush age. wr_valid comes one cycle after this decision, and a beat 0
   // written with the buffer empty is transferred in the cycle after
-  // wr_valid, through the bypass and the output register. A byte accepted
-  // in cycle A must be transferred by cycle A + 18, so staging is flushed in
-  // the first cycle in which its oldest byte is 18 - 1 - 1 = 16 cycles old.
+  // wr_valid, through the bypass and the output register. The first byte of
+  // a beat accepted in cycle A must be transferred by cycle A + 18, so
+  // staging is flushed in the first cycle in which it holds a beat's first
+  // byte and that beat is 18 - 1 - 1 = 16 cycles old. A flush of a first
+  // byte never follows a write in the cycles since the byte came in. The
+  // other bytes have no limit: they are flushed once they are as old, in a
+  // cycle without a pass in which nothing was written in the cycle before
+  // and nothing waits on the output side, so that the flush beat meets no
+  // backlog (specification, section 4.6).
   // This assumes accept_stamp holds the value cycle_stamp had in the
   // acceptance cycle.
   localparam logic [7:0] FLUSH_AGE = 8'd16;
@@ -50,6 +58,8 @@ module oncilla_staging
   logic                        held;
   logic [6:0]                  held_count;
   logic [32:0]                 held_user;
+  logic                        first_held;
+  logic [7:0]                  first_stamp;
   logic [7:0]                  oldest;
   logic [BEAT_BYTES-1:0][7:0]  stage_data;
 
@@ -89,7 +99,10 @@ module oncilla_staging
   logic [7:0]  next_fill;
   logic        next_held;
   logic [6:0]  next_held_count;
+  logic        next_first;
+  logic [7:0]  next_first_stamp;
   logic [7:0]  next_oldest;
+  logic        idle_flush;
 
   function automatic logic aged(input logic [7:0] now, input logic [7:0] stamp);
     return 8'(now - stamp) >= FLUSH_AGE;
@@ -110,7 +123,10 @@ module oncilla_staging
     next_fill       = 8'd0;
     next_held       = 1'b0;
     next_held_count = 7'd0;
+    next_first      = 1'b0;
+    next_first_stamp = accept_stamp;
     next_oldest     = accept_stamp;
+    idle_flush      = 1'b0;
 
     if (held) begin
       // fill is zero here, so the pass starts a new record at byte 0
@@ -133,11 +149,13 @@ module oncilla_staging
         drop      = 2'd1;
         next_fill = {1'b0, total} - 8'd64;
       end else begin
-        next_fill = {1'b0, total};
-        if (total != 7'd0 && aged(cycle_stamp, accept_stamp)) begin
-          write1    = 1'b1;
-          count1    = total;
-          next_fill = 8'd0;
+        next_fill  = {1'b0, total};
+        next_first = first_pass && total != 7'd0;
+        if (next_first && aged(cycle_stamp, accept_stamp)) begin
+          write1     = 1'b1;
+          count1     = total;
+          next_fill  = 8'd0;
+          next_first = 1'b0;
         end
       end
     end else if (ending) begin
@@ -164,21 +182,23 @@ module oncilla_staging
       drop      = 2'd2;
       next_fill = remain - 8'd128;
     end else if (remain >= 8'd64) begin
+      // the written beat takes every first byte that staging held or
+      // this pass brought
       write0    = 1'b1;
       drop      = 2'd1;
       next_fill = remain - 8'd64;
-      if (next_fill != 8'd0 && aged(cycle_stamp, accept_stamp)) begin
-        write1    = 1'b1;
-        count1    = 7'(next_fill);
-        next_fill = 8'd0;
-      end
     end else begin
-      next_fill   = remain;
-      next_oldest = (fill == 6'd0) ? accept_stamp : oldest;
-      if (remain != 8'd0 && aged(cycle_stamp, next_oldest)) begin
-        write0    = 1'b1;
-        count0    = remain[6:0];
-        next_fill = 8'd0;
+      next_fill        = remain;
+      next_first       = first_held || (first_pass && total != 7'd0);
+      next_first_stamp = first_held ? first_stamp : accept_stamp;
+      next_oldest      = (fill == 6'd0) ? accept_stamp : oldest;
+      idle_flush       = remain != 8'd0 && !pass_valid && wr_valid == 2'b00 && output_idle
+                      && aged(cycle_stamp, next_oldest);
+      if ((next_first && aged(cycle_stamp, next_first_stamp)) || idle_flush) begin
+        write0     = 1'b1;
+        count0     = remain[6:0];
+        next_fill  = 8'd0;
+        next_first = 1'b0;
       end
     end
   end
@@ -194,12 +214,16 @@ module oncilla_staging
     if (rst) begin
       fill     <= '0;
       held     <= 1'b0;
-      oldest   <= '0;
+      first_held  <= 1'b0;
+      first_stamp <= '0;
+      oldest      <= '0;
       wr_valid <= '0;
     end else begin
       fill     <= next_fill[5:0];
       held     <= next_held;
-      oldest   <= next_oldest;
+      first_held  <= next_first;
+      first_stamp <= next_first_stamp;
+      oldest      <= next_oldest;
       wr_valid <= {write1, write0};
     end
   end
@@ -236,6 +260,9 @@ module oncilla_staging
   always_ff @(posedge clk) begin
     if (!rst && settled && held) begin
       held_starts_record: assert (fill == 6'd0);
+    end
+    if (!rst && settled) begin
+      first_only_staged: assert (!first_held || fill != 6'd0);
     end
   end
 

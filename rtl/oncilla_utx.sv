@@ -101,6 +101,7 @@ module oncilla_utx import oncilla_pkg::*; (
   logic [1:0]             wr_last;
   logic [32:0]            wr_user;
   logic [1:0]             next_writes;
+  logic                   output_idle;
 
   oncilla_front u_front (
     .clk             (clk),
@@ -143,6 +144,7 @@ module oncilla_utx import oncilla_pkg::*; (
     .wr_last      (wr_last),
     .wr_user      (wr_user),
     .next_writes  (next_writes),
+    .output_idle  (output_idle),
     .beat_retired (beat_retired)
   );
 
@@ -161,6 +163,10 @@ module oncilla_utx import oncilla_pkg::*; (
   logic         sent_beat;
   logic         sent_record;
   logic         sent_error;
+
+  // Nothing waits in the elastic buffer or its output queue, for staging's
+  // flush of bytes that are not a beat's first.
+  assign output_idle = ~buffer_busy & (out_room == 2'd3);
 
   oncilla_elastic_buffer u_buffer (
     .clk         (clk),
