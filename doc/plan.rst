@@ -49,8 +49,10 @@ An output beat carries 64 bytes except in two cases:
   64 bytes. It is empty only when the record's last input beat has no unit
   of its own. An empty output stream gives one beat with ``out_tkeep`` zero;
 - a flush beat (``out_tlast`` low) carries from 1 to 63 bytes. It is sent
-  when the oldest byte in staging would otherwise miss the latency limit of
-  section 4.6.
+  when the first output byte of an input beat, held in staging, would
+  otherwise miss the latency limit of section 4.6, and when staging has
+  held bytes as long in a cycle without a pass, with nothing written in the
+  cycle before and nothing waiting on the output side.
 
 On the last beat of a record ``out_tuser[32]`` is the error flag and
 ``out_tuser[31:0]`` is the byte offset, within the input record, of the first
@@ -597,11 +599,14 @@ and three open bytes counted before it, and a pass writes at most 67
 bytes, so that record writes at most two beats more than its cycles in the
 run (``floor((63 + 3 + 67 p) / 64) + 1`` for ``p`` passes, up to 20);
 the records that start in the run write no more than their cycles. A flush
-beat (section 2.1) is the one write that this count does not cover. It is
-written 16 cycles after its oldest byte's beat was accepted, when that
-beat's first pass reached staging ``10 + w`` cycles after acceptance and
-nothing has been written since; by the bound below the backlog has then run
-out, and the flush leaves staging empty, so the count starts afresh.
+beat (section 2.1) is the one write that this count does not cover, and it
+meets no backlog. One that carries a beat's first byte is written 16 cycles
+after that beat was accepted; the beat's first pass reached staging
+``10 + w`` cycles after acceptance, and nothing has been written since, as
+a write would have carried the byte, so by the bound below the backlog has
+run out. One that carries only other bytes is written in a cycle without a
+pass, with nothing written in the cycle before and nothing waiting. Either
+leaves staging empty, so the count starts afresh.
 
 *Landing.* Beat ``n`` stays in its pair's write register until beat
 ``n + 2`` is written there, and the register still shows it in that cycle.
@@ -650,8 +655,11 @@ elastic buffer, so that the input returns to one beat a cycle once the
 backlog has drained.
 
 Staging holds the bytes of the current output beat until it is full or the
-record ends. When its oldest byte was accepted 16 cycles ago, staging is
-written as a flush beat, which is on the port two cycles later, at the limit.
+record ends. When it holds the first byte of a beat that was accepted 16
+cycles ago, staging is written as a flush beat, which is on the port two
+cycles later, at the limit. Bytes that are not a beat's first wait for the
+bytes after them, and are flushed once as old only while no pass comes and
+the output side is empty.
 
 A beat can take 8 passes (section 4.4). Were a beat accepted right behind
 it, that beat could take 13 + 7 = 20 cycles, which is why such beats are
