@@ -361,6 +361,18 @@ from these that at most two beats wait with ``out_tready`` high, that every
 waiting beat then lands from its write register, and that every first byte
 leaves within 18 cycles.
 
+Writing that argument down showed one more write that it must cover: staging
+flushed its bytes whenever the oldest of them was 16 cycles old, also the
+later bytes of a beat of several passes whose first byte had already left,
+and also the rest of a pass that had just filled a beat, so that one pass
+could write two beats where the byte count allows one, in every later pass
+of such a beat. Commit 459ba6e flushes a beat's first byte as
+before, at 16 cycles, and other bytes only when they are as old in a cycle
+without a pass, with nothing written in the cycle before and nothing
+waiting on the output side. The twelve runs then sent fewer flush beats
+(multipass 24 against 45, tables 136 against 184, pauses 80 against 93)
+with the same worst latencies.
+
 A monitor in a copy of the RTL counted reads of the macros and the beats
 waiting after each cycle: over the twelve runs and the probe folders below,
 no read and at most two beats waiting in every run with ``out_tready`` high;
@@ -374,8 +386,11 @@ with a random ``out_tready``, 651 reads and up to 14 waiting in the
 three UTF-16LE records of the ``utf16_ascii`` run) passed lock, design,
 bench (15 of 15 items), coverage and mutants; the sign-off's draw left
 survivors 18 and 92 (section 2 of runs/mutants.rst) and 96, which flags
-UTF-16LE beats too and which those three records now catch. Worst
-first-byte latency by run, in cycles: workload 13,
+UTF-16LE beats too and which those three records now catch. On the RTL of
+commit 459ba6e, with those records, it passed again: bench 15 of 15, lines
+98.26% and branches 96.73%, mutants 29 of 30 and 19 of 20 control
+(survivors 18 and 92). Worst first-byte latency by run, in cycles, the
+same at both commits: workload 13,
 utf16_ascii 14, multipass 18, illformed 15 (the four 3,000-beat streams
 14, 15, 13 and 13, against 15, 17, 13 and 13 before), pauses 18, tables
 18, mode_change 18, resets 18, reset_min 18 and phase 18. The workload
