@@ -410,3 +410,7 @@ behind it (18), of beats with carried four-byte letters, scattered or
 clustered ill-formed bytes and folded letters (17 and 18), and of beats of
 64 ill-formed bytes behind records that end with three output beats (16).
 Every one stayed within 18 cycles. The probe's generators were not kept.
+
+The whole sign-offs of layout 21 (runs/layout21.rst), from a clean clone
+of commit d46d211, ran the same bench on the same RTL and passed it in
+both revisions (15 of 15 items), with the figures above.

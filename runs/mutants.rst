@@ -25,6 +25,8 @@ Run        Tree                        Time     Caught      Survivors
 7          commit d5fe5d0              522 s    47 of 50    3 (18, 93, 99)
 8          commit 49fbe5e              1014 s   47 of 50    3 (18, 93, 99)
 9          commit 5424dea              657 s    46 of 50    4 (18, 28, 92, 110)
+10         commit e046540              570 s    47 of 50    3 (18, 92, 96)
+11         commit 459ba6e              547 s    48 of 50    2 (18, 92)
 =========  ==========================  =======  ==========  =========================
 
 The check draws 30 mutants from all the logic and 20 from control logic. In
@@ -397,3 +399,21 @@ hints, and the same mutation one slot over as a control were not run.
 
 Survivor 28 (section 2.3) is argued equivalent by hand and checked by a
 monitor over the twelve runs; no formal proof of it was run.
+
+2.4 Stage 3 holds
+-----------------
+
+Runs 10 and 11 are ``make quick`` on the RTL of the stage 3 holds
+(runs/latency.rst, section 4). Survivors 18 and 92 are those of section
+2.2. Survivor 96 of run 10, ``!entry_utf16`` stuck at 1 in the port's
+flag for heavy UTF-8 beats, flags UTF-16LE beats too; no run held a
+UTF-16LE beat with a lane of eight bytes of ``80`` or above whose
+``in_tready`` the bench compares with the throttle's rule. Commit e046540
+added three such records to the ``utf16_ascii`` run, and a copy of the RTL
+with that mutation failed the run at once (``in_tready low for input beat
+206 (record 12) with at most 3 stage 3 cycles owed``). Run 11 draws from
+the RTL of commit 459ba6e, whose draw holds neither mutant 28 nor mutant
+110 of run 9; their arguments in section 2.3 still apply to the logic
+they change, which the holds left alone. The whole sign-offs of layout 21
+drew the same mutants with the same verdicts: 48 caught, 103 proven
+equivalent by the check itself (as in run 3), 18 and 92 survived.

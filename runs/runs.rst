@@ -39,6 +39,7 @@ Run   Commit    Stage reached    WNS (ps)  TNS (ps)      Hold    Overflow  DRC  
 19    48c438a   GDS              +22.8     0.0           +3.1    595       0      22,503.0      layout18.rst
 20    5424dea   GDS              +23.8     0.0           +3.1    248       0      22,850.9      layout19.rst
 21    0037795   GDS              +23.8     0.0           +3.1    248       0      22,850.9      layout20.rst
+22    d46d211   GDS              +23.5     0.0           +3.2    316       0      22,829.1      layout21.rst
 ====  ========  ===============  ========  ============  ======  ========  =====  ============  ======================
 
 Run 1 was made on the working tree before the first RTL commit, with the
@@ -121,3 +122,12 @@ wire, so the flow's figures are run 20's. The recording ``make signoff``
 from a clean clone of commit 0037795 passed both whole sign-offs (setup
 +28.6 and +30.8 ps, hold +1.79 and +0.47 ps, port skew at SS 35.8 and
 38.7 ps, base and narrow) and every own step, 22 of 22 (layout20.rst).
+
+Run 22 (layout 21) lays out the RTL of commit 459ba6e: stage 3 holds for
+beats that write more than a beat a cycle, a port flag for heavy UTF-8
+beats, and a staging flush that meets no backlog (latency.rst, section
+4). The recording ``make signoff`` from a clean clone of commit d46d211
+passed both whole sign-offs (setup +30.6 and +14.9 ps, hold +2.80 and
++2.82 ps, port skew at SS 33.6 and 34.5 ps, base and narrow) and every
+own step, 22 of 22 (layout21.rst). Its area column is the sign-off's cell
+area, as run 21's.
