@@ -809,6 +809,15 @@ elastic buffer grew by 112.5 um2. In the same synthesis ``u_back`` and
 ``u_front`` (one comparison more) by 50.6 um2, and the top level fell by
 51.4 um2. Layout 20 lays out the same netlist.
 
+The netlist of layout 21 comes from the RTL of commit 459ba6e, which adds
+the stage 3 holds and the port's flag of section 4.5 and staging's flush
+rule of section 2.1. Its synthesis gives 131,670 cells (131,658 standard
+cells and the twelve macros), 25,309 registers and 36,288.8 um2. By the
+flow's unit report ``u_front``, which holds the new logic and 57 of the 70
+new registers, grew by 30.0 um2, and ``u_back``, with staging's other 13,
+fell by 63.1 um2; ``u_buffer``, whose RTL did not change, fell by 59.7 um2
+and the top level grew by 66.7 um2.
+
 The crossbar (section 4.4) is sized by the window ``W`` and the 67 output
 offsets of a pass. The slot array, shifted by the window base in stage 8,
 spans ``65 + W - 1`` = 96 positions of 27 bits (a valid bit, a

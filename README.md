@@ -10,25 +10,25 @@ integration notes in [doc/integration.rst](doc/integration.rst).
 
 ![Routed base revision](runs/routed_base.png)
 
-**Layout 20, both revisions signed off.** Both revisions are laid out from
-one netlist of the RTL of commit 5424dea with the flow of commit 0037795.
-`make signoff` from a clean clone of commit 0037795, with an empty build
+**Layout 21, both revisions signed off.** Both revisions are laid out from
+one netlist of the RTL of commit 459ba6e with the flow of commit 0037795.
+`make signoff` from a clean clone of commit d46d211, with an empty build
 and environment, printed `SIGNOFF PASS oncilla_utx-base: 28 passed` and
 `SIGNOFF PASS oncilla_utx-narrow: 28 passed`, and every own check and both
 hand-off packages passed (22 of 22 steps;
-[runs/layout20.rst](runs/layout20.rst)). The run's figures are recorded in
-`runs/signoff.csv`, with the excerpts and the routed pictures, at commit
-46eec58. No release run (`make signoff RELEASE=1`) has been made of
-layout 20. [signoff/pending](signoff/pending) is empty.
+[runs/layout21.rst](runs/layout21.rst)). The run's figures are recorded in
+`runs/signoff.csv`, with the excerpts and the routed pictures. Its RTL
+holds every first byte within 18 cycles with beats waiting in the elastic
+buffer, by the argument of the specification, section 4.6. No release run
+(`make signoff RELEASE=1`) has been made of layout 21.
+[signoff/pending](signoff/pending) is empty.
 
 **Release 1.3 (commit b190392), signed off, with a latency fault.** Layout
 18, from the RTL of commit 48c438a: `make signoff RELEASE=1` passed both
 revisions with 29 checks ([runs/release.rst](runs/release.rst),
 [runs/layout18.rst](runs/layout18.rst)). Its RTL lets the first byte of a
 beat leave more than 18 cycles after the beat at record ends that write two
-output beats (19 cycles on the testbench's latency streams, and up to 105
-on 3,000-beat streams); the RTL of layout 20 holds every checked run to 18
-([runs/latency.rst](runs/latency.rst), section 3).
+output beats ([runs/latency.rst](runs/latency.rst), sections 3 and 4).
 
 **Release 1.2 (engineering change 1), not complete.** Release 1.2 applied
 the extra-pass counter and the ID version 0x02 to release 1.1's routed
@@ -55,38 +55,38 @@ die.
 
 ## Targets and measured results
 
-The table gives layout 20. Sign-off figures come from the two whole
-sign-offs of `make signoff` in a clean clone of commit 0037795, and own
-checks from the steps of the same run (runs/layout20.rst); bench figures
+The table gives layout 21. Sign-off figures come from the two whole
+sign-offs of `make signoff` in a clean clone of commit d46d211, and own
+checks from the steps of the same run (runs/layout21.rst); bench figures
 come from the sign-off's bench check in the same run, on the RTL of commit
-5424dea, the rest from the flow's reports of the same layouts. Layout
-18's, release 1.1's and release 1.2's figures are in their run records.
+459ba6e, the rest from the flow's reports of the same layouts. Layouts 18
+and 20's, release 1.1's and release 1.2's figures are in their run records.
 
 | Target | Limit | Base | Narrow | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 28 checks passed (4,323 s) | PASS, 28 checks passed (4,631 s) | sign-off |
-| Setup at SS, 5% OCV, both modes | 941 ps, slack >= 0 | +28.6 ps | +30.8 ps | sign-off |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +1.79 ps (FF, shift mode), after 1 delay cell of the hold stage | +0.47 ps (FF, shift mode), after 4 delay cells | sign-off |
-| Port skew | 47.05 ps at SS (5% of the period) | 35.8 ps at SS; 30.1 ps at TT, 29.3 ps at FF | 38.7 ps at SS; 27.5 ps at TT, 21.6 ps at FF | sign-off |
-| Slew, capacitance, fanout | Liberty limits | electrical passes, 0 pins over; worst slew 265 ps of 320 at SS | electrical passes, 0 pins over; worst slew 263 ps of 320 at SS | sign-off |
-| Static IR drop | <= 3% per rail | VDD 1.79%, VSS 1.46% | VDD 1.71%, VSS 1.74% | sign-off (estimate: SRAM power from the specification) |
-| Power on the workload | -- | 82.38 mW at TT | 80.29 mW at TT | sign-off (estimate) |
+| Sign-off | SIGNOFF PASS | PASS, 28 checks passed (5,424 s) | PASS, 28 checks passed (5,321 s) | sign-off |
+| Setup at SS, 5% OCV, both modes | 941 ps, slack >= 0 | +30.6 ps | +14.9 ps (`in_tdata` into `in_tready`) | sign-off |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +2.80 ps (FF, func mode), after 62 delay cells of the hold stage | +2.82 ps (FF, shift mode), after 125 delay cells | sign-off |
+| Port skew | 47.05 ps at SS (5% of the period) | 33.6 ps at SS; 25.5 ps at TT, 25.5 ps at FF | 34.5 ps at SS; 25.7 ps at TT, 22.6 ps at FF | sign-off |
+| Slew, capacitance, fanout | Liberty limits | electrical passes, 0 pins over; worst slew 269 ps of 320 at SS | electrical passes, 0 pins over; worst slew 267 ps of 320 at SS | sign-off |
+| Static IR drop | <= 3% per rail | VDD 1.46%, VSS 1.24% | VDD 1.54%, VSS 1.63% | sign-off (estimate: SRAM power from the specification) |
+| Power on the workload | -- | 80.98 mW at TT | 80.00 mW at TT | sign-off (estimate) |
 | Peak rate, peak-eligible text | >= 68.0 GB/s | 68.01 GB/s, also with bytes beyond `in_tkeep` | same RTL | bench |
 | Two-pass beats | 32 input bytes a cycle (two cycles a beat) | 200, 200 and 400 beats in 398, 398 and 798 cycles | same RTL | bench, utf16_ascii run |
 | Rate after an output stall | one beat a cycle | 2,000 of 2,000 cycles after each of six stalls, 12 or 13 beats in flight at the end | same RTL | bench, backpressure run |
-| First output byte, no back-pressure | <= 18 cycles | 18 worst over the checked runs; 15, 17, 13 and 13 on the four latency streams; 13 in the workload | same RTL | bench |
-| Capture after `scan_en` changes | three cycles (integration notes, section 3.2) | latest pin 1,249.1 ps after the port; +1,060.2 ps (two cycles: +119.2 ps) | latest pin 1,563.5 ps after the port; +757.7 ps (two cycles: -183.3 ps) | make flow-scan-enable on the sign-off's SS parasitics |
+| First output byte, no back-pressure | <= 18 cycles, by argument (specification, section 4.6) | 18 worst over the checked runs; 15 on the short streams from an idle block; 14, 15, 13 and 13 on the four 3,000-beat latency streams; 13 in the workload | same RTL | bench |
+| Capture after `scan_en` changes | three cycles (integration notes, section 3.2) | latest pin 1,288.8 ps after the port; +995.7 ps (two cycles: +54.7 ps) | latest pin 1,529.0 ps after the port; +778.6 ps (two cycles: -162.4 ps) | make flow-scan-enable on the sign-off's SS parasitics |
 | Outline | die at most 91,845 um2, about 1.5:1 | core 368.388 x 245.700 um (1.50:1) | core 368.388 x 229.770 um | flow/floorplan.tcl |
-| Start utilization | 44% (base) | 42.90% | 45.85% | layout 20, outline report |
-| Routed utilization | <= 48% | 44.87% | 47.91% | layout 20, scripts/utilization.py |
+| Start utilization | 44% (base) | 42.85% | 45.80% | layout 21, outline report |
+| Routed utilization | <= 48% | 44.84% | 47.91% | layout 21, scripts/utilization.py |
 | Narrow pins | west, east and south pins as the base's | 1,229 pins compared, none differs | the same compare | scripts/pin_compare.py |
-| SLVT share | <= 28% of instances | 12.44% | 13.25% | scripts/slvt_share.py |
-| Cells | 132,000 (specification 7.1); the sign-off allows 1.5 x 104,000 | 131,648 (sign-off count) | same netlist | sign-off |
-| Scan | 16 balanced chains, shift simulated | 16 chains of 1,577 to 1,578 flip-flops, shift and capture pass | same chains, shift and capture pass | tools/scan_shift.sh |
+| SLVT share | <= 28% of instances | 12.21% | 12.63% | scripts/slvt_share.py |
+| Cells | 132,000 (specification 7.1); the sign-off allows 1.5 x 104,000 | 130,979 (sign-off count) | same netlist | sign-off |
+| Scan | 16 balanced chains, shift simulated | 16 chains of 1,581 to 1,582 flip-flops, shift and capture pass | same chains, shift and capture pass | tools/scan_shift.sh |
 | Reset | no control output unknown after reset | passes | passes | tools/fourstate.sh |
-| Coverage | 90% line and branch | lines 98.79%, branches 97.24% | same RTL | sign-off |
-| Mutants | survivors get better tests | 28 of 30 and 18 of 20 control mutants caught; survivors 18, 28 and 92 argued equivalent by hand, 110 changes only the number of fold SRAM accesses (runs/mutants.rst, sections 2.2 and 2.3) | same RTL | sign-off |
-| DRC, LVS, routing | no error beyond a stock block's | pass (DRC 0 beyond the stock rules on 190 of 950 windows, 124,287 stock markers; LVS and routing pass) | pass (DRC 0 beyond the stock rules on 183 of 912 windows, 118,286 stock markers; LVS and routing pass) | sign-off |
+| Coverage | 90% line and branch | lines 98.26%, branches 96.73% | same RTL | sign-off |
+| Mutants | survivors get better tests | 29 of 30 and 19 of 20 control mutants caught; survivors 18 and 92 argued equivalent by hand (runs/mutants.rst, section 2.2) | same RTL | sign-off |
+| DRC, LVS, routing | no error beyond a stock block's | pass (DRC 0 beyond the stock rules, 123,012 stock markers; LVS and routing pass) | pass (DRC 0 beyond the stock rules, 121,319 stock markers; LVS and routing pass) | sign-off |
 | Hand-off package | views, reports, pins, manifest | written and checked, 12 of 12 items | written and checked, 12 of 12 items | make handoff |
 
 ## Test command
@@ -100,10 +100,10 @@ testbench, mutant and coverage checks; synthesis and the flow through
 placement with its checks; the equivalence check of the placed netlist
 against the RTL; the early sign-off run on the placed layout; and the
 floorplan, scan and SLVT checks. CI runs it from `.ci/run`. A clean clone
-of commit 0037795 ran `.ci/run` with an empty environment in 21 minutes
-(1,269 s, 7 of 7 steps) beside a layout of a `make signoff` run: the
-sign-off checks 607 s, synthesis and placement 167 s, the equivalence
-check 70 s, the early sign-off run 397 s and the rest under 20 s.
+of commit d46d211 ran `.ci/run` with an empty environment in 20 minutes
+(1,211 s, 7 of 7 steps) beside a layout of a `make signoff` run: the
+sign-off checks 543 s, placement 153 s, the equivalence check 68 s, the
+early sign-off run 417 s and the rest under 20 s.
 
 ```
 make signoff
@@ -120,11 +120,10 @@ and lists the failed steps. `make signoff RELEASE=1` runs the sign-off
 under its release bars instead, which fail on any open item, and records
 nothing: its record check compares the figures with the committed
 `runs/signoff.csv` of a recording run. It runs outside CI. On this machine,
-from a clean clone of commit 0037795, the layouts took 24 (base) and 25
+from a clean clone of commit d46d211, the layouts took 27 (base) and 29
 (narrow) minutes on 8 threads, most of them the sign-off's extraction for
-the hold stage, and the whole sign-offs 72 (base) and 77 (narrow)
-minutes, with a CI run beside the narrow layout; 3 hours 23 minutes in
-all. A whole sign-off peaked at about 30 GB. Two sign-off runs
+the hold stage, and the whole sign-offs 90 (base) and 89 (narrow)
+minutes, with a CI run beside the base layout; 4 hours in all. A whole sign-off peaked at about 30 GB. Two sign-off runs
 at once, or one beside a second extraction, have run this 47 GB machine
 out of memory (runs/layout18.rst), so run one at a time.
 
@@ -151,11 +150,12 @@ fails on an inferred gate of more than 64 registers.
 - Mutants 18 and 92 of the sign-off's draw survive. Both are argued
   equivalent by hand and checked by a monitor and by the same mutation one
   slot over, but the equivalence checker gave no answer for either, so no
-  formal proof exists. Mutant 110 changes only the number of fold SRAM
-  accesses of a table command, which no test at the ports can see.
-  Mutant 28 drops the input's room and record checks in an idle cycle,
-  which the backlog rule has made redundant (runs/mutants.rst, section
-  2.3); it is argued equivalent and checked by a monitor, not proved.
+  formal proof exists. Mutants 110 (fold SRAM accesses of a table
+  command, which no test at the ports can see) and 28 (the input's room
+  and record checks in an idle cycle, which the backlog rule has made
+  redundant) survived an earlier draw and are not in the draw of layout
+  21's RTL; they are argued by hand, not proved (runs/mutants.rst,
+  sections 2.3 and 2.4).
 - The reset sweep's step at offset -1, which reaches the register block's
   drop of an ungranted table command, rests on the exact cycle of the
   write's handshake. Were that to move by a cycle the step could end DONE,
@@ -163,26 +163,29 @@ fails on an inferred gate of more than 64 registers.
   step at -2.
 - The bench checks extra-pass counts through each run's sum, not beat by
   beat, and loads only two one-byte fold targets.
-- The first-byte bound of 18 cycles holds by argument only while the
-  elastic buffer is empty. With beats waiting there it rests on the
-  testbench's runs (worst 17 cycles on the latency streams, 18 over every
-  run with `out_tready` high): no argument bounds, for every input, the
-  landing cycles that reads lose to writes on a single-port pair before
-  the input is held (specification, section 4.6).
-- The UTF-16LE latency streams are admitted at two cycles a beat by the
-  input estimate, so they build no backlog; only the UTF-8 streams load
-  the elastic buffer.
+- The first-byte bound of 18 cycles with beats waiting in the elastic
+  buffer rests on an argument by hand (specification, section 4.6) and on
+  the testbench's runs and probes (runs/latency.rst, section 4); no tool
+  has checked the argument.
+- The 3,000-beat UTF-16LE latency streams are admitted at two cycles a
+  beat, so they build no backlog; UTF-16LE two-pass records meet UTF-8
+  record ends only in the short streams from an idle block.
+- A UTF-8 beat with a lane of eight bytes of `80` or above and no sequence
+  among them (section 4.5) drops `in_tready` for a cycle after it, and a
+  beat that writes more than 64 bytes holds stage 3 for up to 4 cycles:
+  such ill-formed or expanding text runs slower than before, by design.
 - The input's room and record checks no longer bind once the backlog rule
   holds the input; they stay in the RTL and the specification.
 - The Liberty views carry `scan_en`'s setup without the three-cycle path,
   so the chip must apply the capture rule of the integration notes
   (section 3.2) itself.
 - The scan bench's captured values are not compared with a model.
-- Both revisions of layout 20 meet hold by less than 2 ps at FF (the
-  narrow one by 0.47 ps, the base one by 1.79 ps), on `in_tdata` into the
-  skid buffer, and the block has not been timed flat inside a chip, where
-  hold inside the block may read a few picoseconds worse than alone.
-- Layout 20 has had no release run (`make signoff RELEASE=1`), so no
+- Both revisions of layout 21 meet hold by less than 3 ps at FF (2.80 ps
+  base, 2.82 ps narrow), on `in_tdata` into the input's registers, and
+  the block has not been timed flat inside a chip, where hold inside the
+  block may read a few picoseconds worse than alone. The narrow
+  revision's setup margin is 14.9 ps, on `in_tdata` into `in_tready`.
+- Layout 21 has had no release run (`make signoff RELEASE=1`), so no
   release holds the RTL of the latency repair.
 - Release 1.0 was not rebuilt, and release 1.2's base revision has no
   release run.
