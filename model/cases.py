@@ -667,6 +667,55 @@ def run_pauses(rng):
         count = max(1, -(-len(data) // BEAT_BYTES))
         gaps = [rng.randint(1, 30) if rng.random() < 0.6 else 0 for _ in range(count)]
         beats += record_beats(data, rng.random() < 0.7, rng.random() < 0.3, gaps=gaps)
+    return beats + quiet_records(random.Random(107))
+
+
+# Records whose beats are followed by a quiet input of 50 to 70 cycles, long
+# past the bench's settle limit. With staging empty at a beat, a beat of
+# more output bytes than a beat, and not a multiple of it, writes a full
+# output beat and leaves bytes that are not a beat's first, which leave only
+# by the flush of a quiet staging into an idle output side (specification,
+# section 2.1). Each record holds at least one such beat before its last. A
+# record with a lead of ten ASCII bytes offers its next beat right behind
+# them, so that the bytes left behind are younger than staging's oldest.
+def quiet_records(rng):
+    # staging is taken as empty after each quiet input
+    def leaves_rest(record):
+        result = utx.run(record)
+        staged = 0
+        for beat, beat_result in zip(record[:-1], result.beats[:-1]):
+            if beat.gap >= 50:
+                staged = 0
+            total = staged + sum(len(unit.output) for unit in beat_result.units)
+            if total > BEAT_BYTES and total % BEAT_BYTES:
+                return True
+            staged = total % BEAT_BYTES
+        return False
+
+    beats = []
+    cases = [
+        (b"abcdefghij", "ascii", False, False),
+        (b"", "latin1", True, False),
+        (b"", "greek", False, True),
+        (b"", "cjk", False, False),
+        (b"", "emoji", True, True),
+        (b"abcdefghij", "cyrillic", True, False),
+    ]
+    for lead, script, fold, utf16 in cases * 2:
+        for _ in range(100):
+            data = lead + text(rng, rng.randint(130, 250), [(script, 1), ("ascii", 1)])
+            sizes = ([len(lead)] if lead else []) + [BEAT_BYTES] * ((len(data) - len(lead)) // BEAT_BYTES)
+            if len(data) > sum(sizes):
+                sizes.append(len(data) - sum(sizes))
+            gaps = [rng.randint(0, 3)] + [rng.randint(50, 70) for _ in sizes[1:]]
+            if lead:
+                gaps[1] = 0
+            record = record_beats(data, fold, utf16, sizes, gaps)
+            if leaves_rest(record):
+                break
+        else:
+            raise RuntimeError(f"pauses: no {script} record leaves bytes in staging")
+        beats += record
     return beats
 
 

@@ -860,6 +860,74 @@ module oncilla_utx_tb;
   int          latency_head   = 0;
   int          latency_tail   = 0;
 
+  // Bytes held with the input quiet (specification, sections 2.1 and 4.6).
+  // Once no beat has been accepted for SETTLE_LIMIT cycles, with out_tready
+  // high in each and no reset, every output byte of the beats accepted has
+  // left: the record of the last beat is finished, or has sent every byte
+  // before the first byte of the record's next beat that brings one. Open
+  // bytes carried into the next beat are that beat's (the model puts a unit
+  // in the beat that closes it). A window settles in the cycle in which
+  // its last byte is taken; a window that a beat, a reset or out_tready low
+  // cuts before it settles is counted as cut. The limit is above a count by
+  // hand of the cycles to the last flush (specification, section 6).
+  localparam int SETTLE_LIMIT = 40;
+
+  bit          settle_open    = 1'b0;
+  int          settle_beat    = 0;
+  longint      settle_accept  = 0;
+  int          settle_worst   = -1;
+  longint      settle_windows = 0;
+  longint      settle_cut     = 0;
+
+  // output bytes of the record up to the end of beat i's units
+  function automatic longint settle_end(input int i);
+    int record;
+    record = beat_record[i];
+    for (int j = i + 1; j <= record_last_beat[record]; j++)
+      if (first_offset[j] != 32'hFFFF_FFFF) return longint'(first_offset[j]);
+    return longint'(record_length[record]);
+  endfunction
+
+  function automatic bit settled(input int i);
+    int record;
+    longint sent;
+    record = beat_record[i];
+    if (record_state[record] == RECORD_DONE) return 1'b1;
+    if (beat_last(i)) return 1'b0;
+    sent = (out_record == record) ? longint'(out_position) : 0;
+    if (sent >= settle_end(i) && sent > 0) return 1'b1;
+    if (settle_end(i) == 0)
+      return record == 0 || record_state[record - 1] == RECORD_DONE || record_state[record - 1] == RECORD_DROPPED;
+    return 1'b0;
+  endfunction
+
+  task automatic settle_step(input bit accepted);
+    int held;
+    if (accepted) begin
+      if (settle_open) settle_cut++;
+      settle_open   = 1'b1;
+      settle_beat   = ahead_index;
+      settle_accept = cycle;
+    end
+    if (!settle_open) return;
+    if (out_tready !== 1'b1 || !rst_n || !cfg_rst_n) begin
+      settle_open = 1'b0;
+      settle_cut++;
+      return;
+    end
+    if (settled(settle_beat)) begin
+      settle_open = 1'b0;
+      settle_windows++;
+      if (int'(cycle - settle_accept) > settle_worst) settle_worst = int'(cycle - settle_accept);
+      return;
+    end
+    if (cycle - settle_accept >= SETTLE_LIMIT) begin
+      held = int'(settle_end(settle_beat)) - ((out_record == beat_record[settle_beat]) ? out_position : 0);
+      fail($sformatf("%0d cycles after input beat %0d (record %0d) with the input quiet and out_tready high, %0d of its record's output bytes before offset %0d have not left",
+                     cycle - settle_accept, settle_beat, beat_record[settle_beat], held, settle_end(settle_beat)));
+    end
+  endtask
+
   // ============================================================
   // Stream monitor
   // ============================================================
@@ -1287,6 +1355,7 @@ module oncilla_utx_tb;
         last_progress = cycle;
       end
       if (throttle_on) throttle_step(in_tvalid === 1'b1 && in_tready === 1'b1, offer_index);
+      settle_step(in_tvalid === 1'b1 && in_tready === 1'b1);
 
       previous_stalled = (out_tvalid === 1'b1) && (out_tready !== 1'b1);
       if (previous_stalled) stalled_cycles++;
@@ -2864,6 +2933,12 @@ module oncilla_utx_tb;
                longest_stall, ready_low_pulses, ready_high_pulses);
     $display("CHECK    input: %0d beats accepted right behind another, none behind any of the %0d long beats or a beat of more than 5 passes",
              back_to_back, long_beats);
+    if (settle_windows > 0)
+      $display("SETTLE   %0d quiet windows settled, worst %0d cycles after the last beat, limit %0d checked; %0d cut before settling",
+               settle_windows, settle_worst, SETTLE_LIMIT, settle_cut);
+    else
+      $display("SETTLE   no quiet window settled, so the limit of %0d cycles was not reached; %0d cut before settling",
+               SETTLE_LIMIT, settle_cut);
     if (latency_checked)
       $display("LATENCY  worst first-byte latency %0d cycles over %0d beats, limit %0d checked",
                worst_latency, latency_samples, LATENCY_LIMIT);
