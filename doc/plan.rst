@@ -746,6 +746,19 @@ compares ``in_tready`` in every cycle with the rule of section 4.5. Text is peak
 group 0), folding is on or off, output is UTF-8, and no group holds U+023A or
 U+023E.
 
+Once no beat has been accepted for 40 cycles, with ``out_tready`` high in
+each and no reset, the testbench requires every output byte of the accepted
+beats to have left, except the open bytes carried into the record's next
+beat: the flushes of section 2.1 leave nothing in staging. The limit is
+above a count by hand: the last beat's first pass reaches staging within 16
+cycles of its acceptance (section 4.6) and its last pass at most 7 cycles
+later, the beats written and waiting leave within a few cycles more, and a
+flush beat is on the port two cycles after staging decides it. The
+``pauses`` run ends with twelve records of 130 to 260 bytes whose beats are
+offered after quiet inputs of 50 to 70 cycles; each holds a beat that writes
+a full output beat and leaves bytes in staging that are not a beat's first,
+in UTF-8 and UTF-16LE, with folding on and off.
+
 7 Sizes and budgets
 ===================
 
