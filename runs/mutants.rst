@@ -27,6 +27,7 @@ Run        Tree                        Time     Caught      Survivors
 9          commit 5424dea              657 s    46 of 50    4 (18, 28, 92, 110)
 10         commit e046540              570 s    47 of 50    3 (18, 92, 96)
 11         commit 459ba6e              547 s    48 of 50    2 (18, 92)
+12         commit 3f42b95              500 s    48 of 50    2 (18, 92)
 =========  ==========================  =======  ==========  =========================
 
 The check draws 30 mutants from all the logic and 20 from control logic. In
@@ -417,3 +418,41 @@ the RTL of commit 459ba6e, whose draw holds neither mutant 28 nor mutant
 they change, which the holds left alone. The whole sign-offs of layout 21
 drew the same mutants with the same verdicts: 48 caught, 103 proven
 equivalent by the check itself (as in run 3), 18 and 92 survived.
+
+2.5 Idle term of the flush
+--------------------------
+
+A mutant made by hand, outside the check's draw, changes the idle term of
+staging's flush in ``rtl/oncilla_utx.sv`` from ``out_room == 2'd3``
+(nothing waits on the output side) to ``out_room == 2'd2`` (one beat
+waits). The bench of commit 35b0f83 passed it in every run. Bytes that are
+not a beat's first then stay in staging while the input is quiet and leave
+with the next beat's bytes. That changes no byte, no beat rule and no
+first-byte latency, which were all that the bench compared. With
+``out_tready`` high, one beat waits only for a cycle or two after a write,
+mostly before the bytes left behind are 16 cycles old, so the mutant rarely
+flushes them.
+
+Commit 2cba01e adds the check of the specification, section 6: once no beat
+has been accepted for 40 cycles, with ``out_tready`` high and no reset,
+every output byte of the accepted beats has left, except open bytes carried
+into the record's next beat. The ``pauses`` run gains twelve records whose
+beats come after quiet inputs of 50 to 70 cycles, each with a beat that
+leaves such bytes behind a full output beat.
+
+* The sign-off's bench check (``--only design,bench``) on a clean clone of
+  commit 3f42b95 with that one line changed failed the ``pauses`` run:
+  ``BENCH FAIL 40 cycles after input beat 203 (record 32) with the input
+  quiet and out_tready high, 10 of its record's output bytes before offset
+  74 have not left (cycle 16672)``. Beat 203 is the 64-byte ASCII beat
+  right behind the record's 10-byte first beat.
+* ``make quick`` on a clean clone of commit 3f42b95 passed the lock,
+  design, bench, coverage and mutation checks (run 12). The twelve runs
+  settled 204 quiet windows, the worst 18 cycles after the last beat (the
+  ``pauses`` run, 100 windows); the ``mixed`` run, with a random
+  ``out_tready``, settled none. Coverage is 98.26% of lines and 96.73% of
+  branches, as at commit 459ba6e.
+
+The limit of 40 cycles rests on a count by hand, not on a proof. The check
+does not time the flush itself: a design that flushed these bytes at any
+age up to about 40 cycles would pass it.

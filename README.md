@@ -19,7 +19,11 @@ hand-off packages passed (22 of 22 steps;
 [runs/layout21.rst](runs/layout21.rst)). The run's figures are recorded in
 `runs/signoff.csv`, with the excerpts and the routed pictures. Its RTL
 holds every first byte within 18 cycles with beats waiting in the elastic
-buffer, by the argument of the specification, section 4.6. No release run
+buffer, by the argument of the specification, section 4.6. The testbench
+of commit 2cba01e adds a check of the bytes held with the input quiet, on
+the same RTL; `make quick` on a clean clone of commit 3f42b95 passed it
+with the lock, design, bench, coverage and mutation checks, and the
+layouts' own checks were not run again. No release run
 (`make signoff RELEASE=1`) has been made of layout 21.
 [signoff/pending](signoff/pending) is empty.
 
@@ -59,7 +63,8 @@ The table gives layout 21. Sign-off figures come from the two whole
 sign-offs of `make signoff` in a clean clone of commit d46d211, and own
 checks from the steps of the same run (runs/layout21.rst); bench figures
 come from the sign-off's bench check in the same run, on the RTL of commit
-459ba6e, the rest from the flow's reports of the same layouts. Layouts 18
+459ba6e, the rest from the flow's reports of the same layouts; a row that
+names another run comes from that run. Layouts 18
 and 20's, release 1.1's and release 1.2's figures are in their run records.
 
 | Target | Limit | Base | Narrow | Source |
@@ -75,6 +80,7 @@ and 20's, release 1.1's and release 1.2's figures are in their run records.
 | Two-pass beats | 32 input bytes a cycle (two cycles a beat) | 200, 200 and 400 beats in 398, 398 and 798 cycles | same RTL | bench, utf16_ascii run |
 | Rate after an output stall | one beat a cycle | 2,000 of 2,000 cycles after each of six stalls, 12 or 13 beats in flight at the end | same RTL | bench, backpressure run |
 | First output byte, no back-pressure | <= 18 cycles, by argument (specification, section 4.6) | 18 worst over the checked runs; 15 on the short streams from an idle block; 14, 15, 13 and 13 on the four 3,000-beat latency streams; 13 in the workload | same RTL | bench |
+| Output bytes held with the input quiet | all left 40 cycles after the last accepted beat, with `out_tready` high (testbench limit, specification, section 6) | 18 cycles worst over 204 quiet windows | same RTL | bench, `make quick` on a clean clone of commit 3f42b95 |
 | Capture after `scan_en` changes | three cycles (integration notes, section 3.2) | latest pin 1,288.8 ps after the port; +995.7 ps (two cycles: +54.7 ps) | latest pin 1,529.0 ps after the port; +778.6 ps (two cycles: -162.4 ps) | make flow-scan-enable on the sign-off's SS parasitics |
 | Outline | die at most 91,845 um2, about 1.5:1 | core 368.388 x 245.700 um (1.50:1) | core 368.388 x 229.770 um | flow/floorplan.tcl |
 | Start utilization | 44% (base) | 42.85% | 45.80% | layout 21, outline report |
@@ -85,7 +91,7 @@ and 20's, release 1.1's and release 1.2's figures are in their run records.
 | Scan | 16 balanced chains, shift simulated | 16 chains of 1,581 to 1,582 flip-flops, shift and capture pass | same chains, shift and capture pass | tools/scan_shift.sh |
 | Reset | no control output unknown after reset | passes | passes | tools/fourstate.sh |
 | Coverage | 90% line and branch | lines 98.26%, branches 96.73% | same RTL | sign-off |
-| Mutants | survivors get better tests | 29 of 30 and 19 of 20 control mutants caught; survivors 18 and 92 argued equivalent by hand (runs/mutants.rst, section 2.2) | same RTL | sign-off |
+| Mutants | survivors get better tests | 29 of 30 and 19 of 20 control mutants caught; survivors 18 and 92 argued equivalent by hand (runs/mutants.rst, section 2.2); the same in `make quick` at commit 3f42b95. A hand mutant of the flush's idle term fails the `pauses` run (section 2.5) | same RTL | sign-off |
 | DRC, LVS, routing | no error beyond a stock block's | pass (DRC 0 beyond the stock rules, 123,012 stock markers; LVS and routing pass) | pass (DRC 0 beyond the stock rules, 121,319 stock markers; LVS and routing pass) | sign-off |
 | Hand-off package | views, reports, pins, manifest | written and checked, 12 of 12 items | written and checked, 12 of 12 items | make handoff |
 
@@ -167,6 +173,11 @@ fails on an inferred gate of more than 64 registers.
   buffer rests on an argument by hand (specification, section 4.6) and on
   the testbench's runs and probes (runs/latency.rst, section 4); no tool
   has checked the argument.
+- The check of output bytes held with the input quiet has a limit of 40
+  cycles from a count by hand (specification, section 6). It does not time
+  the flush of bytes that are not a beat's first against their 16-cycle
+  age, so a design that flushed them at another age within 40 cycles would
+  pass it.
 - The 3,000-beat UTF-16LE latency streams are admitted at two cycles a
   beat, so they build no backlog; UTF-16LE two-pass records meet UTF-8
   record ends only in the short streams from an idle block.
