@@ -106,10 +106,10 @@ testbench, mutant and coverage checks; synthesis and the flow through
 placement with its checks; the equivalence check of the placed netlist
 against the RTL; the early sign-off run on the placed layout; and the
 floorplan, scan and SLVT checks. CI runs it from `.ci/run`. A clean clone
-of commit d46d211 ran `.ci/run` with an empty environment in 20 minutes
-(1,211 s, 7 of 7 steps) beside a layout of a `make signoff` run: the
-sign-off checks 543 s, placement 153 s, the equivalence check 68 s, the
-early sign-off run 417 s and the rest under 20 s.
+of commit 781c5ca ran `.ci/run` with an empty environment in 18 minutes
+(1,107 s, 7 of 7 steps): the sign-off checks 471 s, placement 172 s, the
+equivalence check 65 s, the early sign-off run 374 s and the rest under
+20 s.
 
 ```
 make signoff
