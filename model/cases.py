@@ -237,9 +237,9 @@ def run_workload(rng):
 
 
 def rate_records(rng):
-    # Long records of two-pass beats, offered in every cycle: UTF-16LE
-    # ASCII, two folding two-byte letters in each lane, and encoded
-    # surrogates each followed by five ASCII bytes. The input estimate of
+    # Long records of two-pass beats, offered in every cycle after a quiet
+    # input of 20 cycles: UTF-16LE ASCII, two folding two-byte letters in
+    # each lane, and encoded surrogates each followed by five ASCII bytes. The input estimate of
     # each beat is 2 (specification, section 4.5): by the kept bytes, by
     # the beat's totals and by its halves in turn.
     cyrillic = [chr(c) for c in range(0x410, 0x430)]
@@ -253,6 +253,7 @@ def rate_records(rng):
     records.append(record_beats(b"".join(groups), fold=False, utf16=False))
     beats = []
     for record in records:
+        record[0].gap = 20
         for beat in record:
             beat.rate = True
             beat.estimate = RATE_ESTIMATE
@@ -278,11 +279,45 @@ def run_utf16_ascii(rng):
         beats += record_beats(bytes(data), fold=lane == 1, utf16=True)
 
     # UTF-16LE ASCII is estimated exactly, one pass for every 32 kept
-    # bytes; a UTF-16LE beat is never proven to take one pass at stage 1
+    # bytes; a beat of 32 kept bytes or fewer is proven at stage 1 to take
+    # one pass (specification, section 4.5)
     for beat in beats:
         beat.estimate = max(1, -(-len(beat.data) // 32))
-        beat.proven = False
-    return beats + rate_records(random.Random(102))
+        beat.proven = len(beat.data) <= 32
+    return beats + rate_records(random.Random(102)) + utf16_rate_records(random.Random(108))
+
+
+def utf16_rate_records(rng):
+    # UTF-16LE with folding off, offered in every cycle, each group after a
+    # quiet input of 20 cycles. One-beat records of 32 and of 16 lowercase
+    # letters take one pass and are proven to at stage 1, so they are
+    # accepted one a cycle. Records of 200 full beats of two passes each are
+    # accepted at two cycles a beat: 62 letters and U+00E9 closing each beat,
+    # and the same letter split over every beat end (63 letters and C3, then
+    # A9, 62 letters and C3, and so on). Their bound lengths of 126 bytes and
+    # a unit left open add up to a hold of 2 (section 4.5).
+    def letters(size):
+        return bytes(rng.choice(b"abcdefghijklmnopqrstuvwxyz") for _ in range(size))
+
+    groups = []
+    for size, count in ((32, 200), (16, 100)):
+        records = [record_beats(letters(size), fold=False, utf16=True) for _ in range(count)]
+        groups.append(([beat for record in records for beat in record], 1, True))
+    data = b"".join(letters(62) + b"\xc3\xa9" for _ in range(200))
+    groups.append((record_beats(data, fold=False, utf16=True), 2, False))
+    data = (letters(63) + b"\xc3" + b"".join(b"\xa9" + letters(62) + b"\xc3" for _ in range(198))
+            + b"\xa9" + letters(63))
+    groups.append((record_beats(data, fold=False, utf16=True), 2, False))
+
+    beats = []
+    for group, estimate, proven in groups:
+        group[0].gap = 20
+        for beat in group:
+            beat.rate = True
+            beat.estimate = estimate
+            beat.proven = proven
+        beats += group
+    return beats
 
 
 def lane_pattern(rng, letters, counts):
@@ -961,17 +996,40 @@ def expect_words(record):
     return words
 
 
-def stage3_hold(beat, beat_result, tail):
+def open_length(tail):
+    # Bytes of the unit that the record's last three bytes leave open: a
+    # lead byte last, a three- or four-byte lead and a valid second byte, or
+    # a four-byte lead and two bytes after it (specification, section 2.2).
+    b3, b2, b1 = (bytes(3) + tail)[-3:]
+
+    def lead(x):
+        return 0xC2 <= x <= 0xF4
+
+    def second(prev, x):
+        low, high = {0xE0: (0xA0, 0xBF), 0xED: (0x80, 0x9F), 0xF0: (0x90, 0xBF),
+                     0xF4: (0x80, 0x8F)}.get(prev, (0x80, 0xBF))
+        return lead(prev) and low <= x <= high
+
+    if lead(b1):
+        return 1
+    if b2 >= 0xE0 and lead(b2) and second(b2, b1):
+        return 2
+    if b3 >= 0xF0 and lead(b3) and second(b3, b2) and 0x80 <= b1 <= 0xBF:
+        return 3
+    return 0
+
+
+def stage3_hold(beat, beat_result, tail_before, tail_after):
     # The cycles that stage 3 spends on a beat at least (specification,
-    # section 4.6): 1 for a beat proven to take one pass, otherwise one for
-    # every 64 bytes of its bound length and of a unit that may stay open
-    # into the next beat, which only a lead byte among the record's last
-    # three bytes so far can start.
+    # section 4.5): 1 for a beat proven to take one pass, otherwise one for
+    # every 64 bytes of its bound length, plus the bytes of a unit left
+    # open into the next beat, less those of the unit carried in.
     if beat.proven:
         return 1
     bound = sum(utx.bound_length(unit, beat.fold, beat.utf16) for unit in beat_result.units)
-    carry = not beat.last and any(byte >= 0xC0 for byte in tail[-3:])
-    return -(-(bound + (3 if carry else 0)) // BEAT_BYTES)
+    carried = open_length(tail_before)
+    left = 0 if beat.last else open_length(tail_after)
+    return max(0, -(-(bound + left - carried) // BEAT_BYTES))
 
 
 def first_word(beat, beat_result, hold):
@@ -1021,8 +1079,9 @@ def write_run(directory, name, beats):
     lines = []
     tail = b""
     for beat, beat_result in zip(beats, result.beats):
-        tail = (tail + beat.data)[-3:]
-        lines.append(f"{first_word(beat, beat_result, stage3_hold(beat, beat_result, tail)):0{FIRST_DIGITS}x}")
+        before, tail = tail, (tail + beat.data)[-3:]
+        hold = stage3_hold(beat, beat_result, before, tail)
+        lines.append(f"{first_word(beat, beat_result, hold):0{FIRST_DIGITS}x}")
         if beat.last:
             tail = b""
     lines.append("f" * FIRST_DIGITS)
@@ -1046,11 +1105,12 @@ def check_workload(result):
 
 def check_utf16_ascii(beats, result):
     # The input estimate is exact here, one pass for every 32 kept bytes,
-    # and every beat of the rate records takes two passes.
+    # and every beat of the rate records takes the passes of its estimate.
     for index, (beat, beat_result) in enumerate(zip(beats, result.beats)):
         if beat.rate:
-            if beat_result.passes != 2:
-                raise RuntimeError(f"utf16_ascii: rate beat {index} takes {beat_result.passes} passes")
+            if beat_result.passes != beat.estimate:
+                raise RuntimeError(f"utf16_ascii: rate beat {index} takes {beat_result.passes} passes, "
+                                   f"estimate {beat.estimate}")
             continue
         estimate = max(1, -(-len(beat.data) // 32))
         if beat_result.passes != estimate:

@@ -531,7 +531,7 @@ module oncilla_utx_tb;
       beat_starts[index] = (b == 0);
       first_offset[index] = built_first[b];
       beat_estimate[index] = estimate;
-      beat_one[index] = (estimate == 1) && !mode[1];
+      beat_one[index] = (estimate == 1);
       beat_hold[index] = beat_one[index] ? 1 : (out_size + 63) / 64;
       beat_passes[index] = passes;
       model_passes[index] = passes;
@@ -840,10 +840,24 @@ module oncilla_utx_tb;
   int          throttle_est    [THROTTLE_BEATS];
   int          throttle_passes [THROTTLE_BEATS];
 
-  // input rate of the records that the case files mark
+  // Input rate of the spans of beats that the case files mark. A span
+  // starts at a marked beat that follows a quiet input or an unmarked
+  // beat and ends before the next such start; it must be accepted in at
+  // most as many cycles a beat as its beats' stated estimate, with four
+  // cycles to spare in all.
   longint      rate_start   = 0;
   int          rate_beats   = 0;
   int          rate_records = 0;
+  int          rate_cost    = 0;
+  int          rate_spans   = 0;
+
+  function automatic bit rate_span_start(input int i);
+    return beat_mem[i][587] && (i == 0 || !beat_mem[i - 1][587] || beat_gap(i) != 0);
+  endfunction
+
+  function automatic bit rate_span_end(input int i);
+    return beat_mem[i][587] && (i + 1 >= MAX_BEATS || rate_span_start(i + 1) || !beat_mem[i + 1][587]);
+  endfunction
 
   // the beat accepted last, for the checks on the beat behind it
   longint      ahead_accept_cycle = -2;
@@ -1187,15 +1201,22 @@ module oncilla_utx_tb;
       latency_tail = (latency_tail + 1) % MAX_BEATS;
     end
     if (beat_mem[index][587]) begin
-      if (beat_starts[index]) rate_start = cycle;
-      if (beat_last(index)) begin
-        rate_beats = record_last_beat[record] - record_first_beat[record] + 1;
-        rate_records++;
-        $display("RATE     record %0d: %0d beats of two passes accepted in %0d cycles",
-                 record, rate_beats, cycle - rate_start + 1);
-        if (cycle - rate_start + 1 > 2 * rate_beats + 4)
-          fail($sformatf("record %0d: %0d beats of two passes took %0d cycles, more than two a beat",
-                         record, rate_beats, cycle - rate_start + 1));
+      if (rate_span_start(index)) begin
+        rate_start = cycle;
+        rate_beats = 0;
+        rate_records = 0;
+        rate_cost = 0;
+      end
+      rate_beats++;
+      if (beat_last(index)) rate_records++;
+      if (beat_estimate[index] > rate_cost) rate_cost = beat_estimate[index];
+      if (rate_span_end(index)) begin
+        rate_spans++;
+        $display("RATE     span %0d: %0d beats of %0d passes estimated, %0d records, accepted in %0d cycles",
+                 rate_spans, rate_beats, rate_cost, rate_records, cycle - rate_start + 1);
+        if (cycle - rate_start + 1 > rate_cost * rate_beats + 4)
+          fail($sformatf("rate span %0d (input beat %0d, record %0d): %0d beats of %0d passes estimated took %0d cycles, more than %0d a beat",
+                         rate_spans, index, record, rate_beats, rate_cost, cycle - rate_start + 1, rate_cost));
       end
     end
     seen_in_beats++;
@@ -2892,8 +2913,11 @@ module oncilla_utx_tb;
     if (test_name == "illformed")
       $display("CHECK    error offsets: the first ill-formed byte at each of the 64 beat positions, and in a second beat");
     if (test_name == "utf16_ascii") begin
-      if (rate_records != 3) fail($sformatf("utf16_ascii: %0d rate records seen, 3 expected", rate_records));
-      $display("CHECK    rate: %0d records of two-pass beats at two cycles a beat or less", rate_records);
+      int spans = 0;
+      for (int i = 0; i < MAX_BEATS; i++) if (rate_span_start(i)) spans++;
+      if (spans == 0 || rate_spans != spans)
+        fail($sformatf("utf16_ascii: %0d rate spans seen, %0d marked in the case file", rate_spans, spans));
+      $display("CHECK    rate: %0d spans of marked beats at their estimated passes in cycles a beat or less", rate_spans);
     end
     if (test_name == "utf16_ascii" || test_name == "illformed") begin
       if (throttle_checks == 0 || throttle_low_checks == 0)
