@@ -20,7 +20,7 @@ module oncilla_decoder
   input  logic [2:0]                   in_rank_top,
   input  logic [3:0]                   in_estimate,
   input  logic                         in_one,
-  input  logic                         in_carry,
+  input  logic [2:0]                   in_open,
   output logic                         pass_final,
   output logic [3:0]                   paid_last,
   output logic                         paid_other,
@@ -248,11 +248,11 @@ module oncilla_decoder
   assign pass_final = final_pass && wait_left == 3'd0;
 
   // A beat that is not proven to take one pass holds stage 3 for a cycle
-  // for every 64 bytes of its bound length, with three more when a unit
-  // may stay open into the next beat (section 4.6): when its last pass
-  // comes earlier, stage 3 issues no pass for the cycles left. rank counts
-  // the beat's passes up to its last one.
-  assign hold_bytes = {2'b00, in_bound_base[LANES]} + (in_carry ? 10'd3 : 10'd0) + 10'd63;
+  // for every 64 bytes of its bound length, plus the bytes of a unit left
+  // open into the next beat less those of the unit carried in (in_open,
+  // section 4.5): when its last pass comes earlier, stage 3 issues no pass
+  // for the cycles left. rank counts the beat's passes up to its last one.
+  assign hold_bytes = {2'b00, in_bound_base[LANES]} + {{7{in_open[2]}}, in_open} + 10'd63;
   assign hold = in_one ? 4'd1 : hold_bytes[9:6];
   assign cycles = hold > in_estimate ? hold : in_estimate;
   assign wait_after = hold > {1'b0, rank} ? hold - {1'b0, rank} : 4'd0;

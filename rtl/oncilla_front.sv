@@ -44,7 +44,7 @@ module oncilla_front
   logic [1:0]              beat_head_out;
   logic [3:0]              beat_estimate;
   logic                    beat_one;
-  logic                    beat_carry;
+  logic [2:0]              beat_open;
 
   // stage 2 to stage 3
   logic                    slot_valid;
@@ -60,7 +60,7 @@ module oncilla_front
   logic [2:0]              slot_rank_top;
   logic [3:0]              slot_estimate;
   logic                    slot_one;
-  logic                    slot_carry;
+  logic [2:0]              slot_open;
 
   // stage 3 to the stages before
   logic [3:0]              paid_last;
@@ -105,7 +105,7 @@ module oncilla_front
     .beat_head_out     (beat_head_out),
     .beat_estimate     (beat_estimate),
     .beat_one          (beat_one),
-    .beat_carry        (beat_carry)
+    .beat_open         (beat_open)
   );
 
   // stage 2
@@ -128,7 +128,7 @@ module oncilla_front
     .in_head_out       (beat_head_out),
     .in_estimate       (beat_estimate),
     .in_one            (beat_one),
-    .in_carry          (beat_carry),
+    .in_open           (beat_open),
     .out_valid         (slot_valid),
     .next_final        (pass_final),
     .out_data          (slot_data),
@@ -143,7 +143,7 @@ module oncilla_front
     .out_rank_top      (slot_rank_top),
     .out_estimate      (slot_estimate),
     .out_one           (slot_one),
-    .out_carry         (slot_carry)
+    .out_open          (slot_open)
   );
 
   // stage 3
@@ -164,7 +164,7 @@ module oncilla_front
     .in_rank_top      (slot_rank_top),
     .in_estimate      (slot_estimate),
     .in_one           (slot_one),
-    .in_carry         (slot_carry),
+    .in_open          (slot_open),
     .paid_last        (paid_last),
     .paid_other       (paid_other),
     .pass_valid       (pass_valid),

@@ -149,8 +149,11 @@ module oncilla_front_estimate
     end
   end
 
-  // The last count proves one pass for a short UTF-8 beat only: a short
-  // UTF-16LE beat can write more bytes than it holds (section 4.6).
-  assign one = single || (!utf16 && (!fold || !chars_above[2]) && cuts == 3'd0);
+  // The last count proves one pass for a short beat in either encoding:
+  // at most 15 kept bytes in UTF-8, and in UTF-16LE at most 32 with no
+  // unit carried in or 31 with one. Such a beat's bound length, plus the
+  // bytes of a unit left open less those carried in, is at most 64, so its
+  // hold is 1 too (section 4.6).
+  assign one = single || ((!fold || !chars_above[2]) && cuts == 3'd0);
 
 endmodule

@@ -41,7 +41,7 @@ module oncilla_stream_in
   output logic [1:0]             beat_head_out,
   output logic [3:0]             beat_estimate,
   output logic                   beat_one,
-  output logic                   beat_carry
+  output logic [2:0]             beat_open
 );
 
   // one buffered beat as it arrives
@@ -89,7 +89,9 @@ module oncilla_stream_in
   logic              estimate_late_new;
   logic [3:0]        estimate_late;
   logic              one_late;
-  logic              carry_late;
+  logic [2:0]        open_late;
+  logic [1:0]        open_in;
+  logic [1:0]        open_out;
   logic [LANES-1:0][5:0] bound_late;
   logic [8:0]        bound_total;
   logic [9:0]        hold_bytes;
@@ -326,16 +328,54 @@ module oncilla_stream_in
   // ------------------------------------------------------------
 
   // A beat that is not proven to take one pass holds stage 3 for at least
-  // one cycle for each 64 bytes that its units can write: its bound length
-  // and up to three bytes of a unit left open into the next beat of the
-  // record (specification, section 4.6). Stage 3 finds it from the lane
-  // bases (oncilla_decoder); the throttle adds it up from registered
-  // copies a cycle after the beat enters stage 1. A unit can stay open at
-  // the end of a beat only when one of the record's last three bytes so
-  // far is a lead byte.
+  // one cycle for each 64 bytes of its bound length, plus the bytes of a
+  // unit that it leaves open into the next beat of the record, less those
+  // of the unit carried into it, which the beat before counted
+  // (specification, section 4.5). Stage 3 finds it from the lane bases
+  // (oncilla_decoder); the throttle adds it up from registered copies a
+  // cycle after the beat enters stage 1.
+
+  // Bytes of the unit that the record's last three bytes leave open, 0 to
+  // 3, byte -1 in the low bits: a lead byte last, a three- or four-byte
+  // lead and a valid second byte, or a four-byte lead and two bytes after
+  // it. The scan finds the unit carried into the next beat by the same
+  // rule.
+  function automatic logic [1:0] open_length(input logic [23:0] last3);
+    logic [2:0][7:0] b;
+    logic [2:0]      lead;
+    logic [2:0]      need2;
+    logic [2:0]      need3;
+    logic [2:1]      second;
+    b = {last3[7:0], last3[15:8], last3[23:16]};
+    for (int e = 0; e < 3; e++) begin
+      need2[e] = b[e][7:4] == 4'hE || (b[e] >= 8'hF0 && b[e] <= 8'hF4);
+      need3[e] = b[e] >= 8'hF0 && b[e] <= 8'hF4;
+      lead[e]  = (b[e] >= 8'hC2 && b[e] <= 8'hDF) || need2[e];
+    end
+    for (int e = 1; e < 3; e++) begin
+      case (b[e-1])
+        8'hE0:   second[e] = b[e][7:5] == 3'b101;
+        8'hED:   second[e] = b[e][7:5] == 3'b100;
+        8'hF0:   second[e] = b[e][7:6] == 2'b10 && b[e][5:4] != 2'b00;
+        8'hF4:   second[e] = b[e][7:4] == 4'h8;
+        default: second[e] = b[e][7:6] == 2'b10 && lead[e-1];
+      endcase
+    end
+    if (lead[2]) begin
+      return 2'd1;
+    end else if (second[2] && need2[1]) begin
+      return 2'd2;
+    end else if (b[2][7:6] == 2'b10 && second[1] && need3[0]) begin
+      return 2'd3;
+    end else begin
+      return 2'd0;
+    end
+  endfunction
+
+  assign open_in = head_open ? beat_head_out : 2'd0;
+  assign open_out = beat_last ? 2'd0 : open_length(tail_next);
+  assign beat_open = {1'b0, open_out} - {1'b0, open_in};
   assign beat_one = estimate_one;
-  assign beat_carry = !beat_last && (tail_next[7:6] == 2'b11 || tail_next[15:14] == 2'b11
-                                     || tail_next[23:22] == 2'b11);
 
   // ------------------------------------------------------------
   // Long beats at the port
@@ -438,7 +478,7 @@ module oncilla_stream_in
   always_ff @(posedge clk) begin
     estimate_late <= beat_estimate;
     one_late <= estimate_one;
-    carry_late <= beat_carry;
+    open_late <= beat_open;
     bound_late <= beat_lane_bound;
   end
 
@@ -451,7 +491,7 @@ module oncilla_stream_in
     end
   end
 
-  assign hold_bytes = {1'b0, bound_total} + (carry_late ? 10'd3 : 10'd0) + 10'd63;
+  assign hold_bytes = {1'b0, bound_total} + {{7{open_late[2]}}, open_late} + 10'd63;
   assign hold_late = one_late ? 4'd1 : hold_bytes[9:6];
   assign cycles_late = hold_late > estimate_late ? hold_late : estimate_late;
 

@@ -23,7 +23,7 @@ module oncilla_validator
   input  logic [1:0]                   in_head_out,
   input  logic [3:0]                   in_estimate,
   input  logic                         in_one,
-  input  logic                         in_carry,
+  input  logic [2:0]                   in_open,
   output logic                         out_valid,
   input  logic                         next_final,
   output logic [511:0]                 out_data,
@@ -38,7 +38,7 @@ module oncilla_validator
   output logic [2:0]                   out_rank_top,
   output logic [3:0]                   out_estimate,
   output logic                         out_one,
-  output logic                         out_carry
+  output logic [2:0]                   out_open
 );
 
   localparam logic [32:0] COUNT_MAX  = '1;
@@ -67,7 +67,7 @@ module oncilla_validator
   logic [1:0]            head_out;
   logic [3:0]            estimate;
   logic                  beat_one;
-  logic                  beat_carry;
+  logic [2:0]            beat_open;
 
   // lane bases and ranks
   logic [3:0][LANES-1:0][7:0] bound_scan;
@@ -142,7 +142,7 @@ module oncilla_validator
       head_out <= in_head_out;
       estimate <= in_estimate;
       beat_one <= in_one;
-      beat_carry <= in_carry;
+      beat_open <= in_open;
     end
   end
 
@@ -349,7 +349,7 @@ module oncilla_validator
       out_rank_top <= rank_top;
       out_estimate <= estimate;
       out_one <= beat_one;
-      out_carry <= beat_carry;
+      out_open <= beat_open;
     end
   end
 
