@@ -149,11 +149,12 @@ module oncilla_front_estimate
     end
   end
 
-  // The last count proves one pass for a short beat in either encoding:
-  // at most 15 kept bytes in UTF-8, and in UTF-16LE at most 32 with no
-  // unit carried in or 31 with one. Such a beat's bound length, plus the
-  // bytes of a unit left open less those carried in, is at most 64, so its
-  // hold is 1 too (section 4.6).
-  assign one = single || ((!fold || !chars_above[2]) && cuts == 3'd0);
+  // The last count proves one pass for a short beat, with one term for
+  // each encoding (section 4.6): in UTF-8 at most 15 kept bytes, whose
+  // units count at most 52 bytes; in UTF-16LE at most 32 kept bytes with
+  // no unit carried in, or 31 with one, which count at most 64. Either
+  // beat's hold is 1 too.
+  assign one = single || (!utf16 && (!fold || !chars_above[2]) && cuts == 3'd0)
+                      || (utf16 && (!fold || !chars_above[2]) && cuts == 3'd0);
 
 endmodule
