@@ -481,18 +481,26 @@ continuation byte and kept to their length, with the carried unit in lane 0,
 so it is never below the lookup units. The estimate is exact for
 peak-eligible beats, for UTF-16LE beats of ASCII and for the beats of the
 rate records (section 6). A beat is proven at stage 1 to take one pass when
-its estimate is 1 by the first rule, or by the last count in UTF-8.
+its estimate is 1 by the first rule, or by the last count in either
+encoding: with ``max(L, 1)`` = 1, at most 15 kept bytes in UTF-8, and in
+UTF-16LE at most 32 with no unit carried in or 31 with one.
 
 A beat that is not proven to take one pass also has a hold: one stage 3
 cycle for every 64 bytes, rounded up, of its bound length (the sum of the
-bound lengths of its units, section 4.4) and of three bytes more when a unit
-may stay open into the next beat of the record, which only a lead byte
-among the record's last three bytes so far allows. A proven beat's hold is
-1. When a beat's last pass comes before it has held stage 3 for its hold,
-stage 3 issues no pass in the cycles left. The hold is at most 4, since a
-beat's bound length is at most three bytes for each kept byte and four for a
-carried unit (196). The stage 3 cycles of a beat are its passes and the
-cycles left of its hold, at most the larger of its estimate and its hold.
+bound lengths of its units, section 4.4), plus the open bytes that it
+leaves, less the open bytes of the unit carried into it. The open bytes
+after a beat are those of the unit that the record's last three bytes so
+far leave open: 1 after a lead byte, 2 after a three- or four-byte lead and
+a valid second byte, 3 after a four-byte lead and two valid bytes, and 0
+otherwise and at the record's end. That unit is the next beat's carried
+unit, whose bound length that beat counts in full, so its open bytes are
+counted once. A proven beat's hold is 1. When a beat's last pass comes
+before it has held stage 3 for its hold, stage 3 issues no pass in the
+cycles left. The hold is at most 4, since a beat's bound length is at most
+three bytes for each kept byte and four for a carried unit (196), and it
+leaves at most 3 open bytes. The stage 3 cycles of a beat are its passes
+and the cycles left of its hold, at most the larger of its estimate and
+its hold.
 
 A counter holds the extra stage 3 cycles owed by the beats accepted so far.
 It grows by the larger of the estimate and the hold, less one, in the cycle
@@ -513,10 +521,13 @@ buffer holds at most one beat (section 5).
 A beat accepted in the next cycle reaches stage 3 four cycles after the
 count at the earliest. The beat accepted in between holds stage 3 for at
 most 5 cycles unless it is flagged, so the later one waits at most
-``max(2, D) + 5 - 3`` cycles at stage 3, 5 for a count ``D`` of 3. Two-pass
-beats are accepted two in every four cycles, 32 input bytes per cycle; the
-hold of such a beat of the rate records (section 6) is at most 2. Beats
-that arrive while a stage ahead is held wait in the two-entry skid buffer.
+``max(2, D) + 5 - 3`` cycles at stage 3, 5 for a count ``D`` of 3. Beats
+proven to take one pass are accepted one a cycle, UTF-16LE records of 32
+ASCII bytes among them (32 input bytes per cycle). Two-pass beats are
+accepted two in every four cycles, 32 input bytes per cycle; the hold of
+such a beat of the rate records (section 6) is at most 2, also where a
+two-byte letter ends the beat or is split over its end. Beats that arrive
+while a stage ahead is held wait in the two-entry skid buffer.
 
 A beat that can take more than 5 passes is found at the port in the cycle
 in which it is accepted, a cycle before its estimate exists. It is a beat
@@ -589,24 +600,28 @@ add up the bytes written so far and the bytes of a unit that is still open
 into the next beat. A beat proven by the first rule adds at most its kept
 bytes, at most 64: its units write no more bytes than they hold, so what it
 writes of a unit carried in was counted with the beat before. A beat proven
-by the last count adds at most 3 × 15 + 4 + 3 = 52. Any other beat adds at
-most its bound length and three open bytes, at most 64 times its hold. So
-after each of its beats a record has written at most 64 bytes for each
-stage 3 cycle that it has spent, and its output beats, written as these
-bytes fill them and the rest at the record end, are no more than those
-cycles. A run that starts inside a record finds at most 63 bytes in staging
-and three open bytes counted before it, and a pass writes at most 67
-bytes, so that record writes at most two beats more than its cycles in the
-run (``floor((63 + 3 + 67 p) / 64) + 1`` for ``p`` passes, up to 20);
-the records that start in the run write no more than their cycles. A flush
-beat (section 2.1) is the one write that this count does not cover, and it
-meets no backlog. One that carries a beat's first byte is written 16 cycles
-after that beat was accepted; the beat's first pass reached staging
-``10 + w`` cycles after acceptance, and nothing has been written since, as
-a write would have carried the byte, so by the bound below the backlog has
-run out. One that carries only other bytes is written in a cycle without a
-pass, with nothing written in the cycle before and nothing waiting. Either
-leaves staging empty, so the count starts afresh.
+by the last count adds at most 3 × 15 + 4 + 3 = 52 in UTF-8. In UTF-16LE a
+unit writes at most two bytes for each of its bytes, and a carried unit
+writes at most one byte more than it has in the beat beyond the open bytes
+counted for it before, so such a beat adds at most 2 × 32 = 64 with no unit
+carried in and 2 × 31 + 1 = 63 with one. Any other beat adds at most its
+bound length plus the open bytes that it leaves, less those of its carried
+unit, at most 64 times its hold. So after each of its beats a record has
+written at most 64 bytes for each stage 3 cycle that it has spent, and its
+output beats, written as these bytes fill them and the rest at the record
+end, are no more than those cycles. A run that starts inside a record finds
+at most 63 bytes in staging and three open bytes counted before it, and a
+pass writes at most 67 bytes, so that record writes at most two beats more
+than its cycles in the run (``floor((63 + 3 + 67 p) / 64) + 1`` for ``p``
+passes, up to 20); the records that start in the run write no more than
+their cycles. A flush beat (section 2.1) is the one write that this count
+does not cover, and it meets no backlog. One that carries a beat's first
+byte is written 16 cycles after that beat was accepted; the beat's first
+pass reached staging ``10 + w`` cycles after acceptance, and nothing has
+been written since, as a write would have carried the byte, so by the bound
+below the backlog has run out. One that carries only other bytes is written
+in a cycle without a pass, with nothing written in the cycle before and
+nothing waiting. Either leaves staging empty, so the count starts afresh.
 
 *Landing.* Beat ``n`` stays in its pair's write register until beat
 ``n + 2`` is written there, and the register still shows it in that cycle.
@@ -729,17 +744,21 @@ The peak rate is 64 bytes times the beats accepted, divided by the cycles
 from the first to the last accepted beat (both counted), times the period of
 the run. On peak-eligible text it must be at least 68.0 GB/s, so the run may
 have no bubble, also where bytes beyond ``in_tkeep`` hold lead bytes. The
-rate records are long records of two-pass beats offered in every cycle
+rate records are offered in every cycle in spans, each after a quiet input,
+and each span must be accepted in at most its beats' estimate in cycles a
+beat, with four cycles to spare in all: three long records of two-pass beats
 (UTF-16LE ASCII, two folding two-byte letters in each lane, and encoded
-surrogates each followed by five ASCII bytes), and each must be accepted at
-two cycles a beat or less. The latency streams are records whose last pass
-writes two output beats in one cycle, repeated to 3,000 beats or more with
-``out_tready`` high: in UTF-8 in their order and in random order, and in
-UTF-16LE likewise, at the input rate that the throttle admits. Short
-latency streams start from an idle block: records whose last pass writes
-two output beats mixed with one-beat records and one-beat UTF-16LE records
-of two passes, 24 to a stream in random order, and one stream of ten such
-records in a fixed order.
+surrogates each followed by five ASCII bytes); in UTF-16LE with folding off,
+200 one-beat records of 32 lowercase letters and 100 of 16, one pass each;
+and two records of 200 full beats of two passes, 62 letters and U+00E9 in
+each beat, and U+00E9 split over every beat end. The latency streams are
+records whose last pass writes two output beats in one cycle, repeated to
+3,000 beats or more with ``out_tready`` high: in UTF-8 in their order and in
+random order, and in UTF-16LE likewise, at the input rate that the throttle
+admits. Short latency streams start from an idle block: records whose last
+pass writes two output beats mixed with one-beat records and one-beat
+UTF-16LE records of two passes, 24 to a stream in random order, and one
+stream of ten such records in a fixed order.
 Where the case files state a beat's estimate and hold, the testbench also
 compares ``in_tready`` in every cycle with the rule of section 4.5. Text is peak-eligible when every beat is well formed, each
 8-byte group holds at most one character unit (a unit carried in counts for
@@ -830,6 +849,15 @@ flow's unit report ``u_front``, which holds the new logic and 57 of the 70
 new registers, grew by 30.0 um2, and ``u_back``, with staging's other 13,
 fell by 63.1 um2; ``u_buffer``, whose RTL did not change, fell by 59.7 um2
 and the top level grew by 66.7 um2.
+
+The netlist of layout 22 comes from the RTL of commit 66e9605, which
+proves short UTF-16LE beats to take one pass and counts open bytes once in
+the stage 3 hold (section 4.5), with the proof written as one term for
+each encoding. Its synthesis gives 129,563 cells (129,551 standard cells
+and the twelve macros), 25,315 registers and 36,170.6 um2. By the flow's
+unit report ``u_front``, which holds the change and its 6 new registers,
+fell by 21.4 um2; ``u_back`` and ``u_buffer``, whose RTL did not change,
+fell by 49.4 and 39.2 um2.
 
 The crossbar (section 4.4) is sized by the window ``W`` and the 67 output
 offsets of a pass. The slot array, shifted by the window base in stage 8,
