@@ -28,6 +28,9 @@ Run        Tree                        Time     Caught      Survivors
 10         commit e046540              570 s    47 of 50    3 (18, 92, 96)
 11         commit 459ba6e              547 s    48 of 50    2 (18, 92)
 12         commit 3f42b95              500 s    48 of 50    2 (18, 92)
+13         commit 66e9605              539 s    48 of 50    2 (18, 92)
+14         commit 66e9605, base        2947 s   48 of 50    2 (18, 92)
+15         commit 66e9605, narrow      2888 s   48 of 50    2 (18, 92)
 =========  ==========================  =======  ==========  =========================
 
 The check draws 30 mutants from all the logic and 20 from control logic. In
@@ -456,3 +459,29 @@ leaves such bytes behind a full output beat.
 The limit of 40 cycles rests on a count by hand, not on a proof. The check
 does not time the flush itself: a design that flushed these bytes at any
 age up to about 40 cycles would pass it.
+
+2.6 Open bytes of the stage 3 hold
+----------------------------------
+
+The RTL of commit 66e9605 proves short UTF-16LE beats to take one pass
+and counts the open bytes of the stage 3 hold once (specification,
+section 4.5). Run 13 is the mutation check of a CI run (``.ci/run``) on a
+clean clone of that commit, and runs 14 and 15 those of the two whole
+sign-offs of layout 22 (``make signoff`` on a clean clone of the same
+commit, beside the sign-off's other checks). Each draw left the same two
+survivors, 18 and 92, with the same descriptions as in runs 11 and 12.
+
+A hand mutant of the hold (``beat_open`` in ``oncilla_stream_in`` as the
+open bytes that the beat leaves, without taking back those of its carried
+unit) survives. It passed all twelve runs of a Verilator build of the
+bench, and three trial sets of sixteen two-beat records built for it
+(runs/layout22.rst, section 3), in which a one-pass beat of 65 bytes of
+bound length holds stage 3 for 2 cycles instead of 1. No beat was accepted
+in another cycle: the throttle counts a beat that is not proven at 5 stage
+3 cycles on entry, which keeps the input back longer than the extra cycle.
+The mutant can move only the cycle in which later beats leave stage 3,
+which the bench bounds through the 18-cycle latency and does not measure;
+the runs above printed the same latency figures with and without it.
+Whether any input tells it apart at the ports was not settled, and no test
+that fails on it has been found; it is listed in the README's known
+weaknesses.

@@ -40,6 +40,7 @@ Run   Commit    Stage reached    WNS (ps)  TNS (ps)      Hold    Overflow  DRC  
 20    5424dea   GDS              +23.8     0.0           +3.1    248       0      22,850.9      layout19.rst
 21    0037795   GDS              +23.8     0.0           +3.1    248       0      22,850.9      layout20.rst
 22    d46d211   GDS              +23.5     0.0           +3.2    316       0      22,829.1      layout21.rst
+23    66e9605   GDS              +20.5     0.0           +3.1    285       0      22,676.0      layout22.rst
 ====  ========  ===============  ========  ============  ======  ========  =====  ============  ======================
 
 Run 1 was made on the working tree before the first RTL commit, with the
@@ -131,3 +132,12 @@ passed both whole sign-offs (setup +30.6 and +14.9 ps, hold +2.80 and
 +2.82 ps, port skew at SS 33.6 and 34.5 ps, base and narrow) and every
 own step, 22 of 22 (layout21.rst). Its area column is the sign-off's cell
 area, as run 21's.
+
+Run 23 (layout 22) lays out the RTL of commit 66e9605, which proves short
+UTF-16LE beats to take one pass and counts the stage 3 hold's open bytes
+once (layout22.rst, sections 1 to 3), with the flow unchanged. The
+recording ``make signoff`` from a clean clone of commit 66e9605 passed both
+whole sign-offs (setup +29.1 and +24.2 ps, hold +1.41 and +3.11 ps, port
+skew at SS 29.4 and 34.9 ps, base and narrow) and every own step, 22 of 22
+(layout22.rst). Its WNS and hold columns are the last round of the flow's
+routed repair, and its area column the sign-off's cell area.
