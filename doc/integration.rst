@@ -13,39 +13,40 @@ The chip carries four copies of ``oncilla_utx``, one per scan pipeline,
 between the page decompressor (west) and the predicate engine (east). Each
 copy is one flat hard macro with its own power grid, clock tree and scan
 chains. The block is laid out in two revisions from one netlist, that of
-the RTL of commit 459ba6e. The base revision uses the whole outline.
+the RTL of commit 66e9605. The base revision uses the whole outline.
 The narrow revision gives up a full-width strip along the north edge and
 keeps every west, east and south pin where the base revision has it, so the
 chip can take either revision without moving its stream, clock, reset or
 scan wiring.
 
-The figures in these notes come from layout 21, from a netlist of the RTL
-of commit 459ba6e, which holds the extra-pass counter, the repairs made
-after release 1.2 and the latency bound with beats waiting in the elastic
-buffer (the stage 3 holds of the specification, section 4.5). Both
-revisions were built and run through the whole sign-off by one ``make
-signoff`` from a clean checkout of commit d46d211, whose last layout stage
-mends hold on the sign-off's own extraction, and both are signed off. A
-row that still names layout 14, 15, 16, 17, 18, 19 or 20 was not measured
-again.
+The figures in these notes come from layout 22, from a netlist of the RTL
+of commit 66e9605, which holds the extra-pass counter, the repairs made
+after release 1.2, the latency bound with beats waiting in the elastic
+buffer (the stage 3 holds of the specification, section 4.5) and the input
+rates of UTF-16LE text repaired (one-pass proof and hold, section 4.5).
+Both revisions were built and run through the whole sign-off by one
+``make signoff`` from a clean checkout of commit 66e9605, whose last layout
+stage mends hold on the sign-off's own extraction, and both are signed
+off. A row that still names layout 14, 15, 16, 17, 18, 19, 20 or 21 was
+not measured again.
 Every table row names its run, so a later layout replaces rows rather than
 text. The runs behind the figures are listed below.
 
 ===================  ========  ==================================================
 Run                  Commit    Result
 ===================  ========  ==================================================
-synthesis            d46d211   131,670 cells (131,658 standard cells and twelve
-                               macros), 25,309 registers
-layout 21, base      d46d211   routed to GDS, 62 hold delay cells on the
+synthesis            66e9605   129,563 cells (129,551 standard cells and twelve
+                               macros), 25,315 registers
+layout 22, base      66e9605   routed to GDS, 18 hold delay cells on the
                                sign-off's parasitics, hand-off views checked
-layout 21, narrow    d46d211   routed to GDS, 125 hold delay cells on the
+layout 22, narrow    66e9605   routed to GDS, 124 hold delay cells on the
                                sign-off's parasitics, hand-off views checked
-sign-off, base       d46d211   ``SIGNOFF PASS oncilla_utx-base: 28 passed``
-sign-off, narrow     d46d211   ``SIGNOFF PASS oncilla_utx-narrow: 28 passed``
+sign-off, base       66e9605   ``SIGNOFF PASS oncilla_utx-base: 28 passed``
+sign-off, narrow     66e9605   ``SIGNOFF PASS oncilla_utx-narrow: 28 passed``
 ===================  ========  ==================================================
 
-The runs are recorded in *Run record: layout 21, both revisions of the
-repaired latency bound*. The narrow revision ends at 47.91% utilization against 48%
+The runs are recorded in *Run record: layout 22, UTF-16LE input rate
+repaired*. The narrow revision ends at 47.79% utilization against 48%
 (section 2.3).
 
 2 Outline
@@ -121,20 +122,21 @@ The table gives the outline and utilization of each revision.
 =====================================  ==================  ==================  ===================
 Figure                                 Base                Narrow              Run
 =====================================  ==================  ==================  ===================
-die (um)                               370.548 x 247.860   370.548 x 231.930   layout 21
+die (um)                               370.548 x 247.860   370.548 x 231.930   layout 22
 die area (um\ :sup:`2`)                91,844              85,941              sign-off, both
-core (um)                              368.388 x 245.700   368.388 x 229.770   layout 21
+core (um)                              368.388 x 245.700   368.388 x 229.770   layout 22
 core area (um\ :sup:`2`)               90,513              84,645              sign-off, both
-utilization at the floorplan           42.85%              45.80%              layout 21
-utilization routed                     44.84%              47.91%              layout 21
-routed standard cells (um\ :sup:`2`)   22,829.1            22,809.5            layout 21
-growth over the scan-inserted netlist  8.4%                8.3%                layout 21
+utilization at the floorplan           42.72%              45.66%              layout 22
+utilization routed                     44.67%              47.79%              layout 22
+routed standard cells (um\ :sup:`2`)   22,676.0            22,712.0            layout 22
+growth over the scan-inserted netlist  8.3%                8.5%                layout 22
 =====================================  ==================  ==================  ===================
 
-The scan-inserted netlist has 21,056.6 um\ :sup:`2` of standard cells
-(19,211.6 after synthesis and 1,845.0 of scan flip-flop growth, outline
-report of layout 21), and 48% allows the narrow revision 8.8% over it.
-The narrow revision ends 0.09 points under its 48%.
+The scan-inserted netlist has 20,938.9 um\ :sup:`2` of standard cells
+(19,093.5 after synthesis and 1,845.5 of scan flip-flop growth, outline
+report of layout 22), and 48%, less the narrow revision's 282.2 um\
+:sup:`2` of taps, allows it 9.3% over that. The narrow revision ends 0.21
+points under its 48%.
 
 3 Timing budgets
 ================
@@ -155,21 +157,21 @@ The table gives the worst slacks of the routed revisions.
 =================================  ==========  ==========  ===================
 Figure                             Base        Narrow      Run
 =================================  ==========  ==========  ===================
-setup slack, SS, both modes        +30.6 ps    +14.9 ps    sign-off, layout 21
-hold slack, SS, TT and FF          +2.80 ps    +2.82 ps    sign-off, layout 21
-port skew at SS (limit 47.1 ps)    33.6 ps     34.5 ps     sign-off, layout 21
-worst slew at SS (limit 320 ps)    269 ps      267 ps      sign-off, layout 21
+setup slack, SS, both modes        +29.1 ps    +24.2 ps    sign-off, layout 22
+hold slack, SS, TT and FF          +1.41 ps    +3.11 ps    sign-off, layout 22
+port skew at SS (limit 47.1 ps)    29.4 ps     34.9 ps     sign-off, layout 22
+worst slew at SS (limit 320 ps)    265 ps      259 ps      sign-off, layout 22
 =================================  ==========  ==========  ===================
 
-The base revision's worst setup path runs from the validator's record
-register into stage 3's segment sums; the narrow revision's runs from
-``in_tdata`` into ``in_tready`` through the port's flags, with 14.9 ps to
-spare. The
-worst hold paths are ``in_tdata`` into the input's registers at FF in
-both. Both revisions meet hold by less than 3 ps, so a chip that
-times the block flat, with its own clock tree and parasitics around it,
-has little hold margin inside the block to spend; that flat timing has not
-been run.
+The base revision's worst setup path runs from the validator's swing
+register into stage 3's segment sums; the narrow revision's runs from a
+fold SRAM's read data into ``fold_code``. The worst hold paths are
+``in_tdata`` into the skid buffer at FF in the base revision (1.41 ps, in
+shift mode) and ``cycle_stamp`` into the skid buffer at FF in the narrow
+one (3.11 ps). Hold inside the block is met by a few picoseconds at most,
+so a chip that times the block flat, with its own clock tree and
+parasitics around it, has little hold margin inside the block to spend;
+that flat timing has not been run.
 
 3.2 Ports
 ---------
@@ -242,21 +244,23 @@ capture.
 
 The table gives the latest arrival of ``scan_en`` at an SE pin at SS,
 counted from the port with the 5% late derate, and the slacks of its check,
-on the sign-off's parasitics of layout 21 (``make flow-scan-enable``).
+on the sign-off's parasitics of layout 22 (``make flow-scan-enable``). The
+two-cycle row is the three-cycle slack less one period of 941 ps.
 
 =====================================  ================  ================
 Figure at SS                           Base              Narrow
 =====================================  ================  ================
-latest scan flip-flop pin              1,288.8 ps        1,529.0 ps
-latest clock gate                      1,285.7 ps        1,528.2 ps
-setup slack, three cycles              +995.7 ps         +778.6 ps
-setup slack, were it two cycles        +119.2 ps         -183.3 ps
-hold slack at the launch edge          +107.3 ps         +68.1 ps
+latest scan flip-flop pin              1,483.2 ps        1,343.9 ps
+latest clock gate                      1,480.9 ps        1,218.7 ps
+setup slack, three cycles              +773.8 ps         +997.8 ps
+setup slack, were it two cycles        -167.2 ps         +56.8 ps
+hold slack at the launch edge          +80.1 ps          +57.6 ps
 =====================================  ================  ================
 
-Two cycles miss in the narrow revision, so the rule is three for both. The
-tree has 25,820 sinks and is 17 nets deep in the base revision and 21 in
-the narrow one (flow clock report after routing).
+Two cycles miss in the base revision, so the rule is three for both. The
+tree has 25,897 sinks and is 21 nets deep in the base revision, and 25,835
+sinks and 18 nets deep in the narrow one (the flow's report of the
+scan-enable tree after routing).
 
 3.3 Clocks
 ----------
@@ -306,14 +310,14 @@ report after routing).
 =========  ======  ===========================  ===========================  ===========
 Clock      Corner  Base, mean (min to max)      Narrow, mean (min to max)    Run
 =========  ======  ===========================  ===========================  ===========
-clk        SS      324.8 ps (228.7 to 385.3)    286.6 ps (188.8 to 345.8)    layout 21
-clk        FF      203.6 ps (149.0 to 243.1)    173.6 ps (119.5 to 211.0)    layout 21
-cfg_clk    SS      316.7 ps (286.3 to 349.8)    290.0 ps (257.0 to 322.4)    layout 21
-cfg_clk    FF      201.3 ps (182.9 to 223.8)    175.4 ps (156.2 to 198.1)    layout 21
+clk        SS      288.0 ps (196.4 to 343.6)    295.6 ps (192.7 to 358.1)    layout 22
+clk        FF      175.3 ps (124.9 to 209.6)    178.2 ps (123.9 to 215.1)    layout 22
+cfg_clk    SS      286.7 ps (249.4 to 316.4)    294.6 ps (262.4 to 328.2)    layout 22
+cfg_clk    FF      171.7 ps (150.5 to 191.4)    177.8 ps (160.0 to 196.1)    layout 22
 =========  ======  ===========================  ===========================  ===========
 
-The mean insertion delay of ``clk`` differs by 38.2 ps at SS between the
-revisions, and the latest sinks by 39.5 ps, so a chip that may take either
+The mean insertion delay of ``clk`` differs by 7.6 ps at SS between the
+revisions, and the latest sinks by 14.5 ps, so a chip that may take either
 revision should plan its clock for both.
 
 4 Pins
@@ -322,7 +326,7 @@ revision should plan its clock for both.
 Signal pins use M4 to M7. West and east pins alternate between M4 and M6,
 north and south pins between M5 and M7, and M8 and M9 carry power only. The
 table gives each edge's pins, read from the LEF views of layout 14. The
-pin shapes of layout 21's routed DEFs are the same in both revisions.
+pin shapes of layout 22's routed DEFs are the same in both revisions.
 
 =====  =====  =============================================  ======  =====================================
 Edge   Pins   Ports                                          Layers  Span (um)
@@ -349,10 +353,10 @@ checks that compare the revisions' pins.
 ==========================================  ==========================================  ===================
 Check                                       Result                                      Run
 ==========================================  ==========================================  ===================
-the pin compare on the placed               1,229 west, east and south pins compared,   layout 21
+the pin compare on the placed               1,229 west, east and south pins compared,   layout 22
 revisions, ``scripts/pin_compare.py`` on    none differs
 the routed ones
-views check, each revision's LEF            1,339 of 1,339 pins, size equal to the      layout 21,
+views check, each revision's LEF            1,339 of 1,339 pins, size equal to the      layout 22,
                                             routed die                                  ``make flow-views``
 north pins, read from the two LEF views     108 pins, x and layer equal, y 15.930 um    layout 14, and the
                                             lower                                       routed DEFs of
@@ -382,14 +386,14 @@ the block uses at the workload's power and what is left to the chip.
 =========  ========  ========  ===============  ===============  =================
 Revision   VDD drop  VSS drop  Left, VDD        Left, VSS        Run
 =========  ========  ========  ===============  ===============  =================
-base       1.46%     1.24%     1.54%            1.76%            sign-off, d46d211
-narrow     1.54%     1.63%     1.46%            1.37%            sign-off, d46d211
+base       1.46%     1.24%     1.54%            1.76%            sign-off, 66e9605
+narrow     1.71%     1.39%     1.29%            1.61%            sign-off, 66e9605
 =========  ========  ========  ===============  ===============  =================
 
 A chip that may take either revision must hold its own drop to the
-smaller of the two remainders, 1.46% on VDD and 1.37% on VSS. The
-workload's power at TT is 80.98 mW (base) and 80.00 mW (narrow), sign-off
-of layout 21, of which 9.24 and 8.21 mW are the clock tree's. The drop
+smaller of the two remainders, 1.29% on VDD and 1.61% on VSS. The
+workload's power at TT is 79.72 mW (base) and 79.76 mW (narrow), sign-off
+of layout 22, of which 8.05 and 8.04 mW are the clock tree's. The drop
 analysis takes the
 SRAMs' power from the specification's figures, 2.0 mW for each fold macro
 and 1.6 mW for each buffer macro (section 9).
@@ -436,13 +440,13 @@ the routed netlists).
 ==========  ===========  ===============  =================
 Chains      Flip-flops   Data at the end  Run
 ==========  ===========  ===============  =================
-0 to 12     1,582 each   unchanged        layout 21, both
-13 to 15    1,581 each   inverted         layout 21, both
-all         25,309       --               layout 21, both
+0 to 2      1,583 each   inverted         layout 22, both
+3 to 15     1,582 each   unchanged        layout 22, both
+all         25,315       --               layout 22, both
 ==========  ===========  ===============  =================
 
 The check shifts zeros and then a pseudo-random pattern through all 16
-chains at once and passed on both routed netlists of layout 21. It then captures once, with ``scan_en`` low and ``test_mode`` high.
+chains at once and passed on both routed netlists of layout 22. It then captures once, with ``scan_en`` low and ``test_mode`` high.
 ``scan_en`` falls at a falling edge of the 10 ns shift clock, the next
 rising edge captures, and ``scan_en`` rises at the falling edge after it.
 The captured bits are shifted out behind zeros, and every chain must differ
