@@ -25,12 +25,10 @@ cycles with beats waiting in the elastic buffer, by the argument of the
 specification, section 4.6. No release run (`make signoff RELEASE=1`) has
 been made of layout 22. [signoff/pending](signoff/pending) is empty.
 
-**Layout 21 (commit d46d211), signed off, with a rate fault.** Layout 21,
-from the RTL of commit 459ba6e, passed both whole sign-offs
-([runs/layout21.rst](runs/layout21.rst)) and had no release run. Its RTL
-accepted one-beat UTF-16LE records of up to 32 bytes two in four cycles,
-and two-pass beats that end in or carry a two-byte letter at three cycles
-a beat ([runs/layout22.rst](runs/layout22.rst), section 1).
+**Layout 21 (commit d46d211), signed off, below the stated UTF-16LE
+rates.** Layout 21, from the RTL of commit 459ba6e, passed both whole
+sign-offs ([runs/layout21.rst](runs/layout21.rst)) and had no release run;
+its input rates are in [runs/layout22.rst](runs/layout22.rst), section 1.
 
 **Release 1.3 (commit b190392), signed off, with a latency fault.** Layout
 18, from the RTL of commit 48c438a: `make signoff RELEASE=1` passed both
