@@ -139,7 +139,9 @@ The first trial's timing-driven global placement kept 11,870 buffers
 (928 um2) of its repairs, most of them on nets with more than 200 ps of
 slack at the tree stage; taking them back (``GPL_KEEP_OVERFLOW = 0``) let
 the placement repair put in 4,664 others and the tree stage 5,500, and
-saved 0.16 points. Synthesis moves more: with the same logic written in
+saved 0.16 points. A trial that set, beside it, a lower area price of
+the router's own for slack came out the same in every figure (48.05%), so
+the setting may not have reached the router. Synthesis moves more: with the same logic written in
 three other ways, the one-pass proof gave 36,239.3, 36,170.6 and 36,403.8
 um2, and the proof alone, or the hold alone, gave 36,336.0 and 36,176.2.
 Commit 66e9605 keeps the form of 36,170.6 um2 (one term for each encoding,
