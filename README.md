@@ -110,9 +110,9 @@ testbench, mutant and coverage checks; synthesis and the flow through
 placement with its checks; the equivalence check of the placed netlist
 against the RTL; the early sign-off run on the placed layout; and the
 floorplan, scan and SLVT checks. CI runs it from `.ci/run`. A clean clone
-of commit 66e9605 ran `.ci/run` with an empty environment in 20 minutes
-(1,196 s, 7 of 7 steps): the sign-off checks 540 s, placement 250 s, the
-equivalence check 59 s, the early sign-off run 323 s and the rest under
+of commit 5df5763 ran `.ci/run` with an empty environment in 17 minutes
+(1,028 s, 7 of 7 steps): the sign-off checks 511 s, placement 165 s, the
+equivalence check 44 s, the early sign-off run 285 s and the rest under
 20 s.
 
 ```
